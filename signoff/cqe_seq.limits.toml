@@ -1,0 +1,38 @@
+# Sequencer, hardened.
+kind = "block"
+kit = "asap7"
+
+# Twice the sequencer's planned 22,000 cells.
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+macro_mw = { fakeram_256x64 = 2.0, fakeregfile_128x64 = 2.0 }
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 1.176
+
+# Scan shift binds first, so the functional periods below never apply to it.
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.035]
