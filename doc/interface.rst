@@ -479,9 +479,11 @@ cycle while these hold:
   extra cycle in its slice.
 * Slots are allocated so that, in every run of 16 consecutive messages,
   no context bank serves more than 8. The bank of a slot is
-  ``slot[1:0] ^ slot[3:2] ^ slot[5:4] ^ slot[7:6]``. Contiguous and
-  strided allocations (by any step that is odd or 2 modulo 4) keep this
-  rule.
+  ``slot[1:0] ^ slot[3:2] ^ slot[5:4] ^ slot[7:6]``. The messages are
+  counted in the order in which their descriptors transfer. Contiguous
+  allocation from one counter keeps this rule, and so does allocation
+  by a stride that is a power of two up to 64. Other strides can break
+  it (a stride of 3 puts 9 of 16 messages on one bank).
 * ``cqe_ready`` is 1.
 
 From the acknowledgment that completes a connection's head message to

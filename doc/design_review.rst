@@ -1,0 +1,197 @@
+Design review
+=============
+
+The design plan was reviewed by engineers who had no part in it and who
+were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets and sizes, and
+reported only the faults that they could show with a failing case. Every
+such fault is kept in the table below with its fix, which is now part of
+the plan and the interface specification, and with the test or run that
+covers it. Rows DR1 to DR7 come from the first plan and rows R2.1 to R2.5
+from the plan after those fixes. Rows N1 and N2 are races and bounds
+that the specification had to settle.
+
+In the last column ``test=NAME`` is a run of the top-level testbench
+with ``+test=NAME``, and the results of these runs are recorded in
+runs/. Flat timing and the partitions' sign-off have not been run yet,
+and the faults that they cover stay open until they pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With 32 lookup entries, a connection's head (MSN 100) is held up
+       for 40 cycles while single-packet MSNs 101 to 140 arrive and are
+       acknowledged. Each waited in the lookup, which filled with
+       messages that were no longer partly received, and the overflow
+       path cut the slice to one message every two cycles or less.
+     - high
+     - Waiting messages are kept in the 256 slot records and found by a
+       one-cycle compare of all records with the next head. The lookup
+       holds partly received messages only, and the overflow path is
+       gone.
+     - ``test=design_review`` (one and several delayed heads with 63
+       completed successors on one slice), ``test=workload``
+   * - DR2
+     - Head MSN 0 has two packets and packet 1 is late. MSNs 1 to 31
+       complete and wait in the lookup, MSN 32 evicts MSN 0, and packet 1
+       of MSN 0 then needs a refill while no entry can be freed.
+       ``desc_ready`` stays low for good.
+     - high
+     - With the DR1 fix every lookup entry is partly received, so an
+       entry can always be evicted.
+     - ``test=lookup`` (more partly received messages than entries,
+       refills of one slot back to back), deadlock check of the Murphi
+       slice pipeline model (``make model``)
+   * - DR3
+     - The acknowledgment of a single-packet head message reaches the
+       slice before the descriptor that opens its slot. The count was
+       compared only when forwarded and the record kept none. The
+       message never completed and its connection stopped. Acknowledgments
+       of writes sent before a core reset did the same.
+     - medium
+     - An acknowledgment for a slot that is not open sets the early
+       flag, and the slot asks for a second forward when it opens. The
+       interface forbids acknowledgments of writes sent before a core
+       reset.
+     - ``test=design_review`` (acknowledgment ahead of its descriptor
+       and in the same cycle), ``test=core_reset``
+   * - DR4
+     - Single-packet messages at full rate in slots 0, 4, 8 and so on
+       put every context write and read on ``u_ctx0``, one message every
+       two cycles. With random slots an in-order write queue lost a
+       quarter of its write cycles and never drained. The plan had
+       counted one bank access per message instead of two.
+     - medium
+     - Bank = ``slot[1:0] ^ slot[3:2] ^ slot[5:4] ^ slot[7:6]``, one
+       write queue per bank that writes whenever its bank is not read,
+       and a bypass from the queues to reads. The interface states the
+       slot allocation under which full rate holds.
+     - ``test=workload`` (random slots), ``test=design_review``
+       (contiguous, strided and one adversarial pattern, the last listed
+       with its measured rate)
+   * - DR5
+     - The slot records, running heads and lookup come to 8,000 to
+       12,000 flops. As SDFHx1 scan flops (0.3645 µm²) they need more
+       than the 2,800 µm² that a 96 x 88 µm core at 54% leaves after
+       its 1,756 µm² of macros.
+     - high
+     - The slice core is sized from its registers and the die from the
+       slices. Both are derived again from the first synthesis.
+     - First synthesis area report (runs/), utilization in the
+       floorplan check (``scripts/check_floorplan``)
+   * - DR6
+     - Four context banks of 42 µm and the 33.6 µm count RAM stacked
+       along the sequencer's east side need 201.6 µm of a 200 µm core
+       before halos, and they block M1 to M4 along the edge that carries
+       the 290 ``wack_*`` and ``cqe_*`` pins.
+     - high
+     - The banks form a column on the west side (MY), split at
+       mid-height for the slice ports. The count RAM sits near the east
+       edge with its pins facing west. The sequencer spans the die's
+       height.
+     - The sequencer's placed floorplan and the floorplan check (macro
+       legality, orientation, pin sides)
+   * - DR7
+     - From a slice's post register to the sequencer, 259 ps inside each
+       partition and 588 ps of top wiring make 1,106 ps. With the
+       launching partition clocked up to 100 ps late, the uncertainty
+       and OCV on the clock branches that are not common, the slack is
+       about −95 ps at SS.
+     - medium
+     - 20% of the period inside each partition (235 ps including the
+       uncertainty), at most 470 ps of top wiring, and 236 ps left for
+       skew and OCV. Hold budgets of −50 ps on each side cover the
+       100 ps of skew.
+     - Flat timing at SS and FF in both modes (not run yet), each
+       partition's sign-off against its budgets (not run yet)
+   * - R2.1
+     - A write of a message fails and its acknowledgment carries status
+       01. The forward carried the count only and the record kept no
+       status, and the entry reported success. The status of an early
+       acknowledgment was lost as well, because the second forward
+       carries status 00.
+     - high
+     - The status is forwarded with the count and kept as an OR in the
+       slot record, early forwards included. It is cleared at posting,
+       carried in the post request and reported in the entry's
+       ``status`` field.
+     - ``test=errors``, ``test=design_review`` (early acknowledgments
+       with a failed status)
+   * - R2.2
+     - A connection's head is MSN 10 and the descriptor of MSN 74
+       arrives. MSN 74 completes and waits under ``msn[5:0]`` = 10. When
+       MSN 9 posts, the compare for the next head matches MSN 74, which
+       posts before MSN 10.
+     - high
+     - A descriptor's MSN must be less than 64 ahead of the oldest
+       unposted message of its connection. The slice drops a descriptor
+       whose ``msn[7:0]`` is 64 to 255 ahead of the running head and
+       counts it in ``msn_range_errors``.
+     - ``test=errors`` (descriptors outside the range, a message 64
+       ahead of a delayed head)
+   * - R2.3
+     - The 12 µm channel between the slice rows holds about 250 M4 and
+       187 M6 tracks at full use. Between the slice columns it must
+       carry the east slices' descriptor buses and the west slices'
+       sequencer ports, 634 signals, and at the sequencer 708.
+     - high
+     - The middle channel becomes a 30 µm strip of top logic, sized from
+       the track count at 60% use.
+     - The top's placed floorplan and the floorplan check (not placed
+       yet)
+   * - R2.4
+     - ``rst_n`` falls shortly before a ``clk`` edge. Asserted
+       asynchronously into synchronous reset logic, it reaches some flops
+       of a partition at this edge and others a cycle later on an
+       untimed path. For that cycle ``desc_ready`` is still 1 while the
+       distributor's buffers are already cleared, and the descriptor
+       accepted then is lost.
+     - medium
+     - Both edges of each reset pass through ordinary two-flop
+       synchronizers without asynchronous clear. The synchronized reset
+       is timed as a normal path, and the synchronizer's cycles are part
+       of the minimum reset lengths.
+     - ``test=core_reset``, ``test=ring_reset``, ``test=both_resets``
+       (minimum lengths, alone and together, in every cycle of a ring
+       access), flat timing of the reset paths (not run yet)
+   * - R2.5
+     - MSN 5 completes ahead of its head, sets done bit 5 and later
+       posts. MSNs 6 to 67 then post in order and write no window bit.
+       With the head at 68, bit 5 stands for MSN 69, so a ring read shows
+       MSN 69 as done before it completes, and its own update finds the
+       bit set and counts a window error.
+     - medium
+     - Each connection counts its posts since the last window write (0
+       to 64). Every window write first clears that many positions below
+       the head, and ring reads mask them. A slot's pending window update
+       is cancelled when it posts.
+     - ``test=ring`` (window bits of messages ahead of their head),
+       ``window_errors`` read as 0 at the end of every run
+   * - N1
+     - A message completes in the cycle in which its connection's head
+       moves onto its MSN. Separately, one slot is refilled, evicted and
+       refilled again in consecutive cycles.
+     - note
+     - The outcome is specified under Ordering and races in the
+       interface specification. The message posts directly after the one
+       ahead of it, and the refill reads the bitmap that the eviction
+       wrote.
+     - Murphi messages and slice pipeline models (``make model``),
+       ``test=cases`` (model counterexamples and races), ``test=lookup``
+   * - N2
+     - The plan asked for a bound on how long a slice can hold an
+       accepted descriptor, so that the minimum acknowledgment delay in
+       the interface could be longer.
+     - note
+     - No bound is needed. The engine relies only on a write being
+       sent after its descriptor has transferred. An acknowledgment
+       that reaches its slice before the slot opens is held as early
+       and forwarded again.
+     - ``test=design_review`` (early acknowledgments), ``test=cases``
