@@ -1,0 +1,81 @@
+// Two-entry input skid buffer
+
+module cqe_seq_skid #(
+  parameter int WIDTH = 32
+) (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               test_mode,
+  input  logic               hold,
+  input  logic               in_valid,
+  output logic               in_ready,
+  input  logic [WIDTH-1:0]   in_data,
+  output logic               out_valid,
+  input  logic               out_ready,
+  output logic [WIDTH-1:0]   out_data,
+  output logic [1:0]         entry_valid,
+  output logic [2*WIDTH-1:0] entry_data
+);
+
+  logic             push;
+  logic             pop;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [1:0]       load;
+  logic [1:0]       unload;
+  logic [1:0]       occupied;
+  logic [1:0]       occupied_next;
+  logic [1:0]       entry_clock;
+  logic [WIDTH-1:0] entry [2];
+
+  assign push = in_valid && in_ready;
+  assign pop = out_valid && out_ready;
+
+  // Store into the free entry
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      load[i] = push && write_pointer == 1'(i);
+      unload[i] = pop && read_pointer == 1'(i);
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    cqe_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (load[i]),
+      .test_mode (test_mode),
+      .gated_clk (entry_clock[i])
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clock[i]) begin
+      stored <= in_data;
+    end
+
+    assign entry[i] = stored;
+    assign entry_data[WIDTH*i +: WIDTH] = stored;
+  end
+
+  // Track occupancy and order
+  assign occupied_next = (occupied & ~unload) | load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      occupied <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      occupied <= occupied_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
+      in_ready <= !hold && !(&occupied_next);
+    end
+  end
+
+  assign out_valid = occupied[read_pointer];
+  assign out_data = entry[read_pointer];
+  assign entry_valid = occupied;
+
+endmodule
