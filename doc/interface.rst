@@ -464,6 +464,12 @@ Where two requests can meet on one resource, the outcome is as follows.
        undefined.
    * - Repeated packet of a message
      - Ignored.
+   * - A second forward that arrives after its message has posted
+     - The message has already completed through a later acknowledgment,
+       and its entry is correct. The late forward then finds the slot
+       closed, and the slot's next message asks for one more forward
+       that changes nothing. If the slot has been opened again, the late
+       forward is ignored and counted in ``tag_errors``.
    * - Ring read of ``ack_count`` during an acknowledgment
      - The ring read takes the read port first, and the
        acknowledgment's update follows.

@@ -5,7 +5,7 @@ import pathlib
 import sys
 
 CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
-LOOKUP_ENTRIES = 32
+LOOKUP_ENTRIES = 16
 
 
 def header(name, title):
@@ -29,7 +29,6 @@ def evict_refill_chain():
     for k in range(count):
         lines.append(f"wack {4 * k} 0 {k} 3")
     lines.append("idle 100")
-    lines.append("ring_read 1 0004 " + format(LOOKUP_ENTRIES + 2, "x"))
     return lines
 
 

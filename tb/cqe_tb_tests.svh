@@ -1,0 +1,889 @@
+// Runs
+
+  // Sustained single-packet workload and its throughput
+  task automatic test_workload();
+    longint window;
+    longint warmup;
+    longint desc_rate;
+    longint cqe_rate;
+    longint mean_latency;
+    window = 3072;
+    warmup = 512;
+    void'($value$plusargs("window=%d", window));
+    start_core();
+    ports_plain();
+    gen_plain();
+    set_pools(64, 5);
+    configure_conns(2);
+
+    phase("workload: one single-packet descriptor a cycle, contiguous slots, four slices");
+    ack_shuffle = 1;
+    gen_on = 1;
+    wait_cycles(int'(warmup));
+
+    measure_rates(window, desc_rate, cqe_rate, mean_latency);
+    $display("FIGURE desc_per_kcycle %0d", desc_rate);
+    $display("FIGURE cqe_per_kcycle %0d", cqe_rate);
+    $display("FIGURE workload_mean_latency_cycles %0d", mean_latency);
+    check_traffic_counters();
+  endtask
+
+  // Acknowledgment to entry latency of head messages without contention
+  task automatic test_latency();
+    longint worst;
+    longint best;
+    int     sizes[4];
+    sizes = '{1, 2, 7, 64};
+    worst = 0;
+    best = 1000000;
+    start_core();
+    ports_plain();
+    gen_plain();
+    set_pools(4, 9);
+    configure_conns(2);
+    phase("latency: head messages completed by their last acknowledgment");
+    for (int i = 0; i < 24; i++) begin
+      int slice;
+      int conn;
+      int key;
+      int packets;
+      int acks;
+      int remaining;
+      longint latency;
+      /* verilator unroll_disable */
+      slice = i % 4;
+      conn = conn_pool[slice][(i / 4) % conn_pool[slice].size()];
+      packets = sizes[(i / 4) % 4];
+      key = new_message(10'(conn), free_slot(slice), packets, i % 3);
+      push_packets(key, 0);
+      wait_queues_empty();
+      wait_cycles(20);
+
+      // Split the acknowledgments and send the last one alone
+      acks = 1 + (i % 3);
+      if (acks > packets) acks = packets;
+      remaining = packets;
+      for (int a = 0; a < acks - 1; a++) begin
+        int count;
+        /* verilator unroll_disable */
+        count = rand_range(1, remaining - (acks - 1 - a));
+        push_ack(key, count, 2'b00);
+        remaining -= count;
+      end
+      wait_queues_empty();
+      wait_cycles(10);
+      push_ack(key, remaining, 2'(i % 4 == 3 ? 1 : 0));
+      wait_posted(key, 2000);
+      latency = entry_valid_cycle[key] - model.slot_last_ack_cycle[key];
+      if (latency > worst) worst = latency;
+      if (latency < best) best = latency;
+      wait_cycles(5);
+    end
+    phase($sformatf("head latency %0d to %0d cycles", best, worst));
+    $display("FIGURE head_latency_max_cycles %0d", worst);
+    $display("FIGURE head_latency_min_cycles %0d", best);
+    drain(1, 5000);
+    check_traffic_counters();
+  endtask
+
+  // Multi-packet messages in every packet order, split acknowledgments
+  task automatic test_multipacket();
+    string names[4];
+    names = '{"forward", "reverse", "random", "mixed"};
+    start_core();
+    ports_plain();
+    gen_plain();
+    set_pools(8, 3);
+    configure_conns(2);
+    ack_latency_min = 1;
+    ack_latency_max = 150;
+    ack_split_pct = 60;
+    ack_status_pct = 3;
+    gen_packets_min = 1;
+    gen_packets_max = 64;
+    gen_active_max = 6;
+    gen_slot_mode = 2;
+    gen_slice_mode = 1;
+    for (int order = 0; order < 4; order++) begin
+      /* verilator unroll_disable */
+      phase($sformatf("multi-packet messages, %s packet order", names[order]));
+      gen_order = order;
+      gen_budget = 16;
+      gen_on = 1;
+      while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
+      if (order == 1) begin
+        drain(1, 20000);
+        check_ack_rows(rand_range(0, 126), 2);
+      end
+    end
+    drain(1, 20000);
+    check_traffic_counters();
+  endtask
+
+  // Gaps on both inputs and backpressure on the completion port
+  task automatic test_backpressure();
+    start_core();
+    ports_plain();
+    gen_plain();
+    set_pools(16, 7);
+    configure_conns(2);
+    phase("backpressure: random input gaps, random and long cqe_ready low");
+    desc_gap_pct = 30;
+    wack_gap_pct = 30;
+    cqe_ready_pct = 50;
+    cqe_low_pct = 2;
+    cqe_low_min = 200;
+    cqe_low_max = 2500;
+    ack_latency_min = 1;
+    ack_latency_max = 100;
+    ack_split_pct = 50;
+    ack_status_pct = 2;
+    gen_packets_min = 1;
+    gen_packets_max = 8;
+    gen_active_max = 4;
+    gen_order = 3;
+    gen_slot_mode = 2;
+    gen_slice_mode = 1;
+    gen_on = 1;
+    wait_cycles(2000);
+    drain(1, 30000);
+
+    phase("cqe_ready held low for 1200 cycles under full-rate input");
+    ports_plain();
+    cqe_ready_forced = 1;
+    cqe_ready_value = 0;
+    gen_packets_max = 1;
+    gen_active_max = 1;
+    gen_slice_mode = 0;
+    gen_slot_mode = 0;
+    measured_desc_offers = 0;
+    measured_desc_stalls = 0;
+    measured_wack_offers = 0;
+    measured_wack_stalls = 0;
+    measure_stalls = 1;
+    gen_on = 1;
+    wait_cycles(1200);
+    measure_stalls = 0;
+    gen_on = 0;
+    $display("FIGURE cqe_low_desc_stall_pct %0d",
+             measured_desc_offers > 0 ? measured_desc_stalls * 100 / measured_desc_offers : 0);
+    $display("FIGURE cqe_low_wack_stall_pct %0d",
+             measured_wack_offers > 0 ? measured_wack_stalls * 100 / measured_wack_offers : 0);
+    if (measured_desc_stalls * 100 > measured_desc_offers)
+      fail($sformatf("descriptor port stalled %0d of %0d cycles while cqe_ready was low", measured_desc_stalls,
+                     measured_desc_offers));
+    if (measured_wack_stalls * 20 > measured_wack_offers)
+      fail($sformatf("acknowledgment port stalled %0d of %0d cycles while cqe_ready was low", measured_wack_stalls,
+                     measured_wack_offers));
+    cqe_ready_forced = 0;
+    drain(1, 30000);
+    check_traffic_counters();
+  endtask
+
+  // More partly received messages on a slice than its lookup has entries
+  task automatic test_lookup();
+    int keys[$];
+    start_core();
+    ports_plain();
+    gen_plain();
+    read_lookup_entries();
+    set_pools(16, 1);
+    phase($sformatf("lookup: %0d entries; %0d messages of 32 packets in turn on slice 0", lookup_entries,
+                    lookup_entries + 1));
+    ack_split_pct = 50;
+    for (int m = 0; m <= lookup_entries; m++) begin
+      int conn;
+      /* verilator unroll_disable */
+      conn = conn_pool[0][m % conn_pool[0].size()];
+      keys.push_back(new_message(10'(conn), m, 32, 0));
+    end
+
+    // Each packet misses the lookup, so every eviction is followed by the refill of that slot
+    for (int p = 0; p < 32; p++) begin
+      /* verilator unroll_disable */
+      foreach (keys[m]) queue_packet(keys[m], p, 1);
+      while (desc_fifo.size() > 64) @(posedge clk);
+    end
+    for (int m = 0; m <= lookup_entries; m++) gen_order_queue[keys[m]].delete();
+    drain(1, 40000);
+    check_evictions();
+
+    phase("lookup: random packets of twice as many messages on slices 0 and 2");
+    ack_latency_min = 5;
+    ack_latency_max = 200;
+    gen_packets_min = 8;
+    gen_packets_max = 40;
+    gen_active_max = 2 * lookup_entries;
+    gen_order = 2;
+    gen_slot_mode = 2;
+    gen_slice_mode = 2;
+    gen_slice = 0;
+    gen_budget = lookup_entries + 8;
+    gen_on = 1;
+    while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
+    gen_slice = 2;
+    gen_budget = lookup_entries + 8;
+    gen_active_max = 2 * lookup_entries;
+    while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
+    drain(1, 40000);
+    check_evictions();
+    check_traffic_counters();
+  endtask
+
+  // Delayed heads with complete successors, early acknowledgments, slot patterns
+  task automatic test_design_review();
+    start_core();
+    ports_plain();
+    gen_plain();
+    set_pools(16, 13);
+    configure_conns(2);
+    dr1_chains(1, 1);
+    dr1_chains(2, 2);
+    dr3_early();
+    dr4_patterns();
+    drain(1, 20000);
+    check_traffic_counters();
+  endtask
+
+  // Delayed head message with 63 complete successors on each of some connections of a slice
+  task automatic dr1_chains(input int slice, input int conns);
+    int heads[$];
+    int lasts[$];
+    int firsts[$];
+    longint fill_start;
+    longint fill_end;
+    longint first_entry;
+    longint last_entry;
+    longint rate;
+    phase($sformatf("DR1: %0d connections of slice %0d with a delayed head and 63 successors", conns, slice));
+    for (int c = 0; c < conns; c++) begin
+      int conn;
+      /* verilator unroll_disable */
+      conn = conn_pool[slice][c];
+      for (int m = 0; m < 64; m++) begin
+        int key;
+        /* verilator unroll_disable */
+        key = new_message(10'(conn), c * 64 + m, 1, 0);
+        push_packets(key, m != 0);
+        if (m == 0) heads.push_back(key);
+        if (m == 63) lasts.push_back(key);
+      end
+    end
+    fill_start = desc_transfers;
+    wait_queues_empty();
+    foreach (lasts[c]) wait_complete(lasts[c], 2000);
+    wait_cycles(300);
+    check_window(int'(gen_conn[heads[0]]));
+
+    // Release every head in consecutive cycles
+    foreach (heads[c]) push_ack(heads[c], 1, 2'b00);
+    foreach (lasts[c]) wait_posted(lasts[c], 5000);
+    first_entry = entry_cycle[heads[0]];
+    last_entry = 0;
+    foreach (heads[c]) if (entry_cycle[heads[c]] < first_entry) first_entry = entry_cycle[heads[c]];
+    foreach (lasts[c]) if (entry_cycle[lasts[c]] > last_entry) last_entry = entry_cycle[lasts[c]];
+    rate = per_kcycle(64 * conns, last_entry - first_entry + 1);
+    phase($sformatf("DR1: %0d entries in %0d cycles", 64 * conns, last_entry - first_entry + 1));
+    $display("FIGURE dr1_chain%0d_cqe_per_kcycle %0d", conns, rate);
+    if (rate < 900) fail($sformatf("waiting chain posted at %0d entries per 1000 cycles", rate));
+    check_window(int'(gen_conn[heads[0]]));
+  endtask
+
+  // Acknowledgments ahead of, with and right after their descriptors
+  task automatic dr3_early();
+    int ahead_cycles[6];
+    ahead_cycles = '{40, 8, 2, 1, 0, -1};
+    phase("DR3: early acknowledgments");
+    for (int v = 0; v < 6; v++) begin
+      /* verilator unroll_disable */
+      for (int packets = 1; packets <= 3; packets += 2) begin
+        int slice;
+        int conn;
+        int key;
+        logic [1:0] status;
+        /* verilator unroll_disable */
+        slice = (v + packets) % 4;
+        conn = conn_pool[slice][v % 4];
+        key = new_message(10'(conn), free_slot(slice), packets, 0);
+        status = 2'(v % 3);
+        wait_queues_empty();
+        wait_cycles(4);
+        if (ahead_cycles[v] > 0) begin
+          push_ack(key, packets, status);
+          wait_queues_empty();
+          wait_cycles(ahead_cycles[v] - 1);
+          push_packets(key, 0);
+        end else if (ahead_cycles[v] == 0) begin
+          push_ack(key, packets, status);
+          push_packets(key, 0);
+        end else begin
+          desc_entry_t item;
+          for (int p = 0; p < packets; p++) begin
+            /* verilator unroll_disable */
+            item.data = packet_data(key, p);
+            item.want_ack = 0;
+            item.ack_now_count = 1;
+            item.ack_now_status = p == 0 ? status : 2'b00;
+            desc_fifo.push_back(item);
+          end
+          gen_order_queue[key].delete();
+        end
+        wait_posted(key, 3000);
+      end
+    end
+
+    // Partial acknowledgment before the first descriptor, the rest after the last
+    begin
+      int key;
+      key = new_message(10'(conn_pool[3][0]), free_slot(3), 3, 1);
+      push_ack(key, 1, 2'b10);
+      wait_queues_empty();
+      wait_cycles(20);
+      push_packets(key, 0);
+      wait_queues_empty();
+      push_ack(key, 2, 2'b00);
+      wait_posted(key, 3000);
+    end
+  endtask
+
+  // Slot allocations at full rate; the workload runs the contiguous one
+  task automatic dr4_patterns();
+    string  name;
+    longint desc_rate;
+    longint cqe_rate;
+    longint mean_latency;
+    set_pools(32, 17);
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      /* verilator unroll_disable */
+      gen_plain();
+      case (pattern)
+        0, 1: begin
+          gen_slot_mode = 1;
+          gen_stride = pattern == 0 ? 3 : 2;
+          name = $sformatf("stride%0d", gen_stride);
+        end
+        2: begin
+          gen_slot_mode = 2;
+          name = "random";
+        end
+        default: begin
+          gen_slot_mode = 3;
+          name = "adversarial";
+        end
+      endcase
+      phase($sformatf("DR4: %s slots at full rate", name));
+      ack_shuffle = 1;
+      gen_on = 1;
+      wait_cycles(200);
+      measure_rates(512, desc_rate, cqe_rate, mean_latency);
+      ack_shuffle = 0;
+      $display("FIGURE %s_cqe_per_kcycle %0d", name, cqe_rate);
+      phase($sformatf("DR4: %s slots, %0d descriptors and %0d entries per 1000 cycles", name, desc_rate, cqe_rate));
+      if (pattern < 2 && (desc_rate < 990 || cqe_rate < 990))
+        fail($sformatf("%s slots ran at %0d descriptors and %0d entries per 1000 cycles", name, desc_rate, cqe_rate));
+      drain(1, 20000);
+    end
+  endtask
+
+  // Ring accesses in the background, tolerant of resets
+  bit ring_background_on;
+
+  initial ring_background_on = 0;
+
+  task automatic ring_background();
+    while (ring_background_on) begin
+      int          node;
+      bit          answered;
+      logic [87:0] response;
+      logic [1:0]  status;
+      node = int'(rand32() % 6);
+      ring_access(node, 0, 16'h0000, 64'd0, answered, response);
+      if (answered) begin
+        status = ring_check_header(node, 0, 16'h0000, response);
+        if (status == 2'b00 && response[63:0] != identity_of(node, lookup_entries))
+          fail($sformatf("ring: identity of node %0d reads %h", node, response[63:0]));
+        if (status == 2'b10) fail($sformatf("ring: identity of node %0d answered status 10", node));
+      end
+      wait_ring_cycles(rand_range(0, 20));
+    end
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    start_core();
+    read_lookup_entries();
+    ports_plain();
+    gen_plain();
+    set_pools(16, 21);
+    ack_latency_min = 1;
+    ack_latency_max = 80;
+    ack_split_pct = 40;
+    gen_packets_max = 16;
+    gen_active_max = 4;
+    gen_order = 3;
+    gen_slot_mode = 2;
+    gen_slice_mode = 1;
+    desc_gap_pct = 10;
+    cqe_ready_pct = 80;
+    ring_background_on = 1;
+    fork
+      ring_background();
+    join_none
+    for (int iteration = 0; iteration < 2; iteration++) begin
+      int conn;
+      int key;
+      /* verilator unroll_disable */
+      gen_on = 1;
+      wait_cycles(rand_range(300, 700));
+      phase($sformatf("core reset of 32 cycles in mid-traffic (%0d)", iteration));
+      core_reset_start(32);
+      core_reset_wait_flushed();
+      gen_on = 0;
+
+      // Offer a head descriptor and its acknowledgment in the first cycle after the reset
+      conn = conn_pool[iteration][0];
+      key = new_message(10'(conn), free_slot(iteration), 1, 0);
+      push_packets(key, 0);
+      push_ack(key, 1, 2'(iteration));
+      core_reset_wait_released();
+      wait_cycles(1);
+      if (!desc_valid || !wack_valid) fail("offers of the first cycle after reset were not presented");
+      wait_ready();
+      wait_posted(key, 2000);
+      phase("first descriptor and acknowledgment after reset completed");
+    end
+    gen_on = 1;
+    wait_cycles(600);
+    drain(1, 20000);
+    ring_background_on = 0;
+    wait_ring_cycles(200);
+    check_traffic_counters();
+
+    phase("long core reset: every node answers status 01");
+    core_reset_start(1100);
+    core_reset_wait_flushed();
+    wait_cycles(20);
+    for (int node = 0; node < 6; node++) begin
+      logic [63:0] data;
+      /* verilator unroll_disable */
+      ring_read(node, 16'h0000, 2'b01, 64'd0, 64'hffff_ffff_ffff_ffff, data);
+    end
+    if (!core_in_reset) fail("long core reset ended before the ring reads");
+    core_reset_wait_released();
+    wait_ready();
+    for (int node = 0; node < 6; node += 5) begin
+      logic [63:0] data;
+      ring_read(node, 16'h0000, 2'b00, identity_of(node, lookup_entries), 64'hffff_ffff_ffff_ffff, data);
+    end
+    gen_on = 1;
+    wait_cycles(600);
+    drain(1, 20000);
+    check_traffic_counters();
+  endtask
+
+  // Ring reset alone, swept across an access
+  task automatic test_ring_reset();
+    int spare_conn;
+    int sweep;
+    start_core();
+    read_lookup_entries();
+    ports_plain();
+    gen_plain();
+    spare_conn = 4 * 200 + 1;
+    conn_reserved[spare_conn] = 1;
+    set_pools(16, 3);
+    ack_latency_min = 1;
+    ack_latency_max = 80;
+    ack_split_pct = 40;
+    ack_status_pct = 2;
+    gen_packets_max = 8;
+    gen_active_max = 4;
+    gen_order = 3;
+    gen_slot_mode = 2;
+    gen_slice_mode = 1;
+    gen_on = 1;
+    wait_cycles(200);
+
+    // Time the longest access, to the node that is last on the ring
+    begin
+      logic [63:0] data;
+      ring_read(5, 16'h0000, 2'b00, identity_of(5, lookup_entries), 64'hffff_ffff_ffff_ffff, data);
+      sweep = ring_last_duration;
+      $display("FIGURE ring_read_node5_ring_cycles %0d", ring_last_duration);
+    end
+    for (int offset = 0; offset < sweep; offset++) begin
+      int          node;
+      bit          write;
+      bit          answered;
+      logic [87:0] response;
+      logic [63:0] data;
+      /* verilator unroll_disable */
+      node = offset % 6;
+      write = offset % 4 == 2;
+      if (write) node = spare_conn % 4 + 1;
+      if (offset % 8 == 0) phase($sformatf("ring reset of 8 cycles, %0d to %0d cycles into an access", offset,
+                                           offset + 7));
+      fork
+        ring_access(node, write, write ? 16'h1000 + 16'(spare_conn / 4) : 16'h0000, 64'(rand32()), answered,
+                    response);
+        begin
+          while (!ring_sending) @(posedge ring_clk);
+          while (ring_cycle < ring_send_cycle + offset) @(posedge ring_clk);
+          ring_reset(8);
+        end
+      join
+      if (answered) void'(ring_check_header(node, write, 16'h0000, response));
+
+      // Check on some offsets that the ring works again; a write works on the others
+      if (!write && offset % 4 == 0)
+        ring_read((node + 1) % 6, 16'h0000, 2'b00, identity_of((node + 1) % 6, lookup_entries),
+                  64'hffff_ffff_ffff_ffff, data);
+      if (write) begin
+        write_conn_state(spare_conn, 12'(offset), 4'(offset), 8'(offset));
+      end
+    end
+    drain(1, 20000);
+    check_traffic_counters();
+  endtask
+
+  // Both resets at their minimum lengths from random states
+  task automatic test_both_resets();
+    start_core();
+    read_lookup_entries();
+    ports_plain();
+    gen_plain();
+    set_pools(16, 29);
+    ack_latency_min = 1;
+    ack_latency_max = 80;
+    ack_split_pct = 40;
+    ack_status_pct = 2;
+    gen_packets_max = 12;
+    gen_active_max = 4;
+    gen_order = 3;
+    gen_slot_mode = 2;
+    gen_slice_mode = 1;
+    desc_gap_pct = 10;
+    wack_gap_pct = 10;
+    cqe_ready_pct = 70;
+    ring_background_on = 1;
+    fork
+      ring_background();
+    join_none
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      int kind;
+      int skew;
+      /* verilator unroll_disable */
+      kind = iteration < 2 ? iteration : 2;
+      gen_on = 1;
+      wait_cycles(rand_range(100, 300));
+      skew = rand_range(-40, 40);
+      phase($sformatf("%s reset at minimum length (skew %0d cycles)",
+                      kind == 0 ? "core" : kind == 1 ? "ring" : "core and ring", skew));
+      if (kind == 0) begin
+        core_reset(32);
+      end else if (kind == 1) begin
+        ring_reset(8);
+      end else begin
+        fork
+          begin
+            if (skew > 0) wait_cycles(skew);
+            core_reset(32);
+          end
+          begin
+            if (skew < 0) wait_cycles(-skew);
+            ring_reset(8);
+          end
+        join
+      end
+      gen_on = 1;
+      wait_cycles(100);
+    end
+    ring_background_on = 0;
+    wait_ring_cycles(200);
+    phase("fresh traffic after the last reset");
+    core_reset(32);
+    ports_plain();
+    gen_on = 1;
+    wait_cycles(800);
+    drain(1, 20000);
+    check_traffic_counters();
+    for (int node = 0; node < 6; node += 5) begin
+      logic [63:0] data;
+      ring_read(node, 16'h0000, 2'b00, identity_of(node, lookup_entries), 64'hffff_ffff_ffff_ffff, data);
+    end
+  endtask
+
+  // Every register of every node
+  task automatic test_ring();
+    logic [63:0] data;
+    logic [63:0] full;
+    int          conns[2];
+    full = 64'hffff_ffff_ffff_ffff;
+    start_core();
+    ports_plain();
+    gen_plain();
+    phase("ring: identities");
+    read_lookup_entries();
+    check_identities();
+
+    phase("ring: connection state, head after a write");
+    conns = '{0, 255};
+    for (int slice = 0; slice < 4; slice += 3) begin
+      int local_conn;
+      int conn;
+      /* verilator unroll_disable */
+      local_conn = conns[slice % 2];
+      conn = local_conn * 4 + slice;
+      write_conn_state(conn, 12'(rand32()), 4'(rand32()), 8'(rand32()));
+      ring_read(slice + 1, 16'h1000 + 16'(local_conn), 2'b00, model.conn_state_value(slice, local_conn),
+                64'hffff_ffff_00ff_ffff, data);
+      ring_read(slice + 1, 16'h3000 + 16'(local_conn), 2'b00, 64'(model.head[conn]), full, data);
+      if (slice == 3) ring_read(slice + 1, 16'h2000 + 16'(local_conn), 2'b00, 64'd0, full, data);
+    end
+
+    phase("ring: window bits of messages ahead of their head");
+    begin
+      int conn;
+      int keys[$];
+      conn = 4 * 77 + 2;
+      write_conn_state(conn, 12'h5a5, 4'h9, 8'hf6);
+      for (int m = 0; m < 21; m++) begin
+        int key;
+        bit held;
+        /* verilator unroll_disable */
+        held = m == 0 || m == 7 || m == 15;
+        key = new_message(10'(conn), 100 + m, 1 + m % 3, m % 3);
+        push_packets(key, !held);
+        keys.push_back(key);
+      end
+      wait_queues_empty();
+      wait_cycles(200);
+      check_window(conn);
+      push_ack(keys[0], gen_packets[keys[0]], 2'b00);
+      wait_posted(keys[6], 2000);
+      wait_cycles(200);
+      check_window(conn);
+      push_ack(keys[7], gen_packets[keys[7]], 2'b01);
+      push_ack(keys[15], gen_packets[keys[15]], 2'b00);
+      wait_posted(keys[20], 2000);
+      wait_cycles(100);
+      check_window(conn);
+    end
+
+    phase("ring: traffic, then every counter, cleared by writes");
+    set_pools(8, 41);
+    gen_packets_max = 8;
+    gen_active_max = 3;
+    gen_order = 3;
+    gen_slot_mode = 2;
+    gen_slice_mode = 1;
+    ack_split_pct = 50;
+    gen_budget = 60;
+    gen_on = 1;
+    while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
+    drain(1, 20000);
+    clear_counters();
+
+    phase("ring: last count RAM row");
+    check_ack_rows(127, 1);
+
+    phase("ring: addresses that are not listed");
+    ring_read(0, 16'h0003, 2'b10, 64'd0, full, data);
+    ring_read(1, 16'h0005, 2'b10, 64'd0, full, data);
+    ring_read(2, 16'h1100, 2'b10, 64'd0, full, data);
+    ring_read(5, 16'h1080, 2'b10, 64'd0, full, data);
+    ring_write(3, 16'h5000, 64'd1, 2'b10);
+
+    phase("ring: writes to read-only registers");
+    ring_write(2, 16'h0000, 64'hffff, 2'b10);
+    ring_write(3, 16'h2000 + 16'd77, 64'hffff_ffff_ffff_ffff, 2'b10);
+    ring_write(3, 16'h3000 + 16'd77, 64'h12, 2'b10);
+    ring_write(5, 16'h1000 + 16'd5, 64'hffff_ffff_ffff_ffff, 2'b10);
+    ring_read(2, 16'h0000, 2'b00, identity_of(2, lookup_entries), full, data);
+    check_window(4 * 77 + 2);
+    check_ack_rows(5, 1);
+
+    phase("ring: frames that no node takes come back unchanged");
+    for (int node = 6; node < 8; node++) begin
+      bit          answered;
+      logic [87:0] response;
+      /* verilator unroll_disable */
+      ring_access(node, node == 7, 16'h1234, 64'h0123_4567_89ab_cdef, answered, response);
+      if (!answered || response != {1'b1, 1'b0, 3'(node), node == 7, 2'b00, 16'h1234, 64'h0123_4567_89ab_cdef})
+        fail($sformatf("ring: frame to node %0d came back as %h", node, response));
+    end
+    check_cleared_counters();
+  endtask
+
+  // Error and rule cases
+  task automatic test_errors();
+    logic [63:0] data;
+    int          tag_slots[4];
+    start_core();
+    read_lookup_entries();
+    ports_plain();
+    gen_plain();
+    set_pools(8, 33);
+    configure_conns(2);
+
+    phase("errors: failed writes reported in the entry status");
+    ack_split_pct = 70;
+    ack_status_pct = 25;
+    ack_latency_min = 1;
+    ack_latency_max = 120;
+    gen_packets_max = 12;
+    gen_active_max = 4;
+    gen_order = 3;
+    gen_slot_mode = 2;
+    gen_slice_mode = 1;
+    gen_budget = 40;
+    gen_on = 1;
+    while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
+    drain(1, 20000);
+
+    phase("errors: repeated packets are ignored");
+    ack_status_pct = 0;
+    gen_packets_min = 2;
+    gen_packets_max = 24;
+    gen_repeat_pct = 25;
+    gen_budget = 30;
+    gen_on = 1;
+    while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
+    drain(1, 20000);
+    if (model.repeated_packets == 0) fail("no repeated packet was sent");
+    gen_repeat_pct = 0;
+    gen_packets_min = 1;
+
+    phase("errors: descriptors outside the MSN range are dropped");
+    for (int i = 0; i < 6; i++) begin
+      int          slice;
+      int          conn;
+      int          slot;
+      int          ahead[3];
+      desc_entry_t item;
+      /* verilator unroll_disable */
+      ahead = '{64, 128, 255};
+      slice = i % 4;
+      conn = conn_pool[slice][1];
+      slot = free_slot(slice);
+      item.data = desc_pack(10'(conn), next_msn[conn] + 16'(ahead[i % 3]), 8'(slot), 6'd0, 6'd0, 4'h1, 20'h10,
+                            32'h0);
+      item.want_ack = 0;
+      item.ack_now_count = 0;
+      item.ack_now_status = 2'b00;
+      desc_fifo.push_back(item);
+      wait_queues_empty();
+      wait_cycles(30);
+      if (model.slot_open[slice * 256 + slot]) fail("model opened a dropped descriptor");
+
+      // The slot then serves an ordinary message
+      begin
+        int key;
+        key = new_message(10'(conn), slot, 1 + i, 2);
+        push_packets(key, 1);
+        wait_posted(key, 3000);
+      end
+    end
+
+    phase("errors: a message 64 ahead of a delayed head is dropped and nothing posts out of order");
+    begin
+      int conn;
+      int keys[$];
+      int dropped_slot;
+      desc_entry_t item;
+      conn = conn_pool[1][2];
+      for (int m = 0; m < 64; m++) begin
+        int key;
+        /* verilator unroll_disable */
+        key = new_message(10'(conn), m, 1, 0);
+        push_packets(key, m != 0);
+        keys.push_back(key);
+      end
+      wait_queues_empty();
+      wait_complete(keys[63], 2000);
+      dropped_slot = 64;
+      item.data = desc_pack(10'(conn), next_msn[conn], 8'(dropped_slot), 6'd0, 6'd0, 4'h2, 20'h20, 32'h5);
+      item.want_ack = 0;
+      item.ack_now_count = 0;
+      item.ack_now_status = 2'b00;
+      desc_fifo.push_back(item);
+      wait_queues_empty();
+      wait_cycles(40);
+      push_ack(keys[0], 1, 2'b00);
+      wait_posted(keys[63], 3000);
+      begin
+        int key;
+        key = new_message(10'(conn), dropped_slot, 1, 0);
+        push_packets(key, 1);
+        wait_posted(key, 3000);
+      end
+    end
+
+    phase("errors: acknowledgments with a tag that does not match");
+    for (int i = 0; i < 4; i++) begin
+      int          slice;
+      int          conn;
+      int          key;
+      logic [9:0]  other;
+      /* verilator unroll_disable */
+      slice = i;
+      conn = conn_pool[slice][3];
+      other = 10'(conn ^ (4 << (i + 1)));
+      key = new_message(10'(conn), free_slot(slice), 2, 0);
+      tag_slots[i] = key % 256;
+      queue_packet(key, 0, 0);
+      wait_queues_empty();
+      wait_cycles(40);
+
+      // Four acknowledgments of 64 leave the slot's count where it was
+      for (int a = 0; a < 4; a++) begin
+        /* verilator unroll_disable */
+        wack_queue.push_back(wack_pack(other, gen_msn[key][5:0], 8'(key % 256), 64, a == 1 ? 2'b01 : 2'b00));
+        wack_queue.push_back(wack_pack(10'(conn), gen_msn[key][5:0] ^ 6'd9, 8'(key % 256), 64,
+                                       a == 2 ? 2'b10 : 2'b00));
+      end
+      wait_queues_empty();
+      wait_cycles(20);
+      queue_packet(key, 1, 0);
+      wait_queues_empty();
+      push_ack(key, 2, 2'b00);
+      gen_order_queue[key].delete();
+      wait_posted(key, 3000);
+    end
+    drain(1, 20000);
+    for (int slice = 0; slice < 4; slice++) check_ack_rows(slice * 32 + tag_slots[slice] / 8, 1);
+    check_error_counters();
+    check_traffic_counters();
+  endtask
+
+  // Run selection and watchdog
+  initial begin
+    longint watchdog_us;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = 50;
+    fork
+      begin
+        #(watchdog_us * 1us);
+        fail($sformatf("watchdog: run not finished after %0d us of simulated time", watchdog_us));
+        finish_run();
+      end
+    join_none
+    @(posedge clk);
+    $display("PHASE [%0d] test %s, clk period %0.3f ns, ring_clk period 5.000 ns", cycle, test_name, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "multipacket": test_multipacket();
+      "backpressure": test_backpressure();
+      "lookup": test_lookup();
+      "design_review": test_design_review();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      "ring": test_ring();
+      "errors": test_errors();
+      "cases": test_cases();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
