@@ -57,9 +57,10 @@ domain must run while its reset is asserted.
      - 32 ``clk`` cycles
      - All core logic: distributor buffers, lookups, slot records,
        running heads, count and context pipelines, output FIFO, and the
-       core side of every ring node. Memories keep their content, but
-       the count RAM and the connection state are swept to zero after
-       release.
+       core side of every ring node. The count RAM, the connection state
+       and the reorder windows are swept to zero after release. The
+       fragment and context memories keep stale content, which is never
+       read before it is written again.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - The ring side of every ring node: frame buffers, the request
@@ -191,7 +192,10 @@ ready interface with the same rules as the descriptor port.
 The acknowledgments of one message must add up to exactly its packet
 count. An acknowledgment whose ``conn`` and ``msn`` do not match an open
 slot's message is ignored by the slice and counted in its
-``tag_errors`` register. ``wack_ready`` is 0 during reset and during the
+``tag_errors`` register. It is still added to the slot's count in the
+sequencer, so the slot's later messages complete at the wrong count
+until the count has wrapped back: such an acknowledgment breaks the
+port's rules, and the counter only reports it. ``wack_ready`` is 0 during reset and during the
 count RAM sweep. It can also fall for a cycle when the count RAM serves
 an early acknowledgment's second forward or a ring read.
 
@@ -300,7 +304,8 @@ byte is 0x00. A frame is 11 bytes long, sent on consecutive cycles:
 A node that receives a request with its own number takes the whole frame
 off the ring (it forwards idle bytes in its place), performs the access
 in the core domain, and then sends the response frame. Every other frame
-passes unchanged, and responses are never taken. The ring master keeps
+passes unchanged, and responses are never taken. A response carries the
+request's node, write bit and address. The ring master keeps
 one request outstanding: it sends the next request only after the
 response to the last one has come back. A byte with bit 7 set that
 arrives while a node is idle starts a frame; bytes inside a frame are

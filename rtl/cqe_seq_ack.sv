@@ -314,8 +314,9 @@ module cqe_seq_ack (
     count_write = write_valid;
     count_write_row = write_row;
     count_write_data = {8{write_value}};
-    count_write_mask = 64'd0;
-    count_write_mask[8*write_lane +: 8] = 8'hff;
+    for (int j = 0; j < 8; j++) begin
+      count_write_mask[8*j +: 8] = (write_lane == 3'(j)) ? 8'hff : 8'h00;
+    end
     if (sweeping) begin
       count_write = 1'b1;
       count_write_row = sweep_row;

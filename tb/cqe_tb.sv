@@ -8,6 +8,7 @@ module cqe_tb;
   real     period_ns;
   realtime clk_half;
   realtime ring_half;
+  realtime drive_delay;
   logic    clk;
   logic    ring_clk;
 
@@ -16,6 +17,10 @@ module cqe_tb;
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
     clk_half = period_ns * 1ns / 2.0;
+
+    // Drive the core inputs a quarter period after the edge, as a real sender would, so that
+    // registers behind clock gates never race the bench in a zero-delay netlist.
+    drive_delay = clk_half / 2.0;
     forever begin
       #(clk_half);
       clk = ~clk;

@@ -357,14 +357,14 @@
 
     // Sequence the core reset
     if (core_reset_request > 0 && !core_in_reset) begin
-      rst_n <= 1'b0;
+      rst_n <= #(drive_delay) 1'b0;
       core_in_reset = 1;
       core_reset_left = core_reset_request;
       core_reset_request = 0;
       core_fall_cycle = cycle + 1;
       core_flushed = 0;
     end else if (core_in_reset && cycle == core_fall_cycle + core_reset_left - 1) begin
-      rst_n <= 1'b1;
+      rst_n <= #(drive_delay) 1'b1;
       release_now = 1;
     end
 
@@ -472,40 +472,40 @@
 
     // Drive the descriptor port
     if (core_in_reset && !release_now) begin
-      desc_valid <= 1'b0;
+      desc_valid <= #(drive_delay) 1'b0;
     end else if (desc_valid && !desc_ready) begin
-      desc_valid <= 1'b1;
+      desc_valid <= #(drive_delay) 1'b1;
     end else if (desc_fifo.size() > 0 && !chance(desc_gap_pct)) begin
       desc_offer = desc_fifo.pop_front();
-      desc_valid <= 1'b1;
-      desc_data <= desc_offer.data;
+      desc_valid <= #(drive_delay) 1'b1;
+      desc_data <= #(drive_delay) desc_offer.data;
     end else begin
-      desc_valid <= 1'b0;
+      desc_valid <= #(drive_delay) 1'b0;
     end
 
     // Drive the acknowledgment port
     if (core_in_reset && !release_now) begin
-      wack_valid <= 1'b0;
+      wack_valid <= #(drive_delay) 1'b0;
     end else if (wack_valid && !wack_ready) begin
-      wack_valid <= 1'b1;
+      wack_valid <= #(drive_delay) 1'b1;
     end else if (wack_queue.size() > 0 && !chance(wack_gap_pct)) begin
-      wack_valid <= 1'b1;
-      wack_data <= wack_queue.pop_front();
+      wack_valid <= #(drive_delay) 1'b1;
+      wack_data <= #(drive_delay) wack_queue.pop_front();
     end else begin
-      wack_valid <= 1'b0;
+      wack_valid <= #(drive_delay) 1'b0;
     end
 
     // Drive the completion ready
     if (cqe_ready_forced) begin
-      cqe_ready <= cqe_ready_value;
+      cqe_ready <= #(drive_delay) cqe_ready_value;
     end else if (cqe_low_left > 0) begin
       cqe_low_left--;
-      cqe_ready <= 1'b0;
+      cqe_ready <= #(drive_delay) 1'b0;
     end else if (int'(rand32() % 1000) < cqe_low_pct) begin
       cqe_low_left = rand_range(cqe_low_min, cqe_low_max);
-      cqe_ready <= 1'b0;
+      cqe_ready <= #(drive_delay) 1'b0;
     end else begin
-      cqe_ready <= chance(cqe_ready_pct);
+      cqe_ready <= #(drive_delay) chance(cqe_ready_pct);
     end
 
     // Make traffic for later cycles
