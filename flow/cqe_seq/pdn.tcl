@@ -1,0 +1,3 @@
+# Sequencer power grid
+
+source $::env(FLOW_LIB)/partition_pdn.tcl

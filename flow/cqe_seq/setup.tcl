@@ -1,0 +1,25 @@
+# Sequencer geometry
+
+# Same pin-edge strip as in the slice: room for the hold buffers of about
+# 140 inputs a macro and for pin escape.
+set ::macro_pin_keepout 4.32
+
+# Context banks on the west edge, north to south, split by the port gap
+set ::bank_column {u_ctx0 u_ctx1 u_ctx2 u_ctx3}
+
+# Core box in microns
+proc core_box { } {
+  set core [[ord::get_db_block] getCoreArea]
+  return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+    ord::dbu_to_microns $value
+  }]
+}
+
+# The slice ports enter between the two bank pairs, two bank heights in
+# from each end of the core.
+set ::bank_height 42.0
+proc port_gap { } {
+  lassign [core_box] x0 y0 x1 y1
+  set margin [expr { $::env(MACRO_ROWS_HALO_Y) + 1.0 }]
+  return [list [expr { $y0 + 2 * $::bank_height + $margin }] [expr { $y1 - 2 * $::bank_height - $margin }]]
+}

@@ -1,0 +1,30 @@
+# Tracker slice
+
+export DESIGN_NAME = cqe_slice
+MACROS = fakeram_256x64 fakeram7_256x32
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_DIR = $(FLOW_DIR)/cqe_slice
+
+export VERILOG_FILES = $(RTL_WRAPPERS) $(sort $(wildcard $(RTL_DIR)/cqe_slice*.sv))
+# The top instantiates the slice without parameters, so the hardened slice
+# keeps the RTL's default. LOOKUP_ENTRIES on the command line is for sizing
+# runs in a work folder of their own.
+ifdef LOOKUP_ENTRIES
+export VERILOG_TOP_PARAMS = LOOKUP_ENTRIES $(LOOKUP_ENTRIES)
+endif
+
+# Outline: 11,670 um2 of cells and macros at synthesis over a 54% core is
+# 21,610 um2, shaped 168 x 128.5 um so that the top comes out near 1.4:1.
+export DIE_AREA = 0 0 170.154 130.68
+export CORE_AREA = 1.08 1.08 169.074 129.6
+
+# Stage scripts
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export LEVEL_SETUP = $(LEVEL_DIR)/setup.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.62

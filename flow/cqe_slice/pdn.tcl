@@ -1,0 +1,3 @@
+# Slice power grid
+
+source $::env(FLOW_LIB)/partition_pdn.tcl

@@ -1,0 +1,50 @@
+# Top
+
+export DESIGN_NAME = cqe_top
+MACROS =
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_DIR = $(FLOW_DIR)/cqe_top
+
+# The partitions enter as their abstracts' Liberty cells
+export VERILOG_FILES = $(RTL_DIR)/cqe_clock_gate.sv $(RTL_DIR)/cqe_sync.sv \
+  $(sort $(wildcard $(RTL_DIR)/cqe_ring_node*.sv $(RTL_DIR)/cqe_top*.sv $(RTL_DIR)/cqe_dist*.sv))
+
+# Placed partitions, by their abstracts
+PARTITIONS = cqe_slice cqe_seq
+partition_results = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base
+export PARTITION_LEFS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name).lef)
+export PARTITION_SLOW_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_slow.lib)
+export PARTITION_FAST_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_fast.lib)
+
+# Outline: west strip 18.252, two slices 170.154 with two 6.048 um channels
+# and the sequencer 41.526 wide, all whole sites; two slices 130.68 high and
+# the middle strip 27. The core starts at 2.16 um, a whole number of rows,
+# sites and M4 and M5 pitches, and the west strip is sized so that the
+# sequencer, which fills the core edge to edge, keeps its pins on the
+# top's tracks.
+export DIE_AREA = 0 0 416.502 292.68
+export CORE_AREA = 2.16 2.16 414.342 290.52
+
+# Stage scripts
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export LEVEL_SETUP = $(LEVEL_DIR)/setup.tcl
+
+# The macro placer only checks the fixed partitions, and the sequencer
+# fills the core height, so it gets no halo there.
+export MACRO_PLACE_HALO = 0 0
+
+# Plain channels lose their rows entirely, whatever the track snap of the
+# partitions leaves of them
+export MACRO_ROWS_HALO_X = 3.1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.55
+
+# The east ports meet the sequencer's pins straight across its 2 um margin,
+# and the sequencer buffers them inside. A port buffer of the top would
+# have to sit in the nearest top row, 40 to 150 um away.
+export DONT_BUFFER_PORTS = 1

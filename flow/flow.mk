@@ -1,0 +1,78 @@
+# Physical design flow
+
+# Leave the including Makefile's default goal alone
+flow_saved_goal := $(.DEFAULT_GOAL)
+
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_PROJECT := $(abspath $(FLOW_MK_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
+FLOW_CORES ?= 4
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets
+# DONT_USE_CELLS itself, so the list goes on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Run an ORFS target of one level: $(call orfs,DESIGN,WORK) TARGET VARIABLES
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_MK_DIR)/$(1)/config.mk WORK_HOME=$(or $(2),$(FLOW_WORK)/$(1)) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth-slice synth-seq synth-top place-slice place-seq place-top
+.PHONY: abstract-slice abstract-seq check-floorplan-slice check-floorplan-seq check-floorplan-top
+.PHONY: picture-slice picture-seq picture-top ci-place-slice flow-clean
+
+# Results folder of a level: $(call results,DESIGN)
+results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+
+# ORFS does not track its configuration, so drop a level's floorplan and
+# placement once a setting or floorplan script is newer than them.
+stage_scripts = $(FLOW_MK_DIR)/$(1) $(FLOW_MK_DIR)/common.mk $(addprefix $(FLOW_MK_DIR)/lib/,\
+  macros.tcl pins.tcl partition_pdn.tcl checks.tcl check_supply.tcl repair_place.tcl report_place.tcl measure.tcl)
+refresh = floorplan=$(FLOW_WORK)/$(1)/results/asap7/$(1)/base/2_1_floorplan.odb; \
+  if [ -f $$floorplan ] && [ -n "$$(find $(call stage_scripts,$(1)) -newer $$floorplan)" ]; then \
+    echo "Settings of $(1) changed since its floorplan"; $(call orfs,$(1)) clean_floorplan clean_place; fi
+
+# Stages
+synth-slice synth-seq: synth-%:
+	$(call orfs,cqe_$*) synth
+
+# The top reads the partitions as their abstracts, from synthesis on
+synth-top: abstract-slice abstract-seq
+	$(call orfs,cqe_top) synth
+
+place-slice place-seq: place-%:
+	$(call refresh,cqe_$*)
+	$(call orfs,cqe_$*) place
+
+place-top: abstract-slice abstract-seq
+	$(call refresh,cqe_top)
+	$(call orfs,cqe_top) place
+
+# Timing views are written one corner a session: with both loaded, the fast
+# view would take the slow clock-to-output.
+abstract-slice abstract-seq: abstract-%: place-%
+	$(call orfs,cqe_$*) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(call orfs,cqe_$*) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+
+# Floorplan targets of a placed level
+check-floorplan-slice check-floorplan-seq check-floorplan-top: check-floorplan-%:
+	$(call orfs,cqe_$*) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Layout picture of a placed level for the run records
+picture-slice picture-seq picture-top: picture-%:
+	$(call orfs,cqe_$*) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE=$(or $(PICTURE),$(FLOW_PROJECT)/runs/cqe_$*_place.png)
+
+# Slice through global placement, for every landing
+CI_WORK = $(FLOW_WORK)/ci/cqe_slice
+ci-place-slice:
+	$(call orfs,cqe_slice,$(CI_WORK)) 3_3_place_gp
+	$(call orfs,cqe_slice,$(CI_WORK)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	$(call orfs,cqe_slice,$(CI_WORK)) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CI_WORK)/results/asap7/cqe_slice/base/3_3_place_gp.odb
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+.DEFAULT_GOAL := $(flow_saved_goal)

@@ -1,0 +1,26 @@
+# Abstract views of a placed partition
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+if { [llength $::env(CORNERS)] != 1 } {
+  utl::error FLW 940 "Write timing views one corner a session, not for $::env(CORNERS)."
+}
+set view_corner $::env(CORNERS)
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Read the constraints in their view form, without the clock ports'
+# driving cell, which write_timing_model would add to every arc.
+set ::cqe_view_sdc 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the views; clocks are ideal until the tree is built. Each corner's
+# library gets a name of its own, or the top would read only the first.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
+  -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+puts "Wrote the $view_corner view and the abstract of $::env(DESIGN_NAME)"

@@ -1,0 +1,4 @@
+# Timing repair at placement
+
+estimate_parasitics -placement
+repair_timing_helper -setup
