@@ -61,12 +61,24 @@ package cqe_ref_pkg;
     return 4'(conn[3:0] ^ msn[3:0] ^ msn[7:4]);
   endfunction
 
+  // Hash of the connection and MSN in which every output bit depends on every input bit
+  function automatic logic [31:0] field_hash(input logic [9:0] conn, input logic [15:0] msn, input logic [31:0] salt);
+    logic [31:0] value;
+    value = {conn, 6'h2a, msn} ^ salt;
+    value = value ^ (value >> 16);
+    value = value * 32'h7feb352d;
+    value = value ^ (value >> 15);
+    value = value * 32'h846ca68b;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
   function automatic logic [19:0] length_of(input logic [9:0] conn, input logic [15:0] msn);
-    return 20'((32'(msn) * 32'd2654435) ^ (32'(conn) << 7));
+    return 20'(field_hash(conn, msn, 32'h9e3779b9));
   endfunction
 
   function automatic logic [31:0] immediate_of(input logic [9:0] conn, input logic [15:0] msn);
-    return (32'(msn) * 32'h9e3779b1) ^ {conn, 6'h2a, msn};
+    return field_hash(conn, msn, 32'h85ebca6b);
   endfunction
 
   // Context bank of a slot

@@ -73,6 +73,8 @@
     gen_slot_mode = 0;
     gen_stride = 1;
     gen_slice_mode = 0;
+    gen_conn_mode = 0;
+    gen_bank = 0;
     gen_slice = 0;
     gen_next_slice = 0;
     gen_repeat_pct = 0;
@@ -101,7 +103,9 @@
     rng_state = rng_state * 64'h9e3779b97f4a7c15 + 64'd12345;
     for (int slice = 0; slice < 4; slice++) begin
       gen_slot_pointer[slice] = 0;
+      gen_conn_pointer[slice] = 0;
       conn_pool[slice].delete();
+      bank_slots[slice].delete();
     end
     for (int key = 0; key < SLOTS; key++) begin
       pending_writes[key] = 0;
@@ -120,9 +124,7 @@
       next_msn[conn] = '0;
       conn_reserved[conn] = 0;
     end
-    for (int slot = 0; slot < 256; slot++) begin
-      if (bank_of(8'(slot)) == 2'd0) bank_zero_slots.push_back(slot);
-    end
+    for (int slot = 0; slot < 256; slot++) bank_slots[bank_of(8'(slot))].push_back(slot);
     for (int i = 0; i < 1024; i++) calendar[i].delete();
     ack_keys.delete();
     gen_active.delete();
@@ -178,7 +180,7 @@
         return -1;
       end
       default: begin
-        slot = bank_zero_slots[gen_slot_pointer[slice] % bank_zero_slots.size()];
+        slot = bank_slots[gen_bank][gen_slot_pointer[slice] % bank_slots[gen_bank].size()];
         if (gen_busy[slice * 256 + slot]) return -1;
         return slot;
       end
@@ -189,7 +191,7 @@
     case (gen_slot_mode)
       0: gen_slot_pointer[slice] = (gen_slot_pointer[slice] + 1) % 256;
       1: gen_slot_pointer[slice] = (gen_slot_pointer[slice] + gen_stride) % 256;
-      3: gen_slot_pointer[slice] = (gen_slot_pointer[slice] + 1) % bank_zero_slots.size();
+      3: gen_slot_pointer[slice] = (gen_slot_pointer[slice] + 1) % bank_slots[gen_bank].size();
       default: ;
     endcase
   endfunction
@@ -252,9 +254,14 @@
       if (slot >= 0) begin
         for (int attempt = 0; attempt < 4 && !found; attempt++) begin
           bit [7:0] ahead;
-          conn = conn_pool[slice][rand32() % conn_pool[slice].size()];
+          if (gen_conn_mode == 1) begin
+            conn = conn_pool[slice][gen_conn_pointer[slice] % conn_pool[slice].size()];
+            gen_conn_pointer[slice] = (gen_conn_pointer[slice] + 1) % conn_pool[slice].size();
+          end else begin
+            conn = conn_pool[slice][rand32() % conn_pool[slice].size()];
+          end
           ahead = next_msn[conn][7:0] - model.head[conn];
-          if (ahead < 8'd56) found = 1;
+          if (ahead < 8'd56 && !conn_reserved[conn]) found = 1;
         end
       end
       if (found) begin

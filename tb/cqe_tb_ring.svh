@@ -44,10 +44,11 @@
     // Collect frames from ring_out
     if (ring_in_reset || ring_cycle < ring_rise_cycle + 4) begin
       ring_rx_count = 0;
-      if (ring_in_reset && ring_cycle >= ring_fall_cycle + 4) begin
-        ring_started = 1;
-        if (ring_out !== 8'h00) fail($sformatf("ring_out is %h while the ring is in reset", ring_out));
-      end
+      if (ring_in_reset && ring_cycle >= ring_fall_cycle + 4) ring_started = 1;
+
+      // Expect idle bytes from the fourth cycle of a ring reset until the first frame after it
+      if (ring_started && (!ring_in_reset || ring_cycle >= ring_fall_cycle + 4) && ring_out !== 8'h00)
+        fail($sformatf("ring_out is %h while the ring is in reset or leaving it", ring_out));
     end else if (ring_started) begin
       if (ring_rx_count == 0) begin
         if (ring_out[7]) begin
@@ -81,11 +82,13 @@
 
   ring_request_t ring_request;
   bit            ring_request_pending;
+  bit            ring_master_taken;
   bit            ring_answered;
   logic [87:0]   ring_response;
 
   initial begin
     ring_request_pending = 0;
+    ring_master_taken = 0;
     ring_answered = 0;
     ring_response = '0;
   end
@@ -123,6 +126,9 @@
       while (ring_in_reset || ring_cycle < ring_rise_cycle + 5 || !ring_started) @(posedge ring_clk);
       epoch = ring_epoch;
       ring_rx.delete();
+
+      // Hold off processes that time from the send cycle until the first byte sets it
+      ring_send_cycle = 64'h3fff_ffff_ffff_ffff;
       ring_sending = 1;
       ring_accesses++;
       aborted = 0;
@@ -173,7 +179,14 @@
   task automatic ring_request_run(input int node, input bit write, input logic [15:0] addr, input logic [63:0] wdata,
                                   input bit check, input logic [1:0] want_status, input logic [63:0] want_data,
                                   input logic [63:0] mask);
-    wait (!ring_request_pending);
+    // Take the master with a test and set that cannot be interleaved, since background and foreground share it
+    forever begin
+      if (!ring_master_taken) begin
+        ring_master_taken = 1;
+        break;
+      end
+      @(posedge ring_clk);
+    end
     ring_request.node = node;
     ring_request.write = write;
     ring_request.addr = addr;
@@ -184,6 +197,7 @@
     ring_request.mask = mask;
     ring_request_pending = 1;
     wait (!ring_request_pending);
+    ring_master_taken = 0;
   endtask
 
   task automatic ring_access(input int node, input bit write, input logic [15:0] addr, input logic [63:0] wdata,

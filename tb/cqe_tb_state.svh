@@ -59,6 +59,9 @@
   int           gen_slot_mode;
   int           gen_stride;
   int           gen_slice_mode;
+  int           gen_conn_mode;
+  int           gen_conn_pointer[4];
+  int           gen_bank;
   int           gen_slice;
   int           gen_next_slice;
   int           gen_repeat_pct;
@@ -72,7 +75,7 @@
   int           conn_pool[4][$];
   logic [15:0]  next_msn[CONNS];
   bit           conn_reserved[CONNS];
-  int           bank_zero_slots[$];
+  int           bank_slots[4][$];
 
   // Measurements
   longint       desc_transfers;

@@ -97,6 +97,8 @@
     gen_slot_mode = 0;
     gen_stride = 1;
     gen_slice_mode = 0;
+    gen_conn_mode = 0;
+    gen_bank = 0;
     gen_repeat_pct = 0;
     gen_budget = -1;
   endtask
@@ -342,6 +344,23 @@
         return;
       end
     end
+  endtask
+
+  // Window of a connection at a settled moment
+  task automatic check_window_word(input int conn);
+    logic [63:0] data;
+    ring_read(conn % 4 + 1, 16'h2000 + 16'(conn / 4), 2'b00, model.window_value(conn % 4, conn / 4),
+              64'hffff_ffff_ffff_ffff, data);
+  endtask
+
+  // Done bits found already set, which legal traffic never causes
+  task automatic check_window_errors();
+    logic [63:0] data;
+    for (int slice = 0; slice < 4; slice++) begin
+      /* verilator unroll_disable */
+      ring_read(slice + 1, 16'h0001, 2'b00, 64'(16'(model.window_errors[slice])), 64'hffff_ffff_ffff_ffff, data);
+    end
+    phase("window_errors of every slice match the model");
   endtask
 
   // Window and head of a connection at a settled moment

@@ -13,19 +13,64 @@
     start_core();
     ports_plain();
     gen_plain();
-    set_pools(64, 5);
+    set_pools(256, 0);
     configure_conns(2);
 
-    phase("workload: one single-packet descriptor a cycle, contiguous slots, four slices");
+    phase("workload: one single-packet descriptor a cycle, contiguous slots, every connection in turn");
     ack_shuffle = 1;
+    gen_conn_mode = 1;
     gen_on = 1;
+    ring_background_on = 1;
+    fork
+      raise_heads();
+    join_none
     wait_cycles(int'(warmup));
 
     measure_rates(window, desc_rate, cqe_rate, mean_latency);
     $display("FIGURE desc_per_kcycle %0d", desc_rate);
     $display("FIGURE cqe_per_kcycle %0d", cqe_rate);
     $display("FIGURE workload_mean_latency_cycles %0d", mean_latency);
+    ring_background_on = 0;
+    wait (!raise_heads_busy);
+    phase($sformatf("workload: %0d connections moved to a high start head", raised_conns.size()));
+    foreach (raised_conns[i]) if (i < 2) check_window(raised_conns[i]);
     check_traffic_counters();
+  endtask
+
+  // Start heads in the upper half, written to connections of the walk while they are idle
+  int raised_conns[$];
+  bit raise_heads_busy;
+
+  initial raise_heads_busy = 0;
+
+  // No message of the connection in flight or queued
+  function automatic bit conn_idle(int conn);
+    if (model.in_flight[conn] != 0) return 0;
+    if (desc_valid && int'(desc_data[17:8]) == conn) return 0;
+    foreach (desc_fifo[i]) if (int'(desc_fifo[i].data[17:8]) == conn) return 0;
+    foreach (gen_active[i]) if (int'(gen_conn[gen_active[i]]) == conn) return 0;
+    return 1;
+  endfunction
+
+  task automatic raise_heads();
+    int turn;
+    raise_heads_busy = 1;
+    turn = 0;
+    raised_conns.delete();
+    while (ring_background_on) begin
+      int conn;
+      /* verilator unroll_disable */
+      conn = ((turn / 4) * 46 % 256) * 4 + turn % 4;
+      conn_reserved[conn] = 1;
+      while (ring_background_on && !conn_idle(conn)) @(posedge clk);
+      if (ring_background_on) begin
+        write_conn_state(conn, 12'(rand32()), 4'(rand32()), 8'h80 | 8'(rand32()));
+        raised_conns.push_back(conn);
+      end
+      conn_reserved[conn] = 0;
+      turn++;
+    end
+    raise_heads_busy = 0;
   endtask
 
   // Acknowledgment to entry latency of head messages without contention
@@ -80,6 +125,7 @@
       wait_cycles(5);
     end
     phase($sformatf("head latency %0d to %0d cycles", best, worst));
+    if (worst > 14) fail($sformatf("head latency of %0d cycles, above the 14 allowed", worst));
     $display("FIGURE head_latency_max_cycles %0d", worst);
     $display("FIGURE head_latency_min_cycles %0d", best);
     drain(1, 5000);
@@ -93,8 +139,14 @@
     start_core();
     ports_plain();
     gen_plain();
+    reserve_idle_conns(1);
     set_pools(8, 3);
     configure_conns(2);
+    ring_background_writes = 1;
+    ring_background_on = 1;
+    fork
+      ring_background();
+    join_none
     ack_latency_min = 1;
     ack_latency_max = 150;
     ack_split_pct = 60;
@@ -117,6 +169,7 @@
       end
     end
     drain(1, 20000);
+    stop_ring_background();
     check_traffic_counters();
   endtask
 
@@ -125,8 +178,24 @@
     start_core();
     ports_plain();
     gen_plain();
+    reserve_idle_conns(1);
+
+    // Queue the connections of the prompt phase for high start heads, written while the first phase runs
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int i = 0; i < 3; i++) begin
+        int conn;
+        conn = ((i * 37 + 92) % 256) * 4 + slice;
+        conn_reserved[conn] = 1;
+        raise_queue.push_back(conn);
+      end
+    end
     set_pools(16, 7);
-    configure_conns(2);
+    configure_conns(4);
+    ring_background_writes = 1;
+    ring_background_on = 1;
+    fork
+      ring_background();
+    join_none
     phase("backpressure: random input gaps, random and long cqe_ready low");
     desc_gap_pct = 30;
     wack_gap_pct = 30;
@@ -145,7 +214,29 @@
     gen_slot_mode = 2;
     gen_slice_mode = 1;
     gen_on = 1;
-    wait_cycles(2000);
+    wait_cycles(1000);
+    drain(1, 30000);
+
+    // Completions at the head meet posts of waiting chains while cqe_ready stalls the posts
+    phase("backpressure: prompt acknowledgments on few connections, contiguous slots, short cqe_ready lows");
+    ports_plain();
+    gen_plain();
+    while (raise_queue.size() > 0 || conn_reserved[((2 * 37 + 92) % 256) * 4 + 3]) wait_cycles(16);
+    set_pools(3, 92);
+    for (int slice = 0; slice < 4; slice++) gen_slot_pointer[slice] = 128;
+    cqe_ready_pct = 60;
+    cqe_low_pct = 30;
+    cqe_low_min = 4;
+    cqe_low_max = 40;
+    ack_latency_min = 1;
+    ack_latency_max = 8;
+    ack_split_pct = 30;
+    ack_status_pct = 2;
+    gen_packets_max = 3;
+    gen_active_max = 8;
+    gen_order = 3;
+    gen_on = 1;
+    wait_cycles(1400);
     drain(1, 30000);
 
     phase("cqe_ready held low for 1200 cycles under full-rate input");
@@ -177,6 +268,9 @@
                      measured_wack_offers));
     cqe_ready_forced = 0;
     drain(1, 30000);
+    stop_ring_background();
+    for (int slice = 0; slice < 4; slice++) check_window_word(idle_conns[slice][0]);
+    check_window_errors();
     check_traffic_counters();
   endtask
 
@@ -195,7 +289,7 @@
       int conn;
       /* verilator unroll_disable */
       conn = conn_pool[0][m % conn_pool[0].size()];
-      keys.push_back(new_message(10'(conn), m, 32, 0));
+      keys.push_back(new_message(10'(conn), (m * 41 + 3) % 256, 32, 0));
     end
 
     // Each packet misses the lookup, so every eviction is followed by the refill of that slot
@@ -208,23 +302,29 @@
     drain(1, 40000);
     check_evictions();
 
-    phase("lookup: random packets of twice as many messages on slices 0 and 2");
+    phase("lookup: twice as many partly received messages as entries on every slice, random slots and packet order");
     ack_latency_min = 5;
     ack_latency_max = 200;
-    gen_packets_min = 8;
-    gen_packets_max = 40;
-    gen_active_max = 2 * lookup_entries;
-    gen_order = 2;
-    gen_slot_mode = 2;
-    gen_slice_mode = 2;
-    gen_slice = 0;
-    gen_budget = lookup_entries + 8;
-    gen_on = 1;
-    while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
-    gen_slice = 2;
-    gen_budget = lookup_entries + 8;
-    gen_active_max = 2 * lookup_entries;
-    while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
+    keys.delete();
+    for (int m = 0; m < 2 * lookup_entries; m++) begin
+      /* verilator unroll_disable */
+      for (int slice = 0; slice < 4; slice++) begin
+        int conn;
+        /* verilator unroll_disable */
+        conn = conn_pool[slice][m % conn_pool[slice].size()];
+        keys.push_back(new_message(10'(conn), free_slot(slice), rand_range(2, 6), 2));
+      end
+    end
+
+    // Send one packet of every message in each round
+    for (int round = 0; round < 6; round++) begin
+      /* verilator unroll_disable */
+      foreach (keys[i]) begin
+        /* verilator unroll_disable */
+        if (gen_order_queue[keys[i]].size() > 0) queue_packet(keys[i], gen_order_queue[keys[i]].pop_front(), 1);
+        while (desc_fifo.size() > 64) @(posedge clk);
+      end
+    end
     drain(1, 40000);
     check_evictions();
     check_traffic_counters();
@@ -232,61 +332,110 @@
 
   // Delayed heads with complete successors, early acknowledgments, slot patterns
   task automatic test_design_review();
+    int chain_conns[$];
     start_core();
     ports_plain();
     gen_plain();
+    reserve_idle_conns(1);
     set_pools(16, 13);
-    configure_conns(2);
-    dr1_chains(1, 1);
-    dr1_chains(2, 2);
+    configure_conns(4);
+    chain_conns = {conn_pool[0][0], conn_pool[1][0], conn_pool[2][0]};
+    dr1_chains(chain_conns);
+    chain_conns = {conn_pool[3][0], conn_pool[3][1]};
+    dr1_chains(chain_conns);
     dr3_early();
     dr4_patterns();
+    dr4_banks();
     drain(1, 20000);
+    check_window_errors();
     check_traffic_counters();
   endtask
 
-  // Delayed head message with 63 complete successors on each of some connections of a slice
-  task automatic dr1_chains(input int slice, input int conns);
+  // Slots of one context bank at a time with prompt acknowledgments, so that posts find their context queued
+  task automatic dr4_banks();
+    for (int bank = 0; bank < 4; bank++) begin
+      /* verilator unroll_disable */
+      gen_plain();
+      phase($sformatf("DR4: slots of bank %0d only, acknowledgments 1 to 4 cycles after their descriptors", bank));
+      ack_latency_min = 1;
+      ack_latency_max = 4;
+      gen_slot_mode = 3;
+      gen_bank = bank;
+      gen_budget = 96;
+      gen_on = 1;
+      while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(16);
+      drain(1, 20000);
+    end
+    ports_plain();
+  endtask
+
+  // Delayed head message with 63 complete successors on each of some connections
+  task automatic dr1_chains(input int conns[$]);
     int heads[$];
     int lasts[$];
-    int firsts[$];
-    longint fill_start;
-    longint fill_end;
     longint first_entry;
     longint last_entry;
     longint rate;
-    phase($sformatf("DR1: %0d connections of slice %0d with a delayed head and 63 successors", conns, slice));
-    for (int c = 0; c < conns; c++) begin
-      int conn;
+    longint settle_end;
+    int     sides[$];
+    string  names;
+    names = "";
+    foreach (conns[c]) names = {names, $sformatf(" %0d (slice %0d)", conns[c], conns[c] % 4)};
+    phase($sformatf("DR1: a delayed head and 63 successors on connection%s", names));
+
+    // Spread each chain over every group of slots with a stride of 4, and acknowledge a two-packet
+    // message of another connection of each slice ahead of its packets
+    foreach (conns[c]) begin
       /* verilator unroll_disable */
-      conn = conn_pool[slice][c];
-      for (int m = 0; m < 64; m++) begin
+      sides.push_back(new_message(10'(conn_pool[conns[c] % 4][2]), 4 * (50 + c) + 3, 2, 0));
+      push_ack(sides[c], 2, 2'(c));
+    end
+    wait_queues_empty();
+    wait_cycles(20);
+    foreach (sides[c]) queue_packet(sides[c], 0, 0);
+    for (int m = 0; m < 64; m++) begin
+      /* verilator unroll_disable */
+      foreach (conns[c]) begin
         int key;
         /* verilator unroll_disable */
-        key = new_message(10'(conn), c * 64 + m, 1, 0);
+        key = new_message(10'(conns[c]), 4 * m + c, 1, 0);
         push_packets(key, m != 0);
         if (m == 0) heads.push_back(key);
         if (m == 63) lasts.push_back(key);
       end
     end
-    fill_start = desc_transfers;
+    // Read the window of an idle connection of each slice while done bits are being set, and once more after
+    settle_end = cycle + 250;
     wait_queues_empty();
+    while (cycle < settle_end) begin
+      /* verilator unroll_disable */
+      foreach (conns[c]) check_window_word(idle_conns[conns[c] % 4][0]);
+    end
     foreach (lasts[c]) wait_complete(lasts[c], 2000);
-    wait_cycles(300);
-    check_window(int'(gen_conn[heads[0]]));
+    wait_cycles(200);
+    foreach (conns[c]) check_window_word(conns[c]);
+    foreach (conns[c]) if (c == 0 || conns[c] % 4 != conns[0] % 4) check_window_word(idle_conns[conns[c] % 4][0]);
 
-    // Release every head in consecutive cycles
+    // Release every head in consecutive cycles, and complete the other messages by their last packet while the chains post
     foreach (heads[c]) push_ack(heads[c], 1, 2'b00);
+    wait_cycles(24);
+    foreach (sides[c]) begin
+      /* verilator unroll_disable */
+      queue_packet(sides[c], 1, 0);
+      gen_order_queue[sides[c]].delete();
+    end
     foreach (lasts[c]) wait_posted(lasts[c], 5000);
+    foreach (sides[c]) wait_posted(sides[c], 2000);
     first_entry = entry_cycle[heads[0]];
     last_entry = 0;
     foreach (heads[c]) if (entry_cycle[heads[c]] < first_entry) first_entry = entry_cycle[heads[c]];
     foreach (lasts[c]) if (entry_cycle[lasts[c]] > last_entry) last_entry = entry_cycle[lasts[c]];
-    rate = per_kcycle(64 * conns, last_entry - first_entry + 1);
-    phase($sformatf("DR1: %0d entries in %0d cycles", 64 * conns, last_entry - first_entry + 1));
-    $display("FIGURE dr1_chain%0d_cqe_per_kcycle %0d", conns, rate);
+    rate = per_kcycle(64 * conns.size(), last_entry - first_entry + 1);
+    phase($sformatf("DR1: %0d entries in %0d cycles", 64 * conns.size(), last_entry - first_entry + 1));
+    $display("FIGURE dr1_chain%0d_cqe_per_kcycle %0d", conns.size(), rate);
     if (rate < 900) fail($sformatf("waiting chain posted at %0d entries per 1000 cycles", rate));
-    check_window(int'(gen_conn[heads[0]]));
+    wait_cycles(250);
+    check_window(conns[conns.size() - 1]);
   endtask
 
   // Acknowledgments ahead of, with and right after their descriptors
@@ -390,22 +539,85 @@
 
   initial ring_background_on = 0;
 
+  // Background ring traffic
+  bit ring_background_writes;
+  int raise_queue[$];
+  bit ring_background_busy;
+  int idle_conns[4][$];
+
+  initial begin
+    ring_background_writes = 0;
+    ring_background_busy = 0;
+  end
+
+  // Keep some connections of every slice out of the traffic, for ring accesses during it
+  task automatic reserve_idle_conns(input int per_slice);
+    for (int slice = 0; slice < 4; slice++) begin
+      /* verilator unroll_disable */
+      idle_conns[slice].delete();
+      for (int k = 0; k < per_slice; k++) begin
+        int conn;
+        conn = ((250 + 67 * k) % 256) * 4 + slice;
+        conn_reserved[conn] = 1;
+        idle_conns[slice].push_back(conn);
+      end
+    end
+  endtask
+
+  // Mostly window and head reads of idle connections, which must read as the model has them at any time.
+  // A read that meets a window update of a busy connection must leave both words intact.
   task automatic ring_background();
+    ring_background_busy = 1;
     while (ring_background_on) begin
       int          node;
+      int          choice;
+      int          conn;
       bit          answered;
+      logic [15:0] addr;
+      logic [63:0] expected;
       logic [87:0] response;
       logic [1:0]  status;
-      node = int'(rand32() % 6);
-      ring_access(node, 0, 16'h0000, 64'd0, answered, response);
-      if (answered) begin
-        status = ring_check_header(node, 0, 16'h0000, response);
-        if (status == 2'b00 && response[63:0] != identity_of(node, lookup_entries))
-          fail($sformatf("ring: identity of node %0d reads %h", node, response[63:0]));
-        if (status == 2'b10) fail($sformatf("ring: identity of node %0d answered status 10", node));
+      node = int'(rand32() % 10);
+      node = node < 2 ? 5 * node : 1 + node % 4;
+      addr = 16'h0000;
+      expected = identity_of(node, lookup_entries);
+      choice = int'(rand32() % 10);
+      if (node >= 1 && node <= 4 && idle_conns[node - 1].size() > 0 && choice >= 2) begin
+        conn = idle_conns[node - 1][rand32() % idle_conns[node - 1].size()];
+        if (choice < 4 && ring_background_writes) begin
+          write_conn_state(conn, 12'(rand32()), 4'(rand32()), 8'(rand32()));
+          addr = 16'h2000 + 16'(conn / 4);
+          expected = 64'd0;
+        end else if (choice < 9) begin
+          addr = 16'h2000 + 16'(conn / 4);
+          expected = 64'd0;
+        end else begin
+          addr = 16'h3000 + 16'(conn / 4);
+          expected = 64'(model.head[conn]);
+        end
       end
-      wait_ring_cycles(rand_range(0, 20));
+      ring_access(node, 0, addr, 64'd0, answered, response);
+      if (answered) begin
+        status = ring_check_header(node, 0, addr, response);
+        if (status == 2'b00 && response[63:0] != expected)
+          fail($sformatf("ring: node %0d address %h reads %h, expected %h", node, addr, response[63:0], expected));
+        if (status == 2'b10) fail($sformatf("ring: node %0d address %h answered status 10", node, addr));
+      end
+      wait_ring_cycles(rand_range(0, 6));
+
+      // Move the connections queued for it to a high start head
+      while (ring_background_on && raise_queue.size() > 0) begin
+        conn = raise_queue.pop_front();
+        write_conn_state(conn, 12'(rand32()), 4'(rand32()), 8'h80 | 8'(rand32() % 64));
+        conn_reserved[conn] = 0;
+      end
     end
+    ring_background_busy = 0;
+  endtask
+
+  task automatic stop_ring_background();
+    ring_background_on = 0;
+    wait (!ring_background_busy);
   endtask
 
   // Core reset alone in mid-traffic
@@ -414,6 +626,7 @@
     read_lookup_entries();
     ports_plain();
     gen_plain();
+    reserve_idle_conns(2);
     set_pools(16, 21);
     ack_latency_min = 1;
     ack_latency_max = 80;
@@ -455,8 +668,7 @@
     gen_on = 1;
     wait_cycles(600);
     drain(1, 20000);
-    ring_background_on = 0;
-    wait_ring_cycles(200);
+    stop_ring_background();
     check_traffic_counters();
 
     phase("long core reset: every node answers status 01");
@@ -552,6 +764,7 @@
     read_lookup_entries();
     ports_plain();
     gen_plain();
+    reserve_idle_conns(2);
     set_pools(16, 29);
     ack_latency_min = 1;
     ack_latency_max = 80;
@@ -598,8 +811,7 @@
       gen_on = 1;
       wait_cycles(100);
     end
-    ring_background_on = 0;
-    wait_ring_cycles(200);
+    stop_ring_background();
     phase("fresh traffic after the last reset");
     core_reset(32);
     ports_plain();
@@ -610,6 +822,30 @@
     for (int node = 0; node < 6; node += 5) begin
       logic [63:0] data;
       ring_read(node, 16'h0000, 2'b00, identity_of(node, lookup_entries), 64'hffff_ffff_ffff_ffff, data);
+    end
+
+    // The connection state sweep after a core reset holds a ring read in the core for about 60 ring_clk
+    // cycles, long enough for a ring reset to withdraw it and for the next request to arrive before it ends.
+    for (int node = 1; node <= 4; node++) begin
+      logic [63:0] data;
+      /* verilator unroll_disable */
+      phase($sformatf("ring reset while a read of node %0d waits for the sweep, then a new request", node));
+      core_reset_start(32);
+      core_reset_wait_released();
+      fork
+        begin
+          bit          answered;
+          logic [87:0] response;
+          ring_access(node, 0, 16'h1000 + 16'(rand32() % 256), 64'd0, answered, response);
+        end
+        begin
+          while (!ring_sending) @(posedge ring_clk);
+          while (ring_cycle < ring_send_cycle + 18) @(posedge ring_clk);
+          ring_reset(8);
+        end
+      join
+      ring_read(node, 16'h0000, 2'b00, identity_of(node, lookup_entries), 64'hffff_ffff_ffff_ffff, data);
+      wait_ready();
     end
   endtask
 
