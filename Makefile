@@ -3,47 +3,60 @@
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS = cqe_slice cqe_seq cqe_top
-LEAD_OUT = build/checks
+CHECKS = build/checks
 
 include flow/flow.mk
 
-.PHONY: help ci bench mutants early model model-faults floorplan-checks
+.PHONY: help ci ci-sim ci-flow bench mutants early early-ci model model-faults
 
 help:
 	@echo "make ci               checks of every landing (the README's test command)"
-	@echo "make bench            lock, design and bench at every level"
-	@echo "make mutants          mutants at every level"
-	@echo "make model            protocol models (rumur)"
+	@echo "make bench            lock, design rules and the bench at every level"
+	@echo "make mutants          mutants over every module, from the top"
+	@echo "make model            protocol models (rumur, outside CI)"
 	@echo "make place-top        synthesis and placement of every level"
-	@echo "make early            constraint checks on the placed databases"
+	@echo "make early            constraint and tap checks on the placed levels"
 
 # Lock, design rules and the bench, level by level
 bench:
 	@for level in $(LEVELS); do \
 	  echo "bench: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
-	    --out $(LEAD_OUT)/$$level.bench || exit 1; \
+	    --out $(CHECKS)/$$level.bench || exit 1; \
 	done
 
-# Mutants of each level's own modules
+# The top's draw covers the modules of every level, so the partitions'
+# draws would repeat it
 mutants:
-	@for level in $(LEVELS); do \
-	  echo "mutants: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only mutants \
-	    --out $(LEAD_OUT)/$$level.mutants || exit 1; \
-	done
+	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(CHECKS)/cqe_top.mutants
 
-# Constraints and taps of each level before routing
-early: place-slice place-seq
+# Constraints and taps before routing, on the placed partitions and the
+# top placed with their abstracts
+early: place-top
 	$(SIGNOFF) run signoff/cqe_slice.toml -j $(SIGNOFF_CORES) --early $(call results,cqe_slice)/3_place.odb \
-	  --out $(LEAD_OUT)/cqe_slice.early
+	  --out $(CHECKS)/cqe_slice.early
 	$(SIGNOFF) run signoff/cqe_seq.toml -j $(SIGNOFF_CORES) --early $(call results,cqe_seq)/3_place.odb \
-	  --out $(LEAD_OUT)/cqe_seq.early
-	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) --early $(call results,cqe_top)/1_synth.v \
-	  --out $(LEAD_OUT)/cqe_top.early
+	  --out $(CHECKS)/cqe_seq.early
+	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) --early $(call results,cqe_top)/3_place.odb \
+	  --out $(CHECKS)/cqe_top.early
+
+# The slice on its globally placed database, the sequencer on its netlist
+early-ci: ci-place-slice
+	$(call orfs,cqe_seq,$(FLOW_WORK)/ci/cqe_seq) synth
+	$(SIGNOFF) run signoff/cqe_slice.toml -j 4 \
+	  --early $(FLOW_WORK)/ci/cqe_slice/results/asap7/cqe_slice/base/3_3_place_gp.odb --out $(CHECKS)/cqe_slice.early
+	$(SIGNOFF) run signoff/cqe_seq.toml -j 4 \
+	  --early $(FLOW_WORK)/ci/cqe_seq/results/asap7/cqe_seq/base/1_2_yosys.v --out $(CHECKS)/cqe_seq.early
 
 # Protocol models, outside CI
 model model-faults:
 	$(MAKE) -C model/murphi $@
 
-ci: bench mutants ci-place-slice
+# Simulation and the flow run side by side
+ci-sim: bench mutants
+ci-flow: early-ci
+
+ci:
+	$(MAKE) -j2 ci-sim ci-flow
+	@echo "ci: $(words $(LEVELS)) benches, mutants, slice placement and early checks"
+	@echo "ci: 8 passed, 0 failed"

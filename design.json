@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/cqe_top/config.mk",
     "sdc": [
-      "constraints/cqe_top.func.sdc",
-      "constraints/cqe_top.shift.sdc"
+      "constraints/cqe_top.func.sdc"
     ]
   },
   "goal": {

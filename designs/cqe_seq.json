@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/cqe_seq/config.mk",
     "sdc": [
-      "constraints/cqe_seq.func.sdc",
-      "constraints/cqe_seq.shift.sdc"
+      "constraints/cqe_seq.func.sdc"
     ]
   },
   "goal": {

@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/cqe_slice/config.mk",
     "sdc": [
-      "constraints/cqe_slice.func.sdc",
-      "constraints/cqe_slice.shift.sdc"
+      "constraints/cqe_slice.func.sdc"
     ]
   },
   "goal": {

@@ -486,7 +486,7 @@ The block accepts one descriptor and sends one completion entry in every
 cycle while these hold:
 
 * No slice has more partly received messages than ``LOOKUP_ENTRIES``
-  (32). A descriptor of a message that is not in the lookup costs one
+  (16). A descriptor of a message that is not in the lookup costs one
   extra cycle in its slice.
 * Slots are allocated so that, in every run of 16 consecutive messages,
   no context bank serves more than 8. The bank of a slot is

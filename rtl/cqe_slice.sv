@@ -1,7 +1,7 @@
 // Tracker slice
 
 module cqe_slice #(
-  parameter int LOOKUP_ENTRIES = 32
+  parameter int LOOKUP_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -172,7 +172,8 @@ module cqe_slice #(
   logic [7:0]       open_slot;
   logic [7:0]       open_conn;
   logic [5:0]       open_msn;
-  logic [7:0]       open_expected;
+  logic [7:0]       open_expected_base;
+  logic [5:0]       open_pkt_last;
 
   // Running heads
   logic [SLOTS-1:0][7:0] head;
@@ -260,6 +261,10 @@ module cqe_slice #(
   logic             open_pending;
   logic [7:0]       open_pending_slot;
   logic [21:0]      open_pending_tags;
+  logic [7:0]       open_pending_conn;
+  logic [5:0]       open_pending_msn;
+  logic [7:0]       open_pending_base;
+  logic [5:0]       open_pending_pkt_last;
   logic [SLOTS-1:0] open_pending_vector;
   logic [21:0]      open_bus;
 
@@ -273,10 +278,16 @@ module cqe_slice #(
 
   always_ff @(posedge clk) begin
     open_pending_slot <= open_slot;
-    open_pending_tags <= {open_conn, open_msn, open_expected};
+    open_pending_conn <= open_conn;
+    open_pending_msn <= open_msn;
+    open_pending_base <= open_expected_base;
+    open_pending_pkt_last <= open_pkt_last;
   end
 
   assign open_pending_vector = open_pending ? slot_decode(open_pending_slot) : '0;
+
+  // Add the packet count here rather than behind the record read of the stage before
+  assign open_pending_tags = {open_pending_conn, open_pending_msn, open_pending_base + {2'b00, open_pending_pkt_last} + 8'd1};
   assign open_bus = core_reset ? '0 : open_pending_tags;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_record
@@ -624,7 +635,7 @@ module cqe_slice #(
   logic [ENTRIES-1:0] d1_hit;
   logic               last_alloc_valid;
   logic [ENTRIES-1:0] last_alloc;
-  logic [7:0]         last_alloc_slot;
+  logic               d1_same_slot;
   logic [ENTRIES-1:0] last_free;
   logic               d1_gated_clk;
 
@@ -647,7 +658,7 @@ module cqe_slice #(
     d1_hit = d1_match & ~last_free;
     if (last_alloc_valid) begin
       d1_hit = d1_hit & ~last_alloc;
-      if (last_alloc_slot == d1.slot) begin
+      if (d1_same_slot) begin
         d1_hit = d1_hit | last_alloc;
       end
     end
@@ -806,7 +817,8 @@ module cqe_slice #(
   assign open_slot = d1.slot;
   assign open_conn = d1.conn;
   assign open_msn = d1.msn[5:0];
-  assign open_expected = d1_expected + {2'b00, d1.pkt_last} + 8'd1;
+  assign open_expected_base = d1_expected;
+  assign open_pkt_last = d1.pkt_last;
 
   // Allocate, update or free the lookup entry
   logic [ENTRIES-1:0] free_entry;
@@ -871,9 +883,12 @@ module cqe_slice #(
     end
   end
 
+  // Compare the next slot with the current one at the load, for the hit correction of the next cycle
   always_ff @(posedge clk) begin
     last_alloc <= alloc_entry;
-    last_alloc_slot <= d1.slot;
+    if (d1_load) begin
+      d1_same_slot <= in_head.slot == d1.slot;
+    end
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -1443,6 +1458,9 @@ module cqe_slice #(
   logic [1:0] count_on_hold;
   logic [1:0] write_pointer_next;
   logic [1:0] read_pointer_next;
+  logic [1:0] write_pointer_on_load;
+  logic [1:0] write_pointer_on_hold;
+  logic [1:0] read_pointer_on_load;
 
   assign fifo_empty = post_fifo_count == 2'd0;
   assign load_when_ready = post_candidate_valid && !post_context_pending;
@@ -1455,6 +1473,9 @@ module cqe_slice #(
   assign count_on_hold = post_fifo_count + {1'b0, p1_valid};
   assign write_pointer_next = (post_fifo_write_pointer == 2'd2) ? 2'd0 : post_fifo_write_pointer + 2'd1;
   assign read_pointer_next = (post_fifo_read_pointer == 2'd2) ? 2'd0 : post_fifo_read_pointer + 2'd1;
+  assign write_pointer_on_load = push_on_load ? write_pointer_next : post_fifo_write_pointer;
+  assign write_pointer_on_hold = p1_valid ? write_pointer_next : post_fifo_write_pointer;
+  assign read_pointer_on_load = fifo_empty ? post_fifo_read_pointer : read_pointer_next;
   assign post_credit = {1'b0, post_fifo_count} + {2'b00, p1_valid} <= 3'd2;
 
   always_ff @(posedge clk) begin
@@ -1466,12 +1487,8 @@ module cqe_slice #(
     end else begin
       post_valid <= post_load || (post_valid && !post_ready);
       post_fifo_count <= post_load ? count_on_load : count_on_hold;
-      if (post_fifo_push) begin
-        post_fifo_write_pointer <= write_pointer_next;
-      end
-      if (post_fifo_pop) begin
-        post_fifo_read_pointer <= read_pointer_next;
-      end
+      post_fifo_write_pointer <= post_load ? write_pointer_on_load : write_pointer_on_hold;
+      post_fifo_read_pointer <= post_load ? read_pointer_on_load : post_fifo_read_pointer;
     end
   end
 

@@ -71,7 +71,8 @@
     while (!started || core_in_reset || ring_in_reset) @(posedge clk);
     wait_ready();
     wait_ring_cycles(8);
-    phase("engine ready after power-on reset");
+    read_lookup_entries();
+    phase($sformatf("engine ready after power-on reset, %0d lookup entries", lookup_entries));
   endtask
 
   // Quiet, well-behaved ports

@@ -10,7 +10,6 @@ export VERILOG_FILES = $(RTL_WRAPPERS) $(sort $(wildcard $(RTL_DIR)/cqe_slice*.s
 # keeps the RTL's default. LOOKUP_ENTRIES on the command line is for sizing
 # runs in a work folder of their own.
 ifdef LOOKUP_ENTRIES
-export VERILOG_TOP_PARAMS = LOOKUP_ENTRIES $(LOOKUP_ENTRIES)
 endif
 
 # Outline: 11,670 um2 of cells and macros at synthesis over a 54% core is

@@ -1,0 +1,55 @@
+# Bamburgh-CQE
+
+Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA NIC, in ASAP7 at 850 MHz. Packet descriptors arrive out of order over several paths on the west edge, write acknowledgments arrive on the east edge, and a 256-bit completion entry leaves on the east edge once all of a message's packets have arrived, all of its writes are acknowledged and every earlier message on its connection has posted. The block is built as three levels: four copies of the hardened tracker slice `cqe_slice`, the hardened sequencer `cqe_seq`, and the top `cqe_top` with the distributor, 17 SRAM macros in all.
+
+<img src="runs/cqe_seq_place.png" alt="Placed sequencer" height="320">
+
+*The placed sequencer (run 002): context banks on the west side around the slice-port gap, the count RAM on the east side.*
+
+The design is **not signed off**. This is the trial netlist: the full-size RTL, its bench, the constraints and the flow through placement. Routing, GDS and the whole sign-off run are the next pass, and every known miss is listed in `signoff/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Descriptors per 1,000 cycles (workload) | 1,000 | 1,000 | `signoff run signoff/cqe_top.toml --only bench`, run `test=workload` |
+| Entries per 1,000 cycles (workload) | 1,000 | 1,000 | same |
+| Head latency, acknowledgment to entry | at most 14 cycles | 11 cycles | run `test=latency` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `--only mutants` on the top (commit 78233d7) |
+| Protocol model | no violation | none in 7 configurations | `make model`, doc/model_check.rst |
+| Sequencer placed setup WNS at SS | no worse than -59 ps | +1.6 ps | runs/002_partition_placement.rst |
+| Slice placed setup WNS at SS | no worse than -59 ps | -204 ps (open) | runs/002_partition_placement.rst |
+| Slice cells at synthesis | 60,000 (1.5 x 40,000) | about 76,000 (open) | runs/001_first_synthesis.rst |
+| Clock, insertion delay, skew, IR drop, DRC, LVS, flat timing | see doc/plan.rst | not run yet | |
+
+Figures from placement use placement parasitics and ideal clocks, and the SRAM timing comes from typical-only views, so they are estimates.
+
+## Tools
+
+The project needs the tools of the `chip` machine image: `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, and rumur (Debian package) for `make model`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command of every landing: lock, design rules and the bench at every level, mutants from the top, the slice through global placement with the flow checks and the floorplan check, and the early constraint checks of the slice and the sequencer |
+| `make bench` | Lock, design rules and the bench at every level |
+| `make model` | The two Murphi models (about 7 minutes) |
+| `make place-top` | Synthesis, floorplan, power grid and placement of the slice and the sequencer, their abstracts, and the top |
+| `make early` | Constraint and tap checks on the three placed levels |
+| `scripts/sim_rtl.sh [+test=NAME]` | The bench in Verilator, for development |
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; memories, clock gates and synchronizers behind `cqe_sram_*`, `cqe_clock_gate` and `cqe_sync` |
+| `sim/` | Behavioural models of the three macros and of the clock gate cell |
+| `tb/` | Top-level testbench and reference model |
+| `tests/cases/` | Directed cases, several from the protocol model |
+| `model/murphi/` | Protocol models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Setup, floorplan, pins, power grid and placement scripts per level |
+| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `doc/` | Plan, interface, integration notes, constraints, model check, design review |
+| `runs/` | Run table, run records and layout pictures |
