@@ -1,4 +1,4 @@
-# Settings shared by every level
+# Settings common to every level
 
 export PLATFORM = asap7
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))

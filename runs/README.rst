@@ -3,9 +3,10 @@ Runs
 
 Each row is a run that decided something. Timing is setup at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, on placement
-parasitics and ideal clocks, so every figure here is an estimate. Hold,
-global-route overflow and DRC are judged after the tree and routing, which
-no run has reached yet. Areas are standard cells without macros.
+parasitics and ideal clocks, so every figure here is an estimate, and the
+top's rest on the partitions' timing views as well. Hold, global-route
+overflow and DRC are judged after the tree and routing, which no run has
+reached yet. Areas are standard cells without macros.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +38,63 @@ no run has reached yet. Areas are standard cells without macros.
      -
      -
      - 2,697
+   * - :doc:`002 <002_partition_placement>`
+     - cqe_seq
+     - placement
+     - +1.6
+     - 0
+     -
+     -
+     -
+     - 2,869
+   * - :doc:`002 <002_partition_placement>`
+     - cqe_slice
+     - placement (repair stopped)
+     - -237
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`002 <002_partition_placement>`
+     - cqe_slice
+     - placement
+     - -204.4
+     - -812,475
+     -
+     -
+     -
+     - 11,348
+   * - :doc:`003 <003_three_levels_placed>`
+     - cqe_seq
+     - placement
+     - +3.6
+     - 0
+     -
+     -
+     -
+     - 2,866
+   * - :doc:`003 <003_three_levels_placed>`
+     - cqe_slice
+     - placement
+     - -213.2
+     - -371,588
+     -
+     -
+     -
+     - 10,875
+   * - :doc:`003 <003_three_levels_placed>`
+     - cqe_top
+     - placement
+     - +78.9
+     - 0
+     -
+     -
+     -
+     - 766
+
+The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
+``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
+siblings from the latest placed database of each level. Cells are light
+blue, memories and partitions dark blue, soft keep-outs orange and plain
+channels red.

@@ -1,4 +1,4 @@
 # Timing repair at placement
 
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
