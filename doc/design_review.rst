@@ -142,10 +142,10 @@ and the faults that they cover stay open until they pass.
        carry the east slices' descriptor buses and the west slices'
        sequencer ports, 634 signals, and at the sequencer 708.
      - high
-     - The middle channel becomes a 30 µm strip of top logic, sized from
-       the track count at 60% use.
-     - The top's placed floorplan and the floorplan check (not placed
-       yet)
+     - The middle channel becomes a strip of top logic, sized from the
+       track count at 60% use (27 µm as placed).
+     - The top placed with the partitions' abstracts and the floorplan
+       check (run 003); routing of the strip is not run yet
    * - R2.4
      - ``rst_n`` falls shortly before a ``clk`` edge. Asserted
        asynchronously into synchronous reset logic, it reaches some flops
@@ -195,3 +195,16 @@ and the faults that they cover stay open until they pass.
        that reaches its slice before the slot opens is held as early
        and forwarded again.
      - ``test=design_review`` (early acknowledgments), ``test=cases``
+   * - M1
+     - Found by the messages model: the second forward of an early
+       acknowledgment has no bound on its delay, so a message can
+       complete through a later acknowledgment and post before it
+       returns. The late forward then sets the early flag of a closed
+       slot, or counts a tag error on a reopened one.
+     - low
+     - No entry is wrong, so the outcome is stated under Ordering and
+       races in the interface specification. Holding the post until the
+       second forward returns passes the model too and is left for a
+       later change.
+     - ``messages_wait_second_forward`` configuration of ``make model``;
+       ``tests/cases/early_reread_reuse.case`` in ``test=cases``

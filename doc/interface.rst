@@ -313,11 +313,15 @@ not examined for it.
 
 Each access crosses into the core domain through a request and
 acknowledge handshake with two-flop synchronizers, with the address and
-data held stable while the request is up. An access takes the memory or
-register in the first cycle in which it is asked for: a ring access to a
-memory has priority over the functional access, which waits one cycle.
-Writes of narrower registers use the low bits of the data field, and
-reads return them zero-extended.
+data held stable while the request is up. A ring access to a memory has
+priority over the functional access, which waits one cycle. Two waits
+come first: an access to ``conn_state`` or ``window`` waits for the
+sweep after a core reset, and a read of ``window[c]`` waits until the
+done bits of messages that have posted are cleared. Writes of narrower
+registers use the low bits of the data field, and reads return them
+zero-extended. The error and event counters saturate at their top
+value. A write clears a counter, and an event in the same cycle still
+counts.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -468,7 +472,8 @@ Where two requests can meet on one resource, the outcome is as follows.
        ``msn[7:0]`` is 64 or more ahead; otherwise the outcome is
        undefined.
    * - Repeated packet of a message
-     - Ignored.
+     - Ignored. A packet repeated after its message has posted opens no
+       slot and is counted in ``msn_range_errors``.
    * - A second forward that arrives after its message has posted
      - The message has already completed through a later acknowledgment,
        and its entry is correct. The late forward then finds the slot

@@ -295,7 +295,8 @@ runs at one descriptor in and one entry out per cycle while these hold:
 * ``cqe_ready`` is 1.
 
 Beyond the lookup bound a descriptor that misses the lookup costs one
-extra cycle in its slice. The least recently used entry is written to
+extra cycle in its slice. An entry that has not been used recently (one use
+bit an entry) is written to
 ``u_frag`` by its slot and the slot is marked spilled, and a later
 descriptor of a spilled slot refills its entry from ``u_frag``. Because
 each lookup entry holds a partly received message, an entry can always

@@ -92,6 +92,15 @@ reached yet. Areas are standard cells without macros.
      -
      -
      - 766
+   * - :doc:`004 <004_lookup16_outline>`
+     - cqe_slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,525
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its

@@ -12,10 +12,11 @@ export VERILOG_FILES = $(RTL_WRAPPERS) $(sort $(wildcard $(RTL_DIR)/cqe_slice*.s
 ifdef LOOKUP_ENTRIES
 endif
 
-# Outline: 11,670 um2 of cells and macros at synthesis over a 54% core is
-# 21,610 um2, shaped 168 x 128.5 um so that the top comes out near 1.4:1.
-export DIE_AREA = 0 0 170.154 130.68
-export CORE_AREA = 1.08 1.08 169.074 129.6
+# Outline: 12,281 um2 of cells and macros at synthesis (run 004, 16 lookup
+# entries) over a 54% core is 22,742 um2, shaped 172.5 x 132 um so that the
+# top comes out near 1.4:1.
+export DIE_AREA = 0 0 174.636 134.19
+export CORE_AREA = 1.08 1.08 173.556 133.11
 
 # Stage scripts
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl

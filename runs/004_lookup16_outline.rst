@@ -1,0 +1,84 @@
+004 Slice at 16 lookup entries, outlines derived again
+======================================================
+
+``LOOKUP_ENTRIES`` was set to 16, the end of the accepted range nearest
+the planned 20,000 cells, and the slice RTL of commit 0241db9 was
+synthesized with the committed flow settings. The accepted range cannot
+bring the slice near 20,000 cells (run 001), so the planned size is
+corrected to the measured one rather than padded or cut.
+
+Command::
+
+    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/cqe_slice/config.mk \
+      WORK_HOME=$PWD/build/lead/synth16 NUM_CORES=4 \
+      DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*' synth
+
+Lines from ``synth_stat.txt``::
+
+    58154 1.05E+04 cells
+    12786 3.73E+03   DFFHQNx1_ASAP7_75t_L
+      553  145.129   ICGx1_ASAP7_75t_R
+    Chip area for module '\cqe_slice': 10524.541140
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 001 (32 entries, first RTL)
+     - Run 004 (16 entries, commit 0241db9)
+   * - Cells, macros included
+     - 80,883
+     - 58,154
+   * - Buffers, inverters and ties
+     -
+     - 7,813
+   * - Flops
+     - 13,979
+     - 12,786
+   * - Cell area (um2)
+     - 10,711
+     - 10,525
+   * - SLVT share of cells
+     - 17.5%
+     - 21.4%
+
+The size check allows 1.5 times the limits' 40,000 cells, buffers and
+ties aside, so the slice now fits it with about 10,000 cells to spare.
+
+Outlines
+--------
+
+The outline of run 003 gave the new slice 56.9% at synthesis, outside
+the 54% start by more than the floorplan check's 2 points, so every
+outline was derived again. The middle strip grew from 27 to 27.81 um so
+that the upper slice row starts on a multiple of 2.16 um, and the west
+strip from 18.252 to 18.36 um to keep the sequencer on the top's M4 and
+M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells and macros (um2)
+     - Core (um)
+     - Utilization
+     - Die (um)
+   * - cqe_slice
+     - 10,525 + 1,756
+     - 172.476 x 132.03
+     - 53.9%
+     - 174.636 x 134.19
+   * - cqe_seq
+     - 2,761 + 3,090
+     - 38.286 x 294.03
+     - 52.0%
+     - 40.446 x 296.19
+   * - cqe_top
+     - 677 own
+     - 420.174 x 296.19
+     -
+     - 424.494 x 300.51 (1.41:1)
+
+Not run: no level has been placed in these outlines yet, so the placed
+figures of run 003 belong to the previous outline and RTL. CI places the
+slice through global placement in the new outline at every landing.

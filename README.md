@@ -2,9 +2,9 @@
 
 Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA NIC, in ASAP7 at 850 MHz. Packet descriptors arrive out of order over several paths on the west edge, write acknowledgments arrive on the east edge, and a 256-bit completion entry leaves on the east edge once all of a message's packets have arrived, all of its writes are acknowledged and every earlier message on its connection has posted. The block is built as three levels: four copies of the hardened tracker slice `cqe_slice`, the hardened sequencer `cqe_seq`, and the top `cqe_top` with the distributor, 17 SRAM macros in all.
 
-<img src="runs/cqe_seq_place.png" alt="Placed sequencer" height="320">
+<img src="runs/cqe_top_place.png" alt="Placed top" width="480">
 
-*The placed sequencer (run 002): context banks on the west side around the slice-port gap, the count RAM on the east side.*
+*The top placed with abstracts of the placed partitions (run 003): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor.*
 
 The design is **not signed off**. This is the trial netlist: the full-size RTL, its bench, the constraints and the flow through placement. Routing, GDS and the whole sign-off run are the next pass, and every known miss is listed in `signoff/pending`.
 
@@ -17,12 +17,15 @@ The design is **not signed off**. This is the trial netlist: the full-size RTL, 
 | Head latency, acknowledgment to entry | at most 14 cycles | 11 cycles | run `test=latency` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `--only mutants` on the top (commit 78233d7) |
 | Protocol model | no violation | none in 7 configurations | `make model`, doc/model_check.rst |
-| Sequencer placed setup WNS at SS | no worse than -59 ps | +1.6 ps | runs/002_partition_placement.rst |
-| Slice placed setup WNS at SS | no worse than -59 ps | -204 ps (open) | runs/002_partition_placement.rst |
-| Slice cells at synthesis | 60,000 (1.5 x 40,000) | about 76,000 (open) | runs/001_first_synthesis.rst |
+| Sequencer placed setup WNS at SS | no worse than -59 ps | +3.6 ps | runs/003_three_levels_placed.rst |
+| Top placed setup WNS at SS (partition abstracts) | no worse than -59 ps | +78.9 ps | runs/003_three_levels_placed.rst |
+| Slice placed setup WNS at SS | no worse than -59 ps | -213 ps (open) | runs/003_three_levels_placed.rst |
+| Slice cells at synthesis, `LOOKUP_ENTRIES` = 16 | at most 60,000 (1.5 x 40,000) | 58,154 | runs/004_lookup16_outline.rst |
+| SLVT share of slice cells at synthesis | at most 35% | 21.4% | runs/004_lookup16_outline.rst |
+| Start utilization, slice and sequencer | 54% and 52% | 53.9% and 52.0% | runs/004_lookup16_outline.rst |
 | Clock, insertion delay, skew, IR drop, DRC, LVS, flat timing | see doc/plan.rst | not run yet | |
 
-Figures from placement use placement parasitics and ideal clocks, and the SRAM timing comes from typical-only views, so they are estimates.
+Figures from placement use placement parasitics and ideal clocks, and the SRAM timing comes from typical-only views, so they are estimates. The placements of run 003 used the outline and slice RTL before run 004; the levels have not been placed in the outlines of run 004 yet, except the slice through global placement in CI.
 
 ## Tools
 
