@@ -24,6 +24,11 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# Only in the rest of the RTL, which the bench simulates around this level
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
 # Scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
