@@ -14,7 +14,9 @@ FLOW_CORES ?= 4
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Run an ORFS target of one level: $(call orfs,DESIGN,WORK) TARGET VARIABLES
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS makes some of its files as side effects, so its own make runs one job
+# at a time; the tools inside it take NUM_CORES threads.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_MK_DIR)/$(1)/config.mk WORK_HOME=$(or $(2),$(FLOW_WORK)/$(1)) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
