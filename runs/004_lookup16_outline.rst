@@ -20,6 +20,9 @@ Lines from ``synth_stat.txt``::
       553  145.129   ICGx1_ASAP7_75t_R
     Chip area for module '\cqe_slice': 10524.541140
 
+The chip area includes the three macros (1,756 um2), so the standard
+cells take 8,806 um2 (the floorplan check's sum of the cell lines).
+
 .. list-table::
    :header-rows: 1
 
@@ -35,9 +38,9 @@ Lines from ``synth_stat.txt``::
    * - Flops
      - 13,979
      - 12,786
-   * - Cell area (um2)
+   * - Standard-cell area (um2)
      - 10,711
-     - 10,525
+     - 8,806
    * - SLVT share of cells
      - 17.5%
      - 21.4%
@@ -48,12 +51,13 @@ ties aside, so the slice now fits it with about 10,000 cells to spare.
 Outlines
 --------
 
-The outline of run 003 gave the new slice 56.9% at synthesis, outside
-the 54% start by more than the floorplan check's 2 points, so every
-outline was derived again. The middle strip grew from 27 to 27.81 um so
-that the upper slice row starts on a multiple of 2.16 um, and the west
-strip from 18.252 to 18.36 um to keep the sequencer on the top's M4 and
-M5 tracks.
+Against the outline of run 003 this slice gives 48.9% at synthesis, and
+a first attempt that read the chip area (macros included) as the cell
+area gave 46.4% in the CI floorplan check, so every outline was derived
+again from the cell lines. The middle strip grew from 27 to 28.89 um,
+near the 28 um that the track count asks for, so that the upper slice row
+starts on a multiple of 2.16 um (rows and M4 tracks), and the west strip
+became 18.144 um to keep the sequencer on the top's M4 and M5 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -64,20 +68,20 @@ M5 tracks.
      - Utilization
      - Die (um)
    * - cqe_slice
-     - 10,525 + 1,756
-     - 172.476 x 132.03
-     - 53.9%
-     - 174.636 x 134.19
+     - 8,806 + 1,756
+     - 159.84 x 122.31
+     - 54.0%
+     - 162.0 x 124.47
    * - cqe_seq
      - 2,761 + 3,090
-     - 38.286 x 294.03
+     - 40.824 x 275.67
      - 52.0%
-     - 40.446 x 296.19
+     - 42.984 x 277.83
    * - cqe_top
      - 677 own
-     - 420.174 x 296.19
+     - 397.224 x 277.83
      -
-     - 424.494 x 300.51 (1.41:1)
+     - 401.544 x 282.15 (1.42:1)
 
 Not run: no level has been placed in these outlines yet, so the placed
 figures of run 003 belong to the previous outline and RTL. CI places the

@@ -100,7 +100,7 @@ reached yet. Areas are standard cells without macros.
      -
      -
      -
-     - 10,525
+     - 8,806
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its

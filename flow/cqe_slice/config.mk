@@ -12,11 +12,11 @@ export VERILOG_FILES = $(RTL_WRAPPERS) $(sort $(wildcard $(RTL_DIR)/cqe_slice*.s
 ifdef LOOKUP_ENTRIES
 endif
 
-# Outline: 12,281 um2 of cells and macros at synthesis (run 004, 16 lookup
-# entries) over a 54% core is 22,742 um2, shaped 172.5 x 132 um so that the
+# Outline: 10,562 um2 of cells and macros at synthesis (run 004, 16 lookup
+# entries) over a 54% core is 19,560 um2, shaped 160 x 122 um so that the
 # top comes out near 1.4:1.
-export DIE_AREA = 0 0 174.636 134.19
-export CORE_AREA = 1.08 1.08 173.556 133.11
+export DIE_AREA = 0 0 162.0 124.47
+export CORE_AREA = 1.08 1.08 160.92 123.39
 
 # Stage scripts
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl

@@ -3,7 +3,7 @@
 # Top logic west of the slices: distributor, ring node, reset synchronizers
 # (4,537 cells, 677 um2 at synthesis). Its rows must stay 14 um long after
 # the 3 um partition halo, or they get no taps.
-set ::west_strip 18.36
+set ::west_strip 18.144
 
 # Plain channels between partition columns carry no bus
 set ::channel 6.048
@@ -13,7 +13,7 @@ set ::channel 6.048
 # 2 x 131 + 2 x 175 = 612 wires. M4 and M6 give 36.5 tracks per um; at 60%
 # use, left after the M6 supply straps and pin access, that is 28 um. The
 # upper slice row then starts on a multiple of 2.16 um (rows and M4 tracks).
-set ::middle_strip 27.81
+set ::middle_strip 28.89
 
 proc core_box { } {
   set core [[ord::get_db_block] getCoreArea]

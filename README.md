@@ -15,14 +15,14 @@ The design is **not signed off**. This is the trial netlist: the full-size RTL, 
 | Descriptors per 1,000 cycles (workload) | 1,000 | 1,000 | `signoff run signoff/cqe_top.toml --only bench`, run `test=workload` |
 | Entries per 1,000 cycles (workload) | 1,000 | 1,000 | same |
 | Head latency, acknowledgment to entry | at most 14 cycles | 11 cycles | run `test=latency` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `--only mutants` on the top (commit 78233d7) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make mutants` (the top's draw over every module) |
 | Protocol model | no violation | none in 7 configurations | `make model`, doc/model_check.rst |
 | Sequencer placed setup WNS at SS | no worse than -59 ps | +3.6 ps | runs/003_three_levels_placed.rst |
 | Top placed setup WNS at SS (partition abstracts) | no worse than -59 ps | +78.9 ps | runs/003_three_levels_placed.rst |
 | Slice placed setup WNS at SS | no worse than -59 ps | -213 ps (open) | runs/003_three_levels_placed.rst |
 | Slice cells at synthesis, `LOOKUP_ENTRIES` = 16 | at most 60,000 (1.5 x 40,000) | 58,154 | runs/004_lookup16_outline.rst |
 | SLVT share of slice cells at synthesis | at most 35% | 21.4% | runs/004_lookup16_outline.rst |
-| Start utilization, slice and sequencer | 54% and 52% | 53.9% and 52.0% | runs/004_lookup16_outline.rst |
+| Start utilization, slice and sequencer | 54% and 52% | 54.0% and 52.0% | runs/004_lookup16_outline.rst |
 | Clock, insertion delay, skew, IR drop, DRC, LVS, flat timing | see doc/plan.rst | not run yet | |
 
 Figures from placement use placement parasitics and ideal clocks, and the SRAM timing comes from typical-only views, so they are estimates. The placements of run 003 used the outline and slice RTL before run 004; the levels have not been placed in the outlines of run 004 yet, except the slice through global placement in CI.
