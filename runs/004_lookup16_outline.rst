@@ -83,6 +83,14 @@ became 18.144 um to keep the sequencer on the top's M4 and M5 tracks.
      -
      - 401.544 x 282.15 (1.42:1)
 
-Not run: no level has been placed in these outlines yet, so the placed
-figures of run 003 belong to the previous outline and RTL. CI places the
-slice through global placement in the new outline at every landing.
+The CI target ``make ci-flow``, from a fresh clone, took the slice
+through global placement in the new outline in 19 minutes. Its flow
+checks, the floorplan check and the early sign-off checks of the slice
+and the sequencer passed::
+
+    PASS  utilization            54.0% at synthesis (8806 um2 cells, 1756 um2 macros, 19550 um2 core), target 54%
+    PASS  pin side               337 ports on their stated edges
+    check_floorplan: cqe_slice passed
+
+Not run: no level has been detail-placed or timed in these outlines yet,
+so the placed figures of run 003 belong to the previous outline and RTL.
