@@ -6,16 +6,19 @@ LEVELS = cqe_slice cqe_seq cqe_top
 CHECKS = build/checks
 
 include flow/flow.mk
+include scripts/reset_check.mk
 
-.PHONY: help ci ci-sim ci-flow bench mutants early early-ci model model-faults
+.PHONY: help ci ci-sim ci-flow bench mutants coverage early early-ci model model-faults
 
 help:
 	@echo "make ci               checks of every landing (the README's test command)"
 	@echo "make bench            lock, design rules and the bench at every level"
 	@echo "make mutants          mutants over every module, from the top"
+	@echo "make coverage         line and branch coverage of the bench"
 	@echo "make model            protocol models (rumur, outside CI)"
 	@echo "make place-top        synthesis and placement of every level"
 	@echo "make early            constraint and tap checks on the placed levels"
+	@echo "make reset-check      four-state simulation of every level through reset"
 
 # Lock, design rules and the bench, level by level
 bench:
@@ -29,6 +32,11 @@ bench:
 # draws would repeat it
 mutants:
 	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(CHECKS)/cqe_top.mutants
+
+# Line and branch coverage of every bench run, from the top, whose bench
+# runs the RTL of every level
+coverage:
+	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) --only coverage --out $(CHECKS)/cqe_top.coverage
 
 # Constraints and taps before routing, on the placed partitions and the
 # top placed with their abstracts
@@ -53,10 +61,9 @@ model model-faults:
 	$(MAKE) -C model/murphi $@
 
 # Simulation and the flow run side by side
-ci-sim: bench mutants
+ci-sim: bench mutants coverage reset-check
 ci-flow: early-ci
 
 ci:
 	$(MAKE) -j2 ci-sim ci-flow
-	@echo "ci: $(words $(LEVELS)) benches, mutants, slice placement and early checks"
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: passed: $(words $(LEVELS)) benches, mutants, coverage, reset check, slice placement, early checks"

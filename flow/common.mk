@@ -55,8 +55,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_LIB)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/report_place.tcl
 export SKIP_REPORT_METRICS = 1
-export HOLD_SLACK_MARGIN = 0
+
 
 # Repair the worst 5% of failing endpoints only. Where the RTL misses by
 # hundreds of picoseconds, full repair runs for hours and cannot close it.
 export TNS_END_PERCENT = 5
+
+include $(FLOW_DIR)/stages.mk

@@ -23,17 +23,27 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 .PHONY: synth-slice synth-seq synth-top place-slice place-seq place-top
 .PHONY: abstract-slice abstract-seq check-floorplan-slice check-floorplan-seq check-floorplan-top
 .PHONY: picture-slice picture-seq picture-top ci-place-slice flow-clean
+.PHONY: route-slice route-seq route-top finish-slice finish-seq finish-top views-slice views-seq
 
 # Results folder of a level: $(call results,DESIGN)
 results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
-# ORFS does not track its configuration, so drop a level's floorplan and
-# placement once a setting or floorplan script is newer than them.
-stage_scripts = $(FLOW_MK_DIR)/$(1) $(FLOW_MK_DIR)/common.mk $(addprefix $(FLOW_MK_DIR)/lib/,\
+# ORFS does not track its configuration, so drop a level's stages from the
+# first one whose scripts or settings changed in content since its last run.
+floorplan_inputs = $(wildcard $(FLOW_MK_DIR)/$(1)/*) $(FLOW_MK_DIR)/common.mk $(addprefix $(FLOW_MK_DIR)/lib/,\
   macros.tcl pins.tcl partition_pdn.tcl checks.tcl check_supply.tcl repair_place.tcl report_place.tcl measure.tcl)
-refresh = floorplan=$(FLOW_WORK)/$(1)/results/asap7/$(1)/base/2_1_floorplan.odb; \
-  if [ -f $$floorplan ] && [ -n "$$(find $(call stage_scripts,$(1)) -newer $$floorplan)" ]; then \
-    echo "Settings of $(1) changed since its floorplan"; $(call orfs,$(1)) clean_floorplan clean_place; fi
+cts_inputs = $(FLOW_MK_DIR)/stages.mk $(FLOW_PROJECT)/constraints/$(1).func.sdc \
+  $(addprefix $(FLOW_MK_DIR)/lib/,cts_pre.tcl cts_post.tcl)
+route_inputs = $(addprefix $(FLOW_MK_DIR)/lib/,route_pre.tcl route_report.tcl)
+refresh = results=$(call results,$(1)); \
+  changed="$$($(FLOW_MK_DIR)/stage_inputs.sh $$results floorplan $(call floorplan_inputs,$(1))) \
+    $$($(FLOW_MK_DIR)/stage_inputs.sh $$results cts $(call cts_inputs,$(1))) \
+    $$($(FLOW_MK_DIR)/stage_inputs.sh $$results route $(call route_inputs,$(1)))"; \
+  case "$$changed" in \
+    *floorplan*) echo "Floorplan settings of $(1) changed"; $(call orfs,$(1)) clean_floorplan clean_place clean_cts clean_route clean_finish ;; \
+    *cts*) echo "Clock tree settings of $(1) changed"; $(call orfs,$(1)) clean_cts clean_route clean_finish ;; \
+    *route*) echo "Routing settings of $(1) changed"; $(call orfs,$(1)) clean_route clean_finish ;; \
+  esac
 
 # Stages
 synth-slice synth-seq: synth-%:
@@ -52,10 +62,39 @@ place-top: abstract-slice abstract-seq
 	$(call orfs,cqe_top) place
 
 # Timing views are written one corner a session: with both loaded, the fast
-# view would take the slow clock-to-output.
+# view would take the slow clock-to-output. A routed partition gives its
+# views from the final layout, an unrouted one from placement.
+view_of = results=$(call results,cqe_$(1)); \
+  if [ -f $$results/6_final.odb ]; then source=final; layout=$$results/6_final.odb; \
+  else source=place; layout=$$results/3_place.odb; fi; \
+  if [ ! -f $$results/cqe_$(1)_fast.lib ] || [ $$layout -nt $$results/cqe_$(1)_fast.lib ]; then \
+    $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_slow \
+      CORNERS=slow VIEW_SOURCE=$$source && \
+    $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_fast \
+      CORNERS=fast VIEW_SOURCE=$$source; \
+  else echo "Views of cqe_$(1) are up to date with its $$source layout"; fi
+
 abstract-slice abstract-seq: abstract-%: place-%
-	$(call orfs,cqe_$*) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(call orfs,cqe_$*) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	@$(call view_of,$*)
+
+# Clock tree, routing and the final layout of a partition
+route-slice route-seq: route-%: place-%
+	$(call refresh,cqe_$*)
+	$(call orfs,cqe_$*) route
+
+finish-slice finish-seq: finish-%: route-%
+	$(call orfs,cqe_$*) finish
+
+views-slice views-seq: views-%: finish-%
+	@$(call view_of,$*)
+
+# The finished top, on the routed partitions' views
+route-top: views-slice views-seq
+	$(call refresh,cqe_top)
+	$(call orfs,cqe_top) route
+
+finish-top: route-top
+	$(call orfs,cqe_top) finish
 
 # Floorplan targets of a placed level
 check-floorplan-slice check-floorplan-seq check-floorplan-top: check-floorplan-%:

@@ -48,3 +48,11 @@ export PLACE_DENSITY = 0.55
 # and the sequencer buffers them inside. A port buffer of the top would
 # have to sit in the nearest top row, 40 to 150 um away.
 export DONT_BUFFER_PORTS = 1
+
+# Final layout
+# The partitions' layouts are merged into the top's GDS
+export ADDITIONAL_GDS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/6_final.gds)
+
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis of the final report
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl

@@ -8,21 +8,35 @@ if { [llength $::env(CORNERS)] != 1 } {
 set view_corner $::env(CORNERS)
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
 
 # Read the constraints in their view form, without the clock ports'
 # driving cell, which write_timing_model would add to every arc.
 set ::cqe_view_sdc 1
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set final [expr { [info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) eq "final" }]
+if { $final } {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  # Clocks are ideal until the tree is built
+  set_clock_latency -source 0 [all_clocks]
+}
 
-# Write the views; clocks are ideal until the tree is built. Each corner's
-# library gets a name of its own, or the top would read only the first.
-set_clock_latency -source 0 [all_clocks]
+# Write the views. Each corner's library gets a name of its own, or the
+# top would read only the first.
 write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
   -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+if { $final } {
+  puts "Wrote the $view_corner view and the abstract of $::env(DESIGN_NAME) from the routed layout"
+  return
+}
+
 # Zero the clock-tree path of the view. Before the tree it holds the delay
 # of the unbuffered clock net (up to 340 ps), which the top subtracts from
 # every output arc, so that outputs arrive before their clock edge.

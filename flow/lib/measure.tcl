@@ -59,6 +59,15 @@ proc write_level_summary { file corner } {
   set scene [sta::find_scene $corner]
   puts $stream [format "setup_wns_ps      %.1f" [expr { 1e12 * [sta::worst_slack_scene $scene max] }]]
   puts $stream [format "setup_tns_ps      %.1f" [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene max] }]]
+
+  # Hold at every corner, once the tree is built
+  if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+    foreach hold_corner $::env(CORNERS) {
+      set hold_scene [sta::find_scene $hold_corner]
+      puts $stream [format "hold_wns_%-6s_ps %.1f" $hold_corner [expr { 1e12 * [sta::worst_slack_scene $hold_scene min] }]]
+      puts $stream [format "hold_tns_%-6s_ps %.1f" $hold_corner [expr { 1e12 * [sta::total_negative_slack_scene_cmd $hold_scene min] }]]
+    }
+  }
   puts $stream ""
   puts $stream [failing_endpoints_by_module $corner]
   close $stream

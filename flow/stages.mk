@@ -1,0 +1,18 @@
+# Settings of the clock tree and routing stages
+
+# Clock tree
+# The flow's own repair after the tree runs before the port delays follow
+# the tree, so repair runs in the hook instead, against the SDC read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_LIB)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_LIB)/cts_post.tcl
+export CQE_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
+# Keep 10 ps of hold margin in each level, since flat timing reads hold
+# inside a partition a few picoseconds worse than the level alone
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_report.tcl
