@@ -7,8 +7,9 @@ CHECKS = build/checks
 
 include flow/flow.mk
 include scripts/reset_check.mk
+include scripts/scan/scan.mk
 
-.PHONY: help ci ci-sim ci-flow bench mutants coverage early early-ci model model-faults
+.PHONY: help ci ci-sim ci-flow bench mutants coverage early early-ci model model-faults handoff signoff
 
 help:
 	@echo "make ci               checks of every landing (the README's test command)"
@@ -19,6 +20,8 @@ help:
 	@echo "make place-top        synthesis and placement of every level"
 	@echo "make early            constraint and tap checks on the placed levels"
 	@echo "make reset-check      four-state simulation of every level through reset"
+	@echo "make handoff          every level to GDS, with its views"
+	@echo "make signoff          every level rebuilt, signed off, and the project's own checks"
 
 # Lock, design rules and the bench, level by level
 bench:
@@ -55,6 +58,34 @@ early-ci: ci-place-slice
 	  --early $(FLOW_WORK)/ci/cqe_slice/results/asap7/cqe_slice/base/3_3_place_gp.odb --out $(CHECKS)/cqe_slice.early
 	$(SIGNOFF) run signoff/cqe_seq.toml -j 4 \
 	  --early $(FLOW_WORK)/ci/cqe_seq/results/asap7/cqe_seq/base/1_2_yosys.v --out $(CHECKS)/cqe_seq.early
+
+# Hand-off views of the routed levels: GDS, LEF, Liberty per corner,
+# netlist, SPEF and SDC per mode
+HANDOFF = build/handoff
+handoff: views-slice views-seq finish-top
+	@for level in $(LEVELS); do \
+	  results=$(FLOW_WORK)/$$level/results/asap7/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  echo "handoff: $$level"; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@for level in cqe_slice cqe_seq; do \
+	  results=$(FLOW_WORK)/$$level/results/asap7/$$level/base; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $(HANDOFF)/$$level/ || exit 1; \
+	done
+
+# Every level to GDS, the sign-off command on each, partitions first, and
+# the project's own checks
+signoff: handoff
+	@for level in cqe_slice cqe_seq cqe_top; do \
+	  echo "signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) reset-check || failed="$$failed reset-check"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Protocol models, outside CI
 model model-faults:

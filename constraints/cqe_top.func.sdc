@@ -11,9 +11,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold the scan controls at 0, as the functional mode requires. Scan shift is timed in its own mode.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan controls
+# Sign-off holds them at 0, as the functional mode requires, and times scan shift in its own mode. The layout
+# flow leaves them free and times them below, so that their nets get buffers and the paths into the scan
+# flops' SI pins get hold repair.
+set scan_controls_free [info exists ::env(CQE_LAYOUT_FLOW)]
+if {!$scan_controls_free} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Completion entry reserved bits
 # Hold the entry's reserved bits at 0 where they leave the sequencer. They are tied inside it,
@@ -68,6 +74,12 @@ set_input_delay {*}$ring_outside -max 2000 [get_ports {ring_in[*]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in[*]}]
 set_output_delay {*}$ring_outside -max 2000 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out[*]}]
+
+# Scan controls in the layout flow, from a register outside with half the period
+if {$scan_controls_free} {
+  set_input_delay {*}$core_outside -max 588 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+}
 
 # Scan ports, half the period outside on the chain's own clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9]

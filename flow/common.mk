@@ -44,6 +44,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_FAST_LIBS)
 
+# The constraints leave the scan controls free in the layout flow
+export CQE_LAYOUT_FLOW = 1
+
+# Scan: flops swap to scan flops after the floorplan, and chains are
+# stitched in placement order once the cells are placed
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+
 # Floorplan
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

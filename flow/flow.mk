@@ -11,7 +11,7 @@ FLOW_CORES ?= 4
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets
 # DONT_USE_CELLS itself, so the list goes on the command line.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # Run an ORFS target of one level: $(call orfs,DESIGN,WORK) TARGET VARIABLES
 # ORFS makes some of its files as side effects, so its own make runs one job
@@ -31,8 +31,9 @@ results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 # ORFS does not track its configuration, so drop a level's stages from the
 # first one whose scripts or settings changed in content since its last run.
 floorplan_inputs = $(wildcard $(FLOW_MK_DIR)/$(1)/*) $(FLOW_MK_DIR)/common.mk $(addprefix $(FLOW_MK_DIR)/lib/,\
-  macros.tcl pins.tcl partition_pdn.tcl checks.tcl check_supply.tcl repair_place.tcl report_place.tcl measure.tcl)
-cts_inputs = $(FLOW_MK_DIR)/stages.mk $(FLOW_PROJECT)/constraints/$(1).func.sdc \
+  macros.tcl pins.tcl partition_pdn.tcl checks.tcl check_supply.tcl repair_place.tcl report_place.tcl measure.tcl \
+  scan_swap.tcl scan_stitch.tcl) $(FLOW_PROJECT)/constraints/$(1).func.sdc
+cts_inputs = $(FLOW_MK_DIR)/stages.mk \
   $(addprefix $(FLOW_MK_DIR)/lib/,cts_pre.tcl cts_post.tcl)
 route_inputs = $(addprefix $(FLOW_MK_DIR)/lib/,route_pre.tcl route_report.tcl)
 refresh = results=$(call results,$(1)); \

@@ -30,7 +30,7 @@ set targets [dict create \
     orient {u_frag R0 u_window R0 u_conn R0}] \
   cqe_seq [dict create utilization 52.0 max_layer M6 supply_layer M6 chains 4 \
     orient {u_ctx0 MY u_ctx1 MY u_ctx2 MY u_ctx3 MY u_ackcnt R0}] \
-  cqe_top [dict create utilization {} max_layer M7 supply_layer M8 chains 22 \
+  cqe_top [dict create utilization {} max_layer M7 supply_layer M9 chains 22 \
     orient {u_slice0 R0 u_slice1 R0 u_slice2 MX u_slice3 MX u_seq R0}]]
 if { ![dict exists $targets $design] } {
   puts "FAIL  level                  no targets for $design"
@@ -387,16 +387,89 @@ if { $missing ne {} } {
 } else {
   pass scan "scan_in and scan_out \[[expr { $chains - 1 }]:0\], scan_en and test_mode present"
 }
-set scan_flops 0
+# Chains: follow each of the level's own chains from its scan_in port
+# through the SI pins to its scan_out port
+source $::env(FLOW_LIB)/scan_clock.tcl
+set scan_flops {}
 foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] } {
-    incr scan_flops
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend scan_flops $inst
   }
 }
-if { $scan_flops > 0 } {
-  fail scan "$scan_flops scan flops present, but this check does not trace chains yet"
+switch -- $design {
+  cqe_top { set own_chains {20 clk 21 ring_clk} }
+  default { set own_chains {0 clk 1 clk 2 clk 3 ring_clk} }
+}
+if { [llength $scan_flops] == 0 } {
+  note chains "no scan flops yet: chain order, length and clock domains are not checked"
 } else {
-  note scan "no scan flops yet: chain order, length and clock domains are not checked"
+  set on_chain [dict create]
+  set lengths [dict create]
+  foreach {index clock} $own_chains {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    set wrong_clock 0
+    set ended 0
+    while { $length <= [llength $scan_flops] } {
+      # Nets that buffers from repair add to the chain
+      set nets [list $net]
+      for { set k 0 } { $k < [llength $nets] && $k < 64 } { incr k } {
+        foreach iterm [[lindex $nets $k] getITerms] {
+          if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+            lappend nets [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
+      }
+      set next ""
+      foreach candidate $nets {
+        foreach bterm [$candidate getBTerms] {
+          if { [$bterm getName] eq "scan_out\[$index\]" } {
+            set ended 1
+          }
+        }
+        foreach iterm [$candidate getITerms] {
+          if { [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+            set next [$iterm getInst]
+          }
+        }
+      }
+      if { $ended || $next eq "" } {
+        break
+      }
+      incr length
+      dict set on_chain [$next getName] $index
+      if { [clock_port [[$next findITerm CLK] getNet]] ne $clock } {
+        incr wrong_clock
+      }
+      set net [[$next findITerm QN] getNet]
+    }
+    dict set lengths $index $length
+    if { !$ended } {
+      fail chains "chain $index stops after $length flops without reaching scan_out\[$index\]"
+    } elseif { $wrong_clock > 0 } {
+      fail chains "chain $index has $wrong_clock flops off $clock"
+    } else {
+      pass chains "chain $index on $clock, $length flops"
+    }
+  }
+  set off_chain [expr { [llength $scan_flops] - [dict size $on_chain] }]
+  if { $off_chain > 0 } {
+    fail chains "$off_chain of [llength $scan_flops] scan flops are on no chain"
+  } else {
+    pass chains "every one of [llength $scan_flops] scan flops is on a chain"
+  }
+  set clk_lengths {}
+  foreach {index clock} $own_chains {
+    if { $clock eq "clk" } {
+      lappend clk_lengths [dict get $lengths $index]
+    }
+  }
+  set spread [expr { [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] }]
+  if { $spread > 1 } {
+    fail chains "clk chain lengths $clk_lengths differ by $spread"
+  } else {
+    pass chains "clk chain lengths $clk_lengths"
+  }
 }
 
 puts ""
