@@ -39,10 +39,18 @@ module cqe_seq_skid #(
     end
   end
 
+  // Open the free entry under the write pointer, from registers alone. The
+  // port's valid would reach the gate's enable too late, since the gate sits
+  // above the leaf buffers. A free entry takes whatever the port holds until
+  // a push marks it occupied.
   for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic open;
+
+    assign open = write_pointer == 1'(i) && !occupied[i];
+
     cqe_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (load[i]),
+      .enable    (open),
       .test_mode (test_mode),
       .gated_clk (entry_clock[i])
     );
