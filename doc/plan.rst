@@ -739,6 +739,30 @@ the top's grid 2.0%. Each SRAM is assumed to draw
 sequencer, most of it in the bank column. At most 35% of the cells of
 each level are SLVT.
 
+The partitions' grids end on M6, where their supply pins are. The top
+carries M7 straps onto those pins, M8 straps across the die and M9
+straps in VDD and VSS pairs every 25 µm, starting 10 µm in from the core
+edge. The block is fed from the chip's bump array above it. Its drop
+analysis takes VDD and VSS bumps in a checkerboard, so that each rail
+has a bump every 50 µm along both axes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (µm)
+     - y (µm)
+   * - VDD
+     - 12.96 + 50 i, i = 0 to 7
+     - 25 + 50 j, j = 0 to 5
+   * - VSS
+     - 39.96 + 50 i, i = 0 to 7
+     - 50 + 50 j, j = 0 to 4
+
+Each point lies on the centre line of an M9 strap of its rail. The top's
+sign-off configuration feeds the grid at exactly these points, not over
+every strap.
+
 Verification
 ------------
 

@@ -30,12 +30,14 @@ results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
 # ORFS does not track its configuration, so drop a level's stages from the
 # first one whose scripts or settings changed in content since its last run.
+# Scripts that only report (measure.tcl, report_place.tcl, route_report.tcl)
+# change no result and are left out.
 floorplan_inputs = $(wildcard $(FLOW_MK_DIR)/$(1)/*) $(FLOW_MK_DIR)/common.mk $(addprefix $(FLOW_MK_DIR)/lib/,\
-  macros.tcl pins.tcl partition_pdn.tcl checks.tcl check_supply.tcl repair_place.tcl report_place.tcl measure.tcl \
-  scan_swap.tcl scan_stitch.tcl) $(FLOW_PROJECT)/constraints/$(1).func.sdc
+  macros.tcl pins.tcl partition_pdn.tcl checks.tcl check_supply.tcl repair_place.tcl \
+  scan_swap.tcl scan_stitch.tcl scan_clock.tcl) $(FLOW_PROJECT)/constraints/$(1).func.sdc
 cts_inputs = $(FLOW_MK_DIR)/stages.mk \
   $(addprefix $(FLOW_MK_DIR)/lib/,cts_pre.tcl cts_post.tcl)
-route_inputs = $(addprefix $(FLOW_MK_DIR)/lib/,route_pre.tcl route_report.tcl)
+route_inputs = $(addprefix $(FLOW_MK_DIR)/lib/,route_pre.tcl)
 refresh = results=$(call results,$(1)); \
   changed="$$($(FLOW_MK_DIR)/stage_inputs.sh $$results floorplan $(call floorplan_inputs,$(1))) \
     $$($(FLOW_MK_DIR)/stage_inputs.sh $$results cts $(call cts_inputs,$(1))) \

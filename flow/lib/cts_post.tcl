@@ -32,27 +32,7 @@ foreach entry $::cqe_macro_clock_pins {
   set best ""
   set best_distance 1e30
   foreach candidate [$block getInsts] {
-    set name [$candidate getName]
-    if { ![string match "clkbuf_*" $name] } {
-      continue
-    }
-    set output [$candidate findITerm Y]
-    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
-      continue
-    }
-    # Leaf buffers drive flops only
-    set leaf 1
-    foreach load [[$output getNet] getITerms] {
-      if { $load eq $output } {
-        continue
-      }
-      set load_master [[$load getInst] getMaster]
-      if { [string match "clkbuf_*" [[$load getInst] getName]] || [string match "ICG*" [$load_master getName]] } {
-        set leaf 0
-        break
-      }
-    }
-    if { !$leaf } {
+    if { ![string match "clkbuf_leaf_*" [$candidate getName]] } {
       continue
     }
     if { [tree_root $candidate] ne $root_name } {
@@ -77,7 +57,13 @@ foreach entry $::cqe_macro_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(CQE_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
+
+# Repair hold with the hold buffers too. The platform bars every xp cell,
+# and with plain buffers alone the partition input ports, which may change
+# 50 ps before the clock, ran out of buffers.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
+repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 

@@ -15,7 +15,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || ![[$iterm getMTerm] isClockPin] && [[$iterm getMTerm] getName] ne "clk" } {
+    set mterm [$iterm getMTerm]
+    if { $net eq "NULL" || [$mterm getSigType] ne "CLOCK" && [$mterm getName] ne "clk" } {
       continue
     }
     lappend ::cqe_macro_clock_pins [list $iterm [$net getName]]

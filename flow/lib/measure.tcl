@@ -70,6 +70,10 @@ proc write_level_summary { file corner } {
   }
   puts $stream ""
   puts $stream [failing_endpoints_by_module $corner]
+  if { [info exists ::clock_tree_built] && $::clock_tree_built && "fast" in $::env(CORNERS) } {
+    puts $stream ""
+    puts $stream [failing_endpoints_by_module fast min]
+  }
   close $stream
   report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {fanout capacitance} \
     -digits 1 >> $file
@@ -77,9 +81,9 @@ proc write_level_summary { file corner } {
 
 # Failing setup endpoints counted by register group, the endpoint name with
 # its bit and generate indices folded, with the worst slack of each group
-proc failing_endpoints_by_module { corner } {
+proc failing_endpoints_by_module { corner { check max } } {
   utl::redirectStringBegin
-  report_checks -path_delay max -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+  report_checks -path_delay $check -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 0 -format end
   set text [utl::redirectStringEnd]
   set counts [dict create]
@@ -95,7 +99,8 @@ proc failing_endpoints_by_module { corner } {
       dict set worst $group $slack
     }
   }
-  set lines [list "failing setup endpoints by register group (count, worst slack)"]
+  set kind [expr { $check eq "max" ? "setup" : "hold at $corner" }]
+  set lines [list "failing $kind endpoints by register group (count, worst slack)"]
   foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
     lappend lines [format "  %-48s %6d %8.1f" $group $count [dict get $worst $group]]
   }

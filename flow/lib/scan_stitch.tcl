@@ -130,7 +130,6 @@ proc remove_constant_driver { net } {
 
 # Stitch the chains
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set scan_enable_net [[$block findBTerm scan_en] getNet]
 set chains {}
 set new_nets 0
 dict for {clock ports} $chain_ports {
@@ -212,9 +211,16 @@ set stitched 0
 foreach chain $chains {
   incr stitched [lindex $chain 2]
 }
+# SE nets trace back to scan_en through the buffers that the flow puts on it
 set faults 0
+set enable_of_net [dict create]
 foreach inst $flops {
-  if { [[$inst findITerm SI] getNet] eq "NULL" || [[$inst findITerm SE] getNet] ne $scan_enable_net } {
+  set enable_net [[$inst findITerm SE] getNet]
+  if { $enable_net ne "NULL" && ![dict exists $enable_of_net [$enable_net getName]] } {
+    dict set enable_of_net [$enable_net getName] [clock_port $enable_net]
+  }
+  if { [[$inst findITerm SI] getNet] eq "NULL" || $enable_net eq "NULL"
+       || [dict get $enable_of_net [$enable_net getName]] ne "scan_en" } {
     puts "Scan flop [$inst getName] is not on a chain or not on scan_en"
     incr faults
   }
