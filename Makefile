@@ -8,6 +8,7 @@ CHECKS = build/checks
 include flow/flow.mk
 include scripts/reset_check.mk
 include scripts/scan/scan.mk
+include scripts/measure.mk
 
 .PHONY: help ci ci-sim ci-flow bench mutants coverage early early-ci model model-faults handoff signoff
 
@@ -22,6 +23,10 @@ help:
 	@echo "make reset-check      four-state simulation of every level through reset"
 	@echo "make handoff          every level to GDS, with its views"
 	@echo "make signoff          every level rebuilt, signed off, and the project's own checks"
+	@echo "make scan-sim-LEVEL   scan shift through every chain of a level (SCAN_STAGE=6_final when routed)"
+	@echo "make flat-timing      setup and hold across both levels, func and shift, slow and fast"
+	@echo "make clock-tree       insertion delay and spread, flat and per partition"
+	@echo "make level-figures    utilization, SLVT share and channel widths"
 
 # Lock, design rules and the bench, level by level
 bench:
@@ -85,6 +90,12 @@ signoff: handoff
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) reset-check || failed="$$failed reset-check"; \
+	for level in slice seq top; do \
+	  $(MAKE) scan-sim-$$level SCAN_STAGE=6_final || failed="$$failed scan-sim-$$level"; \
+	done; \
+	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
+	$(MAKE) clock-tree || failed="$$failed clock-tree"; \
+	$(MAKE) level-figures || failed="$$failed level-figures"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Protocol models, outside CI

@@ -741,8 +741,8 @@ each level are SLVT.
 
 The partitions' grids end on M6, where their supply pins are. The top
 carries M7 straps onto those pins, M8 straps across the die and M9
-straps in VDD and VSS pairs every 25 µm, starting 10 µm in from the core
-edge. The block is fed from the chip's bump array above it. Its drop
+straps in VSS and VDD pairs every 25 µm, the first VSS strap centred
+10 µm in from the core edge and its VDD partner 2 µm east of it. The block is fed from the chip's bump array above it. Its drop
 analysis takes VDD and VSS bumps in a checkerboard, so that each rail
 has a bump every 50 µm along both axes:
 
@@ -753,10 +753,10 @@ has a bump every 50 µm along both axes:
      - x (µm)
      - y (µm)
    * - VDD
-     - 12.96 + 50 i, i = 0 to 7
+     - 14.16 + 50 i, i = 0 to 7
      - 25 + 50 j, j = 0 to 5
    * - VSS
-     - 39.96 + 50 i, i = 0 to 7
+     - 37.16 + 50 i, i = 0 to 7
      - 50 + 50 j, j = 0 to 4
 
 Each point lies on the centre line of an M9 strap of its rail. The top's

@@ -100,3 +100,45 @@ reason = "access direction, address and write data, held in the ring domain whil
 scheme = "qualified"
 from = ["u_ring_node.answer_data", "u_ring_node.answer_status"]
 reason = "read data and status, held in the core domain and taken in the ring domain on the synchronized acknowledge"
+
+# Partitions, as routed
+[[macro]]
+name = "cqe_slice"
+lef = "build/flow/cqe_slice/results/asap7/cqe_slice/base/cqe_slice.lef"
+gds = "build/flow/cqe_slice/results/asap7/cqe_slice/base/6_final.gds"
+lib = { slow = "build/flow/cqe_slice/results/asap7/cqe_slice/base/cqe_slice_slow.lib", fast = "build/flow/cqe_slice/results/asap7/cqe_slice/base/cqe_slice_fast.lib" }
+
+[[macro]]
+name = "cqe_seq"
+lef = "build/flow/cqe_seq/results/asap7/cqe_seq/base/cqe_seq.lef"
+gds = "build/flow/cqe_seq/results/asap7/cqe_seq/base/6_final.gds"
+lib = { slow = "build/flow/cqe_seq/results/asap7/cqe_seq/base/cqe_seq_slow.lib", fast = "build/flow/cqe_seq/results/asap7/cqe_seq/base/cqe_seq_fast.lib" }
+
+# Bumps over the M9 straps, each rail every 50 um along both axes (doc/plan.rst, Power and threshold voltage)
+[power]
+sources.VDD = [
+  ["M9", 14.16, 25.0], ["M9", 14.16, 75.0], ["M9", 14.16, 125.0], ["M9", 14.16, 175.0],
+  ["M9", 14.16, 225.0], ["M9", 14.16, 275.0], ["M9", 64.16, 25.0], ["M9", 64.16, 75.0],
+  ["M9", 64.16, 125.0], ["M9", 64.16, 175.0], ["M9", 64.16, 225.0], ["M9", 64.16, 275.0],
+  ["M9", 114.16, 25.0], ["M9", 114.16, 75.0], ["M9", 114.16, 125.0], ["M9", 114.16, 175.0],
+  ["M9", 114.16, 225.0], ["M9", 114.16, 275.0], ["M9", 164.16, 25.0], ["M9", 164.16, 75.0],
+  ["M9", 164.16, 125.0], ["M9", 164.16, 175.0], ["M9", 164.16, 225.0], ["M9", 164.16, 275.0],
+  ["M9", 214.16, 25.0], ["M9", 214.16, 75.0], ["M9", 214.16, 125.0], ["M9", 214.16, 175.0],
+  ["M9", 214.16, 225.0], ["M9", 214.16, 275.0], ["M9", 264.16, 25.0], ["M9", 264.16, 75.0],
+  ["M9", 264.16, 125.0], ["M9", 264.16, 175.0], ["M9", 264.16, 225.0], ["M9", 264.16, 275.0],
+  ["M9", 314.16, 25.0], ["M9", 314.16, 75.0], ["M9", 314.16, 125.0], ["M9", 314.16, 175.0],
+  ["M9", 314.16, 225.0], ["M9", 314.16, 275.0], ["M9", 364.16, 25.0], ["M9", 364.16, 75.0],
+  ["M9", 364.16, 125.0], ["M9", 364.16, 175.0], ["M9", 364.16, 225.0], ["M9", 364.16, 275.0],
+]
+sources.VSS = [
+  ["M9", 37.16, 50.0], ["M9", 37.16, 100.0], ["M9", 37.16, 150.0], ["M9", 37.16, 200.0],
+  ["M9", 37.16, 250.0], ["M9", 87.16, 50.0], ["M9", 87.16, 100.0], ["M9", 87.16, 150.0],
+  ["M9", 87.16, 200.0], ["M9", 87.16, 250.0], ["M9", 137.16, 50.0], ["M9", 137.16, 100.0],
+  ["M9", 137.16, 150.0], ["M9", 137.16, 200.0], ["M9", 137.16, 250.0], ["M9", 187.16, 50.0],
+  ["M9", 187.16, 100.0], ["M9", 187.16, 150.0], ["M9", 187.16, 200.0], ["M9", 187.16, 250.0],
+  ["M9", 237.16, 50.0], ["M9", 237.16, 100.0], ["M9", 237.16, 150.0], ["M9", 237.16, 200.0],
+  ["M9", 237.16, 250.0], ["M9", 287.16, 50.0], ["M9", 287.16, 100.0], ["M9", 287.16, 150.0],
+  ["M9", 287.16, 200.0], ["M9", 287.16, 250.0], ["M9", 337.16, 50.0], ["M9", 337.16, 100.0],
+  ["M9", 337.16, 150.0], ["M9", 337.16, 200.0], ["M9", 337.16, 250.0], ["M9", 387.16, 50.0],
+  ["M9", 387.16, 100.0], ["M9", 387.16, 150.0], ["M9", 387.16, 200.0], ["M9", 387.16, 250.0],
+]

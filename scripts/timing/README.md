@@ -1,0 +1,55 @@
+# Measurements across the levels
+
+The sign-off command judges each level on its own. The scripts here measure what only shows across the levels: setup and hold of the whole hierarchy read flat, the clock tree from the top's `clk` port to every flop and SRAM clock pin, and the layout figures that the floorplan rests on. Each target exits non-zero where a limit is missed or a session is incomplete, and writes its reports under build/measure/.
+
+## Running
+
+You run the targets from the project root, through the Makefile or with `make -f scripts/measure.mk TARGET`. They read the routed results of every level, so you need each level's netlist, SPEF and database first.
+
+| Target | Sessions | Reports |
+|---|---|---|
+| `flat-timing` | func and shift, each at slow and fast | build/measure/flat/ |
+| `clock-tree` | the same four for the flat hierarchy, `cqe_slice` alone and `cqe_seq` alone | build/measure/clock/ |
+| `level-figures` | one session over the three databases | build/measure/levels/ |
+
+Each session writes NAME.rpt and NAME.log, and each target writes summary.rpt with one row a session. A row reads PASS, FAIL with the missed figures, or ERROR where a session stopped or a report section is missing.
+
+| Variable | Default | Use |
+|---|---|---|
+| `TOP_RESULTS`, `SLICE_RESULTS`, `SEQ_RESULTS` | build/flow/LEVEL/results/asap7/LEVEL/base | results folder of each level |
+| `MEASURE_STAGE` | 6_final | name of the .v, .spef and .odb files read |
+| `MEASURE_CONSTRAINTS` | constraints | folder of the SDC files |
+| `MEASURE_JOBS` | 2 | sessions at a time, one thread each, at most 4 |
+| `MEASURE_MEMORY_GB` | 16 | virtual memory limit of a session |
+| `MEASURE_TIMEOUT` | 3600 | time limit of a session in seconds |
+| `CLOCK_SCOPES` | flat cqe_slice cqe_seq | clock tree runs, for example `cqe_seq` alone while the others are not routed |
+| `INSERTION_LIMIT_PS` | 595 | clock insertion delay |
+| `SPREAD_LIMIT_PS` | 100 | spread of `clk` arrivals |
+| `SLVT_LIMIT_PCT` | 35 | SLVT share of each level |
+| `CHANNEL_LIMIT_UM` | 12 | width of a plain channel between partitions |
+
+For example, to check the sequencer's tree on its own:
+
+    make -f scripts/measure.mk clock-tree CLOCK_SCOPES=cqe_seq
+
+## Flat timing
+
+A session reads the ASAP7 Liberty of one corner (SS for slow, FF for fast, in the L, R and SL flavours, with the SRAMs' typical view at both), the netlists of all three levels linked at `cqe_top`, the top's SPEF and each partition's SPEF under its instance path, and constraints/cqe_top.MODE.sdc with `::clock_tree_built` set. The report gives WNS, TNS and the count of violating endpoints for setup and hold, the unconstrained endpoints, the parasitic annotation and the three worst paths of each path group. Instance paths such as `u_slice2/` show where a path crosses between levels. A session fails where setup or hold WNS is negative.
+
+## Clock tree
+
+The insertion delay of a sink is the arrival of its active clock edge, propagated from the clock port, with the SDC's derates removed. The limits cover the tree's own delay, and on-chip variation is left to the path budgets. The flat run measures from the top's `clk` and `ring_clk` ports and lists each level's sinks in a row of their own, so the `cqe_top` row gives the top's registers alone. The runs of a partition alone read its own netlist, SPEF and SDC and measure from its own clock ports.
+
+`clk` is judged on insertion and on spread (latest minus earliest sink). `ring_clk` is judged on insertion only. A sink that no clock reaches, or that two clocks reach, fails the run.
+
+The SDCs set no transition limit on clock paths, so clock slew is not measured here. A run fails if any SDC in the constraints folder sets `set_max_transition -clock_path`, so that such a limit cannot go unchecked.
+
+## Level figures
+
+Utilization counts standard cells with taps, without fill and decap, plus macros (the partitions, at the top), over the core area. It is reported next to the planned starting figure and is not judged. The SLVT share counts the `*_ASAP7_75t_SL` cells among all standard cells without taps, fill and decap. At the top, each gap between two partitions that face each other is measured. A gap without placement rows is a plain channel and is judged against the channel limit. A gap with rows, such as the middle strip, is reported as a strip and not judged.
+
+## Known limits
+
+In shift, OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated register unclocked. Both timing scripts therefore release `test_mode` from case analysis in shift. `test_mode` drives only the clock gates' SE pins, so the only change is that the gates' enables are checked as in func.
+
+A flat session of the placed levels took 7 to 10 GB and 3 to 11 minutes. With an unbuffered clock net at the top, as in a placed top without a tree, a session ran out of memory at 14 GB.
