@@ -79,7 +79,9 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "cqe_slice",
+    "cqe_seq"
   ],
   "platform": "asap7",
   "flow": {
