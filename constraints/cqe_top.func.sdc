@@ -75,9 +75,10 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in[*]}]
 set_output_delay {*}$ring_outside -max 2000 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out[*]}]
 
-# Scan controls in the layout flow, from a register outside with half the period
+# Scan controls in the layout flow, from a register outside at the clock edge. They cross the die and
+# then each partition's own buffer tree, which takes up to 480 ps, so half the period is too little here.
 if {$scan_controls_free} {
-  set_input_delay {*}$core_outside -max 588 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 }
 

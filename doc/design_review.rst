@@ -208,3 +208,18 @@ and the faults that they cover stay open until they pass.
        later change.
      - ``messages_wait_second_forward`` configuration of ``make model``;
        ``tests/cases/early_reread_reuse.case`` in ``test=cases``
+   * - P1
+     - Found after the first clock tree of the sequencer: an input port
+       may change 50 ps before the clock and settle 941 ps after it, so
+       a path from an input port needs about 60 ps at the fast corner
+       and at most about 200 ps at the slow corner. A hold buffer is
+       about twice as slow at the slow corner, so a port that passes
+       logic before its first flop (``rr_valid`` to ``rr_full``) cannot
+       meet both. Hold repair stopped at -62 ps.
+     - high
+     - Register every partition input port before any logic. The head
+       latency path enters a partition three times, which brings it
+       from 11 or 12 cycles to 14 or 15 against the bound of 14, so the
+       change needs the latency path shortened elsewhere. Open.
+     - Run 005 (sequencer after the tree, fast corner); the routed
+       sequencer's sign-off run

@@ -92,10 +92,13 @@ module cqe_seq_ack (
   assign rr_push = rr_valid & rr_ready;
   assign rr_full_next = (rr_full & ~rr_pop) | rr_push;
 
+  // Open an empty request register from its own state, not from the port's
+  // valid, which would reach the gate too late. It takes whatever the port
+  // holds until a push marks it full.
   for (genvar k = 0; k < 4; k++) begin : g_rr
     cqe_clock_gate u_rr_gate (
       .clk       (clk),
-      .enable    (rr_push[k]),
+      .enable    (!rr_full[k]),
       .test_mode (test_mode),
       .gated_clk (rr_clock[k])
     );

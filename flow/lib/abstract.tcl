@@ -32,34 +32,33 @@ if { $final } {
 write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
   -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-if { $final } {
-  puts "Wrote the $view_corner view and the abstract of $::env(DESIGN_NAME) from the routed layout"
-  return
-}
 
-# Zero the clock-tree path of the view. Before the tree it holds the delay
-# of the unbuffered clock net (up to 340 ps), which the top subtracts from
-# every output arc, so that outputs arrive before their clock edge.
-set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
-set stream [open $view]
-set lines [split [read $stream] "\n"]
-close $stream
-set pending 0
-set zeroed 0
-set output {}
-foreach line $lines {
-  if { [string match "*timing_type : max_clock_tree_path;*" $line] } {
-    set pending 2
-  } elseif { $pending > 0 && [regsub {values\("[^"]*"\)} $line {values("0.00000")} line] } {
-    incr pending -1
-    incr zeroed
+# Zero the clock-tree path of a placement view. Before the tree it holds
+# the delay of the unbuffered clock net (up to 340 ps), which the top
+# subtracts from every output arc, so that outputs arrive before their
+# clock edge.
+if { !$final } {
+  set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+  set stream [open $view]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pending 0
+  set zeroed 0
+  set output {}
+  foreach line $lines {
+    if { [string match "*timing_type : max_clock_tree_path;*" $line] } {
+      set pending 2
+    } elseif { $pending > 0 && [regsub {values\("[^"]*"\)} $line {values("0.00000")} line] } {
+      incr pending -1
+      incr zeroed
+    }
+    lappend output $line
   }
-  lappend output $line
+  set stream [open $view w]
+  puts -nonewline $stream [join $output "\n"]
+  close $stream
+  if { $zeroed == 0 } {
+    utl::error FLW 941 "No clock-tree path found in $view."
+  }
 }
-set stream [open $view w]
-puts -nonewline $stream [join $output "\n"]
-close $stream
-if { $zeroed == 0 } {
-  utl::error FLW 941 "No clock-tree path found in $view."
-}
-puts "Wrote the $view_corner view and the abstract of $::env(DESIGN_NAME)"
+puts "Wrote the $view_corner view and the abstract of $::env(DESIGN_NAME) from the [expr { $final ? "routed" : "placed" }] layout"

@@ -198,7 +198,17 @@ dict for {clock ports} $chain_ports {
       $scan_out disconnect
       remove_constant_driver $constant_net
     }
-    $scan_out connect $previous_net
+
+    # Buffer the port, since the last flop's output may also feed logic
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_${port}"]
+    set port_net [odb::dbNet_create $block "scan_out_net_${port}"]
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    lassign $previous_point last_x last_y
+    $buffer setLocation $last_x $last_y
+    $buffer setPlacementStatus PLACED
 
     lappend chains [list $port $clock $length [lmap flop $chain { lindex $flop 0 }]]
     puts [format "Scan chain %2d on %-8s %5d flops, %8.1f um of wire" $port $clock $length \
