@@ -168,10 +168,11 @@ and the faults that they cover stay open until they pass.
        MSN 69 as done before it completes, and its own update finds the
        bit set and counts a window error.
      - medium
-     - Each connection counts its posts since the last window write (0
-       to 64). Every window write first clears that many positions below
-       the head, and ring reads mask them. A slot's pending window update
-       is cancelled when it posts.
+     - A posted message whose done bit is set is marked clear-pending
+       in its slot record, and the window engine clears the bit. A
+       descriptor that reopens the slot gets the clear first, and a ring
+       read of the window waits until no clear is pending. A slot's
+       pending window update is cancelled when it posts.
      - ``test=ring`` (window bits of messages ahead of their head),
        ``window_errors`` read as 0 at the end of every run
    * - N1

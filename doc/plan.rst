@@ -153,14 +153,14 @@ MSN range
    first.
 
 Stale window bits
-   Each connection keeps a saturating count (0 to 64) of its posts
-   since the last write of its window word. Each window write first
-   clears that many positions below the head (head − 1, head − 2 and so
-   on, modulo 64) and resets the count, and a ring read of the word
-   masks the same positions. A ring write of the connection state sets
-   the count to 64. The pending window update of a slot is cancelled when
-   the slot posts. A done bit that an update still finds set is a
-   message completed twice and is counted in ``window_errors``.
+   A message that completes ahead of its head sets its done bit in the
+   connection's window word. When it posts, its slot record is marked
+   clear-pending, and the window engine clears the bit before the word
+   can stand for a later MSN. A descriptor that reopens such a slot gets
+   its clear first, and a ring read of a window word waits until no clear
+   is pending in the slice. The pending window update of a slot is
+   cancelled when the slot posts. A done bit that an update still finds
+   set is a message completed twice and is counted in ``window_errors``.
 
 Early acknowledgment
    An acknowledgment whose forward reaches the slice before, or in the
@@ -325,9 +325,9 @@ through a slice and comes back, crossing four partition boundaries.
      - crossing to the slice, register to register
      - 0
    * - slice
-     - input register, completion and head test, connection state read,
-       post register
-     - 4
+     - input register, record read, completion and head test,
+       connection state read, post register
+     - 5
    * - top
      - crossing to the sequencer, register to register
      - 0
@@ -337,11 +337,13 @@ through a slice and comes back, crossing four partition boundaries.
      - 4
    * - total
      -
-     - 11
+     - 12
 
-The 11 cycles leave 3 against the bound, which is room for one pipeline
-station of the top on one crossing and two more stages inside the
-partitions for timing. The testbench measures the worst case over its
+The record read of the forwarded count has a stage of its own, since
+reading a slot record by its number takes about 0.9 ns once placed. The
+12 cycles leave 2 against the bound, which is room for one pipeline
+station of the top on one crossing and one more stage inside the
+partitions. The testbench measures the worst case over its
 latency run and prints it as ``FIGURE head_latency_max_cycles``.
 
 Clocks, resets and test
@@ -426,6 +428,55 @@ listed in the section Test ports of the interface specification. Chains
 are stitched by placement. Clock gates are
 ``cqe_clock_gate`` wrappers around ICGx1_ASAP7_75t_R. Their test enable
 is tied to ``test_mode``, which holds them open in shift.
+
+Scan is inserted by the layout flow. After the floorplan, every flop
+except the two flops of each ``cqe_sync`` is replaced by the SDFH flop of
+the same drive and Vt, with SE on ``scan_en``. After global placement
+the scan flops are grouped by the clock port that they trace back to
+through the clock gates, ordered in a serpentine over bands of rows, and
+cut into chains whose lengths differ by at most one flop. Each chain
+ends in a buffer on its ``scan_out`` port. The order is written to
+``scan_chains.txt`` in the level's results folder. The SDFH flop has only
+an inverted output, so a chain inverts once per flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains (level ports)
+     - Clock
+     - Flops (run 005)
+   * - ``cqe_slice``
+     - 0, 1, 2 (top 4k to 4k+2 for slice k)
+     - ``clk``
+     - 4,224, 4,223, 4,223 (RTL of run 004)
+   * - ``cqe_slice``
+     - 3 (top 4k+3)
+     - ``ring_clk``
+     - 106
+   * - ``cqe_seq``
+     - 0, 1, 2 (top 16 to 18)
+     - ``clk``
+     - 1,557, 1,557, 1,556
+   * - ``cqe_seq``
+     - 3 (top 19)
+     - ``ring_clk``
+     - 106
+   * - ``cqe_top``
+     - 20
+     - ``clk``
+     - the top's own flops
+   * - ``cqe_top``
+     - 21
+     - ``ring_clk``
+     - the top's own flops
+
+You flush every chain of a placed or routed level with ``make
+scan-sim-slice``, ``scan-sim-seq`` or ``scan-sim-top``, which must end in
+``SCAN SHIFT PASS``. The layout flow leaves ``scan_en`` and ``test_mode``
+free in its constraints, so that their nets are buffered and the paths
+into the SI pins get hold repair. Sign-off holds them by case analysis
+in each mode.
 
 Floorplan
 ---------
@@ -581,7 +632,8 @@ fixed.
    * - Running heads
      - 256 x 8
      - 2,048
-   * - Window post counts
+   * - Window post counts (planned; the RTL keeps a clear-pending flag
+       in each slot record instead)
      - 256 x 7
      - 1,792
    * - Lookup (slot, bitmap, counts, LRU)

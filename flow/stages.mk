@@ -10,6 +10,7 @@ export CQE_SDC = $(SDC_FILE)
 # Bound setup repair after the tree. Where the RTL misses by a wide margin,
 # repair runs for hours without closing it.
 export CTS_SETUP_ITERATIONS ?= 2000
+export CTS_HOLD_MAX_UTILIZATION ?= 70
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # Keep 10 ps of hold margin in each level, since flat timing reads hold

@@ -32,6 +32,7 @@ module cqe_slice #(
 );
 
   localparam int SLOTS = 256;
+  localparam int GROUPS = 16;
   localparam int ENTRIES = LOOKUP_ENTRIES;
   localparam logic [7:0] ENTRIES_CODE = 8'(LOOKUP_ENTRIES);
 
@@ -46,6 +47,49 @@ module cqe_slice #(
     logic [7:0]  slot;
   } descriptor_t;
 
+  // Slot or connection number as two one-hot nibbles
+  typedef struct packed {
+    logic [15:0] upper;
+    logic [15:0] lower;
+  } lines_t;
+
+  // Record flags as read a cycle ahead of their use
+  typedef struct packed {
+    logic open;
+    logic arrived;
+    logic acked;
+    logic clear_pending;
+  } flags_t;
+
+  // Record changes made in one cycle
+  typedef struct packed {
+    logic        open;
+    logic        arrive;
+    logic [7:0]  descriptor_slot;
+    logic        post;
+    logic        post_clear;
+    logic [7:0]  post_slot;
+    logic        ack;
+    logic [7:0]  ack_slot;
+    logic        clear_done;
+    logic [7:0]  clear_slot;
+    logic        tags;
+    logic [7:0]  tags_slot;
+    logic [21:0] tags_value;
+  } change_t;
+
+  // Those changes as they fall on one slot
+  typedef struct packed {
+    logic        open;
+    logic        arrived;
+    logic        acked;
+    logic        clear_pending;
+    logic        posted;
+    logic        cleared;
+    logic        tags;
+    logic [21:0] tags_value;
+  } fix_t;
+
   typedef enum logic [1:0] {
     RING_IDLE,
     RING_WAIT,
@@ -58,25 +102,85 @@ module cqe_slice #(
     ENGINE_WRITE
   } engine_state_t;
 
-  // Lowest set bit of a slot vector, found in groups of 16
-  function automatic logic [SLOTS-1:0] first_slot(input logic [SLOTS-1:0] vector);
-    logic [15:0]      group_any;
-    logic [15:0]      group_first;
+  typedef enum logic [2:0] {
+    PICK_URGENT,
+    PICK_READY,
+    PICK_REREAD,
+    PICK_CLEAR,
+    PICK_MARK
+  } pick_kind_t;
+
+  function automatic lines_t number_lines(input logic [7:0] number);
+    lines_t lines;
+    lines.upper = 16'd1 << number[7:4];
+    lines.lower = 16'd1 << number[3:0];
+    return lines;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] lines_decode(input lines_t lines);
+    logic [15:0]      upper;
+    logic [15:0]      lower;
+    logic [SLOTS-1:0] vector;
+    upper = lines.upper;
+    lower = lines.lower;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      vector[slot] = upper[slot / GROUPS] & lower[slot % GROUPS];
+    end
+    return vector;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] slot_decode(input logic [7:0] number);
+    return lines_decode(number_lines(number));
+  endfunction
+
+  // Number of the single set bit of a slot vector
+  function automatic logic [7:0] slot_number(input logic [SLOTS-1:0] onehot);
+    logic [7:0] number;
+    number = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      number = number | (onehot[slot] ? slot[7:0] : 8'd0);
+    end
+    return number;
+  endfunction
+
+  // Any set bit in each group of 16 slots
+  function automatic logic [GROUPS-1:0] group_any(input logic [SLOTS-1:0] vector);
+    logic [GROUPS-1:0] result;
+    for (int group = 0; group < GROUPS; group++) begin
+      result[group] = |vector[group*GROUPS +: GROUPS];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] group_mask(input logic [GROUPS-1:0] groups);
+    logic [SLOTS-1:0] result;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      result[slot] = groups[slot / GROUPS];
+    end
+    return result;
+  endfunction
+
+  // Lowest set bit of a group vector
+  function automatic logic [GROUPS-1:0] first_group(input logic [GROUPS-1:0] vector);
+    logic              seen;
+    logic [GROUPS-1:0] result;
+    seen = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      result[group] = vector[group] & ~seen;
+      seen = seen | vector[group];
+    end
+    return result;
+  endfunction
+
+  // Lowest set bit within each group of 16 slots
+  function automatic logic [SLOTS-1:0] first_in_group(input logic [SLOTS-1:0] vector);
     logic             seen;
     logic [SLOTS-1:0] result;
-    for (int group = 0; group < 16; group++) begin
-      group_any[group] = |vector[group*16 +: 16];
-    end
-    seen = 1'b0;
-    for (int group = 0; group < 16; group++) begin
-      group_first[group] = group_any[group] & ~seen;
-      seen = seen | group_any[group];
-    end
-    for (int group = 0; group < 16; group++) begin
+    for (int group = 0; group < GROUPS; group++) begin
       seen = 1'b0;
-      for (int position = 0; position < 16; position++) begin
-        result[group*16 + position] = vector[group*16 + position] & ~seen & group_first[group];
-        seen = seen | vector[group*16 + position];
+      for (int position = 0; position < GROUPS; position++) begin
+        result[group*GROUPS + position] = vector[group*GROUPS + position] & ~seen;
+        seen = seen | vector[group*GROUPS + position];
       end
     end
     return result;
@@ -94,28 +198,38 @@ module cqe_slice #(
     return result;
   endfunction
 
-  // Number of the single set bit of a slot vector
-  function automatic logic [7:0] slot_number(input logic [SLOTS-1:0] onehot);
-    logic [7:0] number;
-    number = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      number = number | (onehot[slot] ? slot[7:0] : 8'd0);
-    end
-    return number;
+  function automatic fix_t slot_fix(input change_t change, input logic [7:0] slot);
+    fix_t fix;
+    fix.open = change.open && change.descriptor_slot == slot;
+    fix.arrived = change.arrive && change.descriptor_slot == slot;
+    fix.posted = change.post && change.post_slot == slot;
+    fix.clear_pending = fix.posted && change.post_clear;
+    fix.acked = change.ack && change.ack_slot == slot;
+    fix.cleared = change.clear_done && change.clear_slot == slot;
+    fix.tags = change.tags && change.tags_slot == slot;
+    fix.tags_value = change.tags_value;
+    return fix;
   endfunction
 
-  function automatic logic [SLOTS-1:0] slot_decode(input logic [7:0] number);
-    return {{(SLOTS-1){1'b0}}, 1'b1} << number;
+  function automatic flags_t apply_fix(input flags_t flags, input fix_t fix);
+    flags_t result;
+    result.open = (flags.open | fix.open) & ~fix.posted;
+    result.arrived = (flags.arrived | fix.arrived) & ~fix.posted;
+    result.acked = (flags.acked | fix.acked) & ~fix.posted;
+    result.clear_pending = (flags.clear_pending | fix.clear_pending) & ~fix.cleared;
+    return result;
   endfunction
 
-  // Counter step that holds at the top value
-  function automatic logic [31:0] saturating_step(input logic [31:0] value, input logic increment, input int width);
+  // Counter step that holds at the top value, with the late event selecting last
+  function automatic logic [31:0] counter_next(input logic [31:0] value, input logic clear, input logic increment,
+                                               input int width);
     logic [31:0] top;
+    logic [31:0] held;
+    logic [31:0] stepped;
     top = (width == 32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 32'd1);
-    if (increment && value != top) begin
-      return value + 32'd1;
-    end
-    return value;
+    held = clear ? 32'd0 : value;
+    stepped = (held == top) ? held : held + 32'd1;
+    return increment ? stepped : held;
   endfunction
 
   // Resets
@@ -150,6 +264,7 @@ module cqe_slice #(
   logic [SLOTS-1:0]      record_ready;
   logic [SLOTS-1:0]      record_mark_pending;
   logic [SLOTS-1:0]      record_clear_pending;
+  logic [SLOTS-1:0]      record_chain;
   logic [SLOTS-1:0][1:0] record_status;
   logic [SLOTS-1:0][7:0] record_conn;
   logic [SLOTS-1:0][5:0] record_msn;
@@ -169,15 +284,17 @@ module cqe_slice #(
   logic [SLOTS-1:0] mark_done_vector;
   logic [SLOTS-1:0] clear_done_vector;
   logic [SLOTS-1:0] marking_vector;
+  logic [SLOTS-1:0] chain_next;
+  logic [SLOTS-1:0] p1_decode;
   logic [7:0]       open_slot;
-  logic [7:0]       open_conn;
-  logic [5:0]       open_msn;
-  logic [7:0]       open_expected_base;
-  logic [5:0]       open_pkt_last;
+  lines_t           open_lines;
+  logic [21:0]      open_tags;
 
   // Running heads
   logic [SLOTS-1:0][7:0] head;
   logic [SLOTS-1:0]      head_write_vector;
+  logic                  head_write_any;
+  logic [7:0]            head_write_conn;
   logic [7:0]            head_write_value;
 
   // Lookup
@@ -198,14 +315,20 @@ module cqe_slice #(
   logic        ring_conn_write_go;
   logic        ring_window_go;
   logic        ring_head_go;
-  logic [7:0]  head_at_descriptor;
-  logic [7:0]  head_at_next;
+  lines_t      ring_addr_lines;
   logic        ring_head_write;
   logic [7:0]  ring_head_conn;
   logic [7:0]  ring_head_start;
-  logic        forward_valid;
-  logic [7:0]  forward_slot;
-  logic [1:0]  forward_status;
+  logic [7:0]  head_read_value;
+  change_t     change;
+  descriptor_t d1;
+  logic        d1_valid;
+  logic        d1_load;
+  logic        open_now;
+  logic        arrive_now;
+  logic        f2_valid;
+  logic [7:0]  f2_slot;
+  logic [1:0]  f2_status;
   logic        forward_ack_now;
   logic        forward_status_merge;
   logic        context_room;
@@ -213,14 +336,25 @@ module cqe_slice #(
   logic [7:0]  context_push_slot;
   logic [63:0] context_push_data;
   logic        post_now;
+  logic [7:0]  post_slot;
   logic [7:0]  post_conn;
+  logic        post_clear_set;
   logic        post_credit;
+  logic        select_candidate;
   logic        chain_valid;
   logic [7:0]  chain_conn;
   logic [7:0]  chain_msn;
   logic        candidate_valid;
+  logic [1:0]  candidate_count;
+  logic        p1_valid;
+  logic [7:0]  p1_slot;
+  logic        open_pending;
+  logic [7:0]  open_pending_slot;
+  logic [21:0] open_pending_tags;
   logic [1:0]  engine_state;
   logic        engine_clear;
+  logic [7:0]  engine_slot;
+  logic        clear_done_now;
 
   // Record flags
   always_ff @(posedge clk) begin
@@ -233,6 +367,7 @@ module cqe_slice #(
       record_ready <= '0;
       record_mark_pending <= '0;
       record_clear_pending <= '0;
+      record_chain <= '0;
     end else begin
       record_open <= (record_open | open_vector) & ~post_vector;
       record_arrived <= (record_arrived | arrive_vector) & ~post_vector;
@@ -243,28 +378,26 @@ module cqe_slice #(
       record_mark_pending <= (record_mark_pending | wait_vector) & ~mark_done_vector & ~post_vector;
       record_clear_pending <= (record_clear_pending | (post_vector & record_waiting & (~record_mark_pending | marking_vector)))
                               & ~clear_done_vector;
+      record_chain <= chain_next;
     end
   end
 
   // Record status, the OR of the acknowledgment status
+  // It is cleared a cycle after the post, once post stage one has read it. A merge in the cycle of the post
+  // belongs to the posted message and is dropped, and a merge a cycle later belongs to the next message.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (core_reset || post_vector[slot]) begin
+      if (core_reset) begin
         record_status[slot] <= 2'b00;
-      end else if (status_vector[slot]) begin
-        record_status[slot] <= record_status[slot] | forward_status;
+      end else begin
+        record_status[slot] <= (p1_decode[slot] ? 2'b00 : record_status[slot])
+                               | ((status_vector[slot] && !post_vector[slot]) ? f2_status : 2'b00);
       end
     end
   end
 
   // Record tags, written in the cycle after the slot opens so that the wide write starts at registers
-  logic             open_pending;
-  logic [7:0]       open_pending_slot;
-  logic [21:0]      open_pending_tags;
-  logic [7:0]       open_pending_conn;
-  logic [5:0]       open_pending_msn;
-  logic [7:0]       open_pending_base;
-  logic [5:0]       open_pending_pkt_last;
+  lines_t           open_pending_lines;
   logic [SLOTS-1:0] open_pending_vector;
   logic [21:0]      open_bus;
 
@@ -272,22 +405,17 @@ module cqe_slice #(
     if (core_reset) begin
       open_pending <= 1'b0;
     end else begin
-      open_pending <= |open_vector;
+      open_pending <= open_now;
     end
   end
 
   always_ff @(posedge clk) begin
     open_pending_slot <= open_slot;
-    open_pending_conn <= open_conn;
-    open_pending_msn <= open_msn;
-    open_pending_base <= open_expected_base;
-    open_pending_pkt_last <= open_pkt_last;
+    open_pending_lines <= open_lines;
+    open_pending_tags <= open_tags;
   end
 
-  assign open_pending_vector = open_pending ? slot_decode(open_pending_slot) : '0;
-
-  // Add the packet count here rather than behind the record read of the stage before
-  assign open_pending_tags = {open_pending_conn, open_pending_msn, open_pending_base + {2'b00, open_pending_pkt_last} + 8'd1};
+  assign open_pending_vector = open_pending ? lines_decode(open_pending_lines) : '0;
   assign open_bus = core_reset ? '0 : open_pending_tags;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_record
@@ -387,6 +515,9 @@ module cqe_slice #(
   logic        ring_go;
   logic        clear_outstanding;
   logic        ring_counter_clear;
+  logic [7:0]  ring_head_read;
+  logic        ring_head_override;
+  logic [7:0]  ring_head_override_value;
   logic [7:0]  ring_head_value;
   logic        reg_done_q;
   logic [63:0] reg_rdata_q;
@@ -425,33 +556,31 @@ module cqe_slice #(
       ring_window <= request_window;
       ring_head <= request_head;
       ring_counter_select <= reg_addr[2:0];
+      ring_addr_lines <= number_lines(reg_addr[7:0]);
     end
   end
 
   // Hold a window read until no posted message still has its done bit set
   assign clear_outstanding = (|record_clear_pending) || (engine_state != ENGINE_IDLE && engine_clear);
 
-  always_comb begin
-    ring_go = ring_state == RING_WAIT;
-    if (ring_conn) begin
-      ring_go = ring_state == RING_WAIT && !sweep_active;
-    end
-    if (ring_window) begin
-      ring_go = ring_state == RING_WAIT && !sweep_active && !clear_outstanding;
-    end
-  end
-
-  assign ring_conn_go = ring_go && ring_conn;
+  // Start the connection state access without the window's wait, which would put a 256-bit OR ahead of every post
+  assign ring_conn_go = ring_state == RING_WAIT && ring_conn && !sweep_active;
   assign ring_conn_write_go = ring_conn_go && reg_write;
-  assign ring_window_go = ring_go && ring_window;
-  assign ring_head_go = ring_go && ring_head;
-  assign ring_counter_clear = ring_go && ring_counter && reg_write;
+  assign ring_window_go = ring_state == RING_WAIT && ring_window && !sweep_active && !clear_outstanding;
+  assign ring_head_go = ring_state == RING_WAIT && ring_head;
+  assign ring_counter_clear = ring_state == RING_WAIT && ring_counter && reg_write;
+  assign ring_go = ring_conn_go || ring_window_go || (ring_state == RING_WAIT && !ring_conn && !ring_window);
 
+  // Keep the head as read and correct it in the next cycle by the post or head write of this one
   always_ff @(posedge clk) begin
     if (ring_head_go) begin
-      ring_head_value <= head_at_next;
+      ring_head_read <= head_read_value;
+      ring_head_override <= (chain_valid && chain_conn == reg_addr[7:0]) || (ring_head_write && ring_head_conn == reg_addr[7:0]);
+      ring_head_override_value <= (ring_head_write && ring_head_conn == reg_addr[7:0]) ? ring_head_start : chain_msn;
     end
   end
+
+  assign ring_head_value = ring_head_override ? ring_head_override_value : ring_head_read;
 
   // Counters
   logic [15:0] window_errors;
@@ -480,10 +609,10 @@ module cqe_slice #(
       tag_errors <= '0;
       evictions <= '0;
     end else begin
-      window_errors <= 16'(saturating_step(clear_window_errors ? 32'd0 : {16'd0, window_errors}, count_window_error, 16));
-      msn_range_errors <= 16'(saturating_step(clear_range_errors ? 32'd0 : {16'd0, msn_range_errors}, count_range_error, 16));
-      tag_errors <= 16'(saturating_step(clear_tag_errors ? 32'd0 : {16'd0, tag_errors}, count_tag_error, 16));
-      evictions <= saturating_step(clear_evictions ? 32'd0 : evictions, count_eviction, 32);
+      window_errors <= 16'(counter_next({16'd0, window_errors}, clear_window_errors, count_window_error, 16));
+      msn_range_errors <= 16'(counter_next({16'd0, msn_range_errors}, clear_range_errors, count_range_error, 16));
+      tag_errors <= 16'(counter_next({16'd0, tag_errors}, clear_tag_errors, count_tag_error, 16));
+      evictions <= counter_next(evictions, clear_evictions, count_eviction, 32);
     end
   end
 
@@ -537,27 +666,30 @@ module cqe_slice #(
   end
 
   // Descriptor input buffer
+  // Three entries with a valid bit each, and a ready that counts on a transfer whenever it was offered.
+  // The entry to write follows the valid bits, so in_valid reaches only the valid bits and the entry gates.
   descriptor_t       in_descriptor;
-  descriptor_t [1:0] in_entry;
+  descriptor_t [2:0] in_entry;
   descriptor_t       in_head;
-  logic              in_write_pointer;
-  logic              in_read_pointer;
-  logic [1:0]        in_count;
-  logic [1:0]        in_count_next;
-  logic              in_push;
+  logic [2:0]        in_write_slot;
+  logic [2:0]        in_write_open;
+  logic [2:0]        in_read_pointer;
+  logic [2:0]        in_entry_valid;
   logic              in_pop;
+  logic              in_any;
+  logic              in_two;
+  logic              in_three;
 
   assign in_descriptor = {in_data[127:96], in_data[83:64], in_data[51:48], in_data[47:32],
                           in_data[29:24], in_data[23:18], in_data[17:10], in_data[7:0]};
-  assign in_push = in_valid && in_ready;
 
-  for (genvar index = 0; index < 2; index++) begin : g_in_entry
+  for (genvar index = 0; index < 3; index++) begin : g_in_entry
     logic        gated_clk;
     descriptor_t value;
 
     cqe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_push && (in_write_pointer == index[0])),
+      .enable    (in_valid && in_write_open[index]),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
@@ -569,68 +701,133 @@ module cqe_slice #(
     assign in_entry[index] = value;
   end
 
-  assign in_head = in_entry[in_read_pointer];
-  // Work out the count with and without a transfer and let in_valid pick, to keep the port path short
-  logic [1:0] in_count_with_push;
-  logic [1:0] in_count_without_push;
+  always_comb begin
+    in_head = '0;
+    for (int index = 0; index < 3; index++) begin
+      in_head = in_head | (in_read_pointer[index] ? in_entry[index] : '0);
+    end
+  end
 
-  assign in_count_with_push = in_count + {1'b0, in_ready} - {1'b0, in_pop};
-  assign in_count_without_push = in_count - {1'b0, in_pop};
-  assign in_count_next = in_valid ? in_count_with_push : in_count_without_push;
+  assign in_any = |in_entry_valid;
+
+  // Write the free entry after the oldest ones, or the read pointer's entry when the buffer is empty
+  assign in_write_slot = in_any ? (~in_entry_valid & {in_entry_valid[1:0], in_entry_valid[2]}) : in_read_pointer;
+  assign in_write_open = in_ready ? in_write_slot : 3'b000;
+  assign in_three = &in_entry_valid;
+  assign in_two = (in_entry_valid == 3'b011) || (in_entry_valid == 3'b101) || (in_entry_valid == 3'b110);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      in_count <= '0;
-      in_write_pointer <= 1'b0;
-      in_read_pointer <= 1'b0;
+      in_entry_valid <= '0;
+      in_read_pointer <= 3'b001;
       in_ready <= 1'b0;
     end else begin
-      in_count <= in_count_next;
-      in_write_pointer <= in_write_pointer ^ in_push;
-      in_read_pointer <= in_read_pointer ^ in_pop;
-      in_ready <= in_valid ? (!sweep_active && in_count_with_push != 2'd2) : (!sweep_active && in_count_without_push != 2'd2);
+      in_entry_valid <= (in_entry_valid & ~(in_pop ? in_read_pointer : 3'b000)) | (in_valid ? in_write_open : 3'b000);
+      if (in_pop) begin
+        in_read_pointer <= {in_read_pointer[1:0], in_read_pointer[2]};
+      end
+      in_ready <= !sweep_active && !(in_three && (in_ready || !in_pop)) && !(in_two && in_ready && !in_pop);
     end
   end
 
-  // Match the next descriptor against the lookup
+  // Descriptor stage zero, reading the record, the lookup and the head
+  descriptor_t d0;
+  lines_t      d0_slot_lines;
+  lines_t      d0_conn_lines;
+  logic        d0_valid;
+  logic        d0_load;
+  logic        d0_gated_clk;
+
+  assign d0_load = in_any && (!d0_valid || d1_load);
+  assign in_pop = d0_load;
+
+  cqe_clock_gate u_d0_gate (
+    .clk       (clk),
+    .enable    (d0_load),
+    .test_mode (test_mode),
+    .gated_clk (d0_gated_clk)
+  );
+
+  // Decode the slot and the connection on the way in, so that the reads start from the lines
+  always_ff @(posedge d0_gated_clk) begin
+    d0 <= in_head;
+    d0_slot_lines <= number_lines(in_head.slot);
+    d0_conn_lines <= number_lines(in_head.conn);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      d0_valid <= 1'b0;
+    end else begin
+      d0_valid <= d0_load || (d0_valid && !d1_load);
+    end
+  end
+
+  // Read the record
+  logic [SLOTS-1:0] d0_decode;
+  flags_t           d0_flags;
+  logic [7:0]       d0_expected;
+
+  assign d0_decode = lines_decode(d0_slot_lines);
+  assign d0_flags.open = |(record_open & d0_decode);
+  assign d0_flags.arrived = |(record_arrived & d0_decode);
+  assign d0_flags.acked = |(record_acked & d0_decode);
+  assign d0_flags.clear_pending = |(record_clear_pending & d0_decode);
+
+  always_comb begin
+    d0_expected = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      d0_expected = d0_expected | (d0_decode[slot] ? record_expected[slot] : 8'd0);
+    end
+  end
+
+  // Match against the lookup and read the bitmap of the matching entry
   logic [ENTRIES-1:0] lookup_match;
+  logic [63:0]        d0_map;
 
   always_comb begin
+    d0_map = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      lookup_match[entry] = entry_valid[entry] && entry_slot[entry] == in_head.slot;
+      lookup_match[entry] = entry_valid[entry] && entry_slot[entry] == d0.slot;
+      d0_map = d0_map | (lookup_match[entry] ? entry_map[entry] : 64'd0);
     end
   end
 
-  // Read the head for the next descriptor, or for the ring in the cycle that it borrows the port
-  logic [7:0]       head_read_conn;
+  // Read the head for the descriptor, or for the ring in the cycle that it borrows the port
+  lines_t           head_read_lines;
   logic [SLOTS-1:0] head_read_decode;
-  logic [7:0]       head_register_at_next;
 
-  assign head_read_conn = ring_head_go ? reg_addr[7:0] : in_head.conn;
-  assign head_read_decode = slot_decode(head_read_conn);
+  assign head_read_lines = ring_head_go ? ring_addr_lines : d0_conn_lines;
+  assign head_read_decode = lines_decode(head_read_lines);
 
   always_comb begin
-    head_register_at_next = '0;
+    head_read_value = '0;
     for (int conn = 0; conn < SLOTS; conn++) begin
-      head_register_at_next = head_register_at_next | (head_read_decode[conn] ? head[conn] : 8'd0);
+      head_read_value = head_read_value | (head_read_decode[conn] ? head[conn] : 8'd0);
     end
   end
 
-  always_comb begin
-    head_at_next = head_register_at_next;
-    if (chain_valid && chain_conn == head_read_conn) begin
-      head_at_next = chain_msn;
-    end
-    if (ring_head_write && ring_head_conn == head_read_conn) begin
-      head_at_next = ring_head_start;
-    end
-  end
+  // Collect this cycle's record changes for the stages that read a record a cycle ahead
+  assign change.open = open_now;
+  assign change.arrive = arrive_now;
+  assign change.descriptor_slot = d1.slot;
+  assign change.post = post_now;
+  assign change.post_clear = post_clear_set;
+  assign change.post_slot = post_slot;
+  assign change.ack = forward_ack_now;
+  assign change.ack_slot = f2_slot;
+  assign change.clear_done = clear_done_now;
+  assign change.clear_slot = engine_slot;
+  assign change.tags = open_pending;
+  assign change.tags_slot = open_pending_slot;
+  assign change.tags_value = open_pending_tags;
 
-  // Descriptor stage register
-  descriptor_t        d1;
-  logic               d1_valid;
+  // Descriptor stage one
+  // Its record and head views are kept as read, together with the changes of the cycle they were read in.
+  lines_t             d1_slot_lines;
+  logic [63:0]        d1_map;
+  logic [63:0]        merged_map;
   logic               d1_go;
-  logic               d1_load;
   logic [ENTRIES-1:0] d1_match;
   logic [ENTRIES-1:0] d1_hit;
   logic               last_alloc_valid;
@@ -638,9 +835,16 @@ module cqe_slice #(
   logic               d1_same_slot;
   logic [ENTRIES-1:0] last_free;
   logic               d1_gated_clk;
+  flags_t             d1_flags_read;
+  logic [7:0]         d1_expected_read;
+  fix_t               d1_fix;
+  logic [7:0]         d1_head_read;
+  logic               d1_head_fix;
+  logic [7:0]         d1_head_fix_value;
+  logic [7:0]         d1_next_slot;
+  logic [7:0]         d1_next_conn;
 
-  assign d1_load = in_count != 2'd0 && (!d1_valid || d1_go) && !ring_head_go;
-  assign in_pop = d1_load;
+  assign d1_load = d0_valid && (!d1_valid || d1_go) && !ring_head_go;
 
   cqe_clock_gate u_d1_gate (
     .clk       (clk),
@@ -649,8 +853,13 @@ module cqe_slice #(
     .gated_clk (d1_gated_clk)
   );
 
+  // Take the bitmap that the leaving descriptor writes when both are of one slot
+  logic             map_written;
+
   always_ff @(posedge d1_gated_clk) begin
-    d1 <= in_head;
+    d1 <= d0;
+    d1_slot_lines <= d0_slot_lines;
+    d1_map <= (map_written && d0.slot == d1.slot) ? merged_map : d0_map;
   end
 
   // The match was taken a cycle early, so apply the lookup change made in that cycle
@@ -674,65 +883,75 @@ module cqe_slice #(
     end
   end
 
-  // Read the record, the head and the lookup entry
-  logic [SLOTS-1:0] d1_decode;
-  logic             d1_open;
-  logic             d1_arrived;
-  logic             d1_acked;
-  logic             d1_clear_pending;
-  logic [7:0]       d1_expected;
-  logic [7:0]       d1_head;
-  logic             head_from_chain;
-  logic [7:0]       distance_from_chain;
-  logic             head_write_vector_conn_match;
-  logic [7:0]       msn_distance;
-  logic             in_window;
-  logic             any_hit;
-  logic [ENTRIES-1:0] map_select;
-  logic [63:0]      selected_map;
-  logic [ENTRIES-1:0] victim_entry;
+  // Record and head views of the descriptor
+  flags_t     d1_flags;
+  logic [7:0] d1_expected;
+  logic [7:0] d1_head;
+  logic [7:0] head_at_descriptor;
+  logic       head_from_chain;
 
-  assign d1_decode = slot_decode(d1.slot);
-  assign d1_open = |(record_open & d1_decode);
-  assign d1_arrived = |(record_arrived & d1_decode);
-  assign d1_acked = |(record_acked & d1_decode);
-  assign d1_clear_pending = |(record_clear_pending & d1_decode);
+  assign d1_flags = apply_fix(d1_flags_read, d1_fix);
+  assign d1_expected = d1_fix.tags ? d1_fix.tags_value[7:0] : d1_expected_read;
+  assign d1_head = d1_head_fix ? d1_head_fix_value : d1_head_read;
 
-  always_comb begin
-    d1_expected = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      d1_expected = d1_expected | (d1_decode[slot] ? record_expected[slot] : 8'd0);
-    end
-  end
+  assign d1_next_slot = d1_load ? d0.slot : d1.slot;
+  assign d1_next_conn = d1_load ? d0.conn : d1.conn;
 
-  // Keep the head of the descriptor's connection, read a stage early and followed by every head write
-  // that lands while the descriptor waits. The chain key covers the post whose write is still in stage one.
   always_ff @(posedge clk) begin
     if (d1_load) begin
-      d1_head <= head_at_next;
-    end else if (head_write_vector_conn_match) begin
-      d1_head <= head_write_value;
+      d1_flags_read <= d0_flags;
+      d1_expected_read <= d0_expected;
+      d1_head_read <= head_read_value;
+    end else begin
+      d1_flags_read <= d1_flags;
+      d1_expected_read <= d1_expected;
+      d1_head_read <= d1_head;
     end
+    d1_fix <= slot_fix(change, d1_next_slot);
+    d1_head_fix <= head_write_any && head_write_conn == d1_next_conn;
+    d1_head_fix_value <= head_write_value;
   end
 
+  // The chain key covers the post whose head write is still in stage one
+  assign head_from_chain = chain_valid && chain_conn == d1.conn;
   assign head_at_descriptor = head_from_chain ? chain_msn : d1_head;
 
   // Subtract from both head sources at once, so that the range test starts at registers
+  logic [7:0] msn_distance;
+  logic [7:0] distance_from_chain;
+  logic       in_window;
 
-  assign head_from_chain = chain_valid && chain_conn == d1.conn;
   assign msn_distance = d1.msn[7:0] - d1_head;
   assign distance_from_chain = d1.msn[7:0] - chain_msn;
   assign in_window = head_from_chain ? distance_from_chain[7:6] == 2'd0 : msn_distance[7:6] == 2'd0;
 
-  assign any_hit = |d1_hit;
+  // Test the packet against the hit bitmap, read a stage early, and against the refill
+  logic [63:0]        packet_bit;
+  logic [63:0]        last_mask;
+  logic               any_hit;
+  logic               hit_duplicate;
+  logic               hit_full;
+  logic               frag_duplicate;
+  logic               frag_full;
+  logic               single_full;
 
-  // One bitmap read serves the hit entry or the victim, never both in a cycle
-  assign map_select = any_hit ? d1_hit : victim_entry;
+  assign packet_bit = 64'd1 << d1.pkt_index;
+  assign last_mask = ~(64'hFFFF_FFFF_FFFF_FFFE << d1.pkt_last);
+  assign any_hit = |d1_hit;
+  assign hit_duplicate = |(d1_map & packet_bit);
+  assign hit_full = &(d1_map | packet_bit | ~last_mask);
+  assign frag_duplicate = |(frag_rdata & packet_bit);
+  assign frag_full = &(frag_rdata | packet_bit | ~last_mask);
+  assign single_full = &(packet_bit | ~last_mask);
+
+  // Read the victim's bitmap for an eviction
+  logic [ENTRIES-1:0] victim_entry;
+  logic [63:0]        victim_map;
 
   always_comb begin
-    selected_map = '0;
+    victim_map = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      selected_map = selected_map | (map_select[entry] ? entry_map[entry] : 64'd0);
+      victim_map = victim_map | (victim_entry[entry] ? entry_map[entry] : 64'd0);
     end
   end
 
@@ -742,39 +961,36 @@ module cqe_slice #(
   logic        is_spilled;
   logic        is_last_packet;
   logic [63:0] source_map;
-  logic [63:0] packet_bit;
-  logic [63:0] merged_map;
-  logic [63:0] last_mask;
   logic        duplicate;
   logic        map_full;
+  logic        miss_duplicate;
+  logic        miss_full;
   logic        refill_ready;
   logic        needs_refill;
   logic        open_blocked;
   logic        context_blocked;
   logic        frag_read;
 
-  assign is_new = !d1_open;
-  assign is_done_already = d1_open && d1_arrived;
-  assign is_spilled = d1_open && !d1_arrived && !any_hit;
+  assign is_new = !d1_flags.open;
+  assign is_done_already = d1_flags.open && d1_flags.arrived;
+  assign is_spilled = d1_flags.open && !d1_flags.arrived && !any_hit;
   assign is_last_packet = d1.pkt_index == d1.pkt_last;
 
   always_comb begin
     source_map = '0;
     if (!is_new) begin
-      source_map = any_hit ? selected_map : frag_rdata;
+      source_map = any_hit ? d1_map : frag_rdata;
     end
   end
 
-  assign packet_bit = 64'd1 << d1.pkt_index;
   assign merged_map = source_map | packet_bit;
-  assign last_mask = ~(64'hFFFF_FFFF_FFFF_FFFE << d1.pkt_last);
-  assign duplicate = |(source_map & packet_bit);
-  assign map_full = &(merged_map | ~last_mask);
+  assign duplicate = !is_new && (any_hit ? hit_duplicate : frag_duplicate);
+  assign map_full = is_new ? single_full : (any_hit ? hit_full : frag_full);
 
   // Stall the descriptor
   // An open or reopened slot is always in the MSN window, so the stalls leave the range test out
   assign needs_refill = is_spilled && !refill_ready;
-  assign open_blocked = is_new && d1_clear_pending;
+  assign open_blocked = is_new && d1_flags.clear_pending;
   assign context_blocked = is_last_packet && !context_room;
   assign d1_go = d1_valid && !needs_refill && !open_blocked && !context_blocked;
   assign frag_read = d1_valid && is_spilled && !refill_ready;
@@ -793,15 +1009,14 @@ module cqe_slice #(
 
   // Decide what the descriptor does
   logic accept;
-  logic open_now;
-  logic arrive_now;
   logic alloc_now;
   logic update_now;
   logic free_now;
   logic evict_now;
 
+  // A new slot has no bitmap to find a duplicate in, so its open leaves the bitmap out
   assign accept = in_window && !is_done_already && !duplicate;
-  assign open_now = d1_go && accept && is_new;
+  assign open_now = d1_go && is_new && in_window;
   assign arrive_now = d1_go && accept && map_full;
   assign alloc_now = d1_go && accept && !map_full && !any_hit;
   assign update_now = d1_go && accept && !map_full && any_hit;
@@ -812,13 +1027,14 @@ module cqe_slice #(
   assign context_push_slot = d1.slot;
   assign context_push_data = {d1.msn[15:8], d1.opcode, d1.length, d1.immediate};
 
+  logic [SLOTS-1:0] d1_decode;
+
+  assign d1_decode = lines_decode(d1_slot_lines);
   assign open_vector = open_now ? d1_decode : '0;
   assign arrive_vector = arrive_now ? d1_decode : '0;
   assign open_slot = d1.slot;
-  assign open_conn = d1.conn;
-  assign open_msn = d1.msn[5:0];
-  assign open_expected_base = d1_expected;
-  assign open_pkt_last = d1.pkt_last;
+  assign open_lines = d1_slot_lines;
+  assign open_tags = {d1.conn, d1.msn[5:0], d1_expected + {2'b00, d1.pkt_last} + 8'd1};
 
   // Allocate, update or free the lookup entry
   logic [ENTRIES-1:0] free_entry;
@@ -834,14 +1050,10 @@ module cqe_slice #(
   assign free_entry = first_entry(~entry_valid);
   assign any_free = |(~entry_valid);
   assign alloc_entry = any_free ? free_entry : victim_entry;
-  // Decide an eviction from the miss side alone, since a hit never allocates
-  logic [63:0] miss_map;
-  logic        miss_duplicate;
-  logic        miss_full;
 
-  assign miss_map = is_new ? 64'd0 : frag_rdata;
-  assign miss_duplicate = |(miss_map & packet_bit);
-  assign miss_full = &(miss_map | packet_bit | ~last_mask);
+  // Decide an eviction from the miss side alone, since a hit never allocates
+  assign miss_duplicate = !is_new && frag_duplicate;
+  assign miss_full = is_new ? single_full : frag_full;
   assign evict_now = d1_go && !any_hit && !any_free && in_window && !is_done_already && !miss_duplicate && !miss_full;
   assign count_eviction = evict_now;
 
@@ -856,6 +1068,7 @@ module cqe_slice #(
   assign update_vector = update_now ? d1_hit : '0;
   assign free_vector = free_now ? d1_hit : '0;
   assign touch_vector = alloc_vector | update_vector;
+  assign map_written = alloc_now || update_now;
 
   // Start a new round of use bits once every entry has been used
   assign used_next = (&entry_used) ? touch_vector : (entry_used | touch_vector);
@@ -887,7 +1100,7 @@ module cqe_slice #(
   always_ff @(posedge clk) begin
     last_alloc <= alloc_entry;
     if (d1_load) begin
-      d1_same_slot <= in_head.slot == d1.slot;
+      d1_same_slot <= d0.slot == d1.slot;
     end
   end
 
@@ -928,16 +1141,17 @@ module cqe_slice #(
   logic [7:0] event_a_slot;
   logic [7:0] event_a_conn;
   logic [7:0] event_a_msn;
-  logic [7:0] event_a_head;
+  logic [5:0] event_a_next;
+  logic       event_a_own_head;
   logic       forward_same_slot;
 
-  assign forward_same_slot = forward_valid && forward_slot == d1.slot;
+  assign forward_same_slot = f2_valid && f2_slot == d1.slot;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       event_a_valid <= 1'b0;
     end else begin
-      event_a_valid <= arrive_now && (d1_acked || (forward_same_slot && forward_ack_now));
+      event_a_valid <= arrive_now && (d1_flags.acked || (forward_same_slot && forward_ack_now));
     end
   end
 
@@ -945,13 +1159,17 @@ module cqe_slice #(
     event_a_slot <= d1.slot;
     event_a_conn <= d1.conn;
     event_a_msn <= d1.msn[7:0];
-    event_a_head <= head_at_descriptor;
+    event_a_next <= d1.msn[5:0] + 6'd1;
+    event_a_own_head <= d1.msn[7:0] == head_at_descriptor;
   end
 
   // Forward register
+  logic       forward_valid;
+  logic [7:0] forward_slot;
   logic [7:0] forward_conn;
   logic [5:0] forward_msn;
   logic [7:0] forward_count;
+  logic [1:0] forward_status;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -969,71 +1187,115 @@ module cqe_slice #(
     forward_status <= fwd_data[31:30];
   end
 
-  // Check the forwarded count against the record
-  logic       f_open;
-  logic       f_acked;
-  logic       f_arrived;
-  logic [7:0] f_conn;
-  logic [5:0] f_msn;
-  logic [7:0] f_expected;
-  logic [5:0] head_at_forward;
-  logic [7:0] head_register_at_forward;
-  logic       forward_early;
-  logic       forward_match;
-  logic       forward_complete;
-  logic [SLOTS-1:0] forward_decode;
-  logic [SLOTS-1:0] forward_conn_decode;
+  // Forward stage one, reading the record and the head
+  lines_t           f1_slot_lines;
+  logic [SLOTS-1:0] f1_decode;
+  logic [SLOTS-1:0] f1_conn_decode;
+  flags_t           f1_flags;
+  logic [21:0]      f1_tags;
+  logic [7:0]       f1_head;
 
-  assign forward_decode = slot_decode(forward_slot);
-  assign forward_conn_decode = slot_decode(forward_conn);
-  assign f_open = |(record_open & forward_decode);
-  assign f_acked = |(record_acked & forward_decode);
-  assign f_arrived = |(record_arrived & forward_decode);
-
-  logic [7:0] record_conn_at_forward;
-  logic [5:0] record_msn_at_forward;
-  logic [7:0] record_expected_at_forward;
-  logic       forward_opened_last;
+  assign f1_slot_lines = number_lines(forward_slot);
+  assign f1_decode = lines_decode(f1_slot_lines);
+  assign f1_conn_decode = slot_decode(forward_conn);
+  assign f1_flags.open = |(record_open & f1_decode);
+  assign f1_flags.arrived = |(record_arrived & f1_decode);
+  assign f1_flags.acked = |(record_acked & f1_decode);
+  assign f1_flags.clear_pending = 1'b0;
 
   always_comb begin
-    record_conn_at_forward = '0;
-    record_msn_at_forward = '0;
-    record_expected_at_forward = '0;
-    head_register_at_forward = '0;
+    f1_tags = '0;
+    f1_head = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      record_conn_at_forward = record_conn_at_forward | (forward_decode[slot] ? record_conn[slot] : 8'd0);
-      record_msn_at_forward = record_msn_at_forward | (forward_decode[slot] ? record_msn[slot] : 6'd0);
-      record_expected_at_forward = record_expected_at_forward | (forward_decode[slot] ? record_expected[slot] : 8'd0);
-      head_register_at_forward = head_register_at_forward | (forward_conn_decode[slot] ? head[slot] : 8'd0);
+      f1_tags = f1_tags | (f1_decode[slot] ? {record_conn[slot], record_msn[slot], record_expected[slot]} : 22'd0);
+      f1_head = f1_head | (f1_conn_decode[slot] ? head[slot] : 8'd0);
     end
   end
 
-  // Take the tags of a slot opened in the cycle before from the pending write
-  assign forward_opened_last = open_pending && open_pending_slot == forward_slot;
-  assign f_conn = forward_opened_last ? open_pending_tags[21:14] : record_conn_at_forward;
-  assign f_msn = forward_opened_last ? open_pending_tags[13:8] : record_msn_at_forward;
-  assign f_expected = forward_opened_last ? open_pending_tags[7:0] : record_expected_at_forward;
+  // Forward stage two, checking the count against the record as read and changed in stage one
+  lines_t      f2_slot_lines;
+  logic [7:0]  f2_conn;
+  logic [5:0]  f2_msn;
+  logic [7:0]  f2_count;
+  flags_t      f2_flags_read;
+  logic [21:0] f2_tags_read;
+  fix_t        f2_fix;
+  logic [7:0]  f2_head_read;
+  logic        f2_head_fix;
+  logic [7:0]  f2_head_fix_value;
 
-  assign head_at_forward = (chain_valid && chain_conn == forward_conn) ? chain_msn[5:0] : head_register_at_forward[5:0];
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      f2_valid <= 1'b0;
+    end else begin
+      f2_valid <= forward_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f2_slot <= forward_slot;
+    f2_slot_lines <= f1_slot_lines;
+    f2_conn <= forward_conn;
+    f2_msn <= forward_msn;
+    f2_count <= forward_count;
+    f2_status <= forward_status;
+    f2_flags_read <= f1_flags;
+    f2_tags_read <= f1_tags;
+    f2_fix <= slot_fix(change, forward_slot);
+    f2_head_read <= f1_head;
+    f2_head_fix <= head_write_any && head_write_conn == forward_conn;
+    f2_head_fix_value <= head_write_value;
+  end
+
+  flags_t           f_flags;
+  logic [21:0]      f2_tags;
+  logic [21:0]      f_tags;
+  logic [7:0]       f_conn;
+  logic [5:0]       f_msn;
+  logic [7:0]       f_expected;
+  logic [7:0]       f2_head;
+  logic [7:0]       head_at_forward;
+  logic             forward_early;
+  logic             forward_match;
+  logic             forward_complete;
+  logic             forward_opened_last;
+  logic [SLOTS-1:0] f2_decode;
+
+  assign f_flags = apply_fix(f2_flags_read, f2_fix);
+  assign f2_tags = f2_fix.tags ? f2_fix.tags_value : f2_tags_read;
+
+  // Take the tags of a slot opened in the cycle before from the pending write
+  assign forward_opened_last = f2_fix.open;
+  assign f_tags = forward_opened_last ? open_pending_tags : f2_tags;
+  assign f_conn = f_tags[21:14];
+  assign f_msn = f_tags[13:8];
+  assign f_expected = f_tags[7:0];
+
+  assign f2_head = f2_head_fix ? f2_head_fix_value : f2_head_read;
+  assign head_at_forward = (chain_valid && chain_conn == f2_conn) ? chain_msn : f2_head;
 
   // A count for a slot that is not open yet is kept as early and asked for again later
-  assign forward_early = forward_valid && !f_open;
-  assign forward_match = forward_valid && f_open && f_conn == forward_conn && f_msn == forward_msn;
-  assign count_tag_error = forward_valid && f_open && !(f_conn == forward_conn && f_msn == forward_msn);
-  assign forward_ack_now = forward_match && !f_acked && forward_count == f_expected;
-  assign forward_complete = forward_ack_now && f_arrived;
+  assign forward_early = f2_valid && !f_flags.open;
+  assign forward_match = f2_valid && f_flags.open && f_conn == f2_conn && f_msn == f2_msn;
+  assign count_tag_error = f2_valid && f_flags.open && !(f_conn == f2_conn && f_msn == f2_msn);
+  assign forward_ack_now = forward_match && !f_flags.acked && f2_count == f_expected;
+  assign forward_complete = forward_ack_now && f_flags.arrived;
   assign forward_status_merge = forward_early || forward_match;
 
-  assign early_vector = forward_early ? forward_decode : '0;
-  assign status_vector = forward_status_merge ? forward_decode : '0;
-  assign ack_vector = forward_ack_now ? forward_decode : '0;
+  assign f2_decode = lines_decode(f2_slot_lines);
+  assign early_vector = forward_early ? f2_decode : '0;
+  assign status_vector = forward_status_merge ? f2_decode : '0;
+  assign ack_vector = forward_ack_now ? f2_decode : '0;
 
   // Completion by the last acknowledgment
+  // Place the MSN within 64 of the head, which gives its upper bits for the post.
   logic       event_b_valid;
   logic [7:0] event_b_slot;
   logic [7:0] event_b_conn;
   logic [5:0] event_b_msn;
-  logic [5:0] event_b_head;
+  logic [7:0] event_b_msn_full;
+  logic [5:0] event_b_next;
+  logic       event_b_own_head;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -1044,96 +1306,82 @@ module cqe_slice #(
   end
 
   always_ff @(posedge clk) begin
-    event_b_slot <= forward_slot;
-    event_b_conn <= forward_conn;
-    event_b_msn <= forward_msn;
-    event_b_head <= head_at_forward;
+    event_b_slot <= f2_slot;
+    event_b_conn <= f2_conn;
+    event_b_msn <= f2_msn;
+    event_b_msn_full <= head_at_forward + {2'b00, f2_msn - head_at_forward[5:0]};
+    event_b_next <= f2_msn + 6'd1;
+    event_b_own_head <= f2_msn == head_at_forward[5:0];
   end
 
-  // Correct the head seen a cycle ago by the post made in that cycle
-  logic [7:0] event_a_head_now;
-  logic [5:0] event_b_head_now;
-  logic       event_a_at_head;
-  logic       event_b_at_head;
+  // Correct the head test of a cycle ago by the post made in that cycle
+  logic event_a_at_head;
+  logic event_b_at_head;
 
-  assign event_a_head_now = (chain_valid && chain_conn == event_a_conn) ? chain_msn : event_a_head;
-  assign event_b_head_now = (chain_valid && chain_conn == event_b_conn) ? chain_msn[5:0] : event_b_head;
-  assign event_a_at_head = event_a_msn == event_a_head_now;
-  assign event_b_at_head = event_b_msn == event_b_head_now;
-
-  // Find the waiting message that the last post made the head
-  logic [SLOTS-1:0] chain_hit;
-  logic             chain_any;
-  logic [7:0]       chain_slot;
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      chain_hit[slot] = chain_valid && record_waiting[slot] && record_conn[slot] == chain_conn
-                        && record_msn[slot] == chain_msn[5:0];
-    end
-  end
-
-  assign chain_any = |chain_hit;
-  assign chain_slot = slot_number(chain_hit);
+  assign event_a_at_head = event_a_valid && ((chain_valid && chain_conn == event_a_conn) ? event_a_msn == chain_msn
+                                                                                         : event_a_own_head);
+  assign event_b_at_head = event_b_valid && ((chain_valid && chain_conn == event_b_conn) ? event_b_msn == chain_msn[5:0]
+                                                                                         : event_b_own_head);
 
   // Ready candidates, completed head messages that could not post at once
-  logic [1:0][21:0] candidate_queue;
-  logic [1:0]       candidate_count;
-  logic [7:0]       candidate_slot;
-  logic [7:0]       candidate_conn;
-  logic [5:0]       candidate_msn;
-  logic [1:0]       candidate_head_top;
+  typedef struct packed {
+    logic [7:0] slot;
+    logic [7:0] conn;
+    logic [5:0] msn;
+  } candidate_t;
+
+  candidate_t [2:0] candidate_queue;
+  candidate_t       candidate;
+  logic [5:0]       candidate_next;
 
   assign candidate_valid = candidate_count != 2'd0;
-  assign candidate_slot = candidate_queue[0][21:14];
-  assign candidate_conn = candidate_queue[0][13:6];
-  assign candidate_msn = candidate_queue[0][5:0];
+  assign candidate = candidate_queue[0];
 
-  // Read the top head bits for the candidate, or for the forward completion when no candidate waits
-  logic [7:0]       top_read_conn;
-  logic [SLOTS-1:0] top_read_decode;
-  logic [7:0]       top_read_head;
-  logic [1:0]       event_b_head_top;
+  // Read the upper head bits of the candidate's connection, which a candidate posts at
+  logic [SLOTS-1:0] candidate_conn_decode;
+  logic [7:0]       candidate_head_read;
+  logic [1:0]       candidate_head_top;
 
-  assign top_read_conn = candidate_valid ? candidate_conn : event_b_conn;
-  assign top_read_decode = slot_decode(top_read_conn);
+  assign candidate_conn_decode = slot_decode(candidate.conn);
 
   always_comb begin
-    top_read_head = '0;
+    candidate_head_read = '0;
     for (int conn = 0; conn < SLOTS; conn++) begin
-      top_read_head = top_read_head | (top_read_decode[conn] ? head[conn] : 8'd0);
+      candidate_head_read = candidate_head_read | (candidate_conn_decode[conn] ? head[conn] : 8'd0);
     end
   end
 
-  assign candidate_head_top = (chain_valid && chain_conn == candidate_conn) ? chain_msn[7:6] : top_read_head[7:6];
-  assign event_b_head_top = (chain_valid && chain_conn == event_b_conn) ? chain_msn[7:6] : top_read_head[7:6];
+  assign candidate_head_top = (chain_valid && chain_conn == candidate.conn) ? chain_msn[7:6] : candidate_head_read[7:6];
 
-  // Choose one post a cycle: chain, ready candidate, then the two new completions
-  logic select_chain;
-  logic select_candidate;
-  logic select_a;
-  logic select_b;
-  logic can_post;
-  logic a_to_ready;
-  logic a_to_wait;
-  logic b_to_ready;
-  logic b_to_wait;
-  logic [7:0] post_slot;
+  // Choose one post a cycle, taking the chain, a ready candidate, then the two new completions
+  // The chain vector is a register, so only its OR stands ahead of the choice.
+  logic       chain_any;
+  logic [7:0] chain_slot;
+  logic       select_chain;
+  logic       select_a;
+  logic       select_b;
+  logic       can_post;
+  logic       a_to_ready;
+  logic       a_to_wait;
+  logic       b_to_ready;
+  logic       b_to_wait;
   logic [7:0] post_msn;
   logic [7:0] post_msn_next;
-  logic [1:0] post_status;
+  lines_t     post_lines;
+
+  assign chain_any = |record_chain;
+  assign chain_slot = slot_number(record_chain);
 
   assign can_post = post_credit && !ring_conn_go && !sweep_active;
   assign select_chain = can_post && chain_any;
   assign select_candidate = can_post && !chain_any && candidate_valid;
-  assign select_a = can_post && !chain_any && !candidate_valid && event_a_valid && event_a_at_head;
-  assign select_b = can_post && !chain_any && !candidate_valid && !(event_a_valid && event_a_at_head)
-                    && event_b_valid && event_b_at_head;
+  assign select_a = can_post && !chain_any && !candidate_valid && event_a_at_head;
+  assign select_b = can_post && !chain_any && !candidate_valid && !event_a_at_head && event_b_at_head;
   assign post_now = select_chain || select_candidate || select_a || select_b;
 
-  assign a_to_ready = event_a_valid && event_a_at_head && !select_a;
+  assign a_to_ready = event_a_at_head && !select_a;
   assign a_to_wait = event_a_valid && !event_a_at_head;
-  assign b_to_ready = event_b_valid && event_b_at_head && !select_b;
+  assign b_to_ready = event_b_at_head && !select_b;
   assign b_to_wait = event_b_valid && !event_b_at_head;
 
   always_comb begin
@@ -1141,24 +1389,23 @@ module cqe_slice #(
       post_slot = chain_slot;
       post_conn = chain_conn;
       post_msn = chain_msn;
-      post_msn_next = chain_msn + 8'd1;
     end else if (candidate_valid) begin
-      post_slot = candidate_slot;
-      post_conn = candidate_conn;
-      post_msn = {candidate_head_top, candidate_msn};
-      post_msn_next = {candidate_head_top, candidate_msn} + 8'd1;
-    end else if (event_a_valid && event_a_at_head) begin
+      post_slot = candidate.slot;
+      post_conn = candidate.conn;
+      post_msn = {candidate_head_top, candidate.msn};
+    end else if (event_a_at_head) begin
       post_slot = event_a_slot;
       post_conn = event_a_conn;
       post_msn = event_a_msn;
-      post_msn_next = event_a_msn + 8'd1;
     end else begin
       post_slot = event_b_slot;
       post_conn = event_b_conn;
-      post_msn = {event_b_head_top, event_b_msn};
-      post_msn_next = {event_b_head_top, event_b_msn} + 8'd1;
+      post_msn = event_b_msn_full;
     end
   end
+
+  assign post_msn_next = post_msn + 8'd1;
+  assign post_lines = number_lines(post_slot);
 
   logic [SLOTS-1:0] event_a_decode;
   logic [SLOTS-1:0] event_b_decode;
@@ -1166,120 +1413,345 @@ module cqe_slice #(
 
   assign event_a_decode = slot_decode(event_a_slot);
   assign event_b_decode = slot_decode(event_b_slot);
-  assign candidate_decode = slot_decode(candidate_slot);
+  assign candidate_decode = slot_decode(candidate.slot);
 
-  assign post_vector = (select_chain ? chain_hit : '0) | (select_candidate ? candidate_decode : '0)
+  assign post_vector = (select_chain ? record_chain : '0) | (select_candidate ? candidate_decode : '0)
                        | (select_a ? event_a_decode : '0) | (select_b ? event_b_decode : '0);
-
-  // Read the status of the posted record, which every earlier forward has already updated
-  always_comb begin
-    post_status = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      post_status = post_status | (post_vector[slot] ? record_status[slot] : 2'b00);
-    end
-  end
 
   assign wait_vector = (a_to_wait ? event_a_decode : '0) | (b_to_wait ? event_b_decode : '0);
   assign ready_vector = (a_to_ready ? event_a_decode : '0) | (b_to_ready ? event_b_decode : '0);
 
+  // A posted waiting record needs its done bit cleared unless it was never marked
+  assign post_clear_set = select_chain && !(|(record_chain & record_mark_pending & ~marking_vector));
+
   // Chain key, the connection and head of the last post
+  logic chain_valid_next;
+
+  always_comb begin
+    chain_valid_next = chain_valid;
+    if (post_now) begin
+      chain_valid_next = 1'b1;
+    end else if (ring_conn_write_go && reg_addr[7:0] == chain_conn) begin
+      chain_valid_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       chain_valid <= 1'b0;
-    end else if (post_now) begin
-      chain_valid <= 1'b1;
-    end else if (ring_conn_write_go && reg_addr[7:0] == chain_conn) begin
-      chain_valid <= 1'b0;
+    end else begin
+      chain_valid <= chain_valid_next;
     end
   end
+
+  logic [5:0] chain_next_msn;
 
   always_ff @(posedge clk) begin
     if (post_now) begin
       chain_conn <= post_conn;
       chain_msn <= post_msn_next;
+      chain_next_msn <= post_msn[5:0] + 6'd2;
     end
   end
 
+  // Find the waiting record that this cycle's post makes the head, for the next cycle's chain vector.
+  // Every successor MSN is a register, so the key waits only for the chain's OR.
+  logic [7:0]       key_conn;
+  logic [5:0]       key_msn;
+  logic [SLOTS-1:0] successor;
+  logic             a_follows;
+  logic             b_follows;
+
+  always_comb begin
+    if (chain_any) begin
+      key_conn = chain_conn;
+      key_msn = chain_next_msn;
+    end else if (candidate_valid) begin
+      key_conn = candidate.conn;
+      key_msn = candidate_next;
+    end else if (event_a_at_head) begin
+      key_conn = event_a_conn;
+      key_msn = event_a_next;
+    end else begin
+      key_conn = event_b_conn;
+      key_msn = event_b_next;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      successor[slot] = record_waiting[slot] && record_conn[slot] == key_conn && record_msn[slot] == key_msn;
+    end
+  end
+
+  // Completions that turn waiting in this cycle
+  assign a_follows = a_to_wait && event_a_conn == key_conn && event_a_msn[5:0] == key_msn;
+  assign b_follows = b_to_wait && event_b_conn == key_conn && event_b_msn == key_msn;
+
+  always_comb begin
+    if (post_now) begin
+      chain_next = successor | (a_follows ? event_a_decode : '0) | (b_follows ? event_b_decode : '0);
+    end else begin
+      chain_next = chain_valid_next ? record_chain : '0;
+    end
+  end
+
+  // Post stage one, with the connection state read in flight
+  lines_t      p1_lines;
+  logic [7:0]  p1_conn;
+  logic [7:0]  p1_msn;
+  logic [7:0]  p1_msn_next;
+  logic [1:0]  p1_status;
+  logic [41:0] post_entry;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      p1_valid <= 1'b0;
+    end else begin
+      p1_valid <= post_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (post_now) begin
+      p1_slot <= post_slot;
+      p1_lines <= post_lines;
+      p1_conn <= post_conn;
+      p1_msn <= post_msn;
+      p1_msn_next <= post_msn_next;
+    end
+  end
+
+  // Read the status of the posted record here, where every earlier forward has updated it
+  assign p1_decode = p1_valid ? lines_decode(p1_lines) : '0;
+
+  always_comb begin
+    p1_status = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      p1_status = p1_status | (p1_decode[slot] ? record_status[slot] : 2'b00);
+    end
+  end
+
+  // Advance the head a cycle after the post, from stage one
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ring_head_write <= 1'b0;
+    end else begin
+      ring_head_write <= ring_conn_write_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_conn_write_go) begin
+      ring_head_conn <= reg_addr[7:0];
+      ring_head_start <= reg_wdata[23:16];
+    end
+  end
+
+  assign head_write_any = p1_valid || ring_head_write;
+  assign head_write_conn = ring_head_write ? ring_head_conn : p1_conn;
+  assign head_write_value = ring_head_write ? ring_head_start : p1_msn_next;
+  assign head_write_vector = head_write_any ? slot_decode(head_write_conn) : '0;
+
+  assign post_entry = {p1_status, conn_rdata[15:12], conn_rdata[11:0], p1_msn, p1_conn, p1_slot};
+
   // Pick one record a cycle for the ready candidate, a reread or the window
-  logic [SLOTS-1:0] reread_candidates;
-  logic [SLOTS-1:0] mark_candidates;
-  logic [SLOTS-1:0] urgent_candidates;
-  logic [SLOTS-1:0] pick_source;
-  logic [SLOTS-1:0] pick;
-  logic             engine_idle;
-  logic             clear_any;
-  logic             serve_urgent;
-  logic             serve_ready;
-  logic             serve_reread;
-  logic             serve_window;
-  logic [7:0]       pick_slot;
-  logic [7:0]       pick_conn;
-  logic [5:0]       pick_msn;
+  // Stage A chooses the source and a group of 16 slots from the group summaries, stage B takes the lowest
+  // record of that group as it stands then, and stage C reads its tags. A group that has emptied in between
+  // gives no record, and that pick is lost.
+  logic [SLOTS-1:0]  reread_candidates;
+  logic [SLOTS-1:0]  mark_candidates;
+  logic [SLOTS-1:0]  urgent_candidates;
+  logic [GROUPS-1:0] urgent_groups;
+  logic [GROUPS-1:0] ready_groups;
+  logic [GROUPS-1:0] reread_groups;
+  logic [GROUPS-1:0] clear_groups;
+  logic [GROUPS-1:0] mark_groups;
+  logic              urgent_any;
+  logic              ready_any;
+  logic              reread_any;
+  logic              clear_any;
+  logic              mark_any;
 
   assign reread_candidates = record_early & record_open & ~record_acked & ~open_pending_vector;
   assign mark_candidates = record_mark_pending & record_waiting;
   assign urgent_candidates = d1_open_blocked ? (record_clear_pending & d1_decode) : '0;
-  assign engine_idle = engine_state == ENGINE_IDLE;
-  assign clear_any = |record_clear_pending;
+
+  assign urgent_groups = group_any(urgent_candidates);
+  assign ready_groups = group_any(record_ready);
+  assign reread_groups = group_any(reread_candidates);
+  assign clear_groups = group_any(record_clear_pending);
+  assign mark_groups = group_any(mark_candidates);
+  assign urgent_any = |urgent_groups;
+  assign ready_any = |ready_groups;
+  assign reread_any = |reread_groups;
+  assign clear_any = |clear_groups;
+  assign mark_any = |mark_groups;
+
+  // Stage A
+  logic              pick_b_valid;
+  pick_kind_t        pick_b_kind;
+  logic [GROUPS-1:0] pick_b_group;
+  logic              pick_c_valid;
+  pick_kind_t        pick_c_kind;
+  logic [SLOTS-1:0]  pick_c;
+  logic              pick_b_window;
+  logic              pick_c_window;
+  logic              engine_free;
+  logic [2:0]        candidate_fill;
+  logic              candidate_room;
+  logic              reread_free;
+  logic              serve_urgent;
+  logic              serve_ready;
+  logic              serve_reread;
+  logic              serve_window;
+  pick_kind_t        pick_a_kind;
+  logic [GROUPS-1:0] pick_a_groups;
+  logic              rr_busy;
+  logic              window_port_free;
+
+  assign pick_b_window = pick_b_valid && (pick_b_kind == PICK_URGENT || pick_b_kind == PICK_CLEAR || pick_b_kind == PICK_MARK);
+  assign pick_c_window = pick_c_valid && (pick_c_kind == PICK_URGENT || pick_c_kind == PICK_CLEAR || pick_c_kind == PICK_MARK);
+
+  // The window engine takes a new record when it is idle or writes its last word in this cycle
+  assign engine_free = (engine_state == ENGINE_IDLE || (engine_state == ENGINE_WRITE && window_port_free))
+                       && !pick_b_window && !pick_c_window;
+
+  // Count the candidates queued, in flight and leaving now against the three entries
+  assign candidate_fill = {1'b0, candidate_count} + {2'b00, pick_b_valid && pick_b_kind == PICK_READY}
+                          + {2'b00, pick_c_valid && pick_c_kind == PICK_READY};
+  assign candidate_room = candidate_fill <= (select_candidate ? 3'd3 : 3'd2);
+
+  assign reread_free = !rr_busy && !(pick_b_valid && pick_b_kind == PICK_REREAD)
+                       && !(pick_c_valid && pick_c_kind == PICK_REREAD);
 
   // A descriptor that reopens a slot with a pending window clear gets that clear first
-  assign serve_urgent = engine_idle && (|urgent_candidates);
-  assign serve_ready = !serve_urgent && candidate_count != 2'd2 && (|record_ready);
-  assign serve_reread = !serve_urgent && !serve_ready && !rr_valid && (|reread_candidates);
-  assign serve_window = !serve_urgent && !serve_ready && !serve_reread && engine_idle
-                        && (clear_any || (|mark_candidates));
+  assign serve_urgent = engine_free && urgent_any;
+  assign serve_ready = !serve_urgent && candidate_room && ready_any;
+  assign serve_reread = !serve_urgent && !serve_ready && reread_free && reread_any;
+  assign serve_window = !serve_urgent && !serve_ready && !serve_reread && engine_free && (clear_any || mark_any);
 
   always_comb begin
     if (serve_urgent) begin
-      pick_source = urgent_candidates;
+      pick_a_kind = PICK_URGENT;
+      pick_a_groups = urgent_groups;
     end else if (serve_ready) begin
-      pick_source = record_ready;
+      pick_a_kind = PICK_READY;
+      pick_a_groups = ready_groups;
     end else if (serve_reread) begin
-      pick_source = reread_candidates;
+      pick_a_kind = PICK_REREAD;
+      pick_a_groups = reread_groups;
     end else if (clear_any) begin
-      pick_source = record_clear_pending;
+      pick_a_kind = PICK_CLEAR;
+      pick_a_groups = clear_groups;
     end else begin
-      pick_source = mark_candidates;
+      pick_a_kind = PICK_MARK;
+      pick_a_groups = mark_groups;
     end
   end
 
-  assign pick = first_slot(pick_source);
-  assign pick_slot = slot_number(pick);
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pick_b_valid <= 1'b0;
+    end else begin
+      pick_b_valid <= serve_urgent || serve_ready || serve_reread || serve_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_b_kind <= pick_a_kind;
+    pick_b_group <= first_group(pick_a_groups);
+  end
+
+  // Stage B
+  logic [SLOTS-1:0] pick_source;
+  logic [SLOTS-1:0] pick;
+
+  always_comb begin
+    case (pick_b_kind)
+      PICK_URGENT: pick_source = urgent_candidates;
+      PICK_READY: pick_source = record_ready;
+      PICK_REREAD: pick_source = reread_candidates;
+      PICK_CLEAR: pick_source = record_clear_pending;
+      default: pick_source = mark_candidates;
+    endcase
+  end
+
+  assign pick = pick_b_valid ? first_in_group(pick_source & group_mask(pick_b_group)) : '0;
+  assign reread_vector = (pick_b_kind == PICK_REREAD) ? pick : '0;
+  assign ready_pick_vector = (pick_b_kind == PICK_READY) ? pick : '0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pick_c_valid <= 1'b0;
+    end else begin
+      pick_c_valid <= pick_b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_c_kind <= pick_b_kind;
+    pick_c <= pick;
+  end
+
+  // Stage C
+  logic       pick_found;
+  logic [7:0] pick_slot;
+  logic [7:0] pick_conn;
+  logic [5:0] pick_msn;
+  logic       pick_waiting;
+  logic       candidate_push;
+  logic       reread_start;
+  logic       engine_start;
+
+  assign pick_found = pick_c_valid && (|pick_c);
+  assign pick_slot = slot_number(pick_c);
 
   always_comb begin
     pick_conn = '0;
     pick_msn = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      pick_conn = pick_conn | (pick[slot] ? record_conn[slot] : 8'd0);
-      pick_msn = pick_msn | (pick[slot] ? record_msn[slot] : 6'd0);
+      pick_conn = pick_conn | (pick_c[slot] ? record_conn[slot] : 8'd0);
+      pick_msn = pick_msn | (pick_c[slot] ? record_msn[slot] : 6'd0);
     end
   end
 
-  assign reread_vector = serve_reread ? pick : '0;
-  assign ready_pick_vector = serve_ready ? pick : '0;
+  assign pick_waiting = |(pick_c & record_waiting);
+  assign candidate_push = pick_found && pick_c_kind == PICK_READY;
+  assign reread_start = pick_found && pick_c_kind == PICK_REREAD;
+  assign engine_start = pick_found && pick_c_window;
 
-  // Queue the picked candidate behind the head entry
-  logic [21:0] candidate_pick;
+  // Queue the picked candidate behind the entries already waiting
+  candidate_t       candidate_pick;
+  logic [1:0]       candidate_fill_position;
+  candidate_t [2:0] candidate_queue_next;
 
   assign candidate_pick = {pick_slot, pick_conn, pick_msn};
+  assign candidate_fill_position = candidate_count - {1'b0, select_candidate};
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      candidate_queue_next[index] = candidate_queue[index];
+      if (select_candidate && index < 2) begin
+        candidate_queue_next[index] = candidate_queue[index + 1];
+      end
+      if (candidate_push && candidate_fill_position == 2'(index)) begin
+        candidate_queue_next[index] = candidate_pick;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       candidate_count <= '0;
     end else begin
-      candidate_count <= candidate_count + {1'b0, serve_ready} - {1'b0, select_candidate};
+      candidate_count <= candidate_count + {1'b0, candidate_push} - {1'b0, select_candidate};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select_candidate) begin
-      candidate_queue[0] <= (serve_ready && candidate_count == 2'd1) ? candidate_pick : candidate_queue[1];
-    end else if (serve_ready && candidate_count == 2'd0) begin
-      candidate_queue[0] <= candidate_pick;
-    end
-    if (serve_ready && candidate_count != 2'd0 && !(select_candidate && candidate_count == 2'd1)) begin
-      candidate_queue[1] <= candidate_pick;
-    end
+    candidate_queue <= candidate_queue_next;
+    candidate_next <= candidate_queue_next[0].msn + 6'd1;
   end
 
   // Reread request
@@ -1287,45 +1759,54 @@ module cqe_slice #(
     if (core_reset) begin
       rr_valid <= 1'b0;
     end else begin
-      rr_valid <= serve_reread || (rr_valid && !rr_ready);
+      rr_valid <= reread_start || (rr_valid && !rr_ready);
     end
   end
 
+  assign rr_busy = rr_valid;
+
   always_ff @(posedge clk) begin
-    if (serve_reread) begin
+    if (reread_start) begin
       rr_data <= {pick_msn, pick_conn, pick_slot};
     end
   end
 
   // Window engine, one read-modify-write of u_window at a time
-  engine_state_t engine_state_q;
-  logic [7:0]    engine_slot;
-  logic [7:0]    engine_conn;
-  logic [5:0]    engine_msn;
-  logic          window_port_free;
-  logic          engine_read_go;
-  logic          engine_write_go;
-  logic          engine_still_waiting;
-  logic          engine_write;
-  logic [63:0]   engine_bit;
-  logic [63:0]   engine_word;
+  // The first read takes its address straight from stage C, and a read that has to wait takes it from the register.
+  engine_state_t    engine_state_q;
+  logic [7:0]       engine_conn;
+  logic [5:0]       engine_msn;
+  logic             engine_waiting;
+  logic             engine_read_go;
+  logic             engine_write_go;
+  logic             engine_still_waiting;
+  logic             engine_write;
+  logic [63:0]      engine_bit;
+  logic [63:0]      engine_word;
   logic [SLOTS-1:0] engine_decode;
 
   assign engine_state = engine_state_q;
   assign window_port_free = !sweep_active && !ring_window_go && !ring_conn_write_go;
-  assign engine_read_go = engine_state_q == ENGINE_READ && window_port_free;
+  assign engine_read_go = window_port_free && (engine_start || engine_state_q == ENGINE_READ);
   assign engine_write_go = engine_state_q == ENGINE_WRITE && window_port_free;
   assign engine_bit = 64'd1 << engine_msn;
   assign engine_word = engine_clear ? (window_rdata & ~engine_bit) : (window_rdata | engine_bit);
+
+  // Follow the record's waiting flag from its pick, since only a post clears it
+  assign engine_still_waiting = engine_waiting && !(p1_valid && p1_slot == engine_slot);
+
+  always_ff @(posedge clk) begin
+    engine_waiting <= engine_start ? pick_waiting : engine_still_waiting;
+  end
 
   // Skip the set when the message posted since it was picked
   assign engine_write = engine_write_go && (engine_clear || engine_still_waiting);
   assign count_window_error = engine_write_go && !engine_clear && engine_still_waiting && |(window_rdata & engine_bit);
 
   assign engine_decode = slot_decode(engine_slot);
-  assign engine_still_waiting = |(record_waiting & engine_decode);
+  assign clear_done_now = engine_write_go && engine_clear;
   assign mark_done_vector = (engine_write_go && !engine_clear) ? engine_decode : '0;
-  assign clear_done_vector = (engine_write_go && engine_clear) ? engine_decode : '0;
+  assign clear_done_vector = clear_done_now ? engine_decode : '0;
   assign marking_vector = (engine_write && !engine_clear) ? engine_decode : '0;
 
   always_ff @(posedge clk) begin
@@ -1334,7 +1815,9 @@ module cqe_slice #(
     end else begin
       case (engine_state_q)
         ENGINE_IDLE: begin
-          if (serve_urgent || serve_window) begin
+          if (engine_start && window_port_free) begin
+            engine_state_q <= ENGINE_WRITE;
+          end else if (engine_start) begin
             engine_state_q <= ENGINE_READ;
           end
         end
@@ -1355,80 +1838,38 @@ module cqe_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (serve_urgent || serve_window) begin
-      engine_clear <= serve_urgent || clear_any;
+    if (engine_start) begin
+      engine_clear <= pick_c_kind != PICK_MARK;
       engine_slot <= pick_slot;
       engine_conn <= pick_conn;
       engine_msn <= pick_msn;
     end
   end
 
-  // Post stage one, with the connection state read in flight
-  logic        p1_valid;
-  logic [7:0]  p1_slot;
-  logic [7:0]  p1_conn;
-  logic [7:0]  p1_msn;
-  logic [7:0]  p1_msn_next;
-  logic [1:0]  p1_status;
-  logic [41:0] post_entry;
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      p1_valid <= 1'b0;
-    end else begin
-      p1_valid <= post_now;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (post_now) begin
-      p1_slot <= post_slot;
-      p1_conn <= post_conn;
-      p1_msn <= post_msn;
-      p1_msn_next <= post_msn_next;
-      p1_status <= post_status;
-    end
-  end
-
-  // Advance the head a cycle after the post, from stage one
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      ring_head_write <= 1'b0;
-    end else begin
-      ring_head_write <= ring_conn_write_go;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ring_conn_write_go) begin
-      ring_head_conn <= reg_addr[7:0];
-      ring_head_start <= reg_wdata[23:16];
-    end
-  end
-
-  assign head_write_vector = (p1_valid || ring_head_write) ? slot_decode(ring_head_write ? ring_head_conn : p1_conn) : '0;
-  assign head_write_value = ring_head_write ? ring_head_start : p1_msn_next;
-  assign head_write_vector_conn_match = (p1_valid || ring_head_write) && (ring_head_write ? ring_head_conn : p1_conn) == d1.conn;
-
-  assign post_entry = {p1_status, conn_rdata[15:12], conn_rdata[11:0], p1_msn, p1_conn, p1_slot};
-
   // Post queue
-  // Credits count the queue and stage one only, because a post waiting on its context keeps the output register empty.
+  // Every post of stage one enters the queue, and one that moves on in the same cycle passes straight through.
+  // Credits count the queue and stage one only, because a post waiting on its context keeps the output stage empty.
   logic [2:0][41:0] post_fifo;
   logic [41:0]      post_candidate;
   logic             post_candidate_valid;
-  logic [1:0]       post_fifo_write_pointer;
-  logic [1:0]       post_fifo_read_pointer;
-  logic [1:0]       post_fifo_count;
-  logic             post_fifo_push;
-  logic             post_fifo_pop;
-  logic             post_load;
+  logic [2:0]       post_fifo_write_pointer;
+  logic [2:0]       post_fifo_read_pointer;
+  logic [3:0]       post_fifo_count;
   logic             post_context_pending;
-  logic             post_gated_clk;
+  logic             fifo_empty;
+  logic [41:0]      post_fifo_head;
 
-  assign post_candidate = (post_fifo_count != 2'd0) ? post_fifo[post_fifo_read_pointer] : post_entry;
-  assign post_candidate_valid = post_fifo_count != 2'd0 || p1_valid;
+  assign fifo_empty = post_fifo_count[0];
+
+  always_comb begin
+    post_fifo_head = '0;
+    for (int index = 0; index < 3; index++) begin
+      post_fifo_head = post_fifo_head | (post_fifo_read_pointer[index] ? post_fifo[index] : 42'd0);
+    end
+  end
+
+  assign post_candidate = fifo_empty ? post_entry : post_fifo_head;
+  assign post_candidate_valid = !fifo_empty || p1_valid;
 
   for (genvar index = 0; index < 3; index++) begin : g_post_fifo
     logic        gated_clk;
@@ -1436,7 +1877,7 @@ module cqe_slice #(
 
     cqe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (post_fifo_push && post_fifo_write_pointer == 2'(index)),
+      .enable    (p1_valid && post_fifo_write_pointer[index]),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
@@ -1448,73 +1889,86 @@ module cqe_slice #(
     assign post_fifo[index] = value;
   end
 
-  // Keep a post behind the transfer of its context
-  // Work out the queue for both outcomes of post_load and pick one last, which keeps post_ready a few gates from the registers.
-  logic       load_when_ready;
-  logic       load_when_waiting;
-  logic       fifo_empty;
-  logic       push_on_load;
-  logic [1:0] count_on_load;
-  logic [1:0] count_on_hold;
-  logic [1:0] write_pointer_next;
-  logic [1:0] read_pointer_next;
-  logic [1:0] write_pointer_on_load;
-  logic [1:0] write_pointer_on_hold;
-  logic [1:0] read_pointer_on_load;
+  // Move the oldest post into the output stage once its context has gone, while the spare is free
+  logic post_spare_valid;
+  logic post_offer;
 
-  assign fifo_empty = post_fifo_count == 2'd0;
-  assign load_when_ready = post_candidate_valid && !post_context_pending;
-  assign load_when_waiting = !post_valid && load_when_ready;
-  assign post_load = post_ready ? load_when_ready : load_when_waiting;
-  assign push_on_load = p1_valid && !fifo_empty;
-  assign post_fifo_pop = post_load && !fifo_empty;
-  assign post_fifo_push = post_load ? push_on_load : p1_valid;
-  assign count_on_load = post_fifo_count + {1'b0, push_on_load} - {1'b0, !fifo_empty};
-  assign count_on_hold = post_fifo_count + {1'b0, p1_valid};
-  assign write_pointer_next = (post_fifo_write_pointer == 2'd2) ? 2'd0 : post_fifo_write_pointer + 2'd1;
-  assign read_pointer_next = (post_fifo_read_pointer == 2'd2) ? 2'd0 : post_fifo_read_pointer + 2'd1;
-  assign write_pointer_on_load = push_on_load ? write_pointer_next : post_fifo_write_pointer;
-  assign write_pointer_on_hold = p1_valid ? write_pointer_next : post_fifo_write_pointer;
-  assign read_pointer_on_load = fifo_empty ? post_fifo_read_pointer : read_pointer_next;
-  assign post_credit = {1'b0, post_fifo_count} + {2'b00, p1_valid} <= 3'd2;
+  assign post_offer = post_candidate_valid && !post_context_pending && !post_spare_valid;
+  assign post_credit = post_fifo_count[0] || post_fifo_count[1] || (post_fifo_count[2] && !p1_valid);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      post_fifo_count <= 4'b0001;
+      post_fifo_write_pointer <= 3'b001;
+      post_fifo_read_pointer <= 3'b001;
+    end else begin
+      if (post_offer && !p1_valid) begin
+        post_fifo_count <= {1'b0, post_fifo_count[3:1]};
+      end else if (p1_valid && !post_offer) begin
+        post_fifo_count <= {post_fifo_count[2:0], 1'b0};
+      end
+      if (p1_valid) begin
+        post_fifo_write_pointer <= {post_fifo_write_pointer[1:0], post_fifo_write_pointer[2]};
+      end
+      if (post_offer) begin
+        post_fifo_read_pointer <= {post_fifo_read_pointer[1:0], post_fifo_read_pointer[2]};
+      end
+    end
+  end
+
+  // Output stage, the output register and a spare behind it
+  // Only these two valid bits and the output register's gate see post_ready.
+  logic [41:0] post_spare;
+  logic        post_gated_clk;
+  logic        post_spare_gated_clk;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       post_valid <= 1'b0;
-      post_fifo_count <= '0;
-      post_fifo_write_pointer <= '0;
-      post_fifo_read_pointer <= '0;
+      post_spare_valid <= 1'b0;
     end else begin
-      post_valid <= post_load || (post_valid && !post_ready);
-      post_fifo_count <= post_load ? count_on_load : count_on_hold;
-      post_fifo_write_pointer <= post_load ? write_pointer_on_load : write_pointer_on_hold;
-      post_fifo_read_pointer <= post_load ? read_pointer_on_load : post_fifo_read_pointer;
+      post_valid <= (post_valid && !post_ready) || post_spare_valid || post_offer;
+      post_spare_valid <= post_valid && !post_ready && (post_spare_valid || post_offer);
     end
   end
 
+  // Write the spare on every offer, and keep it only while the output register holds
+  cqe_clock_gate u_post_spare_gate (
+    .clk       (clk),
+    .enable    (post_offer),
+    .test_mode (test_mode),
+    .gated_clk (post_spare_gated_clk)
+  );
+
+  always_ff @(posedge post_spare_gated_clk) begin
+    post_spare <= post_candidate;
+  end
+
+  // Load the output register whenever it is free, since what it takes while post_valid is 0 is never seen
   cqe_clock_gate u_post_gate (
     .clk       (clk),
-    .enable    (post_load),
+    .enable    (post_ready || !post_valid),
     .test_mode (test_mode),
     .gated_clk (post_gated_clk)
   );
 
   always_ff @(posedge post_gated_clk) begin
-    post_data <= post_candidate;
+    post_data <= post_spare_valid ? post_spare : post_candidate;
   end
 
   // Context queue, one entry behind the output register
+  // The output register loads whenever it is free, as the post output stage does, so that ctx_ready reaches
+  // its gate through one gate. What it takes while ctx_valid stays 0 is never seen.
   logic        context_spare_valid;
   logic [71:0] context_spare;
-  logic        context_load;
-  logic        context_spare_write;
+  logic        context_hold;
   logic [71:0] context_candidate;
   logic        context_gated_clk;
   logic        context_spare_gated_clk;
+  logic [7:0]  context_sent_slot;
 
   assign context_candidate = context_spare_valid ? context_spare : {context_push_slot, context_push_data};
-  assign context_load = (!ctx_valid || ctx_ready) && (context_spare_valid || context_push);
-  assign context_spare_write = context_push && !(context_load && !context_spare_valid);
+  assign context_hold = ctx_valid && !ctx_ready;
   assign context_room = !(ctx_valid && context_spare_valid);
 
   always_ff @(posedge clk) begin
@@ -1522,14 +1976,15 @@ module cqe_slice #(
       ctx_valid <= 1'b0;
       context_spare_valid <= 1'b0;
     end else begin
-      ctx_valid <= context_load || (ctx_valid && !ctx_ready);
-      context_spare_valid <= context_spare_write || (context_spare_valid && !context_load);
+      ctx_valid <= context_hold || context_spare_valid || context_push;
+      context_spare_valid <= (context_hold && (context_spare_valid || context_push)) || (context_spare_valid && context_push);
     end
   end
 
+  // Write the spare on every push, so that its gate does not wait for ctx_ready
   cqe_clock_gate u_context_spare_gate (
     .clk       (clk),
-    .enable    (context_spare_write),
+    .enable    (context_push),
     .test_mode (test_mode),
     .gated_clk (context_spare_gated_clk)
   );
@@ -1540,17 +1995,20 @@ module cqe_slice #(
 
   cqe_clock_gate u_context_gate (
     .clk       (clk),
-    .enable    (context_load),
+    .enable    (!context_hold),
     .test_mode (test_mode),
     .gated_clk (context_gated_clk)
   );
 
+  // Keep a copy of the slot on the port for the post check, so that the port register drives the port alone.
+  // The copy clears in reset, which also keeps synthesis from merging it back into the port register.
   always_ff @(posedge context_gated_clk) begin
     ctx_slot <= context_candidate[71:64];
     ctx_data <= context_candidate[63:0];
+    context_sent_slot <= core_reset ? 8'd0 : context_candidate[71:64];
   end
 
-  assign post_context_pending = (ctx_valid && ctx_slot == post_candidate[7:0])
+  assign post_context_pending = (ctx_valid && context_sent_slot == post_candidate[7:0])
                                 || (context_spare_valid && context_spare[71:64] == post_candidate[7:0]);
 
   // Fragment memory
@@ -1565,7 +2023,7 @@ module cqe_slice #(
     .enable (frag_enable),
     .write  (evict_now),
     .addr   (frag_address),
-    .wdata  (selected_map),
+    .wdata  (victim_map),
     .rdata  (frag_rdata)
   );
 
@@ -1583,6 +2041,8 @@ module cqe_slice #(
       window_address = sweep_index;
     end else if (ring_conn_write_go || ring_window_go) begin
       window_address = reg_addr[7:0];
+    end else if (engine_state_q == ENGINE_IDLE) begin
+      window_address = pick_conn;
     end else begin
       window_address = engine_conn;
     end

@@ -2,11 +2,12 @@ Runs
 ====
 
 Each row is a run that decided something. Timing is setup at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, on placement
-parasitics and ideal clocks, so every figure here is an estimate, and the
-top's rest on the partitions' timing views as well. Hold, global-route
-overflow and DRC are judged after the tree and routing, which no run has
-reached yet. Areas are standard cells without macros.
+corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty. Up to the
+clock tree it is on placement parasitics and ideal clocks, and the top's
+figures rest on the partitions' timing views as well, so those are
+estimates. The routed sequencer's figures are sign-off's, on extracted
+parasitics, with hold at the fast corner. Areas are standard cells
+without macros.
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +102,66 @@ reached yet. Areas are standard cells without macros.
      -
      -
      - 8,806
+   * - :doc:`005 <005_first_tree_and_route>`
+     - cqe_slice
+     - placement (no scan)
+     - -298.5
+     - -546,972
+     -
+     -
+     -
+     - 10,167
+   * - :doc:`005 <005_first_tree_and_route>`
+     - cqe_seq
+     - placement (scan)
+     - +0.3
+     - 0
+     -
+     -
+     -
+     - 3,230
+   * - :doc:`005 <005_first_tree_and_route>`
+     - cqe_slice
+     - placement (pipelined RTL, scan)
+     - -51.6
+     - -119.7
+     -
+     -
+     -
+     - 11,189
+   * - :doc:`005 <005_first_tree_and_route>`
+     - cqe_slice
+     - clock tree (detailed placement failed)
+     - -87.3
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`005 <005_first_tree_and_route>`
+     - cqe_top
+     - placement (scan controls held)
+     - +5.7
+     - 0
+     -
+     -
+     -
+     - 883
+   * - :doc:`006 <006_sequencer_signoff>`
+     - cqe_seq
+     - routed, signed off (FAIL)
+     - -22.9
+     -
+     - -61.2 (FF)
+     - 0
+     - 0
+     - 3,659
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
 siblings from the latest placed database of each level. Cells are light
 blue, memories and partitions dark blue, soft keep-outs orange and plain
 channels red.
+
+:doc:`007 <007_own_checks_on_bad_inputs>` records how each of the
+project's own checks was made to fail once on a bad input.

@@ -63,7 +63,9 @@ repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
 # and with plain buffers alone the partition input ports, which may change
 # 50 ps before the clock, ran out of buffers.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
-repair_timing_helper -hold -max_buffer_percent 40
+# Stop short of the density at which detailed placement fails: the slice
+# at 67% placed could not be legalized after 5% of hold buffers.
+repair_timing_helper -hold -max_buffer_percent 40 -max_utilization $::env(CTS_HOLD_MAX_UTILIZATION)
 detailed_placement
 check_placement -verbose
 

@@ -4,41 +4,55 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 <img src="runs/cqe_top_place.png" alt="Placed top" width="480">
 
-*The top placed with abstracts of the placed partitions (run 003): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor.*
+*The top placed in its committed outline with views of the partitions (run 005): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
 
-The design is **not signed off**. This is the trial netlist: the full-size RTL, its bench, the constraints and the flow through placement. Routing, GDS and the whole sign-off run are the next pass, and every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level is placed with scan in its outline. The sequencer is routed to GDS and has had a whole sign-off run (run 006): every layout check passes, and hold at its input ports is open. The slice and the top are not routed yet. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Descriptors per 1,000 cycles (workload) | 1,000 | 1,000 | `signoff run signoff/cqe_top.toml --only bench`, run `test=workload` |
+| Descriptors per 1,000 cycles (workload) | 1,000 | 1,000 | `make bench`, run `test=workload` |
 | Entries per 1,000 cycles (workload) | 1,000 | 1,000 | same |
-| Head latency, acknowledgment to entry | at most 14 cycles | 11 cycles | run `test=latency` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make mutants` (the top's draw over every module) |
+| Head latency, acknowledgment to entry | at most 14 cycles | 12 cycles | run `test=latency` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 (six survivors listed below) | `make mutants` |
+| Line and branch coverage of the bench | at least 90% | 99.2% and 98.8% | `make coverage` |
+| No control output unknown after reset | none | none, at every level | `make reset-check` |
 | Protocol model | no violation | none in 7 configurations | `make model`, doc/model_check.rst |
-| Sequencer placed setup WNS at SS | no worse than -59 ps | +3.6 ps | runs/003_three_levels_placed.rst |
-| Top placed setup WNS at SS (partition abstracts) | no worse than -59 ps | +78.9 ps | runs/003_three_levels_placed.rst |
-| Slice placed setup WNS at SS | no worse than -59 ps | -213 ps (open) | runs/003_three_levels_placed.rst |
-| Slice cells at synthesis, `LOOKUP_ENTRIES` = 16 | at most 60,000 (1.5 x 40,000) | 58,154 | runs/004_lookup16_outline.rst |
-| SLVT share of slice cells at synthesis | at most 35% | 21.4% | runs/004_lookup16_outline.rst |
-| Start utilization, slice and sequencer | 54% and 52% | 54.0% and 52.0% | runs/004_lookup16_outline.rst |
-| Clock, insertion delay, skew, IR drop, DRC, LVS, flat timing | see doc/plan.rst | not run yet | |
+| Slice placed setup WNS at SS | no worse than -59 ps | -51.6 ps, all on output ports | runs/005_first_tree_and_route.rst |
+| Sequencer placed setup WNS at SS | no worse than -59 ps | +0.3 ps | runs/005_first_tree_and_route.rst |
+| Top placed setup WNS at SS (partition views) | no worse than -59 ps | +5.7 ps | runs/005_first_tree_and_route.rst |
+| Sequencer routed setup / hold (sign-off) | 0 / 0 | -22.9 ps / -61.2 ps at FF (open) | runs/006_sequencer_signoff.rst |
+| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.52% | runs/006_sequencer_signoff.rst |
+| Sequencer DRC and router violations | none | 0 and 0 | runs/006_sequencer_signoff.rst |
+| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 217 ps and 41 ps (level alone) | runs/006_sequencer_signoff.rst |
+| Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 66,244 in all, 58,853 besides buffers and ties (macros included) | runs/005_first_tree_and_route.rst |
+| Start utilization, slice and sequencer | 54% and 52% | 59.3% (open) and 52.0% | runs/005_first_tree_and_route.rst |
+| Flat timing, insertion across the hierarchy, top IR drop, top DRC and LVS | see doc/plan.rst | not run yet | |
 
-Figures from placement use placement parasitics and ideal clocks, and the SRAM timing comes from typical-only views, so they are estimates. The placements of run 003 used the outline and slice RTL before run 004; the levels have not been placed in the outlines of run 004 yet, except the slice through global placement in CI.
+The six surviving mutants sit in races that the bench does not reach: a window clear finishing while a blocked descriptor waits, a ring access during the sweep, a reread after the acknowledgment, and an event on the chain's connection that is not at the head. They need directed tests, which are not written yet.
+
+Figures before routing use placement parasitics and ideal clocks, and the SRAM timing comes from typical-only views with a 10% derate, so they are estimates.
 
 ## Tools
 
-The project needs the tools of the `chip` machine image: `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, and rumur (Debian package) for `make model`.
+The project needs the tools of the `chip` machine image: `signoff` (the project's sign-off; only SIGNOFF PASS is signed off, and the project writes no check of its own that it makes), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, and rumur (Debian package) for `make model`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: lock, design rules and the bench at every level, mutants from the top, the slice through global placement with the flow checks and the floorplan check, and the early constraint checks of the slice and the sequencer |
+| `make ci` | The test command of every landing: lock, design rules and the bench at every level, mutants and coverage from the top, the four-state reset check, the slice through global placement with the flow checks and the floorplan check, and the early constraint checks of the slice and the sequencer |
 | `make bench` | Lock, design rules and the bench at every level |
+| `make coverage` | Line and branch coverage of the bench |
+| `make reset-check` | Four-state simulation (Icarus) of every level through both resets |
 | `make model` | The two Murphi models (about 7 minutes) |
-| `make place-top` | Synthesis, floorplan, power grid and placement of the slice and the sequencer, their abstracts, and the top |
+| `make place-top` | Synthesis, floorplan, scan, power grid and placement of every level |
+| `make finish-slice`, `make finish-seq`, `make finish-top` | A level to its routed layout and GDS |
+| `make handoff` | Every level to GDS, with LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make signoff` | Every level rebuilt and signed off, partitions first, then the project's own checks below |
+| `make scan-sim-LEVEL` | Scan shift through every chain of a level (`SCAN_STAGE=6_final` for the routed netlist) |
+| `make flat-timing`, `make clock-tree`, `make level-figures` | Flat timing across both levels, insertion delay and spread, utilization, SLVT share and channel widths |
 | `make early` | Constraint and tap checks on the three placed levels |
 | `scripts/sim_rtl.sh [+test=NAME]` | The bench in Verilator, for development |
 
@@ -48,11 +62,12 @@ The project needs the tools of the `chip` machine image: `signoff` (the project'
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; memories, clock gates and synchronizers behind `cqe_sram_*`, `cqe_clock_gate` and `cqe_sync` |
 | `sim/` | Behavioural models of the three macros and of the clock gate cell |
-| `tb/` | Top-level testbench and reference model |
+| `tb/` | Top-level testbench and reference model; `tb/reset` and `tb/scan` for the reset and scan simulations |
 | `tests/cases/` | Directed cases, several from the protocol model |
 | `model/murphi/` | Protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Setup, floorplan, pins, power grid and placement scripts per level |
+| `flow/` | Setup, floorplan, pins, power grid, scan, clock tree and routing scripts per level |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `scripts/` | Floorplan check, scan shift, reset check and the timing and level measurements |
 | `doc/` | Plan, interface, integration notes, constraints, model check, design review |
 | `runs/` | Run table, run records and layout pictures |
