@@ -163,5 +163,8 @@ siblings from the latest placed database of each level. Cells are light
 blue, memories and partitions dark blue, soft keep-outs orange and plain
 channels red.
 
+:doc:`008 <008_outline_after_pipelining>` derives the outlines again
+after the slice was pipelined.
+
 :doc:`007 <007_own_checks_on_bad_inputs>` records how each of the
 project's own checks was made to fail once on a bad input.

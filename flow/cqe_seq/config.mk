@@ -8,10 +8,11 @@ LEVEL_DIR = $(FLOW_DIR)/cqe_seq
 export VERILOG_FILES = $(RTL_WRAPPERS) $(sort $(wildcard $(RTL_DIR)/cqe_seq*.sv))
 
 # Outline: the die spans the top's core height, two slices and the middle
-# strip (277.83 um). 5,851 um2 of cells and macros at synthesis over a 52%
-# core is 11,253 um2, which sets the width at 40.8 um.
-export DIE_AREA = 0 0 42.984 277.83
-export CORE_AREA = 1.08 1.08 41.904 276.75
+# strip (290.25 um). 5,785 um2 of cells and macros at synthesis (run 008)
+# over a 52% core is 11,125 um2, which sets the width at 40.7 um, rounded
+# up to whole sites.
+export DIE_AREA = 0 0 41.04 290.25
+export CORE_AREA = 1.08 1.08 39.96 289.17
 
 # Stage scripts
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl

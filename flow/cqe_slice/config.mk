@@ -12,11 +12,12 @@ export VERILOG_FILES = $(RTL_WRAPPERS) $(sort $(wildcard $(RTL_DIR)/cqe_slice*.s
 ifdef LOOKUP_ENTRIES
 endif
 
-# Outline: 10,562 um2 of cells and macros at synthesis (run 004, 16 lookup
-# entries) over a 54% core is 19,560 um2, shaped 160 x 122 um so that the
-# top comes out near 1.4:1.
-export DIE_AREA = 0 0 162.0 124.47
-export CORE_AREA = 1.08 1.08 160.92 123.39
+# Outline: 11,597 um2 of cells and macros at synthesis (run 008, the
+# pipelined RTL) over a 54% core is 21,477 um2, shaped 167.6 x 128.3 um so
+# that the top comes out near 1.4:1. The width is a whole number of sites
+# and M4 and M5 pitches (0.432 um), the height a whole number of rows.
+export DIE_AREA = 0 0 169.776 130.41
+export CORE_AREA = 1.08 1.08 168.696 129.33
 
 # Stage scripts
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl

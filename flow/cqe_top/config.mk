@@ -16,14 +16,14 @@ export PARTITION_LEFS = $(foreach name,$(PARTITIONS),$(call partition_results,$(
 export PARTITION_SLOW_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_slow.lib)
 export PARTITION_FAST_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_fast.lib)
 
-# Outline: west strip 18.144, two slices 162.0 with two 6.048 um channels
-# and the sequencer 42.984 wide, all whole sites; two slices 124.47 high and
-# the middle strip 28.89. The core starts at 2.16 um, a whole number of rows,
+# Outline: west strip 18.144, two slices 169.776 with two 6.048 um channels
+# and the sequencer 41.04 wide, all whole sites; two slices 130.41 high and
+# the middle strip 29.43. The core starts at 2.16 um, a whole number of rows,
 # sites and M4 and M5 pitches, and the west strip is sized so that the
 # sequencer, which fills the core edge to edge, keeps its pins on the
 # top's tracks.
-export DIE_AREA = 0 0 401.544 282.15
-export CORE_AREA = 2.16 2.16 399.384 279.99
+export DIE_AREA = 0 0 415.152 294.57
+export CORE_AREA = 2.16 2.16 412.992 292.41
 
 # Stage scripts
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl

@@ -13,7 +13,7 @@ set ::channel 6.048
 # 2 x 131 + 2 x 175 = 612 wires. M4 and M6 give 36.5 tracks per um; at 60%
 # use, left after the M6 supply straps and pin access, that is 28 um. The
 # upper slice row then starts on a multiple of 2.16 um (rows and M4 tracks).
-set ::middle_strip 28.89
+set ::middle_strip 29.43
 
 proc core_box { } {
   set core [[ord::get_db_block] getCoreArea]

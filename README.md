@@ -4,9 +4,9 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 <img src="runs/cqe_top_place.png" alt="Placed top" width="480">
 
-*The top placed in its committed outline with views of the partitions (run 005): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
+*The top placed with views of the partitions (run 005, in the outline before run 008): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
 
-The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level is placed with scan in its outline. The sequencer is routed to GDS and has had a whole sign-off run (run 006): every layout check passes, and hold at its input ports is open. The slice and the top are not routed yet. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008); only the slice has been placed in them so far. The sequencer is routed to GDS and has had a whole sign-off run (run 006): every layout check passes, and hold at its input ports is open. The slice and the top are not routed yet. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,7 +27,8 @@ The design is **not signed off**. The full-size RTL passes its bench, mutants, c
 | Sequencer DRC and router violations | none | 0 and 0 | runs/006_sequencer_signoff.rst |
 | Sequencer clock insertion and skew | at most 595 ps and 100 ps | 217 ps and 41 ps (level alone) | runs/006_sequencer_signoff.rst |
 | Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 66,244 in all, 58,853 besides buffers and ties (macros included) | runs/005_first_tree_and_route.rst |
-| Start utilization, slice and sequencer | 54% and 52% | 59.3% (open) and 52.0% | runs/005_first_tree_and_route.rst |
+| Start utilization, slice and sequencer | 54% and 52% | 54.0% and 51.6% in the outlines of run 008 | runs/008_outline_after_pipelining.rst |
+| Outline | about 1.4:1 | 415.2 x 294.6 um die (1.41:1), channels 6.048 um | runs/008_outline_after_pipelining.rst |
 | Flat timing, insertion across the hierarchy, top IR drop, top DRC and LVS | see doc/plan.rst | not run yet | |
 
 The six surviving mutants sit in races that the bench does not reach: a window clear finishing while a blocked descriptor waits, a ring access during the sweep, a reread after the acknowledgment, and an event on the chain's connection that is not at the head. They need directed tests, which are not written yet.
