@@ -105,3 +105,33 @@ hold groups is fed from an input port:
 The skid entries are reached from the port with no logic at all, but
 their clocks come through a clock gate and arrive late, so they need
 more delay than the paths with logic.
+
+Second run
+----------
+
+The sequencer was routed again with the reread gate and scan output
+fixes (RTL of commit 51cf80d, in the outline before run 008) and signed
+off whole. ``SIGNOFF FAIL``: 24 checks passed, among them structure,
+which the listed reserved fields now satisfy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+   * - slack
+     - setup func SS -36.0 ps, one endpoint (``cqe_ready`` to
+       ``u_release.u_fifo.u_out_gate.u_icg/ENA``, a port reaching a clock
+       gate's enable, as in the skid buffers); output setup -5.0 ps on
+       two ``fwd_data`` bits; hold func FF -66.2 ps on 1,115 endpoints
+       (review P1); output hold FF -8.2 ps on 25 ``cqe_data`` bits; shift
+       hold FF -16.2 ps
+   * - mutants
+     - 25 of 30 caught in the sequencer's own draw, against 26
+   * - electrical
+     - ``scan_in[2]`` meets its first scan flop with no buffer
+   * - record
+     - no row yet
+
+IR drop 0.52%, clock latency 216 ps, skew 50 ps, 0 router and 0 DRC
+violations, power 30.7 mW.

@@ -6,7 +6,7 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 *The top placed with views of the partitions (run 005, in the outline before run 008): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
 
-The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008); only the slice has been placed in them so far. The sequencer is routed to GDS and has had a whole sign-off run (run 006): every layout check passes, and hold at its input ports is open. The slice and the top are not routed yet. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008); only the slice has been placed in them so far. The sequencer is routed to GDS and has had a whole sign-off run (run 006): every layout check passes; hold at its input ports, one setup path, its own mutant draw (25 of 30) and one scan input buffer are open. The slice and the top are not routed yet. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,10 +22,10 @@ The design is **not signed off**. The full-size RTL passes its bench, mutants, c
 | Slice placed setup WNS at SS | no worse than -59 ps | -51.6 ps, all on output ports | runs/005_first_tree_and_route.rst |
 | Sequencer placed setup WNS at SS | no worse than -59 ps | +0.3 ps | runs/005_first_tree_and_route.rst |
 | Top placed setup WNS at SS (partition views) | no worse than -59 ps | +5.7 ps | runs/005_first_tree_and_route.rst |
-| Sequencer routed setup / hold (sign-off) | 0 / 0 | -22.9 ps / -61.2 ps at FF (open) | runs/006_sequencer_signoff.rst |
+| Sequencer routed setup / hold (sign-off) | 0 / 0 | -36.0 ps / -66.2 ps at FF (open) | runs/006_sequencer_signoff.rst |
 | Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.52% | runs/006_sequencer_signoff.rst |
 | Sequencer DRC and router violations | none | 0 and 0 | runs/006_sequencer_signoff.rst |
-| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 217 ps and 41 ps (level alone) | runs/006_sequencer_signoff.rst |
+| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 216 ps and 50 ps (level alone) | runs/006_sequencer_signoff.rst |
 | Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 66,244 in all, 58,853 besides buffers and ties (macros included) | runs/005_first_tree_and_route.rst |
 | Start utilization, slice and sequencer | 54% and 52% | 54.0% and 51.6% in the outlines of run 008 | runs/008_outline_after_pipelining.rst |
 | Outline | about 1.4:1 | 415.2 x 294.6 um die (1.41:1), channels 6.048 um | runs/008_outline_after_pipelining.rst |
