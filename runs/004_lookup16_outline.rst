@@ -10,7 +10,7 @@ corrected to the measured one rather than padded or cut.
 Command::
 
     make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/cqe_slice/config.mk \
-      WORK_HOME=$PWD/build/lead/synth16 NUM_CORES=4 \
+      WORK_HOME=$PWD/build/synth16 NUM_CORES=4 \
       DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*' synth
 
 Lines from ``synth_stat.txt``::
