@@ -43,9 +43,10 @@ set core_inputs [get_ports {in_valid in_data[*] ctx_ready post_ready fwd_valid f
 set core_outputs [get_ports {in_ready ctx_valid ctx_slot[*] ctx_data[*] post_valid post_data[*] rr_valid rr_data[*]}]
 set core_outside [at_mean_arrival clk]
 set_input_delay {*}$core_outside -max 941 $core_inputs
-set_input_delay {*}$core_outside -min -50 $core_inputs
+# Hold: the top's wiring carries the 100 ps of skew between partitions, so a port counts from the mean edge (doc/plan.rst, Budgets).
+set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 941 $core_outputs
-set_output_delay {*}$core_outside -min -50 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Ring ports
 set ring_outside [at_mean_arrival ring_clk]
@@ -62,9 +63,9 @@ if {$scan_controls_free} {
 
 # Scan ports, chains 0 to 2 on clk and chain 3 on ring_clk
 set_input_delay {*}$core_outside -max 941 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay {*}$core_outside -min -50 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_output_delay {*}$core_outside -max 941 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$core_outside -min -50 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[3]}]
 set_input_delay {*}$ring_outside -min -50 [get_ports {scan_in[3]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[3]}]

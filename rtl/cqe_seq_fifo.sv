@@ -23,7 +23,6 @@ module cqe_seq_fifo #(
   logic [2:0]       store_load;
   logic [2:0]       store_clock;
   logic [WIDTH-1:0] store_data [STORAGE];
-  logic             out_clock;
 
   // Write every pushed word into the storage
   // A word that goes straight to the output register is passed over by the read pointer in the same cycle.
@@ -52,7 +51,7 @@ module cqe_seq_fifo #(
 
   // Apply the move of the last transfer
   // The read pointer and the fill count take a move caused by out_ready one cycle late, through taken_move,
-  // so that the port drives only out_valid, taken_move and the output register's clock gate.
+  // so that the port drives only out_valid, taken_move and the output register's load enable.
   logic [1:0] read_pointer_now;
   logic [2:0] store_fill_now;
   logic       stored;
@@ -68,15 +67,12 @@ module cqe_seq_fifo #(
   assign read_pointer_step = (read_pointer_now == 2'd2) ? 2'd0 : read_pointer_now + 2'd1;
 
   // Load the output register
-  cqe_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (!out_valid || out_ready),
-    .test_mode (test_mode),
-    .gated_clk (out_clock)
-  );
-
-  always_ff @(posedge out_clock) begin
-    out_data <= stored ? store_data[read_pointer_now] : push_data;
+  // A plain load enable rather than a clock gate: out_ready comes from the port late in the cycle, and a clock
+  // gate's enable must settle before the gate's own clock, which comes earlier than the registers' clock.
+  always_ff @(posedge clk) begin
+    if (!out_valid || out_ready) begin
+      out_data <= stored ? store_data[read_pointer_now] : push_data;
+    end
   end
 
   // Track the words, fill count as a thermometer code

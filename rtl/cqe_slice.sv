@@ -667,7 +667,8 @@ module cqe_slice #(
 
   // Descriptor input buffer
   // Three entries with a valid bit each, and a ready that counts on a transfer whenever it was offered.
-  // The entry to write follows the valid bits, so in_valid reaches only the valid bits and the entry gates.
+  // The entry to write follows the valid bits, and its gate opens whether or not in_valid is high, so that
+  // in_valid reaches only the valid bits. What a free entry takes while in_valid is low is never read.
   descriptor_t       in_descriptor;
   descriptor_t [2:0] in_entry;
   descriptor_t       in_head;
@@ -689,7 +690,7 @@ module cqe_slice #(
 
     cqe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid && in_write_open[index]),
+      .enable    (in_write_open[index]),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );

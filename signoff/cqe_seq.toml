@@ -53,11 +53,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # Slice ports, wack_* and cqe_* alike: the top's 0.640 and 0.590 ns leave at least 0.301 ns of top wiring inside 0.941.
+# Hold counts from the mean edge, since the top's wiring carries the skew between partitions.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.050, 0.941]
-output_ns = [-0.050, 0.941]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

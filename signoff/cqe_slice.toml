@@ -54,13 +54,13 @@ output_ns = [-0.050, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Every other port on clk: 80% of 1.176 ns outside, 50 ps of hold skew each way.
+# Every other port on clk: 80% of 1.176 ns outside; hold counts from the mean edge, since the top's wiring carries the skew.
 # rst_n, ring_rst_n and slice_id are bounded by set_max_delay and not held to it; clk and ring_clk need the driver only.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.050, 0.941]
-output_ns = [-0.050, 0.941]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -172,6 +172,32 @@ dict for {clock ports} $chain_ports {
       set previous_net [odb::dbNet_create $block "scan_in\[$port\]"]
       $scan_in connect $previous_net
     }
+
+    # Buffer the input port too, unless the flow's port buffering already did: the first flop may lie far from it
+    set port_loads [$previous_net getITerms]
+    set port_buffer {}
+    if { [llength $port_loads] == 1 } {
+      set load [lindex $port_loads 0]
+      set load_master [[$load getInst] getMaster]
+      if { [$load_master getName] ne "" && [string match "BUF*" [$load_master getName]] } {
+        set load_output [[$load getInst] findITerm Y]
+        if { $load_output ne "NULL" && [$load_output getNet] ne "NULL" } {
+          set port_buffer [$load getInst]
+          set previous_net [$load_output getNet]
+        }
+      }
+    }
+    if { $port_buffer eq {} } {
+      set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+      set port_buffer [odb::dbInst_create $block $master "scan_in_buffer_${port}"]
+      set buffered_net [odb::dbNet_create $block "scan_in_net_${port}"]
+      [$port_buffer findITerm A] connect $previous_net
+      [$port_buffer findITerm Y] connect $buffered_net
+      lassign [lindex $chain 0] first_inst first_x first_y
+      $port_buffer setLocation $first_x $first_y
+      $port_buffer setPlacementStatus PLACED
+      set previous_net $buffered_net
+    }
     set wire 0
     set previous_point $in_centre
     foreach flop $chain {
