@@ -218,9 +218,10 @@ and the faults that they cover stay open until they pass.
        logic before its first flop (``rr_valid`` to ``rr_full``) cannot
        meet both. Hold repair stopped at -62 ps.
      - high
-     - Register every partition input port before any logic. The head
-       latency path enters a partition three times, which brings it
-       from 11 or 12 cycles to 14 or 15 against the bound of 14, so the
-       change needs the latency path shortened elsewhere. Open.
+     - The hold allowance for the skew moves to the top's wiring, and
+       the partitions' core ports count hold from the mean edge, which
+       leaves a port path the register's own hold to meet. The top's
+       hold repair and flat timing then judge each crossing with the
+       real clock arrivals. The RTL is not changed for it.
      - Run 005 (sequencer after the tree, fast corner); the routed
        sequencer's sign-off run

@@ -732,12 +732,17 @@ branches at ±5% that OCV is 60 ps,
 and 5% of the 470 ps of wiring adds 24 ps, which leaves 52 ps. A flat path
 also counts the 35 ps of uncertainty once rather than twice.
 
-Hold splits the 100 ps of skew evenly between the two sides. A
-partition input must accept data that changes 50 ps before the mean
-clock edge, and an output must hold its data for 50 ps after it
-(``-min -50`` on both). A sender whose clock arrives up to 100 ps before
-its receiver's then still meets the receiver's hold, without any help
-from the top's wiring.
+Hold counts from the mean clock edge at a partition's core ports
+(``-min 0`` on inputs and outputs), so a path from an input port to its
+first register needs only the register's own hold and the 10 ps of hold
+uncertainty. The 100 ps of skew allowed across the hierarchy is carried
+by the top's wiring, whose hold repair gives each crossing the delay that
+the clock arrivals of its two ends call for. Even the whole 100 ps at FF
+is about 230 ps at SS, inside the 470 ps that the wiring may take. An
+earlier split (``-min -50`` on both sides of every partition port) left a
+port path about 60 ps to find at FF within about 200 ps at SS, which
+hold buffers behind logic cannot give (review row P1). The ring ports,
+with 4.0 ns outside, keep ``-min -50``.
 
 The ring ports split the 5.0 ns ``ring_clk`` period the same way, with
 1.0 ns inside and 4.0 ns outside. The top's ring wiring between two

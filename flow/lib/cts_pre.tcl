@@ -24,3 +24,67 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Took [llength $::cqe_macro_clock_pins] SRAM clock pins off the clock nets"
+
+# Repeat long scan port wires
+# The stitch leaves one buffer at each end of a chain, and the wire from it
+# to its port can run 200 um, which repair does not split (228 ps at SS on
+# the sequencer's scan_out[2]). Put a buffer every 40 um on the way.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set repeat_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set repeat_step [expr { 40 * $dbu }]
+set repeaters 0
+foreach bterm [$block getBTerms] {
+  if { ![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [llength [$bterm getBPins]] == 0 } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 || [llength [$net getBTerms]] != 1 } {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set box [$bterm getBBox]
+  set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  set length [expr { abs($port_x - $pin_x) + abs($port_y - $pin_y) }]
+  set count [expr { $length / $repeat_step }]
+  if { $count == 0 } {
+    continue
+  }
+
+  # Run the chain of repeaters from the driving end
+  set is_input [expr { [$bterm getIoType] eq "INPUT" }]
+  if { $is_input } {
+    lassign [list $port_x $port_y $pin_x $pin_y] from_x from_y to_x to_y
+    $iterm disconnect
+  } else {
+    lassign [list $pin_x $pin_y $port_x $port_y] from_x from_y to_x to_y
+    $bterm disconnect
+  }
+  set previous $net
+  for { set index 1 } { $index <= $count } { incr index } {
+    set fraction [expr { double($index) / ($count + 1) }]
+    set name "[$net getName]_repeat$index"
+    regsub -all {[\[\]]} $name _ name
+    set repeater [odb::dbInst_create $block $repeat_master $name]
+    set next [odb::dbNet_create $block "${name}_net"]
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm Y] connect $next
+    $repeater setLocation [expr { int($from_x + ($to_x - $from_x) * $fraction) }] \
+      [expr { int($from_y + ($to_y - $from_y) * $fraction) }]
+    $repeater setPlacementStatus PLACED
+    set previous $next
+    incr repeaters
+  }
+  if { $is_input } {
+    $iterm connect $previous
+  } else {
+    $bterm connect $previous
+  }
+}
+puts "Put $repeaters repeaters on long scan port wires"
