@@ -67,9 +67,19 @@ module cqe_seq_fifo #(
   assign read_pointer_step = (read_pointer_now == 2'd2) ? 2'd0 : read_pointer_now + 2'd1;
 
   // Load the output register
-  // A plain load enable rather than a clock gate: out_ready comes from the port late in the cycle, and a clock
-  // gate's enable must settle before the gate's own clock, which comes earlier than the registers' clock.
-  always_ff @(posedge clk) begin
+  // The load enable is a plain mux, because out_ready comes from the port late in the cycle. The clock still
+  // passes a gate, open whenever the core is out of reset, so that these registers see the same insertion delay
+  // as the gated registers that set the port's mean clock arrival.
+  logic out_clock;
+
+  cqe_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (!reset),
+    .test_mode (test_mode),
+    .gated_clk (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
     if (!out_valid || out_ready) begin
       out_data <= stored ? store_data[read_pointer_now] : push_data;
     end

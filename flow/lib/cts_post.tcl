@@ -59,6 +59,14 @@ read_sdc $::env(CQE_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
 
+# Keep the database ahead of hold repair, and show the worst hold path into each SRAM
+write_db $::env(RESULTS_DIR)/4_1_pre_hold.odb
+foreach entry $::cqe_macro_clock_pins {
+  set macro [[lindex $entry 0] getInst]
+  report_checks -path_delay min -corner fast -format full_clock_expanded \
+    -through [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
+}
+
 # Repair hold with the hold buffers too. The platform bars every xp cell,
 # and with plain buffers alone the partition input ports, which may change
 # 50 ps before the clock, ran out of buffers.
@@ -66,7 +74,13 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # Stop short of the density at which detailed placement fails: the slice
 # at 67% placed could not be legalized after 5% of hold buffers.
 repair_timing_helper -hold -max_buffer_percent 40 -max_utilization $::env(CTS_HOLD_MAX_UTILIZATION)
-detailed_placement
+# Legalize in a wider window when the first try fails, since hold buffers
+# crowd the port side of the block
+if { [catch { detailed_placement } message] } {
+  puts "Detailed placement failed ($message); trying again in a wider window"
+  write_db $::env(RESULTS_DIR)/4_1_dpl_failed.odb
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 
 # Report slack and insertion delay
