@@ -12,10 +12,6 @@ export CQE_SDC = $(SDC_FILE)
 export CTS_SETUP_ITERATIONS ?= 2000
 export CTS_HOLD_MAX_UTILIZATION ?= 70
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-# Balance levels across the clock gates. Without it the registers off the
-# gates took their clock 38 ps before the mean on the sequencer, which a
-# port register cannot afford.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
 
 # Keep 10 ps of hold margin in each level, since flat timing reads hold
 # inside a partition a few picoseconds worse than the level alone
