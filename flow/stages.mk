@@ -12,6 +12,10 @@ export CQE_SDC = $(SDC_FILE)
 export CTS_SETUP_ITERATIONS ?= 2000
 export CTS_HOLD_MAX_UTILIZATION ?= 70
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# Keep buffers through setup repair. Its buffer removal took five of the six
+# repeaters off a 200 um scan port wire, and a do-not-touch mark stops hold
+# repair on that net instead (RSZ-3009).
+export SKIP_BUFFER_REMOVAL = 1
 
 # Keep 10 ps of hold margin in each level, since flat timing reads hold
 # inside a partition a few picoseconds worse than the level alone

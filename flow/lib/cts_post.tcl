@@ -1,8 +1,8 @@
 # Clock tree, after the tree builder
 
-# Clock net at the root of a tree buffer, through tree buffers only
+# Clock net at the root of a tree buffer, through tree and delay buffers only
 proc tree_root { inst } {
-  while { [string match "clkbuf_*" [$inst getName]] } {
+  while { [string match "BUF*" [[$inst getMaster] getName]] } {
     set net [[$inst findITerm A] getNet]
     set driver ""
     foreach pin [$net getITerms] {

@@ -28,8 +28,7 @@ puts "Took [llength $::cqe_macro_clock_pins] SRAM clock pins off the clock nets"
 # Repeat long scan port wires
 # The stitch leaves one buffer at each end of a chain, and the wire from it
 # to its port can run 200 um, which repair does not split (228 ps at SS on
-# the sequencer's scan_out[2]). Put a buffer every 40 um on the way, and
-# keep them from the repair's buffer removal.
+# the sequencer's scan_out[2]). Put a buffer every 40 um on the way.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set repeat_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -79,7 +78,6 @@ foreach bterm [$block getBTerms] {
     $repeater setLocation [expr { int($from_x + ($to_x - $from_x) * $fraction) }] \
       [expr { int($from_y + ($to_y - $from_y) * $fraction) }]
     $repeater setPlacementStatus PLACED
-    $repeater setDoNotTouch 1
     set previous $next
     incr repeaters
   }
@@ -91,9 +89,3 @@ foreach bterm [$block getBTerms] {
 }
 puts "Put $repeaters repeaters on long scan port wires"
 
-# Keep the scan port buffers, which timing repair would otherwise remove
-foreach inst [$block getInsts] {
-  if { [string match scan_in_buffer_* [$inst getName]] || [string match scan_out_buffer_* [$inst getName]] } {
-    $inst setDoNotTouch 1
-  }
-}
