@@ -62,9 +62,10 @@ if {$scan_controls_free} {
 }
 
 # Scan ports, chains 0 to 2 on clk and chain 3 on ring_clk
-set_input_delay {*}$core_outside -max 941 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+# Chains 0 to 2 take 400 ps inside and leave the top 188 ps of its 588, since a chain's end may lie 260 um from its port.
+set_input_delay {*}$core_outside -max 776 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_output_delay {*}$core_outside -max 941 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_outside -max 776 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[3]}]
 set_input_delay {*}$ring_outside -min -50 [get_ports {scan_in[3]}]

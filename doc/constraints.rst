@@ -104,11 +104,11 @@ Partitions
 A port path inside a partition may take 20% of the period, including the
 35 ps of setup uncertainty, so each port gives the outside 80%. That is
 941 ps of the 1176 ps core period and 4000 ps of the 5000 ps ring period.
-Hold allows for the 100 ps of clock skew across the hierarchy, split evenly,
-so inputs and outputs both have ``-min -50``. An input must accept data
-that changes 50 ps before the mean edge, and an output must hold its data
-for 50 ps after it. The sequencer's ``wack_*`` and ``cqe_*`` ports take the
-same budget as its slice ports. The design plan (Budgets) shows how the top
+Hold at the core ports counts from the mean edge (``-min 0``), and the
+top's wiring carries the 100 ps of clock skew across the hierarchy. The
+ring ports keep ``-min -50``, so an input there must accept data that
+changes 50 ps before the mean edge. The sequencer's ``wack_*`` and
+``cqe_*`` ports take the same budget as its slice ports. The design plan (Budgets) shows how the top
 shares what is left between two partitions.
 
 .. list-table::
@@ -118,9 +118,13 @@ shares what is left between two partitions.
      - Clock
      - func, min and max
      - shift, min and max
-   * - Slice and sequencer ports, scan chains 0 to 2
+   * - Slice and sequencer core ports, slice scan chains 0 to 2
      - ``clk``
-     - -50 ps, 941 ps
+     - 0 ps, 941 ps
+     - 0 ps, 5000 ps
+   * - Sequencer scan chains 0 to 2
+     - ``clk``
+     - 0 ps, 776 ps
      - 0 ps, 5000 ps
    * - ``ring_in``, ``ring_out``, scan chain 3
      - ``ring_clk``

@@ -435,7 +435,8 @@ the same drive and Vt, with SE on ``scan_en``. After global placement
 the scan flops are grouped by the clock port that they trace back to
 through the clock gates, ordered in a serpentine over bands of rows, and
 cut into chains whose lengths differ by at most one flop. Each chain
-ends in a buffer on its ``scan_out`` port. The order is written to
+starts and ends in a buffer on its ``scan_in`` and ``scan_out`` ports, and
+before the clock tree a buffer goes every 40 µm on a longer port wire. The order is written to
 ``scan_chains.txt`` in the level's results folder. The SDFH flop has only
 an inverted output, so a chain inverts once per flop.
 
@@ -784,7 +785,10 @@ budget of 941 ps. The block's ``wack_*`` and ``cqe_*`` pins lie on the
 east edge beside the sequencer, where 301 ps and 351 ps cover a short
 distance with room to spare.
 The budgets of the scan ports are given in the timing constraints
-document.
+document. In ``func`` the top leaves 588 ps inside the block for its scan
+ports. The sequencer's chains 0 to 2 take 400 ps of them (776 ps outside),
+because a chain's end can lie 260 µm from its port in the 290 µm strip,
+and the top's wiring keeps 188 ps. The slices keep the common 941 ps.
 
 Power and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

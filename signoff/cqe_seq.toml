@@ -52,6 +52,16 @@ output_ns = [-0.050, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Scan chains 0 to 2 end on the top's scan ports, which leave 588 ps inside the block in func (top 0.588).
+# Of these the sequencer takes 400 ps, because its 290 um strip puts a chain's end far from its port.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["func"]
+input_ns = [0.0, 0.776]
+output_ns = [0.0, 0.776]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Slice ports, wack_* and cqe_* alike: the top's 0.640 and 0.590 ns leave at least 0.301 ns of top wiring inside 0.941.
 # Hold counts from the mean edge, since the top's wiring carries the skew between partitions.
 [[timing.port]]
