@@ -89,3 +89,36 @@ foreach bterm [$block getBTerms] {
 }
 puts "Put $repeaters repeaters on long scan port wires"
 
+
+# Move each clock gate to its registers
+# Global placement leaves the gates beside their enable logic, 61 um on
+# average from the registers they clock in the slice, and the 256 record
+# gates' trees then met in one spot that global routing could not clear.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if { $gated_net eq "NULL" } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm getInst] eq $inst || ![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if { $sinks == 0 } {
+    continue
+  }
+  $inst setLocation [expr { $sum_x / $sinks }] [expr { $sum_y / $sinks }]
+  incr moved_gates
+}
+puts "Moved $moved_gates clock gates to their registers"
