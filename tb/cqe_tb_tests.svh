@@ -344,6 +344,7 @@
     chain_conns = {conn_pool[3][0], conn_pool[3][1]};
     dr1_chains(chain_conns);
     dr3_early();
+    dr3_reread_burst();
     dr4_patterns();
     dr4_banks();
     drain(1, 20000);
@@ -493,6 +494,67 @@
       push_ack(key, 2, 2'b00);
       wait_posted(key, 3000);
     end
+  endtask
+
+  // Longest run of cycles with an acknowledgment offered and refused
+  bit     wack_stall_watch;
+  int     wack_stall_run;
+  int     wack_stall_longest;
+
+  initial begin
+    wack_stall_watch = 0;
+    wack_stall_run = 0;
+    wack_stall_longest = 0;
+  end
+
+  always @(posedge clk) begin
+    if (wack_stall_watch && wack_valid && !wack_ready) begin
+      wack_stall_run++;
+      if (wack_stall_run > wack_stall_longest) wack_stall_longest = wack_stall_run;
+    end else begin
+      wack_stall_run = 0;
+    end
+  end
+
+  // Early acknowledgments of every slice in batches, each batch's descriptors sent with the next batch's
+  // acknowledgments, so that rereads of all four slices queue behind a busy acknowledgment port
+  task automatic dr3_reread_burst();
+    int keys[$];
+    phase("DR3: rereads of every slice while acknowledgments arrive in every cycle");
+    for (int m = 0; m < 80; m++) begin
+      int slice;
+      int conn;
+      /* verilator unroll_disable */
+      slice = m % 4;
+      conn = conn_pool[slice][4 + (m / 4) % 8];
+      keys.push_back(new_message(10'(conn), free_slot(slice), 1, 0));
+    end
+
+    // Send the first batch's acknowledgments ahead, then overlap each batch's descriptors with the next batch's
+    for (int i = 0; i < 16; i++) push_ack(keys[i], 1, 2'(i % 4));
+    wait_queues_empty();
+    wait_cycles(30);
+    wack_stall_longest = 0;
+    wack_stall_watch = 1;
+    for (int batch = 0; batch < 5; batch++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++) begin
+        /* verilator unroll_disable */
+        push_packets(keys[16 * batch + i], 0);
+        if (batch < 4) push_ack(keys[16 * (batch + 1) + i], 1, 2'((i + batch) % 4));
+      end
+      wait_queues_empty();
+    end
+    wait_cycles(40);
+    wack_stall_watch = 0;
+    foreach (keys[i]) wait_posted(keys[i], 3000);
+    phase($sformatf("DR3: acknowledgment port refused at most %0d cycles in a row during the rereads",
+                    wack_stall_longest));
+    $display("FIGURE reread_burst_wack_stall_cycles %0d", wack_stall_longest);
+
+    // A reread takes the count RAM for one cycle and then yields to a waiting acknowledgment
+    if (wack_stall_longest > 2)
+      fail($sformatf("acknowledgment port refused %0d cycles in a row while rereads were served", wack_stall_longest));
   endtask
 
   // Slot allocations at full rate; the workload runs the contiguous one
