@@ -733,6 +733,8 @@
     stop_ring_background();
     check_traffic_counters();
 
+    reset_across_node5_access();
+
     phase("long core reset: every node answers status 01");
     core_reset_start(1100);
     core_reset_wait_flushed();
@@ -753,6 +755,60 @@
     wait_cycles(600);
     drain(1, 20000);
     check_traffic_counters();
+  endtask
+
+  // Core resets of minimum length swept across reads of the sequencer, from before its request to the
+  // middle of its response. A response whose header left before the reset acted must carry the register,
+  // and one refused or abandoned for the reset must carry status 01 and no data.
+  task automatic reset_across_node5_access();
+    int offsets[$];
+    int sweep;
+    int answered_count;
+    int refused_count;
+    phase("core resets swept across reads of node 5");
+    begin
+      logic [63:0] data;
+      ring_read(5, 16'h0000, 2'b00, identity_of(5, lookup_entries), 64'hffff_ffff_ffff_ffff, data);
+      sweep = ring_last_duration;
+    end
+    offsets = {8, 10, 11, 12, 13, 14, 16, sweep - 12, sweep - 10, sweep - 8, sweep - 6};
+    answered_count = 0;
+    refused_count = 0;
+    foreach (offsets[i]) begin
+      bit          answered;
+      logic [87:0] response;
+      logic [1:0]  status;
+      /* verilator unroll_disable */
+      fork
+        ring_access(5, 0, 16'h0000, 64'd0, answered, response);
+        begin
+          while (!ring_sending) @(posedge ring_clk);
+          while (ring_cycle < ring_send_cycle + offsets[i]) @(posedge ring_clk);
+          core_reset_start(32);
+        end
+      join
+      if (!answered) begin
+        fail($sformatf("ring: no answer from node 5 with a core reset %0d cycles into the access", offsets[i]));
+      end else begin
+        status = ring_check_header(5, 0, 16'h0000, response);
+        if (status == 2'b00) begin
+          answered_count++;
+          if (response[63:0] != identity_of(5, lookup_entries))
+            fail($sformatf("ring: node 5 answered %h with a core reset %0d cycles into the access", response[63:0],
+                           offsets[i]));
+        end else if (status == 2'b01) begin
+          refused_count++;
+        end else begin
+          fail($sformatf("ring: node 5 answered status %b with a core reset %0d cycles into the access", status,
+                         offsets[i]));
+        end
+      end
+      core_reset_wait_released();
+    end
+    wait_ready();
+    phase($sformatf("node 5: %0d reads answered and %0d refused across the core resets", answered_count,
+                    refused_count));
+    if (answered_count == 0 || refused_count == 0) fail("the core resets did not fall both before and after the answers");
   endtask
 
   // Ring reset alone, swept across an access
