@@ -1095,6 +1095,28 @@
     while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
     drain(1, 20000);
 
+    // Each slot keeps its own status bits, so visit every one
+    phase("errors: a failed write in every slot of every slice");
+    ack_split_pct = 0;
+    ack_status_pct = 100;
+    ack_latency_min = 1;
+    ack_latency_max = 40;
+    gen_packets_max = 1;
+    gen_active_max = 1;
+    gen_slot_mode = 0;
+    gen_slice_mode = 0;
+    gen_budget = 1024;
+    gen_on = 1;
+    while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
+    drain(1, 20000);
+    ack_split_pct = 70;
+    ack_latency_min = 1;
+    ack_latency_max = 120;
+    gen_packets_max = 12;
+    gen_active_max = 4;
+    gen_slot_mode = 2;
+    gen_slice_mode = 1;
+
     phase("errors: repeated packets are ignored");
     ack_status_pct = 0;
     gen_packets_min = 2;
