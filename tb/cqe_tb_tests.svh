@@ -965,6 +965,23 @@
       ring_read(node, 16'h0000, 2'b00, identity_of(node, lookup_entries), 64'hffff_ffff_ffff_ffff, data);
       wait_ready();
     end
+
+    // A connection state write sent right after the release reaches the slice during the sweep, waits
+    // for the sweep to end and must then hold
+    for (int slice = 0; slice < 4; slice++) begin
+      int conn;
+      int key;
+      /* verilator unroll_disable */
+      phase($sformatf("connection state write to slice %0d during the sweep, then a message on it", slice));
+      conn = idle_conns[slice][1];
+      core_reset_start(32);
+      core_reset_wait_released();
+      write_conn_state(conn, 12'(rand32()) | 12'h800, 4'(rand32()) | 4'h8, 8'(rand32()));
+      wait_ready();
+      key = new_message(10'(conn), free_slot(slice), 1, 0);
+      push_packets(key, 1);
+      wait_posted(key, 2000);
+    end
   endtask
 
   // Every register of every node
