@@ -343,6 +343,7 @@
     dr1_chains(chain_conns);
     chain_conns = {conn_pool[3][0], conn_pool[3][1]};
     dr1_chains(chain_conns);
+    for (int slice = 0; slice < 4; slice++) dr1_gap(conn_pool[slice][12]);
     dr3_early();
     dr3_reread_burst();
     dr4_patterns();
@@ -437,6 +438,53 @@
     if (rate < 900) fail($sformatf("waiting chain posted at %0d entries per 1000 cycles", rate));
     wait_cycles(250);
     check_window(conns[conns.size() - 1]);
+  endtask
+
+  // Messages beyond a gap complete by their last descriptor while the chain ahead of the gap posts.
+  // They must wait in the window until the gap closes.
+  task automatic dr1_gap(input int conn);
+    int keys[$];
+    int slice;
+    slice = conn % 4;
+    phase($sformatf("DR1: completions beyond a gap while connection %0d (slice %0d) posts its chain", conn, slice));
+
+    // Hold the head and message 25, complete 1 to 24, and acknowledge both writes of 26 to 33 after their
+    // first packet, as when the last packet is held up in the distributor
+    for (int m = 0; m < 34; m++) begin
+      int          key;
+      desc_entry_t item;
+      /* verilator unroll_disable */
+      key = new_message(10'(conn), free_slot(slice), m >= 26 ? 2 : 1, 0);
+      keys.push_back(key);
+      if (m == 0 || m == 25) begin
+        push_packets(key, 0);
+      end else if (m < 26) begin
+        push_packets(key, 1);
+      end else begin
+        item.data = packet_data(key, 0);
+        item.want_ack = 0;
+        item.ack_now_count = 2;
+        item.ack_now_status = 2'b00;
+        desc_fifo.push_back(item);
+      end
+    end
+    wait_queues_empty();
+    wait_cycles(100);
+
+    // Release the head, then send the last packets of 26 to 33 as the chain posts
+    push_ack(keys[0], 1, 2'b00);
+    wait_cycles(4);
+    for (int m = 26; m < 34; m++) begin
+      /* verilator unroll_disable */
+      queue_packet(keys[m], 1, 0);
+      gen_order_queue[keys[m]].delete();
+    end
+    wait_queues_empty();
+    wait_posted(keys[24], 2000);
+    wait_cycles(40);
+    foreach (keys[m]) if (m > 25 && !gen_busy[keys[m]]) fail("a message beyond the gap posted before it");
+    push_ack(keys[25], 1, 2'b00);
+    wait_posted(keys[33], 2000);
   endtask
 
   // Acknowledgments ahead of, with and right after their descriptors
