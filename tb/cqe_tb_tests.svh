@@ -344,6 +344,7 @@
     chain_conns = {conn_pool[3][0], conn_pool[3][1]};
     dr1_chains(chain_conns);
     for (int slice = 0; slice < 4; slice++) dr1_gap(conn_pool[slice][12]);
+    for (int slice = 0; slice < 4; slice++) dr1_reuse(conn_pool[slice][13], conn_pool[slice][14]);
     dr3_early();
     dr3_reread_burst();
     dr4_patterns();
@@ -485,6 +486,39 @@
     foreach (keys[m]) if (m > 25 && !gen_busy[keys[m]]) fail("a message beyond the gap posted before it");
     push_ack(keys[25], 1, 2'b00);
     wait_posted(keys[33], 2000);
+  endtask
+
+  // A chain of messages that completed ahead of their head posts, and each slot is opened again by
+  // another connection as soon as its entry has left, while the window still clears the done bits
+  task automatic dr1_reuse(input int conn, input int other_conn);
+    int keys[$];
+    int slots[$];
+    int reopened[$];
+    int slice;
+    slice = conn % 4;
+    phase($sformatf("DR1: slots of a posting chain on connection %0d (slice %0d) opened again at once", conn, slice));
+    for (int m = 0; m < 41; m++) begin
+      int key;
+      /* verilator unroll_disable */
+      key = new_message(10'(conn), free_slot(slice), 1, 0);
+      keys.push_back(key);
+      slots.push_back(key % 256);
+      push_packets(key, m != 0);
+    end
+    wait_queues_empty();
+    wait_complete(keys[40], 2000);
+    push_ack(keys[0], 1, 2'b00);
+
+    // Reopen each slot with a message of the other connection in the cycle after its entry leaves
+    for (int m = 1; m < 41; m++) begin
+      int key;
+      /* verilator unroll_disable */
+      while (gen_busy[keys[m]]) @(posedge clk);
+      key = new_message(10'(other_conn), slots[m], 1, 0);
+      reopened.push_back(key);
+      push_packets(key, 1);
+    end
+    foreach (reopened[i]) wait_posted(reopened[i], 3000);
   endtask
 
   // Acknowledgments ahead of, with and right after their descriptors
