@@ -349,6 +349,7 @@
     dr3_reread_burst();
     dr4_patterns();
     dr4_banks();
+    dr4_queue_reuse();
     drain(1, 20000);
     check_window_errors();
     check_traffic_counters();
@@ -370,6 +371,56 @@
       drain(1, 20000);
     end
     ports_plain();
+  endtask
+
+  // A slot of bank 0 opened again while its old context is still queued, because a chain reads the bank
+  // in every cycle. The core reset puts every write pointer of the bank queues at 0, and 62 contexts
+  // then place the old context in entry 6, so that eight runs of this step would cover every entry.
+  task automatic dr4_queue_reuse();
+    int keys[$];
+    int first;
+    int second;
+    int chain_conn;
+    int reuse_conn;
+    int slot;
+    phase("DR4: a bank 0 slot opened again while a chain keeps its old context queued");
+    core_reset(32);
+    chain_conn = conn_pool[0][15];
+    reuse_conn = conn_pool[1][15];
+
+    // Queue one context and a chain of 61, all in bank 0, and let the queue drain
+    begin
+      int key;
+      key = new_message(10'(conn_pool[2][15]), bank_slots[0][1], 1, 0);
+      push_packets(key, 1);
+      wait_posted(key, 2000);
+    end
+    for (int m = 0; m < 61; m++) begin
+      int key;
+      /* verilator unroll_disable */
+      key = new_message(10'(chain_conn), bank_slots[0][m], 1, 0);
+      keys.push_back(key);
+      push_packets(key, m != 0);
+    end
+    wait_queues_empty();
+    wait_complete(keys[60], 2000);
+    wait_cycles(20);
+
+    // Release the chain, then complete and reopen one slot of slice 1 while it posts
+    push_ack(keys[0], 1, 2'b00);
+    wait_cycles(8);
+    slot = bank_slots[0][2];
+    first = new_message(10'(reuse_conn), slot, 1, 0);
+    push_packets(first, 0);
+    wait_queues_empty();
+    push_ack(first, 1, 2'b00);
+    while (gen_busy[first]) @(posedge clk);
+    second = new_message(10'(reuse_conn), slot, 1, 0);
+    push_packets(second, 0);
+    wait_posted(keys[60], 2000);
+    wait_cycles(100);
+    push_ack(second, 1, 2'b00);
+    wait_posted(second, 2000);
   endtask
 
   // Delayed head message with 63 complete successors on each of some connections
