@@ -168,3 +168,6 @@ after the slice was pipelined.
 
 :doc:`007 <007_own_checks_on_bad_inputs>` records how each of the
 project's own checks was made to fail once on a bad input.
+
+:doc:`009 <009_mutant_directed_tests>` adds directed tests for the
+mutants that survived the bench, and records both draws after them.

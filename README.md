@@ -6,7 +6,7 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 *The top placed with views of the partitions (run 005, in the outline before run 008): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
 
-The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008); only the slice has been placed in them so far. The sequencer is routed to GDS and has had a whole sign-off run (run 006): every layout check passes; hold at its input ports, one setup path, its own mutant draw (25 of 30) and one scan input buffer are open. The slice and the top are not routed yet. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008); only the slice has been placed in them so far. The sequencer is routed to GDS and has had a whole sign-off run (run 006): every layout check passes; hold at its input ports, one setup path and one scan input buffer are open. Its own mutant draw passes with the directed tests of run 009 (28 of 30). The slice and the top are not routed yet. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ The design is **not signed off**. The full-size RTL passes its bench, mutants, c
 | Descriptors per 1,000 cycles (workload) | 1,000 | 1,000 | `make bench`, run `test=workload` |
 | Entries per 1,000 cycles (workload) | 1,000 | 1,000 | same |
 | Head latency, acknowledgment to entry | at most 14 cycles | 12 cycles | run `test=latency` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 (six survivors listed below) | `make mutants` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (sequencer's own draw 28 of 30 / 20 of 20) | `make mutants`, runs/009_mutant_directed_tests.rst |
 | Line and branch coverage of the bench | at least 90% | 99.2% and 98.8% | `make coverage` |
 | No control output unknown after reset | none | none, at every level | `make reset-check` |
 | Protocol model | no violation | none in 7 configurations | `make model`, doc/model_check.rst |
@@ -31,7 +31,7 @@ The design is **not signed off**. The full-size RTL passes its bench, mutants, c
 | Outline | about 1.4:1 | 415.2 x 294.6 um die (1.41:1), channels 6.048 um | runs/008_outline_after_pipelining.rst |
 | Flat timing, insertion across the hierarchy, top IR drop, top DRC and LVS | see doc/plan.rst | not run yet | |
 
-The six surviving mutants sit in races that the bench does not reach: a window clear finishing while a blocked descriptor waits, a ring access during the sweep, a reread after the acknowledgment, and an event on the chain's connection that is not at the head. They need directed tests, which are not written yet.
+Directed tests for the races that the bench did not reach were added in run 009. One control mutant of the top's draw survives (the gate enable of `d1_same_slot` in the slice), and two of the sequencer's draw cannot change any output under the stated reset lengths and clocks.
 
 Figures before routing use placement parasitics and ideal clocks, and the SRAM timing comes from typical-only views with a 10% derate, so they are estimates.
 
