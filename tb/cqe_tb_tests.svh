@@ -343,9 +343,13 @@
     dr1_chains(chain_conns);
     chain_conns = {conn_pool[3][0], conn_pool[3][1]};
     dr1_chains(chain_conns);
+    for (int slice = 0; slice < 4; slice++) dr1_gap(conn_pool[slice][12]);
+    for (int slice = 0; slice < 4; slice++) dr1_reuse(conn_pool[slice][13], conn_pool[slice][14]);
     dr3_early();
+    dr3_reread_burst();
     dr4_patterns();
     dr4_banks();
+    dr4_queue_reuse();
     drain(1, 20000);
     check_window_errors();
     check_traffic_counters();
@@ -367,6 +371,56 @@
       drain(1, 20000);
     end
     ports_plain();
+  endtask
+
+  // A slot of bank 0 opened again while its old context is still queued, because a chain reads the bank
+  // in every cycle. The core reset puts every write pointer of the bank queues at 0, and 62 contexts
+  // then place the old context in entry 6, so that eight runs of this step would cover every entry.
+  task automatic dr4_queue_reuse();
+    int keys[$];
+    int first;
+    int second;
+    int chain_conn;
+    int reuse_conn;
+    int slot;
+    phase("DR4: a bank 0 slot opened again while a chain keeps its old context queued");
+    core_reset(32);
+    chain_conn = conn_pool[0][15];
+    reuse_conn = conn_pool[1][15];
+
+    // Queue one context and a chain of 61, all in bank 0, and let the queue drain
+    begin
+      int key;
+      key = new_message(10'(conn_pool[2][15]), bank_slots[0][1], 1, 0);
+      push_packets(key, 1);
+      wait_posted(key, 2000);
+    end
+    for (int m = 0; m < 61; m++) begin
+      int key;
+      /* verilator unroll_disable */
+      key = new_message(10'(chain_conn), bank_slots[0][m], 1, 0);
+      keys.push_back(key);
+      push_packets(key, m != 0);
+    end
+    wait_queues_empty();
+    wait_complete(keys[60], 2000);
+    wait_cycles(20);
+
+    // Release the chain, then complete and reopen one slot of slice 1 while it posts
+    push_ack(keys[0], 1, 2'b00);
+    wait_cycles(8);
+    slot = bank_slots[0][2];
+    first = new_message(10'(reuse_conn), slot, 1, 0);
+    push_packets(first, 0);
+    wait_queues_empty();
+    push_ack(first, 1, 2'b00);
+    while (gen_busy[first]) @(posedge clk);
+    second = new_message(10'(reuse_conn), slot, 1, 0);
+    push_packets(second, 0);
+    wait_posted(keys[60], 2000);
+    wait_cycles(100);
+    push_ack(second, 1, 2'b00);
+    wait_posted(second, 2000);
   endtask
 
   // Delayed head message with 63 complete successors on each of some connections
@@ -438,6 +492,86 @@
     check_window(conns[conns.size() - 1]);
   endtask
 
+  // Messages beyond a gap complete by their last descriptor while the chain ahead of the gap posts.
+  // They must wait in the window until the gap closes.
+  task automatic dr1_gap(input int conn);
+    int keys[$];
+    int slice;
+    slice = conn % 4;
+    phase($sformatf("DR1: completions beyond a gap while connection %0d (slice %0d) posts its chain", conn, slice));
+
+    // Hold the head and message 25, complete 1 to 24, and acknowledge both writes of 26 to 33 after their
+    // first packet, as when the last packet is held up in the distributor
+    for (int m = 0; m < 34; m++) begin
+      int          key;
+      desc_entry_t item;
+      /* verilator unroll_disable */
+      key = new_message(10'(conn), free_slot(slice), m >= 26 ? 2 : 1, 0);
+      keys.push_back(key);
+      if (m == 0 || m == 25) begin
+        push_packets(key, 0);
+      end else if (m < 26) begin
+        push_packets(key, 1);
+      end else begin
+        item.data = packet_data(key, 0);
+        item.want_ack = 0;
+        item.ack_now_count = 2;
+        item.ack_now_status = 2'b00;
+        desc_fifo.push_back(item);
+      end
+    end
+    wait_queues_empty();
+    wait_cycles(100);
+
+    // Release the head, then send the last packets of 26 to 33 as the chain posts
+    push_ack(keys[0], 1, 2'b00);
+    wait_cycles(4);
+    for (int m = 26; m < 34; m++) begin
+      /* verilator unroll_disable */
+      queue_packet(keys[m], 1, 0);
+      gen_order_queue[keys[m]].delete();
+    end
+    wait_queues_empty();
+    wait_posted(keys[24], 2000);
+    wait_cycles(40);
+    foreach (keys[m]) if (m > 25 && !gen_busy[keys[m]]) fail("a message beyond the gap posted before it");
+    push_ack(keys[25], 1, 2'b00);
+    wait_posted(keys[33], 2000);
+  endtask
+
+  // A chain of messages that completed ahead of their head posts, and each slot is opened again by
+  // another connection as soon as its entry has left, while the window still clears the done bits
+  task automatic dr1_reuse(input int conn, input int other_conn);
+    int keys[$];
+    int slots[$];
+    int reopened[$];
+    int slice;
+    slice = conn % 4;
+    phase($sformatf("DR1: slots of a posting chain on connection %0d (slice %0d) opened again at once", conn, slice));
+    for (int m = 0; m < 41; m++) begin
+      int key;
+      /* verilator unroll_disable */
+      key = new_message(10'(conn), free_slot(slice), 1, 0);
+      keys.push_back(key);
+      slots.push_back(key % 256);
+      push_packets(key, m != 0);
+    end
+    wait_queues_empty();
+    wait_complete(keys[40], 2000);
+    push_ack(keys[0], 1, 2'b00);
+
+    // Reopen each slot with a message of the other connection in the cycle after its entry leaves
+    for (int m = 1; m < 41; m++) begin
+      int key;
+      /* verilator unroll_disable */
+      while (gen_busy[keys[m]]) @(posedge clk);
+      key = new_message(10'(other_conn), slots[m], 1, 0);
+      reopened.push_back(key);
+      push_packets(key, 1);
+    end
+    foreach (reopened[i]) wait_posted(reopened[i], 3000);
+  endtask
+
   // Acknowledgments ahead of, with and right after their descriptors
   task automatic dr3_early();
     int ahead_cycles[6];
@@ -493,6 +627,67 @@
       push_ack(key, 2, 2'b00);
       wait_posted(key, 3000);
     end
+  endtask
+
+  // Longest run of cycles with an acknowledgment offered and refused
+  bit     wack_stall_watch;
+  int     wack_stall_run;
+  int     wack_stall_longest;
+
+  initial begin
+    wack_stall_watch = 0;
+    wack_stall_run = 0;
+    wack_stall_longest = 0;
+  end
+
+  always @(posedge clk) begin
+    if (wack_stall_watch && wack_valid && !wack_ready) begin
+      wack_stall_run++;
+      if (wack_stall_run > wack_stall_longest) wack_stall_longest = wack_stall_run;
+    end else begin
+      wack_stall_run = 0;
+    end
+  end
+
+  // Early acknowledgments of every slice in batches, each batch's descriptors sent with the next batch's
+  // acknowledgments, so that rereads of all four slices queue behind a busy acknowledgment port
+  task automatic dr3_reread_burst();
+    int keys[$];
+    phase("DR3: rereads of every slice while acknowledgments arrive in every cycle");
+    for (int m = 0; m < 80; m++) begin
+      int slice;
+      int conn;
+      /* verilator unroll_disable */
+      slice = m % 4;
+      conn = conn_pool[slice][4 + (m / 4) % 8];
+      keys.push_back(new_message(10'(conn), free_slot(slice), 1, 0));
+    end
+
+    // Send the first batch's acknowledgments ahead, then overlap each batch's descriptors with the next batch's
+    for (int i = 0; i < 16; i++) push_ack(keys[i], 1, 2'(i % 4));
+    wait_queues_empty();
+    wait_cycles(30);
+    wack_stall_longest = 0;
+    wack_stall_watch = 1;
+    for (int batch = 0; batch < 5; batch++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++) begin
+        /* verilator unroll_disable */
+        push_packets(keys[16 * batch + i], 0);
+        if (batch < 4) push_ack(keys[16 * (batch + 1) + i], 1, 2'((i + batch) % 4));
+      end
+      wait_queues_empty();
+    end
+    wait_cycles(40);
+    wack_stall_watch = 0;
+    foreach (keys[i]) wait_posted(keys[i], 3000);
+    phase($sformatf("DR3: acknowledgment port refused at most %0d cycles in a row during the rereads",
+                    wack_stall_longest));
+    $display("FIGURE reread_burst_wack_stall_cycles %0d", wack_stall_longest);
+
+    // A reread takes the count RAM for one cycle and then yields to a waiting acknowledgment
+    if (wack_stall_longest > 2)
+      fail($sformatf("acknowledgment port refused %0d cycles in a row while rereads were served", wack_stall_longest));
   endtask
 
   // Slot allocations at full rate; the workload runs the contiguous one
@@ -671,6 +866,8 @@
     stop_ring_background();
     check_traffic_counters();
 
+    reset_across_node5_access();
+
     phase("long core reset: every node answers status 01");
     core_reset_start(1100);
     core_reset_wait_flushed();
@@ -691,6 +888,60 @@
     wait_cycles(600);
     drain(1, 20000);
     check_traffic_counters();
+  endtask
+
+  // Core resets of minimum length swept across reads of the sequencer, from before its request to the
+  // middle of its response. A response whose header left before the reset acted must carry the register,
+  // and one refused or abandoned for the reset must carry status 01 and no data.
+  task automatic reset_across_node5_access();
+    int offsets[$];
+    int sweep;
+    int answered_count;
+    int refused_count;
+    phase("core resets swept across reads of node 5");
+    begin
+      logic [63:0] data;
+      ring_read(5, 16'h0000, 2'b00, identity_of(5, lookup_entries), 64'hffff_ffff_ffff_ffff, data);
+      sweep = ring_last_duration;
+    end
+    offsets = {8, 10, 11, 12, 13, 14, 16, sweep - 12, sweep - 10, sweep - 8, sweep - 6};
+    answered_count = 0;
+    refused_count = 0;
+    foreach (offsets[i]) begin
+      bit          answered;
+      logic [87:0] response;
+      logic [1:0]  status;
+      /* verilator unroll_disable */
+      fork
+        ring_access(5, 0, 16'h0000, 64'd0, answered, response);
+        begin
+          while (!ring_sending) @(posedge ring_clk);
+          while (ring_cycle < ring_send_cycle + offsets[i]) @(posedge ring_clk);
+          core_reset_start(32);
+        end
+      join
+      if (!answered) begin
+        fail($sformatf("ring: no answer from node 5 with a core reset %0d cycles into the access", offsets[i]));
+      end else begin
+        status = ring_check_header(5, 0, 16'h0000, response);
+        if (status == 2'b00) begin
+          answered_count++;
+          if (response[63:0] != identity_of(5, lookup_entries))
+            fail($sformatf("ring: node 5 answered %h with a core reset %0d cycles into the access", response[63:0],
+                           offsets[i]));
+        end else if (status == 2'b01) begin
+          refused_count++;
+        end else begin
+          fail($sformatf("ring: node 5 answered status %b with a core reset %0d cycles into the access", status,
+                         offsets[i]));
+        end
+      end
+      core_reset_wait_released();
+    end
+    wait_ready();
+    phase($sformatf("node 5: %0d reads answered and %0d refused across the core resets", answered_count,
+                    refused_count));
+    if (answered_count == 0 || refused_count == 0) fail("the core resets did not fall both before and after the answers");
   endtask
 
   // Ring reset alone, swept across an access
@@ -847,6 +1098,23 @@
       ring_read(node, 16'h0000, 2'b00, identity_of(node, lookup_entries), 64'hffff_ffff_ffff_ffff, data);
       wait_ready();
     end
+
+    // A connection state write sent right after the release reaches the slice during the sweep, waits
+    // for the sweep to end and must then hold
+    for (int slice = 0; slice < 4; slice++) begin
+      int conn;
+      int key;
+      /* verilator unroll_disable */
+      phase($sformatf("connection state write to slice %0d during the sweep, then a message on it", slice));
+      conn = idle_conns[slice][1];
+      core_reset_start(32);
+      core_reset_wait_released();
+      write_conn_state(conn, 12'(rand32()) | 12'h800, 4'(rand32()) | 4'h8, 8'(rand32()));
+      wait_ready();
+      key = new_message(10'(conn), free_slot(slice), 1, 0);
+      push_packets(key, 1);
+      wait_posted(key, 2000);
+    end
   endtask
 
   // Every register of every node
@@ -976,6 +1244,28 @@
     gen_on = 1;
     while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
     drain(1, 20000);
+
+    // Each slot keeps its own status bits, so visit every one
+    phase("errors: a failed write in every slot of every slice");
+    ack_split_pct = 0;
+    ack_status_pct = 100;
+    ack_latency_min = 1;
+    ack_latency_max = 40;
+    gen_packets_max = 1;
+    gen_active_max = 1;
+    gen_slot_mode = 0;
+    gen_slice_mode = 0;
+    gen_budget = 1024;
+    gen_on = 1;
+    while (gen_budget != 0 || gen_active.size() != 0) wait_cycles(64);
+    drain(1, 20000);
+    ack_split_pct = 70;
+    ack_latency_min = 1;
+    ack_latency_max = 120;
+    gen_packets_max = 12;
+    gen_active_max = 4;
+    gen_slot_mode = 2;
+    gen_slice_mode = 1;
 
     phase("errors: repeated packets are ignored");
     ack_status_pct = 0;
