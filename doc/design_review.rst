@@ -224,4 +224,6 @@ and the faults that they cover stay open until they pass.
        hold repair and flat timing then judge each crossing with the
        real clock arrivals. The RTL is not changed for it.
      - Run 005 (sequencer after the tree, fast corner); the routed
-       sequencer's sign-off run
+       sequencer's sign-off run of run 010 (hold at FF -1.7 ps on one
+       endpoint, against -61.2 ps on 1,115 in run 006). The crossings
+       are judged at the top and by flat timing, which have not run.

@@ -156,6 +156,24 @@ without macros.
      - 0
      - 0
      - 3,659
+   * - :doc:`010 <010_hold_split_routed_sequencer>`
+     - cqe_seq
+     - routed, signed off (FAIL on a stale pending row; slack open)
+     - -40.6
+     - -1,017
+     - -1.7 (FF)
+     - 0
+     - 0
+     - 3,713
+   * - :doc:`010 <010_hold_split_routed_sequencer>`
+     - cqe_slice
+     - clock tree, global route not converged (finish_slice_019)
+     - -161.5
+     - -17,357
+     - -31.6 (FF)
+     - 408,164
+     -
+     - 12,712
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -171,3 +189,9 @@ project's own checks was made to fail once on a bad input.
 
 :doc:`009 <009_mutant_directed_tests>` adds directed tests for the
 mutants that survived the bench, and records both draws after them.
+
+:doc:`010 <010_hold_split_routed_sequencer>` moves the partitions' hold
+allowance to the top's wiring, routes and signs off the sequencer, and
+records why the slice does not route in its outline. The routed
+sequencer's picture, ``cqe_seq_route.png``, is the flow's own final
+report image (``final_all.webp.png``), copied unchanged.

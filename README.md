@@ -6,7 +6,7 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 *The top placed with views of the partitions (run 005, in the outline before run 008): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
 
-The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008); only the slice has been placed in them so far. The sequencer is routed to GDS and has had a whole sign-off run (run 006): every layout check passes; hold at its input ports, one setup path and one scan input buffer are open. Its own mutant draw passes with the directed tests of run 009 (28 of 30). The slice and the top are not routed yet. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008). The sequencer is routed in the new outline and has had a whole sign-off run in both modes (run 010): 25 checks pass, among them DRC, LVS, IR drop, clocks, gate simulation and mutants, and setup (-40.6 ps at SS on 91 endpoints) and hold (-1.7 ps at FF on one) are open. The slice places in its outline but does not route: global routing overflows, most of it in the bay between two of its SRAMs (run 010). The top is therefore not routed either. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,10 +22,12 @@ The design is **not signed off**. The full-size RTL passes its bench, mutants, c
 | Slice placed setup WNS at SS | no worse than -59 ps | -51.6 ps, all on output ports | runs/005_first_tree_and_route.rst |
 | Sequencer placed setup WNS at SS | no worse than -59 ps | +0.3 ps | runs/005_first_tree_and_route.rst |
 | Top placed setup WNS at SS (partition views) | no worse than -59 ps | +5.7 ps | runs/005_first_tree_and_route.rst |
-| Sequencer routed setup / hold (sign-off) | 0 / 0 | -36.0 ps / -66.2 ps at FF (open) | runs/006_sequencer_signoff.rst |
-| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.52% | runs/006_sequencer_signoff.rst |
-| Sequencer DRC and router violations | none | 0 and 0 | runs/006_sequencer_signoff.rst |
-| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 216 ps and 50 ps (level alone) | runs/006_sequencer_signoff.rst |
+| Sequencer routed setup / hold (sign-off) | 0 / 0 | -40.6 ps at SS / -1.7 ps at FF (open) | runs/010_hold_split_routed_sequencer.rst |
+| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.54% | runs/010_hold_split_routed_sequencer.rst |
+| Sequencer DRC and router violations | none | 0 and 0 | runs/010_hold_split_routed_sequencer.rst |
+| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 211 ps and 45 ps in sign-off; 243 ps and 72 ps spread at SS by `make clock-tree` (level alone) | runs/010_hold_split_routed_sequencer.rst |
+| Scan shift through every chain, routed sequencer | every chain passes | 4 of 4 chains | `make scan-sim-seq SCAN_STAGE=6_final`, run 010 |
+| Slice routed | overflow 0 | 408,164 at the fifth congestion iteration, not converged | runs/010_hold_split_routed_sequencer.rst |
 | Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 66,244 in all, 58,853 besides buffers and ties (macros included) | runs/005_first_tree_and_route.rst |
 | Start utilization, slice and sequencer | 54% and 52% | 54.0% and 51.6% in the outlines of run 008 | runs/008_outline_after_pipelining.rst |
 | Outline | about 1.4:1 | 415.2 x 294.6 um die (1.41:1), channels 6.048 um | runs/008_outline_after_pipelining.rst |
