@@ -133,12 +133,23 @@ the 256 slot records' gate trees run.
        wire against 23 mm
    * - exp_slice_packed
      - macros packed against the north-east corner with 10 um channels
-     - see below
-     - see below
+     - 7,015
+     - overflow 336,580 at the fifth iteration and 379,914 at the tenth;
+       stopped at the eleventh
 
 Ordering the chains by clock gate removes nine tenths of the hold
 buffers, but the registers of one gate are spread over the slice, so the
 chains grow eightfold. A larger outline alone does not clear the bay.
+With the macros packed, the bay is gone, but the overflow moves to the
+north-west corner of the open area (x 0 to 34 um, y 104 to 130 um, over
+half of the total) and grows again from the fifth iteration to the tenth.
+
+The slice's logic does not fit the routing of M2 to M6 in this outline
+whatever the macro placement. The next steps are to find which logic
+fills the north-west corner and the bay (the lookup, the slot records or
+the ring node), to cut the hold buffers on scan links by stitching after
+the tree along its leaves, and then to size the outline from a routed
+utilization rather than the 54% at synthesis.
 
 Not run
 -------
