@@ -144,12 +144,20 @@ With the macros packed, the bay is gone, but the overflow moves to the
 north-west corner of the open area (x 0 to 34 um, y 104 to 130 um, over
 half of the total) and grows again from the fifth iteration to the tenth.
 
-The slice's logic does not fit the routing of M2 to M6 in this outline
-whatever the macro placement. The next steps are to find which logic
-fills the north-west corner and the bay (the lookup, the slot records or
-the ring node), to cut the hold buffers on scan links by stitching after
-the tree along its leaves, and then to size the outline from a routed
-utilization rather than the 54% at synthesis.
+In the packed run the north-west corner holds 1,365 flops of the 256
+head registers (``g_head``) and 575 clock buffers of their trees, next to
+the scan port pins. Each head register has eight flops behind a clock
+gate of its own, and the tree builder gives each gate a tree of two or
+three buffers, whose root nets take its double-spaced rule. The slot
+records (``g_record``) are built the same way. The slice's global routing
+saw 3,056 clock nets.
+
+The slice does not fit the routing of M2 to M6 in this outline whatever
+the macro placement. The next steps are to leave the small gated
+registers without a tree of their own (an ICG drives eight flops
+directly) or without the double-spaced rule, to cut the hold buffers on
+scan links by stitching after the tree along its leaves, and then to size
+the outline from a routed utilization rather than the 54% at synthesis.
 
 Not run
 -------
