@@ -152,6 +152,12 @@ three buffers, whose root nets take its double-spaced rule. The slot
 records (``g_record``) are built the same way. The slice's global routing
 saw 3,056 clock nets.
 
+A last experiment (exp_slice_ndr) built the tree on the placement of
+finish_slice_020 with ``-apply_ndr none``, so that no clock net takes the
+double-spaced rule. The overflow at the fifth congestion iteration fell
+from 408,164 to 109,545, and global routing was still iterating when the
+run was stopped.
+
 The slice does not fit the routing of M2 to M6 in this outline whatever
 the macro placement. The next steps are to leave the small gated
 registers without a tree of their own (an ICG drives eight flops
