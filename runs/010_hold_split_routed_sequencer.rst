@@ -94,7 +94,7 @@ different clock branches, 361 were ``D`` pins and 48 SRAM pins.
 Slice routability
 -----------------
 
-Overflow of finish_slice_019 at the fifth congestion iteration, summed in
+Overflow of finish_slice_020 at the fifth congestion iteration, summed in
 17 x 13 um tiles (north at the top, ``u_frag``, ``u_window`` and
 ``u_conn`` at x 43 to 60, 102 to 118 and 160 to 169 um, y 87 to 129 um)::
 

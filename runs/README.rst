@@ -167,10 +167,10 @@ without macros.
      - 3,713
    * - :doc:`010 <010_hold_split_routed_sequencer>`
      - cqe_slice
-     - clock tree, global route not converged (finish_slice_019)
-     - -161.5
-     - -17,357
-     - -31.6 (FF)
+     - clock tree, global route not converged (finish_slice_020)
+     - -215.6
+     - -17,266
+     - -32.0 (FF)
      - 408,164
      -
      - 12,712
