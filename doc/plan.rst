@@ -712,6 +712,22 @@ That is a ratio of 1.41. The top's cells take about 1,500 µm² in
 about 13,000 µm² of strips, which leaves the strips room for repeaters
 and hold buffers.
 
+Routing demand
+~~~~~~~~~~~~~~
+
+Cell area alone does not size the slice. Placed at 54%, it asks global
+routing for 88% of the M2 to M6 resource that the platform leaves after
+its 25% reserve, and for 107% once the clock tree and hold buffers are
+in (run 011). In a 44% outline its wire grows with the core and the
+demand stays at 87%. The slot records are written, compared and read
+through nets that cross the partition. The record outputs, the one-hot
+pick vector and the unnamed logic around them (decoders, compares and
+multiplexers) take three quarters of the estimated wire.
+The slot logic must therefore be organized in banks of slots that each
+decode, compare and select locally and pass one result onward, so that
+the demand at placement comes under about 75% of the resource. The
+outline is fixed again once that RTL has been placed.
+
 Budgets
 -------
 

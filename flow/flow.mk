@@ -24,6 +24,8 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 .PHONY: abstract-slice abstract-seq check-floorplan-slice check-floorplan-seq check-floorplan-top
 .PHONY: picture-slice picture-seq picture-top ci-place-slice flow-clean
 .PHONY: route-slice route-seq route-top finish-slice finish-seq finish-top views-slice views-seq
+.PHONY: held-timing-slice held-timing-seq held-timing-top
+.PHONY: route-demand-slice route-demand-seq route-demand-top
 
 # Results folder of a level: $(call results,DESIGN)
 results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
@@ -79,6 +81,18 @@ view_of = results=$(call results,cqe_$(1)); \
 
 abstract-slice abstract-seq: abstract-%: place-%
 	@$(call view_of,$*)
+
+# Placed timing of a level with the scan controls held, as in sign-off's
+# functional mode. The flow itself leaves them free.
+held-timing-slice held-timing-seq held-timing-top: held-timing-%:
+	$(call orfs,cqe_$*) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/held_timing.tcl RUN_LOG_NAME_STEM=held_timing
+
+# Routing demand of a level's saved stage (DEMAND_STAGE, 4_cts by default):
+# wire by original driver and global routing with congestion allowed
+DEMAND_STAGE ?= 4_cts
+route-demand-slice route-demand-seq route-demand-top: route-demand-%:
+	$(call orfs,cqe_$*) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/route_demand.tcl \
+	  RUN_LOG_NAME_STEM=route_demand_$(DEMAND_STAGE) DEMAND_DB=$(call results,cqe_$*)/$(DEMAND_STAGE).odb
 
 # Clock tree, routing and the final layout of a partition
 route-slice route-seq: route-%: place-%

@@ -174,6 +174,33 @@ without macros.
      - 408,164
      -
      - 12,712
+   * - :doc:`011 <011_slice_routing_demand>`
+     - cqe_slice
+     - global route with congestion allowed, on the placement
+     - +0.6
+     - 0
+     -
+     - 165,768 (88.0% of the resource)
+     -
+     - 11,474
+   * - :doc:`011 <011_slice_routing_demand>`
+     - cqe_slice
+     - the same after the tree and hold repair (exp_bal)
+     - -160.5
+     -
+     - -23.3 (FF)
+     - 451,714 (107.3%)
+     -
+     - 12,717
+   * - :doc:`011 <011_slice_routing_demand>`
+     - cqe_top
+     - placement (clock tree stage failed to legalize)
+     - -52.8
+     - -62.4
+     -
+     -
+     -
+     - 901
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -195,3 +222,10 @@ allowance to the top's wiring, routes and signs off the sequencer, and
 records why the slice does not route in its outline. The routed
 sequencer's picture, ``cqe_seq_route.png``, is the flow's own final
 report image (``final_all.webp.png``), copied unchanged.
+
+:doc:`011 <011_slice_routing_demand>` measures the slice's routing demand
+by layer and finds it above the resource in either outline, places the
+top again on the current views and times it with the scan controls held.
+Its overflow figures come from global routing with congestion allowed
+and three congestion iterations, so they compare with each other but not
+with the capped report sums of run 010.

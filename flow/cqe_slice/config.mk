@@ -29,3 +29,11 @@ export LEVEL_SETUP = $(LEVEL_DIR)/setup.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
+
+# Clock tree
+# The tree's clock nets get no double-spaced routing rule. With it, the
+# congestion markers of the slice's global routing carried almost four
+# times the overflow (runs 010 and 011). CTS_ARGS replaces the flow's own
+# arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list "$(CTS_BUF_LIST)"

@@ -4,9 +4,9 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 <img src="runs/cqe_top_place.png" alt="Placed top" width="480">
 
-*The top placed with views of the partitions (run 005, in the outline before run 008): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
+*The top placed with views of the partitions in the outline of run 008 (run 011): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
 
-The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008). The sequencer is routed in the new outline and has had a whole sign-off run in both modes (run 010): 25 checks pass, among them DRC, LVS, IR drop, clocks, gate simulation and mutants, and setup (-40.6 ps at SS on 91 endpoints) and hold (-1.7 ps at FF on one) are open. The slice places in its outline but does not route: global routing overflows, most of it in the bay between two of its SRAMs (run 010). The top is therefore not routed either. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008). The sequencer is routed in the new outline and has had a whole sign-off run in both modes (run 010): 25 checks pass, among them DRC, LVS, IR drop, clocks, gate simulation and mutants, and setup (-40.6 ps at SS on 91 endpoints) and hold (-1.7 ps at FF on one) are open. The slice places in its outline but does not route: at placement it already asks for 88% of the M2 to M6 routing resource, 107% after its clock tree and hold repair, and a 44% outline does no better, because its 256 slot records are read and written through nets that span the partition (run 011). Routing it needs an RTL change to the slot logic. The top is therefore not routed either; it is placed on the partitions' views within 5% of the period with the scan controls held, and its clock tree stage does not yet legalize. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,15 +19,15 @@ The design is **not signed off**. The full-size RTL passes its bench, mutants, c
 | Line and branch coverage of the bench | at least 90% | 99.2% and 98.8% | `make coverage` |
 | No control output unknown after reset | none | none, at every level | `make reset-check` |
 | Protocol model | no violation | none in 7 configurations | `make model`, doc/model_check.rst |
-| Slice placed setup WNS at SS | no worse than -59 ps | -51.6 ps, all on output ports | runs/005_first_tree_and_route.rst |
-| Sequencer placed setup WNS at SS | no worse than -59 ps | +0.3 ps | runs/005_first_tree_and_route.rst |
-| Top placed setup WNS at SS (partition views) | no worse than -59 ps | +5.7 ps | runs/005_first_tree_and_route.rst |
+| Slice placed setup WNS at SS | no worse than -59 ps | +0.6 ps, scan controls free (outline of run 008) | runs/011_slice_routing_demand.rst |
+| Sequencer placed setup WNS at SS | no worse than -59 ps | -0.1 ps, scan controls free (outline of run 008) | runs/011_slice_routing_demand.rst |
+| Top placed setup WNS at SS (partition views) | no worse than -59 ps | -52.8 ps with the scan controls held (`make held-timing-top`) | runs/011_slice_routing_demand.rst |
 | Sequencer routed setup / hold (sign-off) | 0 / 0 | -40.6 ps at SS / -1.7 ps at FF (open) | runs/010_hold_split_routed_sequencer.rst |
 | Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.54% | runs/010_hold_split_routed_sequencer.rst |
 | Sequencer DRC and router violations | none | 0 and 0 | runs/010_hold_split_routed_sequencer.rst |
 | Sequencer clock insertion and skew | at most 595 ps and 100 ps | 211 ps and 45 ps in sign-off; 243 ps and 72 ps spread at SS by `make clock-tree` (level alone) | runs/010_hold_split_routed_sequencer.rst |
 | Scan shift through every chain, routed sequencer | every chain passes | 4 of 4 chains | `make scan-sim-seq SCAN_STAGE=6_final`, run 010 |
-| Slice routed | overflow 0 | 408,164 at the fifth congestion iteration, not converged | runs/010_hold_split_routed_sequencer.rst |
+| Slice routed | overflow 0 | not routed: demand 88% of the global routing resource at placement, 107% after the tree (`make route-demand-slice`) | runs/011_slice_routing_demand.rst |
 | Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 66,244 in all, 58,853 besides buffers and ties (macros included) | runs/005_first_tree_and_route.rst |
 | Start utilization, slice and sequencer | 54% and 52% | 54.0% and 51.6% in the outlines of run 008 | runs/008_outline_after_pipelining.rst |
 | Outline | about 1.4:1 | 415.2 x 294.6 um die (1.41:1), channels 6.048 um | runs/008_outline_after_pipelining.rst |
@@ -57,6 +57,8 @@ The project needs the tools of the `chip` machine image: `signoff` (the project'
 | `make scan-sim-LEVEL` | Scan shift through every chain of a level (`SCAN_STAGE=6_final` for the routed netlist) |
 | `make flat-timing`, `make clock-tree`, `make level-figures` | Flat timing across both levels, insertion delay and spread, utilization, SLVT share and channel widths |
 | `make early` | Constraint and tap checks on the three placed levels |
+| `make held-timing-LEVEL` | Placed timing of a level with the scan controls held |
+| `make route-demand-LEVEL` | Wire by original driver and global routing demand per layer of a saved stage (`DEMAND_STAGE`, 4_cts by default) |
 | `scripts/sim_rtl.sh [+test=NAME]` | The bench in Verilator, for development |
 
 ## Layout of the repository
