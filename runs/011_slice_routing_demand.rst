@@ -190,14 +190,31 @@ bound at SS: the slice at +0.6 ps and the sequencer at -0.1 ps (the placements
 behind run 010, both with the controls free) and the top at -52.8 ps. The scan ports' paths in the top
 repeat the sequencer's long chain ends of run 010.
 
-The top's clock tree stage stopped in its first legalization
+The top's clock tree stage first stopped in its legalization
 (DPL-0036, 615 cells). The tree builder placed the trees of the
 distributor's gated buffers at the core's north edge (y = 292 um, over
 ``u_slice1``), 140 um from their gate and sinks in the middle strip
 (y about 150 um), and repair of the clock nets added buffers on the
-wires between. No row lies within the legalizer's reach there. The same
-happened with ``-obstruction_aware``. The cause inside the tree builder
-was not found.
+wires between. It reported one blockage: the channel keep-outs join the
+partitions they touch, and the sequencer spans both rows, so the whole
+array became one rectangle that covered the middle strip.
+``-obstruction_aware`` changed nothing. The top's own hook
+(flow/cqe_top/cts_pre.tcl) now removes the channel keep-outs before the
+tree. The channels have no rows, so no cell can be legalized there
+without them. The tree builder then saw five blockages and the tree
+legalized.
+
+Timing after the top's tree is not yet sane. With the partitions'
+placement views, the tree builder's latency balancer put 1,285 delay
+buffers (1,271 on one branch) ahead of the partitions' clock pins, and
+setup read -6,052 ps at SS and hold -4,093 ps at FF. With
+``-no_insertion_delay`` no delay buffer was added, but setup still read
+-5,446 ps and hold -5,834 ps (``u_dist.desc_stall``, scan input), and
+hold repair stopped at its buffer limit (RSZ-0060) after 3,142 buffers.
+The clock path behind these figures was not traced, and that setting is
+not committed. Hold repair had also stopped at once on the 70%
+utilization limit, which at the top counts the partitions' area (85%);
+the top now allows 95%.
 
 Not run
 -------

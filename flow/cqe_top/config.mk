@@ -39,6 +39,13 @@ export MACRO_PLACE_HALO = 0 0
 # partitions leaves of them
 export MACRO_ROWS_HALO_X = 3.1
 
+# Clock tree
+# The top's hook removes the channel keep-outs ahead of the tree. Hold
+# repair stops at a utilization that here counts the partitions' area
+# (85% at placement), while the strips' rows hold about 5% cells.
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export CTS_HOLD_MAX_UTILIZATION = 95
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
