@@ -6,7 +6,7 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 *The top placed with views of the partitions in the outline of run 008 (run 011): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
 
-The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008). The sequencer is routed in the new outline and has had a whole sign-off run in both modes (run 010): 25 checks pass, among them DRC, LVS, IR drop, clocks, gate simulation and mutants, and setup (-40.6 ps at SS on 91 endpoints) and hold (-1.7 ps at FF on one) are open. The slice places in its outline but does not route: at placement it already asks for 88% of the M2 to M6 routing resource, 107% after its clock tree and hold repair, and a 44% outline does no better, because its 256 slot records are read and written through nets that span the partition (run 011). Routing it needs an RTL change to the slot logic. The top is therefore not routed either; it is placed on the partitions' views within 5% of the period with the scan controls held, and its clock tree stage does not yet legalize. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008). The sequencer is routed in the new outline and has had a whole sign-off run in both modes (run 010): 25 checks pass, among them DRC, LVS, IR drop, clocks, gate simulation and mutants, and setup (-40.6 ps at SS on 91 endpoints) and hold (-1.7 ps at FF on one) are open. The slice places in its outline but does not route: at placement it already asks for 88% of the M2 to M6 routing resource, 107% after its clock tree and hold repair, and a 44% outline does no better, because its 256 slot records are read and written through nets that span the partition (run 011). Routing it needs an RTL change to the slot logic. The top is therefore not routed either; it is placed on the partitions' views within 5% of the period with the scan controls held, and its clock tree now legalizes, but the timing after it (-6 ns) is not yet understood. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
