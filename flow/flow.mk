@@ -68,9 +68,12 @@ place-top: abstract-slice abstract-seq
 
 # Timing views are written one corner a session: with both loaded, the fast
 # view would take the slow clock-to-output. A routed partition gives its
-# views from the final layout, an unrouted one from placement.
+# views from the final layout, one with a clock tree from that stage, and
+# otherwise from placement. A placement view's clock pin carries the load
+# of every flop, which the top's tree cannot drive.
 view_of = results=$(call results,cqe_$(1)); \
   if [ -f $$results/6_final.odb ]; then source=final; layout=$$results/6_final.odb; \
+  elif [ -f $$results/4_cts.odb ]; then source=cts; layout=$$results/4_cts.odb; \
   else source=place; layout=$$results/3_place.odb; fi; \
   if [ ! -f $$results/cqe_$(1)_fast.lib ] || [ $$layout -nt $$results/cqe_$(1)_fast.lib ]; then \
     $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_slow \
