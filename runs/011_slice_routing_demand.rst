@@ -169,26 +169,41 @@ slice enters with its placement views.
 .. list-table::
    :header-rows: 1
 
-   * - Scan controls
+   * - Slice views
+     - Scan controls
      - WNS (ps)
      - TNS (ps)
      - Worst endpoint
-   * - free (layout flow)
+   * - placement
+     - free (layout flow)
      - -52.8
      - -62.4
      - ``scan_out[4]`` from ``u_slice1``
-   * - held at 0 (sign-off's ``func``)
+   * - placement
+     - held at 0 (sign-off's ``func``)
      - -52.8
      - -62.4
      - ``scan_out[4]`` from ``u_slice1``
+   * - tree stage (see below)
+     - free (layout flow)
+     - -1.5
+     -
+     -
+   * - tree stage (see below)
+     - held at 0 (sign-off's ``func``)
+     - +4.5
+     - 0
+     -
 
-The worst path runs from ``u_slice1/scan_out[0]`` to the top's port
-through a 241 ps placement buffer on a long wire, against the 588 ps
-that the port budget leaves outside. The next is ``scan_in[6]`` into
-``u_slice1`` (-9.6 ps). Every level is now placed within the 59 ps
-bound at SS: the slice at +0.6 ps and the sequencer at -0.1 ps (the placements
-behind run 010, both with the controls free) and the top at -52.8 ps. The scan ports' paths in the top
-repeat the sequencer's long chain ends of run 010.
+On the placement views the worst path runs from ``u_slice1/scan_out[0]``
+to the top's port through a 241 ps placement buffer on a long wire,
+against the 588 ps that the port budget leaves outside. The next is
+``scan_in[6]`` into ``u_slice1`` (-9.6 ps). On the tree-stage views, whose
+output arcs carry the slice's clock-tree path, the top places at +4.5 ps
+with the controls held. Every level is now placed within the 59 ps bound
+at SS: the slice at +0.6 ps and the sequencer at -0.1 ps (the placements
+behind run 010, both with the controls free, which only adds paths) and
+the top at +4.5 ps.
 
 The top's clock tree stage first stopped in its legalization
 (DPL-0036, 615 cells). The tree builder placed the trees of the
@@ -204,17 +219,54 @@ tree. The channels have no rows, so no cell can be legalized there
 without them. The tree builder then saw five blockages and the tree
 legalized.
 
-Timing after the top's tree is not yet sane. With the partitions'
-placement views, the tree builder's latency balancer put 1,285 delay
-buffers (1,271 on one branch) ahead of the partitions' clock pins, and
-setup read -6,052 ps at SS and hold -4,093 ps at FF. With
-``-no_insertion_delay`` no delay buffer was added, but setup still read
--5,446 ps and hold -5,834 ps (``u_dist.desc_stall``, scan input), and
-hold repair stopped at its buffer limit (RSZ-0060) after 3,142 buffers.
-The clock path behind these figures was not traced, and that setting is
-not committed. Hold repair had also stopped at once on the 70%
-utilization limit, which at the top counts the partitions' area (85%);
-the top now allows 95%.
+With the partitions' placement views the timing after the top's tree
+made no sense (setup -6,052 ps at SS, hold -4,093 ps at FF). A placement
+view's clock pin carries the load of every flop of the partition: the
+slice's slow view gave ``clk`` 3,097.7 fF, and the top's leaf buffer
+before ``u_slice1/clk`` drove 7,235 fF with a slew of 67 ns. Views are
+now written from a partition's tree stage when it has one and is not
+routed. The slice's views from the tree of finish_slice_020 give ``clk``
+28.2 fF and a clock-tree path of 269 to 294 ps at SS.
+
+The top was synthesized, placed and taken through its tree again on
+those views (work folder exp_top, hold repair allowed to 95%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at SS / FF (ps)
+     - Result
+   * - placement
+     - -1.5
+     -
+     -
+   * - clock tree (720 hold buffers)
+     - -1,547.6 / -43,602
+     - +26.6 / +10.0
+     - 133 delay buffers ahead of the top's own registers
+   * - global route
+     -
+     -
+     - overflow 29,703, all horizontal, at x 360 to 412 um
+
+The tree builder's latency balancer matched the top's registers to the
+partitions' clock-tree paths with 133 delay buffers, and the top's own
+flops now see their clock 837 ps after the edge at SS. The ports' budgets
+count from the mean clock arrival, so ``wack_valid`` reaches the
+sequencer 1,547.6 ps late. The top's tree must be balanced to the views'
+latency without raising its own registers above the 595 ps limit. That
+is not done here.
+
+Global routing overflowed at the sequencer's west edge and in the
+6.048 um channel beside it. The sequencer's 708 pins that face the
+slices and the distributor lie on M4 and M6 over 116 um of its west
+edge (y 89 to 205 um in the top), while the middle strip is 29.43 um
+high. All pins beside the slices must be reached through the channel.
+The plan places them beside the middle strip, which needs about 39 um of
+edge, and the architecture asks for 12 um channels. Both call for the
+outline to change with the slice's RTL.
 
 Not run
 -------
