@@ -237,9 +237,10 @@ listed synchronizers or held buses.
 Known limits
 ------------
 
-* The constraints have been read only against netlists from a quick Yosys
-  synthesis, with ideal clocks, and once after a trial clock tree. The top
-  was read with timing views written from such netlists.
+* The sequencer's constraints have been read by sign-off on its routed
+  layout (run 010). The slice's have been read only up to its clock tree,
+  and the top's up to its clock tree on the sequencer's routed views and
+  the slice's views from its tree stage (run 011).
 * ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
   the switch between shift and capture is not timed. The tester must
   change ``scan_en`` with the clocks stopped or at the shift rate.
