@@ -37,7 +37,7 @@ floorplan_inputs = $(wildcard $(FLOW_MK_DIR)/$(1)/*) $(FLOW_MK_DIR)/common.mk $(
   scan_swap.tcl scan_stitch.tcl scan_clock.tcl) $(FLOW_PROJECT)/constraints/$(1).func.sdc
 cts_inputs = $(FLOW_MK_DIR)/stages.mk \
   $(addprefix $(FLOW_MK_DIR)/lib/,cts_pre.tcl cts_post.tcl)
-route_inputs = $(addprefix $(FLOW_MK_DIR)/lib/,route_pre.tcl)
+route_inputs = $(addprefix $(FLOW_MK_DIR)/lib/,route_pre.tcl route_post.tcl)
 refresh = results=$(call results,$(1)); \
   changed="$$($(FLOW_MK_DIR)/stage_inputs.sh $$results floorplan $(call floorplan_inputs,$(1))) \
     $$($(FLOW_MK_DIR)/stage_inputs.sh $$results cts $(call cts_inputs,$(1))) \

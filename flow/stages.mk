@@ -23,4 +23,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_report.tcl
+# After repair, shrink the hold cells behind input ports against global
+# routing wires, then report
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_post.tcl
