@@ -15,7 +15,8 @@ Commands::
     signoff run signoff/cqe_seq.toml -j 6 --out build/signoff/cqe_seq
     make scan-sim-seq SCAN_STAGE=6_final
 
-The layout and the sign-off run are from commit fad06be. Synthesis,
+The layout and the sign-off run are from commit fad06be (the hook's
+comment was reworded after it). Synthesis,
 floorplan and placement are those of run 010; the tree was built again with
 the same settings and came out the same (4_cts_summary.rpt matches run
 010's). The trials below ran in work folders of their own, which are not
@@ -214,8 +215,8 @@ from the NOR gate beside the pin (y 163 um) to y 209 to 217 um, 42 um
 north; in run 010 the far flops missed setup while the near ones kept only
 12.3 ps of hold at FF, and the register's outputs to ``cqe_data`` kept
 17.5 ps at SS. Two tree buffers ahead of the gate (trial above) traded the
-setup miss for a hold miss. A faster select is needed: the pin in the middle of the
-``cqe_data`` span, which moves a partition pin the top sees, or a buffer
+setup miss for a hold miss. A faster select is needed: the pin in the
+middle of the ``cqe_data`` span, which moves a partition pin the top sees, or a buffer
 tree that repair does not build; repair may not remove buffers
 (``SKIP_BUFFER_REMOVAL``), so ``place3823`` (17 ps at SS) stays behind the
 port buffer.

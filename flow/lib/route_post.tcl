@@ -2,11 +2,11 @@
 
 # Shrink the hold cells behind the input ports to the fastest cell that
 # still meets hold at the margin. Hold repair after the tree puts one cell
-# type everywhere, HB3xp67, sized against placement estimates. With global
-# routing wires it takes 130 ps at SS and slows the port buffer after it,
-# while the port paths gain 30 ps of hold at FF over those estimates (run 012).
-# The setup check of repair guards only the design's worst slack, so it let
-# these paths fail at SS.
+# type everywhere, HB3xp67, sized against placement estimates. Behind
+# post_data[116] it took 130 ps at SS with global routing wires and slowed
+# the port buffer after it, and missed setup by 40.6 ps at sign-off while
+# hold at FF had 45.7 ps (run 012). The setup check of repair guards only
+# the design's worst slack, so it let these paths fail at SS.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 
