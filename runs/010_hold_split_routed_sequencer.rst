@@ -37,7 +37,8 @@ slice's entry gates (-21 ps at placement). The output register now loads
 through a mux, behind a gate that is open out of reset so that its clock
 arrives with the other gated registers, and the entry gates open from
 registers alone. After the tree the output register went from -45.1 to
--21.2 ps, and it is not among the sign-off misses.
+-21.2 ps. Run 012 found it among the sign-off misses after all (74
+endpoints, -24.4 ps at SS).
 
 Scan ports
 ----------

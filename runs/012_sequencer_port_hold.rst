@@ -5,7 +5,7 @@ The routed sequencer of run 010 missed setup at SS by 40.6 ps on 91
 endpoints and hold at FF by 1.7 ps on one. The worst setup paths ran from
 ``post_data`` through a hold cell into the post skid entries. The hold cells
 behind the input ports are now shrunk after global routing to the fastest
-cell that keeps hold at the margin. The ``post_data`` paths pass; the
+cell that keeps hold at the margin. The ``post_data`` paths pass. The
 sequencer still misses setup by 24.7 ps on 87 endpoints, led by
 ``cqe_ready``, and hold by 0.9 ps on one, and its sign-off stays open.
 
@@ -17,7 +17,7 @@ Commands::
 
 The layout and the sign-off run are from commit fad06be (the hook's
 comment was reworded after it). Synthesis,
-floorplan and placement are those of run 010; the tree was built again with
+floorplan and placement are those of run 010. The tree was built again with
 the same settings and came out the same (4_cts_summary.rpt matches run
 010's). The trials below ran in work folders of their own, which are not
 committed.
@@ -60,9 +60,9 @@ SS of run 010 were:
      - 1
      - -1.8
 
-The ``post_data`` paths pass an HB3xp67 of the tree's hold repair; the
+The ``post_data`` paths pass an HB3xp67 of the tree's hold repair, and the
 ``cqe_ready`` paths pass no hold cell. Run 010 counted the output
-register among the closed paths; it still missed by 24.4 ps.
+register among the closed paths, but it still missed by 24.4 ps.
 
 Cause at the post skid entries
 ------------------------------
@@ -212,28 +212,28 @@ Not fixed, not checked
 ``cqe_ready`` into the output register (76 endpoints, -24.7 ps) is not a
 hold cell matter and no clock shift closes it. The select's buffers run
 from the NOR gate beside the pin (y 163 um) to y 209 to 217 um, 42 um
-north; in run 010 the far flops missed setup while the near ones kept only
+north. In run 010 the far flops missed setup while the near ones kept only
 12.3 ps of hold at FF, and the register's outputs to ``cqe_data`` kept
 17.5 ps at SS. Two tree buffers ahead of the gate (trial above) traded the
 setup miss for a hold miss. A faster select is needed: the pin in the
 middle of the ``cqe_data`` span, which moves a partition pin the top sees, or a buffer
-tree that repair does not build; repair may not remove buffers
+tree that repair does not build. Repair may not remove buffers
 (``SKIP_BUFFER_REMOVAL``), so ``place3823`` (17 ps at SS) stays behind the
 port buffer.
 
 The skid controls behind ``ctx_valid`` and ``post_valid`` (7 endpoints,
 -13.4 ps at SS) and the one hold miss behind ``post_valid[0]`` (-0.9 ps at
-FF) share a narrow window: the port valid passes a hold buffer of global
+FF) share a narrow window. The port valid passes a hold buffer of global
 routing and three gates into flops that arrived about 13 ps after the mean
 at both corners in run 010. They were not worked on.
 
 The path from ``g_bank[2].u_queue.read_pointer[1]`` into the write data of
 ``u_ctx2`` (4 endpoints, -13.9 ps) runs into an SRAM timed on its typical
-view with a 10% derate; it was not examined.
+view with a 10% derate. It was not examined.
 
-The shrink trusts global routing parasitics; at sign-off the least hold
+The shrink trusts global routing parasitics. At sign-off the least hold
 slack behind ``post_data`` was 6.5 ps at FF (6.9 before), and every port
 path but ``post_valid[0]`` held. The hook is set in ``flow/stages.mk``,
-so the slice and the top take it on their next run; the slice has the same
+so the slice and the top take it on their next run. The slice has the same
 hold cells behind ``in_data`` but was not run with it. Flat timing,
 insertion delay and the top were not checked.

@@ -201,6 +201,15 @@ without macros.
      -
      -
      - 901
+   * - :doc:`012 <012_sequencer_port_hold>`
+     - cqe_seq
+     - routed, signed off (OPEN: slack and record)
+     - -24.7
+     - -934
+     - -0.9 (FF)
+     - 0
+     - 0
+     -
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -229,3 +238,7 @@ top again on the current views and times it with the scan controls held.
 Its overflow figures come from global routing with congestion allowed
 and three congestion iterations, so they compare with each other but not
 with the capped report sums of run 010.
+
+:doc:`012 <012_sequencer_port_hold>` shrinks the hold cells behind the
+sequencer's input ports after global routing, which clears the
+``post_data`` paths, and signs the sequencer off again.

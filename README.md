@@ -6,7 +6,7 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 *The top placed with views of the partitions in the outline of run 008 (run 011, slice views from its tree stage): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
 
-The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008). The sequencer is routed in the new outline and has had a whole sign-off run in both modes (run 010): 25 checks pass, among them DRC, LVS, IR drop, clocks, gate simulation and mutants, and setup (-40.6 ps at SS on 91 endpoints) and hold (-1.7 ps at FF on one) are open. The slice places in its outline but does not route: at placement it already asks for 88% of the M2 to M6 routing resource, 107% after its clock tree and hold repair, and a 44% outline does no better, because its 256 slot records are read and written through nets that span the partition (run 011). Routing it needs an RTL change to the slot logic. The top is therefore not routed either. It places on the partitions' views within 5% of the period with the scan controls held (run 011). After its clock tree, the tree builder's latency balancer puts the top's own flops 837 ps after the edge, and global routing overflows beside the sequencer, whose slice-facing pins run along the 6 um channel. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008). The sequencer is routed in the new outline and signed off whole in both modes (run 012): 26 checks pass, among them DRC, LVS, IR drop, clocks, electrical, gate simulation and mutants, and setup (-24.7 ps at SS on 87 endpoints, most of them behind `cqe_ready`) and hold (-0.9 ps at FF on one) are open. The slice places in its outline but does not route: at placement it already asks for 88% of the M2 to M6 routing resource, 107% after its clock tree and hold repair, and a 44% outline does no better, because its 256 slot records are read and written through nets that span the partition (run 011). Routing it needs an RTL change to the slot logic. The top is therefore not routed either. It places on the partitions' views within 5% of the period with the scan controls held (run 011). After its clock tree, the tree builder's latency balancer puts the top's own flops 837 ps after the edge, and global routing overflows beside the sequencer, whose slice-facing pins run along the 6 um channel. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,11 +22,11 @@ The design is **not signed off**. The full-size RTL passes its bench, mutants, c
 | Slice placed setup WNS at SS | no worse than -59 ps | +0.6 ps, scan controls free (outline of run 008) | runs/011_slice_routing_demand.rst |
 | Sequencer placed setup WNS at SS | no worse than -59 ps | -0.1 ps, scan controls free (outline of run 008) | runs/011_slice_routing_demand.rst |
 | Top placed setup WNS at SS (partition views) | no worse than -59 ps | +4.5 ps with the scan controls held (`make held-timing-top`; slice views from its tree stage) | runs/011_slice_routing_demand.rst |
-| Sequencer routed setup / hold (sign-off) | 0 / 0 | -40.6 ps at SS / -1.7 ps at FF (open) | runs/010_hold_split_routed_sequencer.rst |
-| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.54% | runs/010_hold_split_routed_sequencer.rst |
-| Sequencer DRC and router violations | none | 0 and 0 | runs/010_hold_split_routed_sequencer.rst |
-| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 211 ps and 45 ps in sign-off; 243 ps and 72 ps spread at SS by `make clock-tree` (level alone) | runs/010_hold_split_routed_sequencer.rst |
-| Scan shift through every chain, routed sequencer | every chain passes | 4 of 4 chains | `make scan-sim-seq SCAN_STAGE=6_final`, run 010 |
+| Sequencer routed setup / hold (sign-off) | 0 / 0 | -24.7 ps at SS on 87 endpoints / -0.9 ps at FF on one (open) | runs/012_sequencer_port_hold.rst |
+| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | runs/012_sequencer_port_hold.rst |
+| Sequencer DRC and router violations | none | 0 and 0 | runs/012_sequencer_port_hold.rst |
+| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 212 ps and 45 ps in sign-off (run 012); 243 ps and 72 ps spread at SS by `make clock-tree` on run 010's layout (level alone) | runs/012_sequencer_port_hold.rst, runs/010_hold_split_routed_sequencer.rst |
+| Scan shift through every chain, routed sequencer | every chain passes | 4 of 4 chains | `make scan-sim-seq SCAN_STAGE=6_final`, run 012 |
 | Slice routed | overflow 0 | not routed: demand 88% of the global routing resource at placement, 107% after the tree (`make route-demand-slice`) | runs/011_slice_routing_demand.rst |
 | Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 66,244 in all, 58,853 besides buffers and ties (macros included) | runs/005_first_tree_and_route.rst |
 | Start utilization, slice and sequencer | 54% and 52% | 54.0% and 51.6% in the outlines of run 008 | runs/008_outline_after_pipelining.rst |
