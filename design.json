@@ -17,6 +17,7 @@
     "rtl/cqe_seq_regs.sv",
     "rtl/cqe_seq_release.sv",
     "rtl/cqe_seq_skid.sv",
+    "rtl/cqe_slice_bank.sv",
     "rtl/cqe_slice.sv",
     "rtl/cqe_top.sv",
     "rtl/cqe_top_regs.sv"

@@ -46,6 +46,7 @@
       "rtl/cqe_sram_1rw_256x32.sv",
       "rtl/cqe_dist.sv",
       "rtl/cqe_dist_buffer.sv",
+      "rtl/cqe_slice_bank.sv",
       "rtl/cqe_slice.sv",
       "rtl/cqe_top.sv",
       "rtl/cqe_top_regs.sv",

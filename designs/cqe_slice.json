@@ -6,6 +6,7 @@
     "rtl/cqe_sram_1rw_256x64.sv",
     "rtl/cqe_sram_1rw_256x32.sv",
     "rtl/cqe_ring_node.sv",
+    "rtl/cqe_slice_bank.sv",
     "rtl/cqe_slice.sv"
   ],
   "inc": [],

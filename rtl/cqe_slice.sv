@@ -31,7 +31,6 @@ module cqe_slice #(
   output logic [7:0]   ring_out
 );
 
-  localparam int SLOTS = 256;
   localparam int GROUPS = 16;
   localparam int ENTRIES = LOOKUP_ENTRIES;
   localparam logic [7:0] ENTRIES_CODE = 8'(LOOKUP_ENTRIES);
@@ -117,49 +116,6 @@ module cqe_slice #(
     return lines;
   endfunction
 
-  function automatic logic [SLOTS-1:0] lines_decode(input lines_t lines);
-    logic [15:0]      upper;
-    logic [15:0]      lower;
-    logic [SLOTS-1:0] vector;
-    upper = lines.upper;
-    lower = lines.lower;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      vector[slot] = upper[slot / GROUPS] & lower[slot % GROUPS];
-    end
-    return vector;
-  endfunction
-
-  function automatic logic [SLOTS-1:0] slot_decode(input logic [7:0] number);
-    return lines_decode(number_lines(number));
-  endfunction
-
-  // Number of the single set bit of a slot vector
-  function automatic logic [7:0] slot_number(input logic [SLOTS-1:0] onehot);
-    logic [7:0] number;
-    number = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      number = number | (onehot[slot] ? slot[7:0] : 8'd0);
-    end
-    return number;
-  endfunction
-
-  // Any set bit in each group of 16 slots
-  function automatic logic [GROUPS-1:0] group_any(input logic [SLOTS-1:0] vector);
-    logic [GROUPS-1:0] result;
-    for (int group = 0; group < GROUPS; group++) begin
-      result[group] = |vector[group*GROUPS +: GROUPS];
-    end
-    return result;
-  endfunction
-
-  function automatic logic [SLOTS-1:0] group_mask(input logic [GROUPS-1:0] groups);
-    logic [SLOTS-1:0] result;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      result[slot] = groups[slot / GROUPS];
-    end
-    return result;
-  endfunction
-
   // Lowest set bit of a group vector
   function automatic logic [GROUPS-1:0] first_group(input logic [GROUPS-1:0] vector);
     logic              seen;
@@ -168,20 +124,6 @@ module cqe_slice #(
     for (int group = 0; group < GROUPS; group++) begin
       result[group] = vector[group] & ~seen;
       seen = seen | vector[group];
-    end
-    return result;
-  endfunction
-
-  // Lowest set bit within each group of 16 slots
-  function automatic logic [SLOTS-1:0] first_in_group(input logic [SLOTS-1:0] vector);
-    logic             seen;
-    logic [SLOTS-1:0] result;
-    for (int group = 0; group < GROUPS; group++) begin
-      seen = 1'b0;
-      for (int position = 0; position < GROUPS; position++) begin
-        result[group*GROUPS + position] = vector[group*GROUPS + position] & ~seen;
-        seen = seen | vector[group*GROUPS + position];
-      end
     end
     return result;
   endfunction
@@ -255,47 +197,37 @@ module cqe_slice #(
 
   assign scan_out = '0;
 
-  // Slot records
-  logic [SLOTS-1:0]      record_open;
-  logic [SLOTS-1:0]      record_arrived;
-  logic [SLOTS-1:0]      record_acked;
-  logic [SLOTS-1:0]      record_early;
-  logic [SLOTS-1:0]      record_waiting;
-  logic [SLOTS-1:0]      record_ready;
-  logic [SLOTS-1:0]      record_mark_pending;
-  logic [SLOTS-1:0]      record_clear_pending;
-  logic [SLOTS-1:0]      record_chain;
-  logic [SLOTS-1:0][1:0] record_status;
-  logic [SLOTS-1:0][7:0] record_conn;
-  logic [SLOTS-1:0][5:0] record_msn;
-  logic [SLOTS-1:0][7:0] record_expected;
-
-  // Record updates, one vector per event source
-  logic [SLOTS-1:0] open_vector;
-  logic [SLOTS-1:0] arrive_vector;
-  logic [SLOTS-1:0] ack_vector;
-  logic [SLOTS-1:0] early_vector;
-  logic [SLOTS-1:0] status_vector;
-  logic [SLOTS-1:0] post_vector;
-  logic [SLOTS-1:0] wait_vector;
-  logic [SLOTS-1:0] ready_vector;
-  logic [SLOTS-1:0] reread_vector;
-  logic [SLOTS-1:0] ready_pick_vector;
-  logic [SLOTS-1:0] mark_done_vector;
-  logic [SLOTS-1:0] clear_done_vector;
-  logic [SLOTS-1:0] marking_vector;
-  logic [SLOTS-1:0] chain_next;
-  logic [SLOTS-1:0] p1_decode;
+  // Slot record banks, one result of each read from every bank
+  logic [GROUPS-1:0][3:0]  bank_d0_flags;
+  logic [GROUPS-1:0][7:0]  bank_d0_expected;
+  logic [GROUPS-1:0][7:0]  bank_head_read;
+  logic [GROUPS-1:0][2:0]  bank_f1_flags;
+  logic [GROUPS-1:0][21:0] bank_f1_tags;
+  logic [GROUPS-1:0][7:0]  bank_f1_head;
+  logic [GROUPS-1:0][1:0]  bank_candidate_head_top;
+  logic [GROUPS-1:0]       bank_chain_any;
+  logic [GROUPS-1:0][3:0]  bank_chain_index;
+  logic [GROUPS-1:0]       bank_chain_marked;
+  logic [GROUPS-1:0][1:0]  bank_p1_status;
+  logic [GROUPS-1:0]       bank_pick_any;
+  logic [GROUPS-1:0][3:0]  bank_pick_index;
+  logic [GROUPS-1:0][7:0]  bank_pick_conn;
+  logic [GROUPS-1:0][5:0]  bank_pick_msn;
+  logic [GROUPS-1:0]       bank_pick_waiting;
+  logic [GROUPS-1:0]       urgent_groups;
+  logic [GROUPS-1:0]       ready_groups;
+  logic [GROUPS-1:0]       reread_groups;
+  logic [GROUPS-1:0]       clear_groups;
+  logic [GROUPS-1:0]       mark_groups;
   logic [7:0]       open_slot;
   lines_t           open_lines;
   logic [21:0]      open_tags;
 
-  // Running heads
-  logic [SLOTS-1:0][7:0] head;
-  logic [SLOTS-1:0]      head_write_vector;
-  logic                  head_write_any;
-  logic [7:0]            head_write_conn;
-  logic [7:0]            head_write_value;
+  // Running head writes
+  lines_t     head_write_lines;
+  logic       head_write_any;
+  logic [7:0] head_write_conn;
+  logic [7:0] head_write_value;
 
   // Lookup
   logic [ENTRIES-1:0]       entry_valid;
@@ -356,50 +288,9 @@ module cqe_slice #(
   logic [7:0]  engine_slot;
   logic        clear_done_now;
 
-  // Record flags
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      record_open <= '0;
-      record_arrived <= '0;
-      record_acked <= '0;
-      record_early <= '0;
-      record_waiting <= '0;
-      record_ready <= '0;
-      record_mark_pending <= '0;
-      record_clear_pending <= '0;
-      record_chain <= '0;
-    end else begin
-      record_open <= (record_open | open_vector) & ~post_vector;
-      record_arrived <= (record_arrived | arrive_vector) & ~post_vector;
-      record_acked <= (record_acked | ack_vector) & ~post_vector;
-      record_early <= (record_early | early_vector) & ~reread_vector & ~post_vector;
-      record_waiting <= (record_waiting | wait_vector) & ~post_vector;
-      record_ready <= (record_ready | ready_vector) & ~ready_pick_vector & ~post_vector;
-      record_mark_pending <= (record_mark_pending | wait_vector) & ~mark_done_vector & ~post_vector;
-      record_clear_pending <= (record_clear_pending | (post_vector & record_waiting & (~record_mark_pending | marking_vector)))
-                              & ~clear_done_vector;
-      record_chain <= chain_next;
-    end
-  end
-
-  // Record status, the OR of the acknowledgment status
-  // It is cleared a cycle after the post, once post stage one has read it. A merge in the cycle of the post
-  // belongs to the posted message and is dropped, and a merge a cycle later belongs to the next message.
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (core_reset) begin
-        record_status[slot] <= 2'b00;
-      end else begin
-        record_status[slot] <= (p1_decode[slot] ? 2'b00 : record_status[slot])
-                               | ((status_vector[slot] && !post_vector[slot]) ? f2_status : 2'b00);
-      end
-    end
-  end
-
   // Record tags, written in the cycle after the slot opens so that the wide write starts at registers
-  lines_t           open_pending_lines;
-  logic [SLOTS-1:0] open_pending_vector;
-  logic [21:0]      open_bus;
+  lines_t      open_pending_lines;
+  logic [21:0] open_bus;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -415,51 +306,12 @@ module cqe_slice #(
     open_pending_tags <= open_tags;
   end
 
-  assign open_pending_vector = open_pending ? lines_decode(open_pending_lines) : '0;
   assign open_bus = core_reset ? '0 : open_pending_tags;
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_record
-    logic        gated_clk;
-    logic [21:0] value;
-
-    cqe_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (core_reset | open_pending_vector[slot]),
-      .test_mode (test_mode),
-      .gated_clk (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      value <= open_bus;
-    end
-
-    assign record_conn[slot] = value[21:14];
-    assign record_msn[slot] = value[13:8];
-    assign record_expected[slot] = value[7:0];
-  end
-
-  // Running head registers
+  // Running head write data
   logic [7:0] head_bus;
 
   assign head_bus = core_reset ? '0 : head_write_value;
-
-  for (genvar conn = 0; conn < SLOTS; conn++) begin : g_head
-    logic       gated_clk;
-    logic [7:0] value;
-
-    cqe_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (core_reset | head_write_vector[conn]),
-      .test_mode (test_mode),
-      .gated_clk (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      value <= head_bus;
-    end
-
-    assign head[conn] = value;
-  end
 
   // Ring node
   logic        reg_req;
@@ -561,7 +413,7 @@ module cqe_slice #(
   end
 
   // Hold a window read until no posted message still has its done bit set
-  assign clear_outstanding = (|record_clear_pending) || (engine_state != ENGINE_IDLE && engine_clear);
+  assign clear_outstanding = (|clear_groups) || (engine_state != ENGINE_IDLE && engine_clear);
 
   // Start the connection state access without the window's wait, which would put a 256-bit OR ahead of every post
   assign ring_conn_go = ring_state == RING_WAIT && ring_conn && !sweep_active;
@@ -765,20 +617,15 @@ module cqe_slice #(
   end
 
   // Read the record
-  logic [SLOTS-1:0] d0_decode;
-  flags_t           d0_flags;
-  logic [7:0]       d0_expected;
-
-  assign d0_decode = lines_decode(d0_slot_lines);
-  assign d0_flags.open = |(record_open & d0_decode);
-  assign d0_flags.arrived = |(record_arrived & d0_decode);
-  assign d0_flags.acked = |(record_acked & d0_decode);
-  assign d0_flags.clear_pending = |(record_clear_pending & d0_decode);
+  flags_t     d0_flags;
+  logic [7:0] d0_expected;
 
   always_comb begin
+    d0_flags = '0;
     d0_expected = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      d0_expected = d0_expected | (d0_decode[slot] ? record_expected[slot] : 8'd0);
+    for (int index = 0; index < GROUPS; index++) begin
+      d0_flags = d0_flags | bank_d0_flags[index];
+      d0_expected = d0_expected | bank_d0_expected[index];
     end
   end
 
@@ -795,16 +642,14 @@ module cqe_slice #(
   end
 
   // Read the head for the descriptor, or for the ring in the cycle that it borrows the port
-  lines_t           head_read_lines;
-  logic [SLOTS-1:0] head_read_decode;
+  lines_t head_read_lines;
 
   assign head_read_lines = ring_head_go ? ring_addr_lines : d0_conn_lines;
-  assign head_read_decode = lines_decode(head_read_lines);
 
   always_comb begin
     head_read_value = '0;
-    for (int conn = 0; conn < SLOTS; conn++) begin
-      head_read_value = head_read_value | (head_read_decode[conn] ? head[conn] : 8'd0);
+    for (int index = 0; index < GROUPS; index++) begin
+      head_read_value = head_read_value | bank_head_read[index];
     end
   end
 
@@ -1028,11 +873,6 @@ module cqe_slice #(
   assign context_push_slot = d1.slot;
   assign context_push_data = {d1.msn[15:8], d1.opcode, d1.length, d1.immediate};
 
-  logic [SLOTS-1:0] d1_decode;
-
-  assign d1_decode = lines_decode(d1_slot_lines);
-  assign open_vector = open_now ? d1_decode : '0;
-  assign arrive_vector = arrive_now ? d1_decode : '0;
   assign open_slot = d1.slot;
   assign open_lines = d1_slot_lines;
   assign open_tags = {d1.conn, d1.msn[5:0], d1_expected + {2'b00, d1.pkt_last} + 8'd1};
@@ -1189,27 +1029,23 @@ module cqe_slice #(
   end
 
   // Forward stage one, reading the record and the head
-  lines_t           f1_slot_lines;
-  logic [SLOTS-1:0] f1_decode;
-  logic [SLOTS-1:0] f1_conn_decode;
-  flags_t           f1_flags;
-  logic [21:0]      f1_tags;
-  logic [7:0]       f1_head;
+  lines_t      f1_slot_lines;
+  lines_t      f1_conn_lines;
+  flags_t      f1_flags;
+  logic [21:0] f1_tags;
+  logic [7:0]  f1_head;
 
   assign f1_slot_lines = number_lines(forward_slot);
-  assign f1_decode = lines_decode(f1_slot_lines);
-  assign f1_conn_decode = slot_decode(forward_conn);
-  assign f1_flags.open = |(record_open & f1_decode);
-  assign f1_flags.arrived = |(record_arrived & f1_decode);
-  assign f1_flags.acked = |(record_acked & f1_decode);
-  assign f1_flags.clear_pending = 1'b0;
+  assign f1_conn_lines = number_lines(forward_conn);
 
   always_comb begin
+    f1_flags = '0;
     f1_tags = '0;
     f1_head = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      f1_tags = f1_tags | (f1_decode[slot] ? {record_conn[slot], record_msn[slot], record_expected[slot]} : 22'd0);
-      f1_head = f1_head | (f1_conn_decode[slot] ? head[slot] : 8'd0);
+    for (int index = 0; index < GROUPS; index++) begin
+      f1_flags = f1_flags | {bank_f1_flags[index], 1'b0};
+      f1_tags = f1_tags | bank_f1_tags[index];
+      f1_head = f1_head | bank_f1_head[index];
     end
   end
 
@@ -1260,7 +1096,6 @@ module cqe_slice #(
   logic             forward_match;
   logic             forward_complete;
   logic             forward_opened_last;
-  logic [SLOTS-1:0] f2_decode;
 
   assign f_flags = apply_fix(f2_flags_read, f2_fix);
   assign f2_tags = f2_fix.tags ? f2_fix.tags_value : f2_tags_read;
@@ -1282,11 +1117,6 @@ module cqe_slice #(
   assign forward_ack_now = forward_match && !f_flags.acked && f2_count == f_expected;
   assign forward_complete = forward_ack_now && f_flags.arrived;
   assign forward_status_merge = forward_early || forward_match;
-
-  assign f2_decode = lines_decode(f2_slot_lines);
-  assign early_vector = forward_early ? f2_decode : '0;
-  assign status_vector = forward_status_merge ? f2_decode : '0;
-  assign ack_vector = forward_ack_now ? f2_decode : '0;
 
   // Completion by the last acknowledgment
   // Place the MSN within 64 of the head, which gives its upper bits for the post.
@@ -1339,20 +1169,20 @@ module cqe_slice #(
   assign candidate = candidate_queue[0];
 
   // Read the upper head bits of the candidate's connection, which a candidate posts at
-  logic [SLOTS-1:0] candidate_conn_decode;
-  logic [7:0]       candidate_head_read;
-  logic [1:0]       candidate_head_top;
+  lines_t     candidate_conn_lines;
+  logic [1:0] candidate_head_read;
+  logic [1:0] candidate_head_top;
 
-  assign candidate_conn_decode = slot_decode(candidate.conn);
+  assign candidate_conn_lines = number_lines(candidate.conn);
 
   always_comb begin
     candidate_head_read = '0;
-    for (int conn = 0; conn < SLOTS; conn++) begin
-      candidate_head_read = candidate_head_read | (candidate_conn_decode[conn] ? head[conn] : 8'd0);
+    for (int index = 0; index < GROUPS; index++) begin
+      candidate_head_read = candidate_head_read | bank_candidate_head_top[index];
     end
   end
 
-  assign candidate_head_top = (chain_valid && chain_conn == candidate.conn) ? chain_msn[7:6] : candidate_head_read[7:6];
+  assign candidate_head_top = (chain_valid && chain_conn == candidate.conn) ? chain_msn[7:6] : candidate_head_read;
 
   // Choose one post a cycle, taking the chain, a ready candidate, then the two new completions
   // The chain vector is a register, so only its OR stands ahead of the choice.
@@ -1370,8 +1200,14 @@ module cqe_slice #(
   logic [7:0] post_msn_next;
   lines_t     post_lines;
 
-  assign chain_any = |record_chain;
-  assign chain_slot = slot_number(record_chain);
+  assign chain_any = |bank_chain_any;
+
+  always_comb begin
+    chain_slot = '0;
+    for (int index = 0; index < GROUPS; index++) begin
+      chain_slot = chain_slot | {bank_chain_any[index] ? 4'(index) : 4'd0, bank_chain_index[index]};
+    end
+  end
 
   assign can_post = post_credit && !ring_conn_go && !sweep_active;
   assign select_chain = can_post && chain_any;
@@ -1408,22 +1244,21 @@ module cqe_slice #(
   assign post_msn_next = post_msn + 8'd1;
   assign post_lines = number_lines(post_slot);
 
-  logic [SLOTS-1:0] event_a_decode;
-  logic [SLOTS-1:0] event_b_decode;
-  logic [SLOTS-1:0] candidate_decode;
+  // Decode the posts that do not come from the chain vector
+  logic       select_other;
+  logic [7:0] other_slot;
+  lines_t     other_lines;
+  lines_t     event_a_lines;
+  lines_t     event_b_lines;
 
-  assign event_a_decode = slot_decode(event_a_slot);
-  assign event_b_decode = slot_decode(event_b_slot);
-  assign candidate_decode = slot_decode(candidate.slot);
-
-  assign post_vector = (select_chain ? record_chain : '0) | (select_candidate ? candidate_decode : '0)
-                       | (select_a ? event_a_decode : '0) | (select_b ? event_b_decode : '0);
-
-  assign wait_vector = (a_to_wait ? event_a_decode : '0) | (b_to_wait ? event_b_decode : '0);
-  assign ready_vector = (a_to_ready ? event_a_decode : '0) | (b_to_ready ? event_b_decode : '0);
+  assign select_other = select_candidate || select_a || select_b;
+  assign other_slot = candidate_valid ? candidate.slot : (event_a_at_head ? event_a_slot : event_b_slot);
+  assign other_lines = number_lines(other_slot);
+  assign event_a_lines = number_lines(event_a_slot);
+  assign event_b_lines = number_lines(event_b_slot);
 
   // A posted waiting record needs its done bit cleared unless it was never marked
-  assign post_clear_set = select_chain && !(|(record_chain & record_mark_pending & ~marking_vector));
+  assign post_clear_set = select_chain && !(|bank_chain_marked);
 
   // Chain key, the connection and head of the last post
   logic chain_valid_next;
@@ -1457,11 +1292,10 @@ module cqe_slice #(
 
   // Find the waiting record that this cycle's post makes the head, for the next cycle's chain vector.
   // Every successor MSN is a register, so the key waits only for the chain's OR.
-  logic [7:0]       key_conn;
-  logic [5:0]       key_msn;
-  logic [SLOTS-1:0] successor;
-  logic             a_follows;
-  logic             b_follows;
+  logic [7:0] key_conn;
+  logic [5:0] key_msn;
+  logic       a_follows;
+  logic       b_follows;
 
   always_comb begin
     if (chain_any) begin
@@ -1479,23 +1313,9 @@ module cqe_slice #(
     end
   end
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      successor[slot] = record_waiting[slot] && record_conn[slot] == key_conn && record_msn[slot] == key_msn;
-    end
-  end
-
   // Completions that turn waiting in this cycle
   assign a_follows = a_to_wait && event_a_conn == key_conn && event_a_msn[5:0] == key_msn;
   assign b_follows = b_to_wait && event_b_conn == key_conn && event_b_msn == key_msn;
-
-  always_comb begin
-    if (post_now) begin
-      chain_next = successor | (a_follows ? event_a_decode : '0) | (b_follows ? event_b_decode : '0);
-    end else begin
-      chain_next = chain_valid_next ? record_chain : '0;
-    end
-  end
 
   // Post stage one, with the connection state read in flight
   lines_t      p1_lines;
@@ -1524,12 +1344,10 @@ module cqe_slice #(
   end
 
   // Read the status of the posted record here, where every earlier forward has updated it
-  assign p1_decode = p1_valid ? lines_decode(p1_lines) : '0;
-
   always_comb begin
     p1_status = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      p1_status = p1_status | (p1_decode[slot] ? record_status[slot] : 2'b00);
+    for (int index = 0; index < GROUPS; index++) begin
+      p1_status = p1_status | bank_p1_status[index];
     end
   end
 
@@ -1552,7 +1370,7 @@ module cqe_slice #(
   assign head_write_any = p1_valid || ring_head_write;
   assign head_write_conn = ring_head_write ? ring_head_conn : p1_conn;
   assign head_write_value = ring_head_write ? ring_head_start : p1_msn_next;
-  assign head_write_vector = head_write_any ? slot_decode(head_write_conn) : '0;
+  assign head_write_lines = number_lines(head_write_conn);
 
   assign post_entry = {p1_status, conn_rdata[15:12], conn_rdata[11:0], p1_msn, p1_conn, p1_slot};
 
@@ -1560,29 +1378,12 @@ module cqe_slice #(
   // Stage A chooses the source and a group of 16 slots from the group summaries, stage B takes the lowest
   // record of that group as it stands then, and stage C reads its tags. A group that has emptied in between
   // gives no record, and that pick is lost.
-  logic [SLOTS-1:0]  reread_candidates;
-  logic [SLOTS-1:0]  mark_candidates;
-  logic [SLOTS-1:0]  urgent_candidates;
-  logic [GROUPS-1:0] urgent_groups;
-  logic [GROUPS-1:0] ready_groups;
-  logic [GROUPS-1:0] reread_groups;
-  logic [GROUPS-1:0] clear_groups;
-  logic [GROUPS-1:0] mark_groups;
   logic              urgent_any;
   logic              ready_any;
   logic              reread_any;
   logic              clear_any;
   logic              mark_any;
 
-  assign reread_candidates = record_early & record_open & ~record_acked & ~open_pending_vector;
-  assign mark_candidates = record_mark_pending & record_waiting;
-  assign urgent_candidates = d1_open_blocked ? (record_clear_pending & d1_decode) : '0;
-
-  assign urgent_groups = group_any(urgent_candidates);
-  assign ready_groups = group_any(record_ready);
-  assign reread_groups = group_any(reread_candidates);
-  assign clear_groups = group_any(record_clear_pending);
-  assign mark_groups = group_any(mark_candidates);
   assign urgent_any = |urgent_groups;
   assign ready_any = |ready_groups;
   assign reread_any = |reread_groups;
@@ -1595,7 +1396,6 @@ module cqe_slice #(
   logic [GROUPS-1:0] pick_b_group;
   logic              pick_c_valid;
   pick_kind_t        pick_c_kind;
-  logic [SLOTS-1:0]  pick_c;
   logic              pick_b_window;
   logic              pick_c_window;
   logic              engine_free;
@@ -1664,24 +1464,7 @@ module cqe_slice #(
     pick_b_group <= first_group(pick_a_groups);
   end
 
-  // Stage B
-  logic [SLOTS-1:0] pick_source;
-  logic [SLOTS-1:0] pick;
-
-  always_comb begin
-    case (pick_b_kind)
-      PICK_URGENT: pick_source = urgent_candidates;
-      PICK_READY: pick_source = record_ready;
-      PICK_REREAD: pick_source = reread_candidates;
-      PICK_CLEAR: pick_source = record_clear_pending;
-      default: pick_source = mark_candidates;
-    endcase
-  end
-
-  assign pick = pick_b_valid ? first_in_group(pick_source & group_mask(pick_b_group)) : '0;
-  assign reread_vector = (pick_b_kind == PICK_REREAD) ? pick : '0;
-  assign ready_pick_vector = (pick_b_kind == PICK_READY) ? pick : '0;
-
+  // Stage B, in the bank of the chosen group
   always_ff @(posedge clk) begin
     if (core_reset) begin
       pick_c_valid <= 1'b0;
@@ -1692,7 +1475,6 @@ module cqe_slice #(
 
   always_ff @(posedge clk) begin
     pick_c_kind <= pick_b_kind;
-    pick_c <= pick;
   end
 
   // Stage C
@@ -1705,19 +1487,20 @@ module cqe_slice #(
   logic       reread_start;
   logic       engine_start;
 
-  assign pick_found = pick_c_valid && (|pick_c);
-  assign pick_slot = slot_number(pick_c);
+  assign pick_found = pick_c_valid && (|bank_pick_any);
 
   always_comb begin
+    pick_slot = '0;
     pick_conn = '0;
     pick_msn = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      pick_conn = pick_conn | (pick_c[slot] ? record_conn[slot] : 8'd0);
-      pick_msn = pick_msn | (pick_c[slot] ? record_msn[slot] : 6'd0);
+    pick_waiting = 1'b0;
+    for (int index = 0; index < GROUPS; index++) begin
+      pick_slot = pick_slot | {bank_pick_any[index] ? 4'(index) : 4'd0, bank_pick_index[index]};
+      pick_conn = pick_conn | bank_pick_conn[index];
+      pick_msn = pick_msn | bank_pick_msn[index];
+      pick_waiting = pick_waiting | bank_pick_waiting[index];
     end
   end
-
-  assign pick_waiting = |(pick_c & record_waiting);
   assign candidate_push = pick_found && pick_c_kind == PICK_READY;
   assign reread_start = pick_found && pick_c_kind == PICK_REREAD;
   assign engine_start = pick_found && pick_c_window;
@@ -1784,7 +1567,7 @@ module cqe_slice #(
   logic             engine_write;
   logic [63:0]      engine_bit;
   logic [63:0]      engine_word;
-  logic [SLOTS-1:0] engine_decode;
+  lines_t           engine_lines;
 
   assign engine_state = engine_state_q;
   assign window_port_free = !sweep_active && !ring_window_go && !ring_conn_write_go;
@@ -1804,11 +1587,8 @@ module cqe_slice #(
   assign engine_write = engine_write_go && (engine_clear || engine_still_waiting);
   assign count_window_error = engine_write_go && !engine_clear && engine_still_waiting && |(window_rdata & engine_bit);
 
-  assign engine_decode = slot_decode(engine_slot);
+  assign engine_lines = number_lines(engine_slot);
   assign clear_done_now = engine_write_go && engine_clear;
-  assign mark_done_vector = (engine_write_go && !engine_clear) ? engine_decode : '0;
-  assign clear_done_vector = clear_done_now ? engine_decode : '0;
-  assign marking_vector = (engine_write && !engine_clear) ? engine_decode : '0;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -1845,6 +1625,83 @@ module cqe_slice #(
       engine_conn <= pick_conn;
       engine_msn <= pick_msn;
     end
+  end
+
+  // Slot record banks
+  // Each bank takes its own upper line and the lower lines of every slot number.
+  for (genvar bank = 0; bank < GROUPS; bank++) begin : g_bank
+    cqe_slice_bank u_bank (
+      .clk                  (clk),
+      .core_reset           (core_reset),
+      .test_mode            (test_mode),
+      .open_now             (open_now),
+      .arrive_now           (arrive_now),
+      .open_blocked         (d1_open_blocked),
+      .descriptor_lines     ({d1_slot_lines.upper[bank], d1_slot_lines.lower}),
+      .forward_early        (forward_early),
+      .forward_merge        (forward_status_merge),
+      .forward_ack          (forward_ack_now),
+      .forward_status       (f2_status),
+      .forward_lines        ({f2_slot_lines.upper[bank], f2_slot_lines.lower}),
+      .select_chain         (select_chain),
+      .select_other         (select_other),
+      .other_lines          ({other_lines.upper[bank], other_lines.lower}),
+      .a_to_wait            (a_to_wait),
+      .a_to_ready           (a_to_ready),
+      .a_follows            (a_follows),
+      .event_a_lines        ({event_a_lines.upper[bank], event_a_lines.lower}),
+      .b_to_wait            (b_to_wait),
+      .b_to_ready           (b_to_ready),
+      .b_follows            (b_follows),
+      .event_b_lines        ({event_b_lines.upper[bank], event_b_lines.lower}),
+      .post_now             (post_now),
+      .chain_hold           (chain_valid_next),
+      .key_conn             (key_conn),
+      .key_msn              (key_msn),
+      .mark_done            (engine_write_go && !engine_clear),
+      .clear_done           (clear_done_now),
+      .marking              (engine_write && !engine_clear),
+      .engine_lines         ({engine_lines.upper[bank], engine_lines.lower}),
+      .p1_valid             (p1_valid),
+      .p1_lines             ({p1_lines.upper[bank], p1_lines.lower}),
+      .tags_write           (open_pending),
+      .tags_lines           ({open_pending_lines.upper[bank], open_pending_lines.lower}),
+      .tags_value           (open_bus),
+      .head_write           (head_write_any),
+      .head_write_lines     ({head_write_lines.upper[bank], head_write_lines.lower}),
+      .head_value           (head_bus),
+      .pick_valid           (pick_b_valid && pick_b_group[bank]),
+      .pick_urgent          (pick_b_kind == PICK_URGENT),
+      .pick_ready           (pick_b_kind == PICK_READY),
+      .pick_reread          (pick_b_kind == PICK_REREAD),
+      .pick_clear           (pick_b_kind == PICK_CLEAR),
+      .d0_lines             ({d0_slot_lines.upper[bank], d0_slot_lines.lower}),
+      .head_read_lines      ({head_read_lines.upper[bank], head_read_lines.lower}),
+      .f1_lines             ({f1_slot_lines.upper[bank], f1_slot_lines.lower}),
+      .f1_conn_lines        ({f1_conn_lines.upper[bank], f1_conn_lines.lower}),
+      .candidate_conn_lines ({candidate_conn_lines.upper[bank], candidate_conn_lines.lower}),
+      .d0_flags             (bank_d0_flags[bank]),
+      .d0_expected          (bank_d0_expected[bank]),
+      .head_read            (bank_head_read[bank]),
+      .f1_flags             (bank_f1_flags[bank]),
+      .f1_tags              (bank_f1_tags[bank]),
+      .f1_head              (bank_f1_head[bank]),
+      .candidate_head_top   (bank_candidate_head_top[bank]),
+      .chain_any            (bank_chain_any[bank]),
+      .chain_index          (bank_chain_index[bank]),
+      .chain_marked         (bank_chain_marked[bank]),
+      .p1_status            (bank_p1_status[bank]),
+      .urgent_any           (urgent_groups[bank]),
+      .ready_any            (ready_groups[bank]),
+      .reread_any           (reread_groups[bank]),
+      .clear_any            (clear_groups[bank]),
+      .mark_any             (mark_groups[bank]),
+      .pick_any             (bank_pick_any[bank]),
+      .pick_index           (bank_pick_index[bank]),
+      .pick_conn            (bank_pick_conn[bank]),
+      .pick_msn             (bank_pick_msn[bank]),
+      .pick_waiting         (bank_pick_waiting[bank])
+    );
   end
 
   // Post queue

@@ -12,6 +12,14 @@ export VERILOG_FILES = $(RTL_WRAPPERS) $(sort $(wildcard $(RTL_DIR)/cqe_slice*.s
 ifdef LOOKUP_ENTRIES
 endif
 
+# Synthesis
+# Every bank of 16 slot records stays a module of its own, so that its
+# decoders, compares and read multiplexers are built from its own records
+# and placed beside them (run 013).
+# The front end names each instance's module after its path.
+SLICE_BANKS = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+export SYNTH_KEEP_MODULES = $(foreach bank,$(SLICE_BANKS),cqe_slice_bank$$cqe_slice.g_bank[$(bank)].u_bank)
+
 # Outline: 11,597 um2 of cells and macros at synthesis (run 008, the
 # pipelined RTL) over a 54% core is 21,477 um2, shaped 167.6 x 128.3 um so
 # that the top comes out near 1.4:1. The width is a whole number of sites
