@@ -89,3 +89,10 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 # Drop the hold checks between the clocks, because they are asynchronous to each other.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Scan controls into the ring domain, layout flow only
+# Bound them as their paths into clk flops are bounded, with the capture clock's latency counted, because
+# the clock-to-clock bound above leaves their buffer tree 588 ps. Sign-off holds them at 0 in this mode.
+if {$scan_controls_free} {
+  set_max_delay 1176 -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+}

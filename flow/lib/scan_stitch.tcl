@@ -61,7 +61,7 @@ foreach inst $flops {
   }
   set box [$inst getBBox]
   dict lappend domains $clock [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] \
-    [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    [expr { ([$box yMin] + [$box yMax]) / 2 }] $net_name]
 }
 
 # Order flops in a serpentine over bands of rows
@@ -83,6 +83,36 @@ proc serpentine { flops row_height } {
   }
   set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
   return [lmap flop $keyed { lrange $flop 2 4 }]
+}
+
+# Keep the flops of one clock gate together on the chain
+# A scan link between flops behind different gates crosses the skew between
+# their branches, which hold repair then pays for in buffers. The flops of a
+# gated net form one unit at their centre, and the many flops on a clock's
+# own net stay single, so that the chain still follows the placement.
+proc gate_units { flops row_height } {
+  set nets [dict create]
+  foreach flop $flops {
+    dict lappend nets [lindex $flop 3] $flop
+  }
+  set units {}
+  dict for {net members} $nets {
+    if { [llength $members] > 64 } {
+      foreach flop $members {
+        lassign $flop inst x y
+        lappend units [list [list $flop] $x $y]
+      }
+      continue
+    }
+    set x [expr { round([tcl::mathop::+ {*}[lmap flop $members { lindex $flop 1 }]] / double([llength $members])) }]
+    set y [expr { round([tcl::mathop::+ {*}[lmap flop $members { lindex $flop 2 }]] / double([llength $members])) }]
+    lappend units [list [serpentine $members $row_height] $x $y]
+  }
+  set ordered {}
+  foreach unit [serpentine $units $row_height] {
+    lappend ordered {*}[lindex $unit 0]
+  }
+  return $ordered
 }
 
 # Centre of a placed port, or nothing
@@ -136,7 +166,7 @@ dict for {clock ports} $chain_ports {
   if { ![dict exists $domains $clock] } {
     utl::error FLW 976 "No scan flop is clocked by $clock, so chains $ports would be empty."
   }
-  set ordered [serpentine [dict get $domains $clock] $row_height]
+  set ordered [gate_units [dict get $domains $clock] $row_height]
   set count [llength $ordered]
   set chain_count [llength $ports]
   set start 0
