@@ -1775,9 +1775,8 @@ module cqe_slice #(
   end
 
   // Output stage, the output register and a spare behind it
-  // Only these two valid bits and the output register's gate see post_ready.
+  // Only these two valid bits and the output register's load enable see post_ready.
   logic [41:0] post_spare;
-  logic        post_gated_clk;
   logic        post_spare_gated_clk;
 
   always_ff @(posedge clk) begin
@@ -1803,25 +1802,21 @@ module cqe_slice #(
   end
 
   // Load the output register whenever it is free, since what it takes while post_valid is 0 is never seen
-  cqe_clock_gate u_post_gate (
-    .clk       (clk),
-    .enable    (post_ready || !post_valid),
-    .test_mode (test_mode),
-    .gated_clk (post_gated_clk)
-  );
-
-  always_ff @(posedge post_gated_clk) begin
-    post_data <= post_spare_valid ? post_spare : post_candidate;
+  // The load enable is a mux, not a clock gate. A gate's clock arrives ahead of its registers, and the port's
+  // budget leaves no room for that (setup -36 ps at SS after global routing, run 014).
+  always_ff @(posedge clk) begin
+    if (post_ready || !post_valid) begin
+      post_data <= post_spare_valid ? post_spare : post_candidate;
+    end
   end
 
   // Context queue, one entry behind the output register
   // The output register loads whenever it is free, as the post output stage does, so that ctx_ready reaches
-  // its gate through one gate. What it takes while ctx_valid stays 0 is never seen.
+  // its load enable through one gate. What it takes while ctx_valid stays 0 is never seen.
   logic        context_spare_valid;
   logic [71:0] context_spare;
   logic        context_hold;
   logic [71:0] context_candidate;
-  logic        context_gated_clk;
   logic        context_spare_gated_clk;
   logic [7:0]  context_sent_slot;
 
@@ -1851,19 +1846,16 @@ module cqe_slice #(
     context_spare <= {context_push_slot, context_push_data};
   end
 
-  cqe_clock_gate u_context_gate (
-    .clk       (clk),
-    .enable    (!context_hold),
-    .test_mode (test_mode),
-    .gated_clk (context_gated_clk)
-  );
-
   // Keep a copy of the slot on the port for the post check, so that the port register drives the port alone.
   // The copy clears in reset, which also keeps synthesis from merging it back into the port register.
-  always_ff @(posedge context_gated_clk) begin
-    ctx_slot <= context_candidate[71:64];
-    ctx_data <= context_candidate[63:0];
-    context_sent_slot <= core_reset ? 8'd0 : context_candidate[71:64];
+  // The load enable is a mux, not a clock gate, for the reason given at the post output register
+  // (setup -64 ps at SS after global routing, run 014).
+  always_ff @(posedge clk) begin
+    if (!context_hold) begin
+      ctx_slot <= context_candidate[71:64];
+      ctx_data <= context_candidate[63:0];
+      context_sent_slot <= core_reset ? 8'd0 : context_candidate[71:64];
+    end
   end
 
   assign post_context_pending = (ctx_valid && context_sent_slot == post_candidate[7:0])
