@@ -715,18 +715,46 @@ and hold buffers.
 Routing demand
 ~~~~~~~~~~~~~~
 
-Cell area alone does not size the slice. Placed at 54%, it asks global
-routing for 88% of the M2 to M6 resource that the platform leaves after
-its 25% reserve, and for 107% once the clock tree and hold buffers are
-in (run 011). In a 44% outline its wire grows with the core and the
-demand stays at 87%. The slot records are written, compared and read
-through nets that cross the partition. The record outputs, the one-hot
-pick vector and the unnamed logic around them (decoders, compares and
-multiplexers) take three quarters of the estimated wire.
-The slot logic must therefore be organized in banks of slots that each
-decode, compare and select locally and pass one result onward, so that
-the demand at placement comes under about 75% of the resource. The
-outline is fixed again once that RTL has been placed.
+Cell area alone does not size the slice. With its 256 slot records and
+running heads in flat arrays, the slice asked global routing for 88% of
+the M2 to M6 resource that the platform leaves after its 25% reserve,
+and for 107% once the clock tree and hold buffers were in (run 011). A
+44% outline did not help, since the wire grew with the core. Every
+record bit fed 256-wide read multiplexers, compares and one-hot vectors
+that synthesis built from records all over the slice, so a record's
+flops were pulled apart (a record gate's clock net spanned 242 µm on
+average).
+
+The records are therefore held in 16 banks (``cqe_slice_bank``), each
+with 16 slot records and the running heads of 16 connections. A bank
+decodes its own slots from its upper line and the shared lower lines,
+and it returns one result for each read (descriptor stage zero, forward
+stage one, the candidate's head, the posted status, the picked record)
+and for the chain search, which the slice ORs over the 16 banks. The
+pick's group of 16 slots is a bank, so stage B picks inside one bank.
+Synthesis keeps each bank a module of its own (``SYNTH_KEEP_MODULES``),
+so that its logic is built from its own records and placed beside them.
+The banks hold the same registers and give the same results cycle for
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed slice (run-008 outline)
+     - Cells
+     - Estimated wire
+     - Demand of the resource
+     - Overflow
+   * - flat arrays (run 011)
+     - 67,715 at synthesis
+     - 1,571 mm
+     - 88.0%
+     - 165,768
+   * - 16 banks (run 014)
+     - 65,532 at synthesis
+     - 648 mm
+     - 34.7%
+     - 0
 
 Budgets
 -------
