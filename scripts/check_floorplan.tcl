@@ -269,7 +269,8 @@ set rules [dict create \
   } \
   cqe_seq {
     {ctx_* west gap} {post_* west gap} {fwd_* west gap} {rr_* west gap}
-    {clk west gap} {rst_n west gap} {ring_in* west gap}
+    {clk west gap} {rst_n west gap} {ring_in* west gap} {ring_clk west gap} {ring_rst_n west gap}
+    {scan_en west gap} {test_mode west gap}
     {wack_* east {}} {cqe_* east {}}
     {* south {}}
   } \
@@ -295,7 +296,12 @@ if { $design eq "cqe_seq" } {
     if { [$box yMin] >= $middle } { set high [expr { min($high, [$box yMin]) }] }
   }
   set gap [list $low $high]
-  note gap [format "port gap from %.2f to %.2f um" [um $low] [um $high]]
+  set detail [format "port gap from %.2f to %.2f um, %.2f um high, at least 40" [um $low] [um $high] [um [expr { $high - $low }]]]
+  if { [um [expr { $high - $low }]] >= 40.0 } {
+    pass gap $detail
+  } else {
+    fail gap $detail
+  }
 }
 
 set wrong 0

@@ -15,11 +15,17 @@ proc core_box { } {
   }]
 }
 
-# The slice ports enter between the two bank pairs, two bank heights in
-# from each end of the core.
-set ::bank_height 42.0
+# The slice ports enter through a 42 um gap centred on the core, which
+# the top lines up with its middle strip. Its 708 pins take 38.9 um on
+# alternate M4 and M6 tracks.
+set ::port_gap_height 42.0
 proc port_gap { } {
   lassign [core_box] x0 y0 x1 y1
-  set margin [expr { $::env(MACRO_ROWS_HALO_Y) + 1.0 }]
-  return [list [expr { $y0 + 2 * $::bank_height + $margin }] [expr { $y1 - 2 * $::bank_height - $margin }]]
+  set middle [expr { ($y0 + $y1) / 2 }]
+  return [list [expr { $middle - $::port_gap_height / 2 }] [expr { $middle + $::port_gap_height / 2 }]]
+}
+
+# Space between the port gap and the banks that flank it
+proc bank_clearance { } {
+  return [expr { $::env(MACRO_ROWS_HALO_Y) + 1.0 }]
 }

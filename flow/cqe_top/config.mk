@@ -16,14 +16,14 @@ export PARTITION_LEFS = $(foreach name,$(PARTITIONS),$(call partition_results,$(
 export PARTITION_SLOW_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_slow.lib)
 export PARTITION_FAST_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_fast.lib)
 
-# Outline: west strip 18.144, two slices 169.776 with two 6.048 um channels
+# Outline: west strip 20.304, two slices 169.776 with two 11.664 um channels
 # and the sequencer 41.04 wide, all whole sites; two slices 130.41 high and
 # the middle strip 29.43. The core starts at 2.16 um, a whole number of rows,
 # sites and M4 and M5 pitches, and the west strip is sized so that the
 # sequencer, which fills the core edge to edge, keeps its pins on the
 # top's tracks.
-export DIE_AREA = 0 0 415.152 294.57
-export CORE_AREA = 2.16 2.16 412.992 292.41
+export DIE_AREA = 0 0 428.544 294.57
+export CORE_AREA = 2.16 2.16 426.384 292.41
 
 # Stage scripts
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
@@ -36,8 +36,8 @@ export LEVEL_SETUP = $(LEVEL_DIR)/setup.tcl
 export MACRO_PLACE_HALO = 0 0
 
 # Plain channels lose their rows entirely, whatever the track snap of the
-# partitions leaves of them
-export MACRO_ROWS_HALO_X = 3.1
+# partitions leaves of them: the halo is over half of the 11.664 um channel
+export MACRO_ROWS_HALO_X = 5.9
 
 # Clock tree
 # The top's hook removes the channel keep-outs ahead of the tree. Hold

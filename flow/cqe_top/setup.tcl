@@ -2,11 +2,13 @@
 
 # Top logic west of the slices: distributor, ring node, reset synchronizers
 # (4,537 cells, 677 um2 at synthesis). Its rows must stay 14 um long after
-# the 3 um partition halo, or they get no taps.
-set ::west_strip 18.144
+# the 5.9 um partition halo, or they get no taps.
+set ::west_strip 20.304
 
-# Plain channels between partition columns carry no bus
-set ::channel 6.048
+# Plain channels between partition columns carry no bus. A whole number
+# of 0.432 um steps (sites and M4 and M5 pitches) keeps the east
+# partitions on the top's tracks.
+set ::channel 11.664
 
 # The strip between the slice rows carries every descriptor bit to the east
 # slices and every west slice's sequencer signals past the column boundary:
