@@ -40,10 +40,13 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 5.9
 
 # Clock tree
-# The top's hook removes the channel keep-outs ahead of the tree. Hold
-# repair stops at a utilization that here counts the partitions' area
-# (85% at placement), while the strips' rows hold about 5% cells.
+# The top's hooks remove the channel keep-outs ahead of the tree, build the
+# tree for the top's own registers, and give the partitions a trunk of
+# their own, balanced to their views' clock-tree paths. Hold repair stops
+# at a utilization that here counts the partitions' area (85% at
+# placement), while the strips' rows hold about 5% cells.
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export CTS_HOLD_MAX_UTILIZATION = 95
 
 # Routing

@@ -11,4 +11,26 @@ foreach blockage $keepouts {
 }
 puts "Removed [llength $keepouts] channel keep-outs ahead of the tree"
 
+# Take the partitions' clock pins off the clock nets
+# The tree builder balances the top's registers to the latest partition
+# pin plus its view's clock-tree path, and hung them 837 ps after the edge
+# behind 133 delay buffers (run 011). The partitions get a trunk of their
+# own after the tree (cts_post.tcl), and the tree covers the top's own
+# registers only.
+set ::cqe_partition_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach name {clk ring_clk} {
+    set iterm [$inst findITerm $name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    lappend ::cqe_partition_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "Took [llength $::cqe_partition_clock_pins] partition clock pins off the clock nets"
+
 source $::env(FLOW_LIB)/cts_pre.tcl

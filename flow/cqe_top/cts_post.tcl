@@ -1,0 +1,381 @@
+# Top clock tree, after the tree builder
+
+source $::env(LEVEL_SETUP)
+
+set ::block [ord::get_db_block]
+set block $::block
+set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+# Trunk buffers stand about 120 um apart. At SS a BUFx12 every 73 um took
+# 0.51 ps/um, which put the east slices' pins 272 ps after the edge, too
+# late for their latest flops (357 ps inside) to stay under 595 ps.
+set ::trunk_step 120.0
+
+# Rows that a clock buffer can stand on
+set ::rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+}
+
+# Put an instance on the row nearest a point in microns
+proc place_near { inst x y } {
+  set site 54
+  set width [[$inst getMaster] getWidth]
+  set px [ord::microns_to_dbu $x]
+  set py [ord::microns_to_dbu $y]
+  set best {}
+  set best_distance 1e30
+  foreach row $::rows {
+    lassign $row x0 y0 x1 y1 orient
+    set cx [expr { min(max($px, $x0), $x1 - $width) }]
+    set distance [expr { abs($cx - $px) + abs($y0 - $py) }]
+    if { $distance < $best_distance } {
+      set best_distance $distance
+      set best [list [expr { $x0 + ($cx - $x0) / $site * $site }] $y0 $orient]
+    }
+  }
+  lassign $best left bottom orient
+  $inst setOrient $orient
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+}
+
+# Drive a new clock net from a new buffer on a given net
+proc add_clock_buffer { master name input x y } {
+  set inst [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block "${name}_net"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  place_near $inst $x $y
+  return $inst
+}
+
+# Remove a buffer together with the net it drives
+proc remove_buffer { inst } {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Put a delay buffer ahead of an instance, beside it
+proc delay_ahead { name inst } {
+  set iterm [$inst findITerm A]
+  set input [$iterm getNet]
+  lassign [$inst getLocation] x y
+  $iterm disconnect
+  set buffer [add_clock_buffer $::delay_master $name $input [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  $iterm connect [[$buffer findITerm Y] getNet]
+}
+
+# Clock cells from a net down to the first one that drives more than one
+# load: the repeaters that repair of the clock nets put on the long wire
+# from the port, and the root of the tree behind them
+proc repeaters_to_tree { net } {
+  set cells {}
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      return $cells
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return $cells
+    }
+    lappend cells $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# Feed a tree root from a trunk buffer through repeaters along an L
+proc feed_tree { name root node x y } {
+  [$root findITerm A] disconnect
+  foreach inst [$::block getInsts] {
+    if { [string match "clkreturn_${name}_*" [$inst getName]] } {
+      remove_buffer $inst
+    }
+  }
+  lassign [$root getLocation] to_x to_y
+  set to_x [ord::dbu_to_microns $to_x]
+  set to_y [ord::dbu_to_microns $to_y]
+  set across [expr { abs($x - $to_x) }]
+  set length [expr { $across + abs($y - $to_y) }]
+  set count [expr { int($length / $::trunk_step) }]
+  set previous [[$node findITerm Y] getNet]
+  for { set index 1 } { $index <= $count } { incr index } {
+    set along [expr { $length * $index / ($count + 1) }]
+    if { $along <= $across } {
+      set point [list [expr { $x + ($to_x > $x ? $along : -$along) }] $y]
+    } else {
+      set point [list $to_x [expr { $y + ($to_y > $y ? 1 : -1) * ($along - $across) }]]
+    }
+    set inst [add_clock_buffer $::trunk_master "clkreturn_${name}_$index" $previous {*}$point]
+    set previous [[$inst findITerm Y] getNet]
+  }
+  [$root findITerm A] connect $previous
+}
+
+# Clock-tree paths of a partition's view at the slow corner, to its
+# earliest and latest flop for the rising edge. The views are written with
+# the constraints' 5% derates, which are taken out here.
+proc view_tree_path { master pin } {
+  foreach path [split $::env(PARTITION_SLOW_LIBS)] {
+    if { [file rootname [file tail $path]] ne "${master}_slow" } {
+      continue
+    }
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    set start [string first "pin(\"$pin\")" $text]
+    set values {}
+    foreach kind {min max} {
+      set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+      regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value
+      lappend values $value
+    }
+    return [list [expr { [lindex $values 0] / 0.95 }] [expr { [lindex $values 1] / 1.05 }]]
+  }
+  utl::error FLW 960 "No slow view of $master."
+}
+
+# Arrival of the rising edge at a pin, in ps without derates
+proc rise_arrival { pin } {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Mean, earliest and latest arrival at the top's own registers of a clock
+proc top_arrivals { clock } {
+  set values {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if { [get_property [get_cells -of_objects $pin] ref_name] in {cqe_slice cqe_seq} } {
+      continue
+    }
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr { $sum + $value }]
+  }
+  return [list [expr { $sum / [llength $values] }] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Arrival at a partition pin plus an offset, or the mean of the top's
+# registers on a clock
+proc clock_measure { pin offset } {
+  if { [get_pins -quiet $pin] eq "" } {
+    return [lindex [top_arrivals $pin] 0]
+  }
+  return [expr { [rise_arrival $pin] + $offset }]
+}
+
+# Add delay buffers ahead of a clock cell until the measure reaches a target
+proc delay_until { prefix inst target pin offset } {
+  set step 20.0
+  set added 0
+  for { set count 1 } { $count <= 30 } { incr count } {
+    set before [clock_measure $pin $offset]
+    if { $target - $before < $step / 2 } {
+      break
+    }
+    delay_ahead "${prefix}_$count" $inst
+    incr added
+    estimate_parasitics -placement
+    set step [expr { max(5.0, [clock_measure $pin $offset] - $before) }]
+  }
+  return $added
+}
+
+# Group the partition pins by clock net
+set pins_of [dict create]
+foreach entry $::cqe_partition_clock_pins {
+  lassign $entry iterm net_name
+  dict lappend pins_of $net_name $iterm
+}
+
+# Centre lines of the middle strip and of the west strip's rows
+lassign [core_box] x0 y0 x1 y1
+set strip_y [expr { ($y0 + $y1) / 2 }]
+lassign [lindex [lsort -integer -index 1 $::rows] 0] row_x0 row_y0 row_x1
+set strip_x [ord::dbu_to_microns [expr { ($row_x0 + $row_x1) / 2 }]]
+set east [tcl::mathfunc::max {*}[lmap row $::rows {
+  expr { [lindex $row 1] < [ord::microns_to_dbu $strip_y] && [lindex $row 3] > [ord::microns_to_dbu $strip_y] ? [lindex $row 2] : 0 }
+}]]
+set east [expr { [ord::dbu_to_microns $east] - 2.0 }]
+
+set trunks [dict create]
+set taps [dict create]
+set tree_cells [dict create]
+dict for {net_name iterms} $pins_of {
+  set root [$block findNet $net_name]
+  set port_x [ord::dbu_to_microns [[[lindex [$root getBTerms] 0] getBBox] xMin]]
+
+  # Find the top's own tree, which is fed from the trunk further down
+  dict set tree_cells $net_name [repeaters_to_tree $root]
+
+  # Run the trunk north through the west strip and east along the middle
+  # strip to the last row before the sequencer
+  set points [list [list $port_x [expr { $y0 + 2.0 }]]]
+  set north_steps [expr { int(ceil(($strip_y - $y0) / $::trunk_step)) }]
+  for { set index 1 } { $index <= $north_steps } { incr index } {
+    lappend points [list $strip_x [expr { $y0 + ($strip_y - $y0) * $index / $north_steps }]]
+  }
+  set east_steps [expr { int(ceil(($east - $strip_x) / $::trunk_step)) }]
+  for { set index 1 } { $index <= $east_steps } { incr index } {
+    lappend points [list [expr { $strip_x + ($east - $strip_x) * $index / $east_steps }] $strip_y]
+  }
+  set previous $root
+  set nodes {}
+  set index 0
+  foreach point $points {
+    set inst [add_clock_buffer $::trunk_master "clktrunk_${net_name}_$index" $previous {*}$point]
+    set previous [[$inst findITerm Y] getNet]
+    lappend nodes [list $inst {*}$point]
+    incr index
+  }
+  dict set trunks $net_name $nodes
+
+  # Tap each partition pin from the nearest trunk buffer through a buffer
+  # of its own at the row nearest the pin
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [ord::dbu_to_microns $pin_x]
+    set pin_y [ord::dbu_to_microns $pin_y]
+    set nearest {}
+    set nearest_distance 1e30
+    foreach node $nodes {
+      lassign $node inst x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $distance < $nearest_distance } {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set tap [add_clock_buffer $::trunk_master "clktap_[string map {/ _} $pin]" [[$nearest findITerm Y] getNet] $pin_x $pin_y]
+    $iterm connect [[$tap findITerm Y] getNet]
+    dict set taps $pin $tap
+  }
+  puts "Built the $net_name trunk: [llength $nodes] buffers, [llength $iterms] partition taps"
+}
+
+# Take the top's trees off the ports
+# The repeaters from a port to its tree's root give way to the trunk.
+set tree_roots [dict create]
+dict for {net_name cells} $tree_cells {
+  set tree_root [lindex $cells end]
+  [$tree_root findITerm A] disconnect
+  foreach inst [lrange $cells 0 end-1] {
+    remove_buffer $inst
+  }
+  feed_tree $net_name $tree_root {*}[lindex [dict get $trunks $net_name] 0]
+  dict set tree_roots $net_name $tree_root
+}
+estimate_parasitics -placement
+unset_timing_derate
+
+# Balance each clock across the levels
+# Each partition's flops lie between the earliest and latest clock-tree
+# path of its view behind its pin. Delay every partition until its latest
+# flop meets the latest of all, which the far end of the die sets. The
+# sequencer's own spread (96 ps at SS on clk) then sets the spread across
+# the levels.
+#
+# The top's registers sit near the root of the trunk and need about 200 ps
+# more than their own tree gives. Gate delay at FF falls to 0.46 of its SS
+# value while wire delay stays, so a delay chain at the tree's root put the
+# registers 61 ps ahead of the sequencer's at FF and failed hold on the east
+# ports, which no top cell can reach. Each top tree is therefore fed from
+# the trunk buffer that brings its latest register nearest the partitions'
+# latest flop, back along the strips, and delay buffers make up only what
+# remains.
+set spans [dict create]
+set added 0
+dict for {net_name tree_root} $tree_roots {
+  set latest_all 0.0
+  dict for {pin tap} $taps {
+    if { [lindex [split $pin /] 1] ne $net_name } {
+      continue
+    }
+    lassign [split $pin /] partition
+    set span [view_tree_path [[[$block findInst $partition] getMaster] getName] $net_name]
+    dict set spans $pin $span
+    set latest_all [expr { max($latest_all, [rise_arrival $pin] + [lindex $span 1]) }]
+  }
+  puts [format "Balancing the partitions' latest %s flops to %.1f ps" $net_name $latest_all]
+  dict for {pin span} $spans {
+    if { [lindex [split $pin /] 1] eq $net_name } {
+      incr added [delay_until "clkdelay_[string map {/ _} $pin]" [dict get $taps $pin] $latest_all $pin [lindex $span 1]]
+    }
+  }
+
+  set trials {}
+  foreach node [dict get $trunks $net_name] {
+    feed_tree $net_name $tree_root {*}$node
+    estimate_parasitics -placement
+    lassign [top_arrivals $net_name] mean low high
+    lappend trials [list [expr { abs($high - $latest_all) }] $node [expr { $latest_all - $high + $mean }]]
+  }
+  lassign [lindex [lsort -real -index 0 $trials] 0] miss chosen top_target
+  feed_tree $net_name $tree_root {*}$chosen
+  estimate_parasitics -placement
+  incr added [delay_until "clkdelay_top_$net_name" $tree_root $top_target $net_name 0]
+  puts "Fed the top's $net_name tree from [[lindex $chosen 0] getName]"
+}
+puts "Added $added delay buffers"
+
+# Report the clock arrivals of each level
+set report [open $::env(REPORTS_DIR)/4_cts_clock_balance.rpt w]
+puts $report "Clock arrivals at SS without derates, before hold repair (ps)"
+puts $report [format "%-18s %8s %8s %8s %8s" sink pin earliest mean latest]
+foreach clock [dict keys $tree_roots] {
+  dict for {pin span} $spans {
+    if { [lindex [split $pin /] 1] ne $clock } {
+      continue
+    }
+    set arrival [rise_arrival $pin]
+    lassign $span earliest latest
+    puts $report [format "%-18s %8.1f %8.1f %8s %8.1f" $pin $arrival [expr { $arrival + $earliest }] "" \
+      [expr { $arrival + $latest }]]
+  }
+  lassign [top_arrivals $clock] mean low high
+  puts $report [format "%-18s %8s %8.1f %8.1f %8.1f" "top $clock" "" $low $mean $high]
+}
+close $report
+puts [exec cat $::env(REPORTS_DIR)/4_cts_clock_balance.rpt]
+
+# Keep repair off the new clock cells
+# Setup repair swapped the top's delay chain to SLVT and pulled its
+# registers 65 ps early.
+foreach inst [$block getInsts] {
+  if { [regexp {^clk(trunk|tap|delay|return)_} [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Keep hold repair off ports wired straight to a partition
+# The top has no rows beside the sequencer's east and south edges, and
+# hold buffers on the wack_* and cqe_* nets were legalized 410 um away in
+# the west strip, which cost 1.7 ns of setup. The sequencer keeps its own
+# hold margin behind those pins.
+set direct 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock] } {
+    $net setDoNotTouch 1
+    incr direct
+  }
+}
+puts "Kept repair off $direct port nets wired straight to a partition"
+
+source $::env(FLOW_LIB)/cts_post.tcl
