@@ -536,9 +536,13 @@ The block's pins are placed on the edges that face their neighbours.
    * - south-west corner
      - ``clk``, ``rst_n``
 
-Plain channels between partitions are at most 12 µm wide. Over a
-partition the top routes only on M7, which runs north-south. The top's
-east-west signals therefore run in the strips and channels.
+Plain channels between partitions are at most 12 µm wide. Both are
+11.664 µm, 27 steps of the 0.432 µm grid on which sites and M4 and M5
+tracks meet, so that the east partitions keep their pins on the top's
+tracks. They have no placement rows, because the top's row halo of
+5.9 µm around each partition takes them whole. Over a partition the top
+routes only on M7, which runs north-south. The top's east-west signals
+therefore run in the strips and channels.
 
 Middle strip
 ~~~~~~~~~~~~
@@ -596,15 +600,25 @@ Sequencer
 
 The four context banks form a column on the sequencer's west side,
 placed MY so that their pins face east into the logic. The column is
-split at mid-height by a gap through which the slice ports enter beside
-the middle strip. The 708 pins need about 39 µm of edge on alternate
-tracks of M4 and M6, and the gap is made at least 40 µm high. The
-count RAM sits near the east edge, where the acknowledgments arrive,
+split at mid-height by the port gap, through which the slice ports enter
+beside the middle strip. The 708 slice-facing pins need about 39 µm of
+edge on alternate tracks of M4 and M6. They take 42 µm centred on the
+middle strip, which reaches 6.3 µm into the channel beside each slice
+row, so that the wires to the outer pins turn straight out of the
+channel. The inner banks (``u_ctx1`` above, ``u_ctx2`` below) stand
+2.1 µm clear of the pins, which makes the gap between the bank pairs
+46.2 µm, and the outer banks stack beyond them. That leaves about 38 µm
+of rows at each end of the bank column for logic.
+
+The count RAM sits near the east edge, where the acknowledgments arrive,
 with its pins facing west (R0). Its 144 data and control inputs need
 2.6 µm of hold buffers along its 33.6 µm pin edge, on the same terms as
 the slice macros. The entry assembly and output FIFO sit beside the
-``cqe_*`` pins. The sequencer's clock, reset, ring and scan pins lie on
-its west edge next to the slice ports.
+``cqe_*`` pins. The sequencer's clock, reset, ring input and test control
+pins lie in the middle of the port gap, between the two halves of the
+slice ports. Its ring output and scan chains lie on its south edge,
+above the top's own ports for them. Pins on that edge cannot be reached
+from the west, since the top has no rows along the south edge.
 
 Layers
 ~~~~~~
@@ -679,20 +693,24 @@ size is corrected rather than padded or cut.
      - about 3,300 µm²
      - 5, 3,090 µm²
      - 52%
-     - core 45 x 272 µm (12,300 µm²)
+     - core 45 x 272 µm (12,300 µm²), die 41.04 x 290.25 µm since run 008
    * - ``cqe_top``
      - 10,000 of its own
      - about 1,500 µm²
      - 4 slices, 1 sequencer
      -
-     - die about 392 x 278 µm
+     - die 428.544 x 294.57 µm
 
 The sequencer's cells are estimated as 4,000 scan flops and 18,000
 other cells of about 0.1 µm² each. Its core is
 (3,300 + 3,090) / 0.52 = 12,300 µm². It spans the die's height, less a
 2 µm margin at each edge and the partition's 1.08 µm core margin, which
 leaves 272 µm of height and 45 µm of width.
-The die follows from the stacks below.
+
+The die follows from the stacks below, with the partitions' outlines of
+run 008 (slice die 169.776 x 130.41 µm, sequencer die 41.04 x 290.25 µm).
+The west strip is 20.304 µm, so that its rows stay 14.4 µm long inside
+the row halo and keep their taps.
 
 .. list-table::
    :header-rows: 1
@@ -701,15 +719,16 @@ The die follows from the stacks below.
      - Stack
      - Total
    * - north-south
-     - margin 2, slice 122.2, middle strip 30, slice 122.2, margin 2
-     - 278.4 µm
+     - margin 2.16, slice 130.41, middle strip 29.43, slice 130.41,
+       margin 2.16
+     - 294.57 µm
    * - east-west
-     - margin 2, west strip 12, slice 152.2, channel 12, slice 152.2,
-       channel 12, sequencer 47.4, margin 2
-     - 391.8 µm
+     - margin 2.16, west strip 20.304, slice 169.776, channel 11.664,
+       slice 169.776, channel 11.664, sequencer 41.04, margin 2.16
+     - 428.544 µm
 
-That is a ratio of 1.41. The top's cells take about 1,500 µm² in
-about 13,000 µm² of strips, which leaves the strips room for repeaters
+That is a ratio of 1.45. The top's cells take about 1,500 µm² in
+about 16,600 µm² of strips, which leaves the strips room for repeaters
 and hold buffers.
 
 Routing demand

@@ -210,6 +210,24 @@ without macros.
      - 0
      - 0
      -
+   * - :doc:`015 <015_top_floorplan>`
+     - cqe_seq
+     - clock tree (port gap centred on the middle strip)
+     - -44.9
+     - -4,016
+     - -21.8 (FF)
+     -
+     -
+     - 3,752
+   * - :doc:`015 <015_top_floorplan>`
+     - cqe_top
+     - global route after the tree (11.664 um channels, partitions' tree-stage views)
+     - -30.0
+     - -105.8
+     - +10.1 (FF)
+     - 0
+     -
+     - 1,023
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -242,3 +260,10 @@ with the capped report sums of run 010.
 :doc:`012 <012_sequencer_port_hold>` shrinks the hold cells behind the
 sequencer's input ports after global routing, which clears the
 ``post_data`` paths, and signs the sequencer off again.
+
+:doc:`015 <015_top_floorplan>` widens the top's plain channels to
+11.664 um and centres the sequencer's port gap on the middle strip, which
+clears the top's global routing. It gives the partitions' clock pins a
+trunk of their own, balanced to the clock-tree paths of their views, and
+feeds the top's trees from it. ``cqe_top_place.png`` is drawn from this
+run's placement.
