@@ -2,6 +2,7 @@
 
 source $::env(FLOW_LIB)/pins.tcl
 source $::env(LEVEL_SETUP)
+source [file join [file dirname [info script]] tracks.tcl]
 
 lassign [core_box] x0 y0 x1 y1
 set middle [expr { ($y0 + $y1) / 2 }]
