@@ -10,7 +10,8 @@ placement and after its tree. Its tree no longer comes from the tree
 builder's latency balancer: the partitions' clock pins hang on a trunk of
 their own, delayed until their latest flops meet, and every flop of both
 levels sees ``clk`` 480 to 589 ps after the edge at SS. After the tree the
-top misses setup by 19.5 ps and meets hold at FF.
+top misses setup by 19.5 ps and meets hold at FF. It also routes in detail
+without violations, once its M6 tracks meet the sequencer's pins.
 
 Commands::
 
@@ -26,8 +27,12 @@ Commands::
     make route-demand-top DEMAND_STAGE=3_place FLOW_CORES=4
     make held-timing-top FLOW_CORES=4
     make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/cqe_top/config.mk \
-      WORK_HOME=$PWD/build/flow/cqe_top NUM_CORES=4 DONT_USE_CELLS='...' cts grt
+      WORK_HOME=$PWD/build/flow/cqe_top NUM_CORES=4 DONT_USE_CELLS='...' cts grt route
     make check-floorplan-seq check-floorplan-top picture-top
+    signoff run signoff/cqe_seq.toml -j 4 --early \
+      build/flow/cqe_seq/results/asap7/cqe_seq/base/3_place.odb --out build/checks_015/cqe_seq.early
+    signoff run signoff/cqe_top.toml -j 4 --early \
+      build/flow/cqe_top/results/asap7/cqe_top/base/3_place.odb --out build/checks_015/cqe_top.early
 
 ``DONT_USE_CELLS`` is flow.mk's ``FLOW_DONT_USE``. The slice's work folder
 was copied at its tree stage from a checkout at the same commit, with the
@@ -78,8 +83,8 @@ keep their taps. The die is 428.544 x 294.57 um (1.45:1).
 Global routing of the placed top (``route-demand-top``) and the flow's
 global routing after the tree::
 
-    Total          4096100        328614            8.02%             0 /  0 /  0
-    Total          4096069        339056            8.28%             0 /  0 /  0
+    Total          4096228        328504            8.02%             0 /  0 /  0
+    Total          4096197        338981            8.28%             0 /  0 /  0
 
 M4 and M6 carry 18% and 20% of their resource, and no layer overflows.
 
@@ -227,12 +232,62 @@ Before and after
      - overflow 0
    * - Setup / hold after global routing
      -
-     - -30.0 ps (``scan_out``) / +10.1 ps at FF
+     - -27.0 ps (``scan_out``) / +10.0 ps at FF
+   * - Detailed routing
+     - not run
+     - 0 violations after 7 iterations
 
 The worst setup path after the tree is ``scan_en`` into the sequencer's
 ring flops (-19.5 ps), a ``clk`` to ``ring_clk`` crossing bounded at
 1,176 ps that counts from the top's mean clock arrival. It exists only
 while the flow leaves the scan controls free.
+
+Detailed routing
+----------------
+
+The first detailed route of the top did not converge. It stood between
+1,100 and 1,800 violations from the tenth iteration to the thirty-seventh
+and was stopped. Every one lay at the sequencer's west edge (x = 385.3 um,
+y = 126 to 168 um), on M6, V6 and M7: shorts with the sequencer's
+obstruction, rect-only and cut shorts. The sequencer stands 2.16 um up
+the die, 33.75 M6 pitches, so its M6 pins sat 48 nm off the top's M6
+tracks, and every wire had to jog onto them. M4 and M5 meet it on track.
+The top's pin script now moves the M6 tracks onto the sequencer's pins
+(flow/cqe_top/tracks.tcl; the platform sets ``MAKE_TRACKS`` itself). The
+placement, the tree and global routing came out the same, and detailed
+routing finished::
+
+    [INFO DRT-0199]   Number of violations = 2648.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 193691 um.
+
+Timing of the routed top, extracted with the platform's RCX rules in a
+session of its own, at SS without derates for the clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS, WNS / TNS
+     - -24.5 / -29.7 ps
+   * - Hold at SS / FF
+     - +1.1 / -6.3 ps (``wack_valid`` at FF)
+   * - Top's ``clk`` registers
+     - 543.1 to 582.5 ps
+   * - ``u_seq/clk``, latest flop by its view
+     - 360.8 ps, 589.8 ps
+   * - ``u_slice1/clk``, ``u_slice3/clk``, latest flop by their view
+     - 242.7 ps, 599.5 ps
+   * - ``u_slice0/clk``, ``u_slice2/clk``, latest flop by their view
+     - 217.0 ps, 573.8 ps
+
+The routed trunk reaches the east slices 18 ps later than its estimate, so
+their latest flops come 4.5 ps over the 595 ps limit, and ``wack_valid``
+misses hold at FF by 6.3 ps. The views' own clock-tree paths are estimates
+of the partitions' trees before routing, so the trunk must be balanced
+again on the routed partitions' views.
 
 Sequencer at its tree stage
 ---------------------------
@@ -246,10 +301,17 @@ Not run
 -------
 
 The top's layout rests on tree-stage views of both partitions, and
-neither partition is routed in this outline. Detailed routing of the top,
-its final layout, sign-off, flat timing and the clock tree measured across
-the hierarchy (``make clock-tree``) were not run. The spread of ``clk``
-across the levels, 108.7 ps from the views, is over the 100 ps that the
+neither partition is routed in this outline. The top's final layout and
+GDS (which merge the partitions' GDS), a DRC deck, sign-off, flat timing
+and the clock tree measured across the hierarchy (``make clock-tree``)
+were not run. The spread of ``clk`` across the levels, 108.7 ps from the
+views after the tree and 106 ps after routing, is over the 100 ps that the
 specification allows, mostly inside the sequencer. The insertion and
-spread figures above come from the views' clock-tree paths, not from the
+spread figures come from the views' clock-tree paths, not from the
 partitions' own flops.
+
+Both floorplan checks pass. The early sign-off run of the sequencer
+passes its constraint and tap checks. That of the top passes its tap
+check, and its constraint checks stop with "a macro's lib has no entry for
+TT", because signoff/cqe_top.toml names only slow and fast views for the
+partitions.

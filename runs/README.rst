@@ -222,12 +222,21 @@ without macros.
    * - :doc:`015 <015_top_floorplan>`
      - cqe_top
      - global route after the tree (11.664 um channels, partitions' tree-stage views)
-     - -30.0
-     - -105.8
-     - +10.1 (FF)
+     - -27.0
+     - -84.2
+     - +10.0 (FF)
      - 0
      -
      - 1,023
+   * - :doc:`015 <015_top_floorplan>`
+     - cqe_top
+     - detailed route, 0 router violations, extracted (partitions' tree-stage views)
+     - -24.5
+     - -29.7
+     - -6.3 (FF)
+     - 0
+     -
+     -
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -263,7 +272,8 @@ sequencer's input ports after global routing, which clears the
 
 :doc:`015 <015_top_floorplan>` widens the top's plain channels to
 11.664 um and centres the sequencer's port gap on the middle strip, which
-clears the top's global routing. It gives the partitions' clock pins a
+clears the top's global routing, and routes the top in detail on the
+partitions' tree-stage views. It gives the partitions' clock pins a
 trunk of their own, balanced to the clock-tree paths of their views, and
 feeds the top's trees from it. ``cqe_top_place.png`` is drawn from this
 run's placement.
