@@ -51,10 +51,10 @@ two bank heights in from each end, and had to be reached through a
 6.048 um channel beside the slices. The port gap is now 42 um centred on
 the middle strip (``port_gap`` in flow/cqe_seq/setup.tcl). Each half holds
 350 pins on alternate M4 and M6 tracks over 20 um, and the middle 1.5 um
-holds the clocks, resets, test controls and ring input. The inner banks stand 2.1 um clear
-of the pins and the outer banks stack beyond them, which leaves a 46.2 um
-gap between the bank pairs and about 38 um of rows at each end of the
-column.
+holds the clocks, resets, test controls and ring input. The inner banks
+stand 2.1 um clear of the pins and the outer banks stack beyond them,
+which leaves a 46.2 um gap between the bank pairs and about 38 um of rows
+at each end of the column.
 
 The first top placement in the new outline missed setup by 851.2 ps on
 ``scan_en`` into the sequencer. The sequencer's ``scan_en``, ``test_mode``,
