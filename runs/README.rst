@@ -210,6 +210,24 @@ without macros.
      - 0
      - 0
      -
+   * - :doc:`014 <014_slice_record_banks>`
+     - cqe_slice
+     - placement, 16 banks
+     - -19.3
+     - -26.3
+     -
+     - 0 (34.7% of the resource)
+     -
+     - 10,613
+   * - :doc:`014 <014_slice_record_banks>`
+     - cqe_slice
+     - detailed route, 0 router violations (final report and sign-off not run)
+     - -63.9 (global route)
+     -
+     - -10.2 (FF, global route)
+     - 0 (39.7%)
+     -
+     -
    * - :doc:`015 <015_top_floorplan>`
      - cqe_seq
      - clock tree (port gap centred on the middle strip)
@@ -237,6 +255,15 @@ without macros.
      - 0
      -
      -
+   * - :doc:`017 <017_slice_signoff>`
+     - cqe_slice
+     - routed, signed off (FAIL: size; OPEN: slack, clocks, electrical, record)
+     - -36.6
+     - -2,455
+     - -13.9 (FF)
+     - 0
+     - 0
+     - 11,378
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -277,3 +304,14 @@ partitions' tree-stage views. It gives the partitions' clock pins a
 trunk of their own, balanced to the clock-tree paths of their views, and
 feeds the top's trees from it. ``cqe_top_place.png`` is drawn from this
 run's placement.
+
+:doc:`014 <014_slice_record_banks>` puts the slice's slot records in 16
+banks that decode, compare and select locally, which brings the slice's
+routing demand at placement from 88% to 35% of the resource, stitches
+the scan chains by clock gate, and routes the slice for the first time.
+
+:doc:`017 <017_slice_signoff>` routes the banked slice again with its
+output registers loaded through a mux and signs it off whole in both
+modes. ``cqe_slice_route.png`` is the flow's own final report image of
+this run, scaled down to 420 pixels and 48 colours with ImageMagick's
+``convert``.

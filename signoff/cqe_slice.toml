@@ -29,6 +29,17 @@ model = ["sim/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# Descriptor bits that the slice does not read: the reserved fields and conn[1:0], which only select the slice
+[[allow]]
+what = "unread_input"
+names = [
+  "in_data[8]", "in_data[9]", "in_data[30]", "in_data[31]", "in_data[52]", "in_data[53]", "in_data[54]",
+  "in_data[55]", "in_data[56]", "in_data[57]", "in_data[58]", "in_data[59]", "in_data[60]", "in_data[61]",
+  "in_data[62]", "in_data[63]", "in_data[84]", "in_data[85]", "in_data[86]", "in_data[87]", "in_data[88]",
+  "in_data[89]", "in_data[90]", "in_data[91]", "in_data[92]", "in_data[93]", "in_data[94]", "in_data[95]",
+]
+reason = "reserved descriptor fields [31:30], [63:52] and [95:84], and conn[1:0] in [9:8], which the distributor has already used to pick this slice"
+
 # Scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
