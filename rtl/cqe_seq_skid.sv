@@ -17,24 +17,18 @@ module cqe_seq_skid #(
   output logic [2*WIDTH-1:0] entry_data
 );
 
-  logic             push;
   logic             pop;
   logic             write_pointer;
   logic             read_pointer;
-  logic [1:0]       load;
   logic [1:0]       unload;
   logic [1:0]       occupied;
-  logic [1:0]       occupied_next;
   logic [1:0]       entry_clock;
   logic [WIDTH-1:0] entry [2];
 
-  assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
 
-  // Store into the free entry
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      load[i] = push && write_pointer == 1'(i);
       unload[i] = pop && read_pointer == 1'(i);
     end
   end
@@ -66,7 +60,20 @@ module cqe_seq_skid #(
   end
 
   // Track occupancy and order
-  assign occupied_next = (occupied & ~unload) | load;
+  // The next state is formed for both values of in_valid from registers alone, and in_valid, which comes from
+  // the port late in the cycle, only picks one of them ahead of each register. The kept wires stop synthesis
+  // from folding in_valid back into the logic ahead of the pick.
+  (* keep *) logic [1:0] occupied_if_push;
+  (* keep *) logic [1:0] occupied_if_idle;
+  (* keep *) logic       in_ready_if_push;
+  (* keep *) logic       in_ready_if_idle;
+  (* keep *) logic       write_pointer_if_push;
+
+  assign occupied_if_idle = occupied & ~unload;
+  assign occupied_if_push = occupied_if_idle | ({in_ready && write_pointer, in_ready && !write_pointer});
+  assign in_ready_if_push = !hold && !(&occupied_if_push);
+  assign in_ready_if_idle = !hold && !(&occupied_if_idle);
+  assign write_pointer_if_push = write_pointer ^ in_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -75,10 +82,10 @@ module cqe_seq_skid #(
       read_pointer <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      occupied <= occupied_next;
-      write_pointer <= write_pointer ^ push;
+      occupied <= in_valid ? occupied_if_push : occupied_if_idle;
+      write_pointer <= in_valid ? write_pointer_if_push : write_pointer;
       read_pointer <= read_pointer ^ pop;
-      in_ready <= !hold && !(&occupied_next);
+      in_ready <= in_valid ? in_ready_if_push : in_ready_if_idle;
     end
   end
 
