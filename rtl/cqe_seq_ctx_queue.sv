@@ -28,9 +28,9 @@ module cqe_seq_ctx_queue (
 
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
+  logic [7:0]  read_select;
   logic [3:0]  count;
   logic [2:0]  write_index;
-  logic [2:0]  read_index;
   logic        empty;
   logic        head_live;
   logic        drain;
@@ -40,23 +40,36 @@ module cqe_seq_ctx_queue (
   logic [7:0]  entry_clock;
   logic [7:0]  entry_addr [DEPTH];
   logic [63:0] entry_data [DEPTH];
+  logic [7:0]  head_addr;
+  logic [63:0] head_data;
 
   assign write_index = write_pointer[2:0];
-  assign read_index = read_pointer[2:0];
   assign count = write_pointer - read_pointer;
   assign empty = count == 4'd0;
   assign full = count[3];
   assign nearly_full = count >= 4'd7;
 
+  // Select the head by a one-hot copy of the read index
+  // Decoded from read_pointer, the select put 286 loads on read_pointer[1], which reached the bank's write data
+  // through a chain of four buffers, 588 ps at SS.
+  always_comb begin
+    head_addr = 8'd0;
+    head_data = 64'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_addr = head_addr | (read_select[i] ? entry_addr[i] : 8'd0);
+      head_data = head_data | (read_select[i] ? entry_data[i] : 64'd0);
+    end
+  end
+
   // Write the head to the bank when no post reads it
-  assign head_live = live[read_index];
+  assign head_live = |(live & read_select);
   assign drain = !empty && head_live && !read;
   assign pop = !empty && (!head_live || !read);
 
   assign sram_enable = read || drain;
   assign sram_write = drain;
-  assign sram_addr = read ? read_addr : entry_addr[read_index];
-  assign sram_wdata = entry_data[read_index];
+  assign sram_addr = read ? read_addr : head_addr;
+  assign sram_wdata = head_data;
 
   // Store a pushed context
   always_comb begin
@@ -91,11 +104,12 @@ module cqe_seq_ctx_queue (
       live <= 8'd0;
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
+      read_select <= 8'd1;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (load[i]) begin
           live[i] <= 1'b1;
-        end else if (pop && read_index == 3'(i)) begin
+        end else if (pop && read_select[i]) begin
           live[i] <= 1'b0;
         end else if (push && entry_addr[i] == push_addr) begin
           live[i] <= 1'b0;
@@ -103,6 +117,9 @@ module cqe_seq_ctx_queue (
       end
       write_pointer <= write_pointer + {3'd0, push};
       read_pointer <= read_pointer + {3'd0, pop};
+      if (pop) begin
+        read_select <= {read_select[6:0], read_select[7]};
+      end
     end
   end
 
