@@ -19,6 +19,9 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export LEVEL_SETUP = $(LEVEL_DIR)/setup.tcl
+# The common hook after the tree, then a buffer of their own for the SRAMs'
+# clock pins
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
