@@ -210,6 +210,15 @@ without macros.
      - 0
      - 0
      -
+   * - :doc:`013 <013_sequencer_output_register>`
+     - cqe_seq
+     - routed, signed off (OPEN: slack and record)
+     - -17.7
+     - -303
+     - -3.8 (FF)
+     - 0
+     - 0
+     - 3,680
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -242,3 +251,10 @@ with the capped report sums of run 010.
 :doc:`012 <012_sequencer_port_hold>` shrinks the hold cells behind the
 sequencer's input ports after global routing, which clears the
 ``post_data`` paths, and signs the sequencer off again.
+
+:doc:`013 <013_sequencer_output_register>` shows the sequencer's FIFO
+words from two copies of the output register behind select registers,
+which takes ``cqe_ready`` off 108 load enables, moves the skid buffers'
+``in_valid`` behind their next-state logic, selects each bank queue's head
+by a one-hot index, and gives the SRAMs' clock pins a buffer of their own
+after the tree. ``cqe_seq_route.png`` is now its final layout.

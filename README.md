@@ -20,13 +20,13 @@ The design is **not signed off**. The full-size RTL passes its bench, mutants, c
 | No control output unknown after reset | none | none, at every level | `make reset-check` |
 | Protocol model | no violation | none in 7 configurations | `make model`, doc/model_check.rst |
 | Slice placed setup WNS at SS | no worse than -59 ps | +0.6 ps, scan controls free (outline of run 008) | runs/011_slice_routing_demand.rst |
-| Sequencer placed setup WNS at SS | no worse than -59 ps | -0.1 ps, scan controls free (outline of run 008) | runs/011_slice_routing_demand.rst |
+| Sequencer placed setup WNS at SS | no worse than -59 ps | -1.1 ps, scan controls free (outline of run 008) | runs/013_sequencer_output_register.rst |
 | Top placed setup WNS at SS (partition views) | no worse than -59 ps | +4.5 ps with the scan controls held (`make held-timing-top`; slice views from its tree stage) | runs/011_slice_routing_demand.rst |
-| Sequencer routed setup / hold (sign-off) | 0 / 0 | -24.7 ps at SS on 87 endpoints / -0.9 ps at FF on one (open) | runs/012_sequencer_port_hold.rst |
-| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | runs/012_sequencer_port_hold.rst |
-| Sequencer DRC and router violations | none | 0 and 0 | runs/012_sequencer_port_hold.rst |
-| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 212 ps and 45 ps in sign-off (run 012); 243 ps and 72 ps spread at SS by `make clock-tree` on run 010's layout (level alone) | runs/012_sequencer_port_hold.rst, runs/010_hold_split_routed_sequencer.rst |
-| Scan shift through every chain, routed sequencer | every chain passes | 4 of 4 chains | `make scan-sim-seq SCAN_STAGE=6_final`, run 012 |
+| Sequencer routed setup / hold (sign-off) | 0 / 0 | -17.7 ps at SS on 53 endpoints / -3.8 ps at FF on one (open) | runs/013_sequencer_output_register.rst |
+| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | runs/013_sequencer_output_register.rst |
+| Sequencer DRC and router violations | none | 0 and 0 | runs/013_sequencer_output_register.rst |
+| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 218 ps and 54 ps in sign-off (run 013); 243 ps and 72 ps spread at SS by `make clock-tree` on run 010's layout (level alone) | runs/013_sequencer_output_register.rst, runs/010_hold_split_routed_sequencer.rst |
+| Scan shift through every chain, routed sequencer | every chain passes | 4 of 4 chains | `make scan-sim-seq SCAN_STAGE=6_final`, run 013 |
 | Slice routed | overflow 0 | not routed: demand 88% of the global routing resource at placement, 107% after the tree (`make route-demand-slice`) | runs/011_slice_routing_demand.rst |
 | Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 66,244 in all, 58,853 besides buffers and ties (macros included) | runs/005_first_tree_and_route.rst |
 | Start utilization, slice and sequencer | 54% and 52% | 54.0% and 51.6% in the outlines of run 008 | runs/008_outline_after_pipelining.rst |
