@@ -210,6 +210,15 @@ without macros.
      - 0
      - 0
      -
+   * - :doc:`013 <013_sequencer_output_register>`
+     - cqe_seq
+     - routed, signed off (OPEN: slack and record)
+     - -17.7
+     - -303
+     - -3.8 (FF)
+     - 0
+     - 0
+     - 3,680
    * - :doc:`014 <014_slice_record_banks>`
      - cqe_slice
      - placement, 16 banks
@@ -297,6 +306,18 @@ with the capped report sums of run 010.
 sequencer's input ports after global routing, which clears the
 ``post_data`` paths, and signs the sequencer off again.
 
+:doc:`013 <013_sequencer_output_register>` shows the sequencer's FIFO
+words from two copies of the output register behind select registers,
+which takes ``cqe_ready`` off 108 load enables, moves the skid buffers'
+``in_valid`` behind their next-state logic, selects each bank queue's head
+by a one-hot index, and gives the SRAMs' clock pins a buffer of their own
+after the tree. ``cqe_seq_route.png`` is now its final layout.
+
+:doc:`014 <014_slice_record_banks>` puts the slice's slot records in 16
+banks that decode, compare and select locally, which brings the slice's
+routing demand at placement from 88% to 35% of the resource, stitches
+the scan chains by clock gate, and routes the slice for the first time.
+
 :doc:`015 <015_top_floorplan>` widens the top's plain channels to
 11.664 um and centres the sequencer's port gap on the middle strip, which
 clears the top's global routing, and routes the top in detail on the
@@ -304,11 +325,6 @@ partitions' tree-stage views. It gives the partitions' clock pins a
 trunk of their own, balanced to the clock-tree paths of their views, and
 feeds the top's trees from it. ``cqe_top_place.png`` is drawn from this
 run's placement.
-
-:doc:`014 <014_slice_record_banks>` puts the slice's slot records in 16
-banks that decode, compare and select locally, which brings the slice's
-routing demand at placement from 88% to 35% of the resource, stitches
-the scan chains by clock gate, and routes the slice for the first time.
 
 :doc:`017 <017_slice_signoff>` routes the banked slice again with its
 output registers loaded through a mux and signs it off whole in both
