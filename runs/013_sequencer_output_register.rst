@@ -20,6 +20,8 @@ Commands::
     signoff run signoff/cqe_seq.toml -j 6 --out build/signoff/cqe_seq
     make scan-sim-seq SCAN_STAGE=6_final
     make bench SIGNOFF_CORES=6
+    make coverage SIGNOFF_CORES=6
+    make mutants SIGNOFF_CORES=6
 
 The layout was made twice. The first (013a, commit ccaad97) carried the
 RTL changes alone; its sign-off failed on clock slew (below). The second
@@ -254,7 +256,10 @@ Scan shift on the final layout passes on all four chains (1,610, 1,609,
     SCAN SHIFT PASS
 
 ``make bench SIGNOFF_CORES=6`` passes at all three levels (lock, design
-rules and 16 of 16 bench items each), with the figures of run 012.
+rules and 16 of 16 bench items each), with the figures of run 012. From
+the top, ``make coverage`` gives 99.5% of lines and 98.5% of branches, and
+``make mutants`` catches 30 of 30 and 19 of 20 control mutants; the one
+survivor is the gate enable of ``d1_same_slot`` in the slice, as before.
 
 Not fixed, not checked
 ----------------------
@@ -279,8 +284,6 @@ The hold miss behind ``ctx_valid[3]`` (-3.8 ps at FF) is on a path with
 (RSZ-0064). ``post_valid``, ``rr_valid`` and ``wack_valid`` (5 endpoints,
 -6.6 ps) were not worked on.
 
-``make mutants`` and ``make coverage`` from the top were not run; the
-figures above are the sequencer's own draw in its sign-off, where
-coverage also passed (99.1% of lines, 98.0% of branches). Flat timing,
-``make clock-tree``, the top on the new views, and the slice were not
-run. The SRAM clock buffers are a hook of the sequencer alone.
+Flat timing, ``make clock-tree``, the reset check, the top on the new
+views, and the slice were not run. The SRAM clock buffers are a hook of
+the sequencer alone.
