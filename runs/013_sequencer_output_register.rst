@@ -22,6 +22,7 @@ Commands::
     make bench SIGNOFF_CORES=6
     make coverage SIGNOFF_CORES=6
     make mutants SIGNOFF_CORES=6
+    make reset-check
 
 The layout was made twice. The first (013a, commit ccaad97) carried the
 RTL changes alone; its sign-off failed on clock slew (below). The second
@@ -260,6 +261,9 @@ rules and 16 of 16 bench items each), with the figures of run 012. From
 the top, ``make coverage`` gives 99.5% of lines and 98.5% of branches, and
 ``make mutants`` catches 30 of 30 and 19 of 20 control mutants; the one
 survivor is the gate enable of ``d1_same_slot`` in the slice, as before.
+``make reset-check`` passes on 6 runs at 3 levels; at the end of the
+sequencer's runs ``cqe_data`` and ``fwd_data`` are unknown with their
+valids at 0.
 
 Not fixed, not checked
 ----------------------
@@ -284,6 +288,6 @@ The hold miss behind ``ctx_valid[3]`` (-3.8 ps at FF) is on a path with
 (RSZ-0064). ``post_valid``, ``rr_valid`` and ``wack_valid`` (5 endpoints,
 -6.6 ps) were not worked on.
 
-Flat timing, ``make clock-tree``, the reset check, the top on the new
-views, and the slice were not run. The SRAM clock buffers are a hook of
+Flat timing, ``make clock-tree``, the top on the new views, and the
+slice were not run. The SRAM clock buffers are a hook of
 the sequencer alone.
