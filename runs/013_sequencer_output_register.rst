@@ -121,10 +121,10 @@ bank's write data holds +291.2 ps at SS in 013a and +240.8 ps in 013b
 Clock slew
 ----------
 
-013a failed the clocks check: 61.2 ps of slew at TT (limit 60) on the
-clock pin of ``u_release.u_fifo.show_second[2]``. After the tree, the
-common hook hangs each SRAM's clock pins on the nearest leaf of the
-register tree. The count RAM's ``rclk`` and ``wclk``, 25 fF each, went on
+013a failed the clocks check: 61.2 ps of slew at TT, over the
+specification's 60 ps, on the clock pin of
+``u_release.u_fifo.show_second[2]``. After the tree, the common hook
+hangs each SRAM's clock pins on the nearest leaf of the register tree. The count RAM's ``rclk`` and ``wclk``, 25 fF each, went on
 ``clkbuf_leaf_15_clk_regs``, which then drove 60.9 fF: 47 ps of slew at its
 output at TT, and 61.2 ps at the select register, a new flop on that leaf.
 The sequencer's own hook, ``flow/cqe_seq/cts_post.tcl``, runs the common
@@ -210,7 +210,7 @@ The worst path at SS::
      - +17.6 / +9.3 ps
    * - Worst clock slew
      - 56.9 ps
-     - 61.2 ps (TT, limit 60)
+     - 61.2 ps (TT; the specification's 60)
      - 37.9 ps
    * - Clock insertion and skew
      - 212 and 45 ps
