@@ -136,7 +136,7 @@ passes.
 The port reference register of 013b arrives 3.6 ps later at SS than that
 of 013a (235.6 against 232.0 ps), which every input port path loses. The
 ``post_data`` and ``rr_data`` misses grew from 16 endpoints to 47, and
-``show_second[2]``, whose leaf no longer carries the count RAM, went from
+``show_second[2]``, on the leaf that no longer carries the count RAM, went from
 passing to -0.8 ps.
 
 Sign-off
