@@ -20,6 +20,9 @@ Commands::
     signoff run signoff/cqe_seq.toml -j 6 --out build/signoff/cqe_seq
     make scan-sim-seq SCAN_STAGE=6_final
     make bench SIGNOFF_CORES=6
+    make coverage SIGNOFF_CORES=6
+    make mutants SIGNOFF_CORES=6
+    make reset-check
 
 The layout was made twice. The first (013a, commit ccaad97) carried the
 RTL changes alone; its sign-off failed on clock slew (below). The second
@@ -118,10 +121,10 @@ bank's write data holds +291.2 ps at SS in 013a and +240.8 ps in 013b
 Clock slew
 ----------
 
-013a failed the clocks check: 61.2 ps of slew at TT (limit 60) on the
-clock pin of ``u_release.u_fifo.show_second[2]``. After the tree, the
-common hook hangs each SRAM's clock pins on the nearest leaf of the
-register tree. The count RAM's ``rclk`` and ``wclk``, 25 fF each, went on
+013a failed the clocks check: 61.2 ps of slew at TT, over the
+specification's 60 ps, on the clock pin of
+``u_release.u_fifo.show_second[2]``. After the tree, the common hook
+hangs each SRAM's clock pins on the nearest leaf of the register tree. The count RAM's ``rclk`` and ``wclk``, 25 fF each, went on
 ``clkbuf_leaf_15_clk_regs``, which then drove 60.9 fF: 47 ps of slew at its
 output at TT, and 61.2 ps at the select register, a new flop on that leaf.
 The sequencer's own hook, ``flow/cqe_seq/cts_post.tcl``, runs the common
@@ -133,7 +136,7 @@ passes.
 The port reference register of 013b arrives 3.6 ps later at SS than that
 of 013a (235.6 against 232.0 ps), which every input port path loses. The
 ``post_data`` and ``rr_data`` misses grew from 16 endpoints to 47, and
-``show_second[2]``, whose leaf no longer carries the count RAM, went from
+``show_second[2]``, on the leaf that no longer carries the count RAM, went from
 passing to -0.8 ps.
 
 Sign-off
@@ -207,7 +210,7 @@ The worst path at SS::
      - +17.6 / +9.3 ps
    * - Worst clock slew
      - 56.9 ps
-     - 61.2 ps (TT, limit 60)
+     - 61.2 ps (TT; the specification's 60)
      - 37.9 ps
    * - Clock insertion and skew
      - 212 and 45 ps
@@ -254,7 +257,13 @@ Scan shift on the final layout passes on all four chains (1,610, 1,609,
     SCAN SHIFT PASS
 
 ``make bench SIGNOFF_CORES=6`` passes at all three levels (lock, design
-rules and 16 of 16 bench items each), with the figures of run 012.
+rules and 16 of 16 bench items each), with the figures of run 012. From
+the top, ``make coverage`` gives 99.5% of lines and 98.5% of branches, and
+``make mutants`` catches 30 of 30 and 19 of 20 control mutants; the one
+survivor is the gate enable of ``d1_same_slot`` in the slice, as before.
+``make reset-check`` passes on 6 runs at 3 levels; at the end of the
+sequencer's runs ``cqe_data`` and ``fwd_data`` are unknown with their
+valids at 0.
 
 Not fixed, not checked
 ----------------------
@@ -279,8 +288,6 @@ The hold miss behind ``ctx_valid[3]`` (-3.8 ps at FF) is on a path with
 (RSZ-0064). ``post_valid``, ``rr_valid`` and ``wack_valid`` (5 endpoints,
 -6.6 ps) were not worked on.
 
-``make mutants`` and ``make coverage`` from the top were not run; the
-figures above are the sequencer's own draw in its sign-off, where
-coverage also passed (99.1% of lines, 98.0% of branches). Flat timing,
-``make clock-tree``, the top on the new views, and the slice were not
-run. The SRAM clock buffers are a hook of the sequencer alone.
+Flat timing, ``make clock-tree``, the top on the new views, and the
+slice were not run. The SRAM clock buffers are a hook of
+the sequencer alone.
