@@ -4,9 +4,9 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 <img src="runs/cqe_top_place.png" alt="Placed top" width="480">
 
-*The top placed with views of the partitions in the outline of run 008 (run 011, slice views from its tree stage): slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor. Plain channels are red.*
+*The top placed on the partitions' tree-stage views in the outline of run 015: slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge with its slice ports beside the middle strip, and the west strip with the distributor. Plain channels (11.664 um) are red.*
 
-The design is **not signed off**. The full-size RTL passes its bench, mutants, coverage and the four-state reset check, and every level was placed with scan within 5% of the period (run 005). The pipelined slice then outgrew its outline, so the outlines were derived again (run 008). The sequencer is routed in the new outline and signed off whole in both modes (run 012): 26 checks pass, among them DRC, LVS, IR drop, clocks, electrical, gate simulation and mutants, and setup (-24.7 ps at SS on 87 endpoints, most of them behind `cqe_ready`) and hold (-0.9 ps at FF on one) are open. The slice places in its outline but does not route: at placement it already asks for 88% of the M2 to M6 routing resource, 107% after its clock tree and hold repair, and a 44% outline does no better, because its 256 slot records are read and written through nets that span the partition (run 011). Routing it needs an RTL change to the slot logic. The top is therefore not routed either. It places on the partitions' views within 5% of the period with the scan controls held (run 011). After its clock tree, the tree builder's latency balancer puts the top's own flops 837 ps after the edge, and global routing overflows beside the sequencer, whose slice-facing pins run along the 6 um channel. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The full-size RTL passes its bench, coverage and the four-state reset check at every level. The slice's 256 slot records now sit in 16 banks that decode, compare and select locally (run 014). This brought the slice's routing demand at placement from 88% to 35% of the M2 to M6 resource, and the slice now routes in its outline. Signed off whole in both modes (run 017), it passes DRC, LVS, IR drop, equivalence, gate simulation, crossings and scan shift. Setup (-36.6 ps at SS) and hold (-13.9 ps at FF) behind `post_ready`, clock slew on two synchronizer flops, slew on 11 pins at FF and its size (61,218 cells against 60,000) are open. The sequencer's output register no longer puts `cqe_ready` on 108 load enables (run 013). Its sign-off is open on setup (-17.7 ps at SS) and hold (-3.8 ps at FF). The top has 11.664 um channels and the sequencer's slice ports sit in a 42 um gap beside the middle strip, and the partitions' clock pins hang on a trunk of their own (run 015). On the partitions' tree-stage views the top routes in detail without violations, at setup -24.5 ps and hold -6.3 ps at FF. The routed sequencer of run 013 predates the new pins and the chains stitched by clock gate, so no level's layout yet matches every committed script, and the top has no GDS, sign-off or flat timing. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,19 +19,25 @@ The design is **not signed off**. The full-size RTL passes its bench, mutants, c
 | Line and branch coverage of the bench | at least 90% | 99.2% and 98.8% | `make coverage` |
 | No control output unknown after reset | none | none, at every level | `make reset-check` |
 | Protocol model | no violation | none in 7 configurations | `make model`, doc/model_check.rst |
-| Slice placed setup WNS at SS | no worse than -59 ps | +0.6 ps, scan controls free (outline of run 008) | runs/011_slice_routing_demand.rst |
+| Slice placed setup WNS at SS | no worse than -59 ps | -19.3 ps, scan controls free (16 banks, outline of run 008) | runs/014_slice_record_banks.rst |
 | Sequencer placed setup WNS at SS | no worse than -59 ps | -1.1 ps, scan controls free (outline of run 008) | runs/013_sequencer_output_register.rst |
-| Top placed setup WNS at SS (partition views) | no worse than -59 ps | +4.5 ps with the scan controls held (`make held-timing-top`; slice views from its tree stage) | runs/011_slice_routing_demand.rst |
+| Top placed setup WNS at SS (partition views) | no worse than -59 ps | -16.6 ps, the same with the scan controls held (partitions' tree-stage views, outline of run 015) | runs/015_top_floorplan.rst |
 | Sequencer routed setup / hold (sign-off) | 0 / 0 | -17.7 ps at SS on 53 endpoints / -3.8 ps at FF on one (open) | runs/013_sequencer_output_register.rst |
 | Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | runs/013_sequencer_output_register.rst |
 | Sequencer DRC and router violations | none | 0 and 0 | runs/013_sequencer_output_register.rst |
 | Sequencer clock insertion and skew | at most 595 ps and 100 ps | 218 ps and 54 ps in sign-off (run 013); 243 ps and 72 ps spread at SS by `make clock-tree` on run 010's layout (level alone) | runs/013_sequencer_output_register.rst, runs/010_hold_split_routed_sequencer.rst |
 | Scan shift through every chain, routed sequencer | every chain passes | 4 of 4 chains | `make scan-sim-seq SCAN_STAGE=6_final`, run 013 |
-| Slice routed | overflow 0 | not routed: demand 88% of the global routing resource at placement, 107% after the tree (`make route-demand-slice`) | runs/011_slice_routing_demand.rst |
-| Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 66,244 in all, 58,853 besides buffers and ties (macros included) | runs/005_first_tree_and_route.rst |
-| Start utilization, slice and sequencer | 54% and 52% | 54.0% and 51.6% in the outlines of run 008 | runs/008_outline_after_pipelining.rst |
-| Outline | about 1.4:1 | 415.2 x 294.6 um die (1.41:1), channels 6.048 um | runs/008_outline_after_pipelining.rst |
-| Flat timing, insertion across the hierarchy, top IR drop, top DRC and LVS | see doc/plan.rst | not run yet | |
+| Slice routed | overflow 0, no router violation | 0 and 0 (demand 39.7% of the resource after the tree) | runs/014_slice_record_banks.rst, runs/017_slice_signoff.rst |
+| Slice routed setup / hold (sign-off) | 0 / 0 | -36.6 ps at SS on 114 endpoints / -13.9 ps at FF on 48 (open) | runs/017_slice_signoff.rst |
+| Slice static IR drop, DRC, LVS | at most 1.0%, none, clean | 0.43%, 0, clean | runs/017_slice_signoff.rst |
+| Slice clock latency and skew | at most 595 ps and 100 ps | 384 ps mean and 46.6 ps at SS in sign-off (level alone) | runs/017_slice_signoff.rst |
+| Scan shift through every chain, routed slice | every chain passes | 4 of 4 chains | `make scan-sim-slice SCAN_STAGE=6_final`, run 017 |
+| Top routed on the partitions' tree-stage views | overflow 0, no router violation | 0 and 0; setup -24.5 ps at SS, hold -6.3 ps at FF, extracted | runs/015_top_floorplan.rst |
+| Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 65,228 in all, 61,218 besides buffers and ties (16 banks, sign-off's count; open) | runs/017_slice_signoff.rst |
+| Start utilization, slice and sequencer | 54% and 52% | slice 52.3% with 16 banks (11,236 um2 in the outline of run 008); sequencer 51.6% (run 008) | runs/014_slice_record_banks.rst, runs/008_outline_after_pipelining.rst |
+| Outline | about 1.4:1, channels at most 12 um | 428.544 x 294.57 um die (1.45:1), channels 11.664 um | runs/015_top_floorplan.rst |
+| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 599.5 ps at the east slices' latest flops and 106 to 109 ps of spread after the top's route (estimates on tree-stage views, open) | runs/015_top_floorplan.rst |
+| Flat timing, top GDS, top IR drop, top DRC and LVS | see doc/plan.rst | not run yet | |
 
 Directed tests for the races that the bench did not reach were added in run 009. One control mutant of the top's draw survives (the gate enable of `d1_same_slot` in the slice), and two of the sequencer's draw cannot change any output under the stated reset lengths and clocks.
 
