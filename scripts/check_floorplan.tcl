@@ -168,12 +168,19 @@ if { [dict get $target utilization] ne "" } {
   } else {
     set cell_area 0.0
     set stream [open $stat]
-    foreach line [split [read $stream] "\n"] {
+    set text [read $stream]
+    close $stream
+
+    # Count the totals only, when synthesis kept modules and lists each one too
+    set hierarchy [string first "=== design hierarchy ===" $text]
+    if { $hierarchy >= 0 } {
+      set text [string range $text $hierarchy end]
+    }
+    foreach line [split $text "\n"] {
       if { [regexp {^\s+[0-9]+\s+([0-9.eE+]+)\s+(\S+_ASAP7_75t_\S+)\s*$} $line -> area cell] } {
         set cell_area [expr { $cell_area + $area }]
       }
     }
-    close $stream
     set start [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
     set goal [dict get $target utilization]
     set detail [format "%.1f%% at synthesis (%.0f um2 cells, %.0f um2 macros, %.0f um2 core), target %.0f%%" \
