@@ -189,6 +189,7 @@
         raise_queue.push_back(conn);
       end
     end
+
     set_pools(16, 7);
     configure_conns(4);
     ring_background_writes = 1;
@@ -345,8 +346,10 @@
     dr1_chains(chain_conns);
     for (int slice = 0; slice < 4; slice++) dr1_gap(conn_pool[slice][12]);
     for (int slice = 0; slice < 4; slice++) dr1_reuse(conn_pool[slice][13], conn_pool[slice][14]);
+    dr1_mark_race('{conn_pool[0][6], conn_pool[1][6], conn_pool[2][6], conn_pool[3][6]});
     dr3_early();
     dr3_reread_burst();
+    dr3_every_slot();
     dr4_patterns();
     dr4_banks();
     dr4_queue_reuse();
@@ -572,6 +575,65 @@
     foreach (reopened[i]) wait_posted(reopened[i], 3000);
   endtask
 
+  // A waiting message that its head's post makes the chain's next record in the cycle in which the window
+  // engine picks it for its done bit. The engine must drop the set, so the window of the connection reads 0
+  // once both have posted. The next message completes one cycle before its head, first by their last
+  // descriptors and then by their last acknowledgments, on one connection of every slice at once.
+  task automatic dr1_mark_race(input int conns[4]);
+    phase($sformatf("DR1: window marks of messages that post in the cycle of their pick, connections %0d %0d %0d %0d",
+                    conns[0], conns[1], conns[2], conns[3]));
+    for (int way = 0; way < 2; way++) begin
+      int head_keys[4];
+      int next_keys[4];
+      /* verilator unroll_disable */
+      for (int slice = 0; slice < 4; slice++) begin
+        /* verilator unroll_disable */
+        head_keys[slice] = new_message(10'(conns[slice]), free_slot(slice), 2, 0);
+        next_keys[slice] = new_message(10'(conns[slice]), free_slot(slice), 2, 0);
+        gen_order_queue[head_keys[slice]].delete();
+        gen_order_queue[next_keys[slice]].delete();
+      end
+
+      // Hold back the last packets of both messages
+      if (way == 0) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          /* verilator unroll_disable */
+          queue_packet(head_keys[slice], 0, 0);
+          queue_packet(next_keys[slice], 0, 0);
+          push_ack(head_keys[slice], 2, 2'b00);
+          push_ack(next_keys[slice], 2, 2'b00);
+        end
+        wait_queues_empty();
+        wait_cycles(30);
+        for (int slice = 0; slice < 4; slice++) begin
+          /* verilator unroll_disable */
+          queue_packet(next_keys[slice], 1, 0);
+          queue_packet(head_keys[slice], 1, 0);
+        end
+
+      // Hold back the acknowledgments of both messages
+      end else begin
+        for (int slice = 0; slice < 4; slice++) begin
+          /* verilator unroll_disable */
+          queue_packet(head_keys[slice], 0, 0);
+          queue_packet(head_keys[slice], 1, 0);
+          queue_packet(next_keys[slice], 0, 0);
+          queue_packet(next_keys[slice], 1, 0);
+        end
+        wait_queues_empty();
+        wait_cycles(30);
+        for (int slice = 0; slice < 4; slice++) begin
+          /* verilator unroll_disable */
+          push_ack(next_keys[slice], 2, 2'b00);
+          push_ack(head_keys[slice], 2, 2'b00);
+        end
+      end
+      for (int slice = 0; slice < 4; slice++) wait_posted(next_keys[slice], 2000);
+    end
+    wait_cycles(20);
+    for (int slice = 0; slice < 4; slice++) check_window_word(conns[slice]);
+  endtask
+
   // Acknowledgments ahead of, with and right after their descriptors
   task automatic dr3_early();
     int ahead_cycles[6];
@@ -688,6 +750,47 @@
     // A reread takes the count RAM for one cycle and then yields to a waiting acknowledgment
     if (wack_stall_longest > 2)
       fail($sformatf("acknowledgment port refused %0d cycles in a row while rereads were served", wack_stall_longest));
+  endtask
+
+  // An early acknowledgment in every slot of every slice, each answered by a reread. The first pass gives
+  // each slot an MSN whose bits [5:0] equal the slot's, and the second pass, in reverse slot order, their
+  // complement, so that each record bit that a reread carries takes both values in every slot.
+  task automatic dr3_every_slot();
+    int conns[4];
+    for (int slice = 0; slice < 4; slice++) begin
+      conns[slice] = conn_pool[slice][5];
+      write_conn_state(conns[slice], 12'(rand32()), 4'(rand32()), 8'h40);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      int keys[$];
+      /* verilator unroll_disable */
+      if (pass == 0) phase("DR3: an early acknowledgment in every slot of every slice, MSN bits [5:0] as the slot's");
+      else phase("DR3: the same in reverse slot order, MSN bits [5:0] the complement of the slot's");
+      for (int i = 0; i < 256; i++) begin
+        /* verilator unroll_disable */
+        for (int slice = 0; slice < 4; slice++) begin
+          /* verilator unroll_disable */
+          keys.push_back(new_message(10'(conns[slice]), pass == 0 ? i : 255 - i, 1, 0));
+        end
+      end
+
+      // Send each batch's acknowledgments with the descriptors of the batch before
+      for (int i = 0; i < 64; i++) push_ack(keys[i], 1, 2'(keys[i]) ^ {2{pass[0]}});
+      wait_queues_empty();
+      wait_cycles(20);
+      for (int batch = 0; batch < 16; batch++) begin
+        /* verilator unroll_disable */
+        // Keep two batches, 32 messages of a connection, in flight at most, well inside the MSN range
+        if (batch >= 2) for (int i = 64 * batch - 128; i < 64 * batch - 64; i++) wait_posted(keys[i], 2000);
+        for (int i = 64 * batch; i < 64 * batch + 64; i++) begin
+          /* verilator unroll_disable */
+          push_packets(keys[i], 0);
+          if (batch < 15) push_ack(keys[i + 64], 1, 2'(keys[i + 64]) ^ {2{pass[0]}});
+        end
+        wait_queues_empty();
+      end
+      foreach (keys[i]) wait_posted(keys[i], 3000);
+    end
   endtask
 
   // Slot allocations at full rate; the workload runs the contiguous one
