@@ -190,6 +190,12 @@
       end
     end
 
+    // Queue local connection 249 of every slice for a start head in the top quarter, above the prompt
+    // phase's heads, so that a candidate that also reads its upper head bits gets a wrong MSN
+    for (int slice = 0; slice < 4; slice++) begin
+      conn_reserved[249 * 4 + slice] = 1;
+      top_queue.push_back(249 * 4 + slice);
+    end
     set_pools(16, 7);
     configure_conns(4);
     ring_background_writes = 1;
@@ -222,7 +228,8 @@
     phase("backpressure: prompt acknowledgments on few connections, contiguous slots, short cqe_ready lows");
     ports_plain();
     gen_plain();
-    while (raise_queue.size() > 0 || conn_reserved[((2 * 37 + 92) % 256) * 4 + 3]) wait_cycles(16);
+    while (raise_queue.size() > 0 || top_queue.size() > 0 || conn_reserved[((2 * 37 + 92) % 256) * 4 + 3])
+      wait_cycles(16);
     set_pools(3, 92);
     for (int slice = 0; slice < 4; slice++) gen_slot_pointer[slice] = 128;
     cqe_ready_pct = 60;
@@ -840,6 +847,7 @@
   // Background ring traffic
   bit ring_background_writes;
   int raise_queue[$];
+  int top_queue[$];
   bit ring_background_busy;
   int idle_conns[4][$];
 
@@ -908,6 +916,10 @@
         conn = raise_queue.pop_front();
         write_conn_state(conn, 12'(rand32()), 4'(rand32()), 8'h80 | 8'(rand32() % 64));
         conn_reserved[conn] = 0;
+      end
+      while (ring_background_on && top_queue.size() > 0) begin
+        conn = top_queue.pop_front();
+        write_conn_state(conn, 12'(rand32()), 4'(rand32()), 8'hc0 | 8'(rand32() % 64));
       end
     end
     ring_background_busy = 0;
