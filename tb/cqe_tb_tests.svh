@@ -357,6 +357,7 @@
     dr3_early();
     dr3_reread_burst();
     dr3_every_slot();
+    dr1_window_reads();
     dr4_patterns();
     dr4_banks();
     dr4_queue_reuse();
@@ -639,6 +640,52 @@
     end
     wait_cycles(20);
     for (int slice = 0; slice < 4; slice++) check_window_word(conns[slice]);
+  endtask
+
+  // Window reads of an idle connection while the engine sets a done bit in every third cycle, one slice at a
+  // time. A read takes the window port in its own cycle, and an engine write that meets it must wait and be
+  // repeated. Reads follow each other about 136 cycles apart, which moves their phase against the engine by
+  // a cycle from one read to the next, so that some of them meet a write.
+  task automatic dr1_window_reads();
+    int heads[4][$];
+    int nexts[4][$];
+    for (int slice = 0; slice < 4; slice++) begin
+      /* verilator unroll_disable */
+      for (int c = 0; c < 3; c++) begin
+        /* verilator unroll_disable */
+        for (int m = 0; m < 63; m++) begin
+          int key;
+          /* verilator unroll_disable */
+          key = new_message(10'(conn_pool[slice][7 + c]), free_slot(slice), 1, 0);
+          if (m == 0) heads[slice].push_back(key);
+          else nexts[slice].push_back(key);
+        end
+      end
+    end
+
+    // Send the descriptors of the next slice while the reads of this one run
+    foreach (heads[0][i]) push_packets(heads[0][i], 0);
+    foreach (nexts[0][i]) push_packets(nexts[0][i], 0);
+    wait_queues_empty();
+    for (int slice = 0; slice < 4; slice++) begin
+      longint reads_end;
+      /* verilator unroll_disable */
+      phase($sformatf("DR1: window reads of connection %0d while slice %0d sets 186 done bits", idle_conns[slice][0],
+                      slice));
+      foreach (nexts[slice][i]) push_ack(nexts[slice][i], 1, 2'b00);
+      if (slice < 3) begin
+        foreach (heads[slice + 1][i]) push_packets(heads[slice + 1][i], 0);
+        foreach (nexts[slice + 1][i]) push_packets(nexts[slice + 1][i], 0);
+      end
+      reads_end = cycle + 3 * nexts[slice].size() + 40;
+      while (cycle < reads_end) check_window_word(idle_conns[slice][0]);
+      foreach (heads[slice][i]) push_ack(heads[slice][i], 1, 2'b00);
+    end
+    for (int slice = 0; slice < 4; slice++) foreach (nexts[slice][i]) wait_posted(nexts[slice][i], 3000);
+
+    // Read each slice's last chain connection, which also waits until its done bits are cleared. Slots
+    // that still wait for their clear would hold up the full-rate patterns that follow.
+    for (int slice = 0; slice < 4; slice++) check_window_word(conn_pool[slice][9]);
   endtask
 
   // Acknowledgments ahead of, with and right after their descriptors
