@@ -242,3 +242,7 @@ with the capped report sums of run 010.
 :doc:`012 <012_sequencer_port_hold>` shrinks the hold cells behind the
 sequencer's input ports after global routing, which clears the
 ``post_data`` paths, and signs the sequencer off again.
+
+:doc:`016 <016_bank_mutant_tests>` adds directed tests for the mutants
+that survived the top's draw after the slot records moved into banks, and
+gives the reasons why the two others cannot be shown at a port.

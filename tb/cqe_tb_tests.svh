@@ -663,7 +663,7 @@
       end
     end
 
-    // Send the descriptors of the next slice while the reads of this one run
+    // Send the descriptors of slice 0
     foreach (heads[0][i]) push_packets(heads[0][i], 0);
     foreach (nexts[0][i]) push_packets(nexts[0][i], 0);
     wait_queues_empty();
@@ -673,6 +673,8 @@
       phase($sformatf("DR1: window reads of connection %0d while slice %0d sets 186 done bits", idle_conns[slice][0],
                       slice));
       foreach (nexts[slice][i]) push_ack(nexts[slice][i], 1, 2'b00);
+
+      // Send the next slice's descriptors while this slice's reads run
       if (slice < 3) begin
         foreach (heads[slice + 1][i]) push_packets(heads[slice + 1][i], 0);
         foreach (nexts[slice + 1][i]) push_packets(nexts[slice + 1][i], 0);
