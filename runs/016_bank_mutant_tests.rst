@@ -111,9 +111,9 @@ message one cycle before its head, first by their last descriptors and
 then by their last acknowledgments, on one connection of every slice at
 once, and then reads each connection's window word, which must be 0. The
 race also occurs in several older steps (DR1 reused slots, DR4 patterns
-and the errors run among them), but none of them reads the window afterwards, and a
-stale bit only shows there or as a window error 64 MSNs later. It costs
-about 750 cycles.
+and the errors run among them), but they find a stale bit only by chance,
+when a later message with the same MSN bits [5:0] meets it and counts a
+window error. It costs about 750 cycles.
 
 DR1, window reads while a slice sets done bits. Three connections of one
 slice each hold a delayed head and 62 complete successors, whose
