@@ -326,6 +326,10 @@ trunk of their own, balanced to the clock-tree paths of their views, and
 feeds the top's trees from it. ``cqe_top_place.png`` is drawn from this
 run's placement.
 
+:doc:`016 <016_bank_mutant_tests>` adds directed tests for the mutants
+that survived the top's draw after the slot records moved into banks, and
+gives the reasons why the two others cannot be shown at a port.
+
 :doc:`017 <017_slice_signoff>` routes the banked slice again with its
 output registers loaded through a mux and signs it off whole in both
 modes. ``cqe_slice_route.png`` is the flow's own final report image of

@@ -189,6 +189,13 @@
         raise_queue.push_back(conn);
       end
     end
+
+    // Queue local connection 249 of every slice for a start head in the top quarter, above the prompt
+    // phase's heads, so that a candidate that also reads its upper head bits gets a wrong MSN
+    for (int slice = 0; slice < 4; slice++) begin
+      conn_reserved[249 * 4 + slice] = 1;
+      top_queue.push_back(249 * 4 + slice);
+    end
     set_pools(16, 7);
     configure_conns(4);
     ring_background_writes = 1;
@@ -221,7 +228,8 @@
     phase("backpressure: prompt acknowledgments on few connections, contiguous slots, short cqe_ready lows");
     ports_plain();
     gen_plain();
-    while (raise_queue.size() > 0 || conn_reserved[((2 * 37 + 92) % 256) * 4 + 3]) wait_cycles(16);
+    while (raise_queue.size() > 0 || top_queue.size() > 0 || conn_reserved[((2 * 37 + 92) % 256) * 4 + 3])
+      wait_cycles(16);
     set_pools(3, 92);
     for (int slice = 0; slice < 4; slice++) gen_slot_pointer[slice] = 128;
     cqe_ready_pct = 60;
@@ -345,8 +353,11 @@
     dr1_chains(chain_conns);
     for (int slice = 0; slice < 4; slice++) dr1_gap(conn_pool[slice][12]);
     for (int slice = 0; slice < 4; slice++) dr1_reuse(conn_pool[slice][13], conn_pool[slice][14]);
+    dr1_mark_race('{conn_pool[0][6], conn_pool[1][6], conn_pool[2][6], conn_pool[3][6]});
     dr3_early();
     dr3_reread_burst();
+    dr3_every_slot();
+    dr1_window_reads();
     dr4_patterns();
     dr4_banks();
     dr4_queue_reuse();
@@ -572,6 +583,113 @@
     foreach (reopened[i]) wait_posted(reopened[i], 3000);
   endtask
 
+  // A waiting message that its head's post makes the chain's next record in the cycle in which the window
+  // engine picks it for its done bit. The engine must drop the set, so the window of the connection reads 0
+  // once both have posted. The next message completes one cycle before its head, first by their last
+  // descriptors and then by their last acknowledgments, on one connection of every slice at once.
+  task automatic dr1_mark_race(input int conns[4]);
+    phase($sformatf("DR1: window marks of messages that post in the cycle of their pick, connections %0d %0d %0d %0d",
+                    conns[0], conns[1], conns[2], conns[3]));
+    for (int way = 0; way < 2; way++) begin
+      int head_keys[4];
+      int next_keys[4];
+      /* verilator unroll_disable */
+      for (int slice = 0; slice < 4; slice++) begin
+        /* verilator unroll_disable */
+        head_keys[slice] = new_message(10'(conns[slice]), free_slot(slice), 2, 0);
+        next_keys[slice] = new_message(10'(conns[slice]), free_slot(slice), 2, 0);
+        gen_order_queue[head_keys[slice]].delete();
+        gen_order_queue[next_keys[slice]].delete();
+      end
+
+      // Hold back the last packets of both messages
+      if (way == 0) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          /* verilator unroll_disable */
+          queue_packet(head_keys[slice], 0, 0);
+          queue_packet(next_keys[slice], 0, 0);
+          push_ack(head_keys[slice], 2, 2'b00);
+          push_ack(next_keys[slice], 2, 2'b00);
+        end
+        wait_queues_empty();
+        wait_cycles(30);
+        for (int slice = 0; slice < 4; slice++) begin
+          /* verilator unroll_disable */
+          queue_packet(next_keys[slice], 1, 0);
+          queue_packet(head_keys[slice], 1, 0);
+        end
+
+      // Hold back the acknowledgments of both messages
+      end else begin
+        for (int slice = 0; slice < 4; slice++) begin
+          /* verilator unroll_disable */
+          queue_packet(head_keys[slice], 0, 0);
+          queue_packet(head_keys[slice], 1, 0);
+          queue_packet(next_keys[slice], 0, 0);
+          queue_packet(next_keys[slice], 1, 0);
+        end
+        wait_queues_empty();
+        wait_cycles(30);
+        for (int slice = 0; slice < 4; slice++) begin
+          /* verilator unroll_disable */
+          push_ack(next_keys[slice], 2, 2'b00);
+          push_ack(head_keys[slice], 2, 2'b00);
+        end
+      end
+      for (int slice = 0; slice < 4; slice++) wait_posted(next_keys[slice], 2000);
+    end
+    wait_cycles(20);
+    for (int slice = 0; slice < 4; slice++) check_window_word(conns[slice]);
+  endtask
+
+  // Window reads of an idle connection while the engine sets a done bit in every third cycle, one slice at a
+  // time. A read takes the window port in its own cycle, and an engine write that meets it must wait and be
+  // repeated. Reads follow each other about 136 cycles apart, which moves their phase against the engine by
+  // a cycle from one read to the next, so that some of them meet a write.
+  task automatic dr1_window_reads();
+    int heads[4][$];
+    int nexts[4][$];
+    for (int slice = 0; slice < 4; slice++) begin
+      /* verilator unroll_disable */
+      for (int c = 0; c < 3; c++) begin
+        /* verilator unroll_disable */
+        for (int m = 0; m < 63; m++) begin
+          int key;
+          /* verilator unroll_disable */
+          key = new_message(10'(conn_pool[slice][7 + c]), free_slot(slice), 1, 0);
+          if (m == 0) heads[slice].push_back(key);
+          else nexts[slice].push_back(key);
+        end
+      end
+    end
+
+    // Send the descriptors of slice 0
+    foreach (heads[0][i]) push_packets(heads[0][i], 0);
+    foreach (nexts[0][i]) push_packets(nexts[0][i], 0);
+    wait_queues_empty();
+    for (int slice = 0; slice < 4; slice++) begin
+      longint reads_end;
+      /* verilator unroll_disable */
+      phase($sformatf("DR1: window reads of connection %0d while slice %0d sets 186 done bits", idle_conns[slice][0],
+                      slice));
+      foreach (nexts[slice][i]) push_ack(nexts[slice][i], 1, 2'b00);
+
+      // Send the next slice's descriptors while this slice's reads run
+      if (slice < 3) begin
+        foreach (heads[slice + 1][i]) push_packets(heads[slice + 1][i], 0);
+        foreach (nexts[slice + 1][i]) push_packets(nexts[slice + 1][i], 0);
+      end
+      reads_end = cycle + 3 * nexts[slice].size() + 40;
+      while (cycle < reads_end) check_window_word(idle_conns[slice][0]);
+      foreach (heads[slice][i]) push_ack(heads[slice][i], 1, 2'b00);
+    end
+    for (int slice = 0; slice < 4; slice++) foreach (nexts[slice][i]) wait_posted(nexts[slice][i], 3000);
+
+    // Read each slice's last chain connection, which also waits until its done bits are cleared. Slots
+    // that still wait for their clear would hold up the full-rate patterns that follow.
+    for (int slice = 0; slice < 4; slice++) check_window_word(conn_pool[slice][9]);
+  endtask
+
   // Acknowledgments ahead of, with and right after their descriptors
   task automatic dr3_early();
     int ahead_cycles[6];
@@ -690,6 +808,47 @@
       fail($sformatf("acknowledgment port refused %0d cycles in a row while rereads were served", wack_stall_longest));
   endtask
 
+  // An early acknowledgment in every slot of every slice, each answered by a reread. The first pass gives
+  // each slot an MSN whose bits [5:0] equal the slot's, and the second pass, in reverse slot order, their
+  // complement, so that each record bit that a reread carries takes both values in every slot.
+  task automatic dr3_every_slot();
+    int conns[4];
+    for (int slice = 0; slice < 4; slice++) begin
+      conns[slice] = conn_pool[slice][5];
+      write_conn_state(conns[slice], 12'(rand32()), 4'(rand32()), 8'h40);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      int keys[$];
+      /* verilator unroll_disable */
+      if (pass == 0) phase("DR3: an early acknowledgment in every slot of every slice, MSN bits [5:0] as the slot's");
+      else phase("DR3: the same in reverse slot order, MSN bits [5:0] the complement of the slot's");
+      for (int i = 0; i < 256; i++) begin
+        /* verilator unroll_disable */
+        for (int slice = 0; slice < 4; slice++) begin
+          /* verilator unroll_disable */
+          keys.push_back(new_message(10'(conns[slice]), pass == 0 ? i : 255 - i, 1, 0));
+        end
+      end
+
+      // Send each batch's acknowledgments with the descriptors of the batch before
+      for (int i = 0; i < 64; i++) push_ack(keys[i], 1, 2'(keys[i]) ^ {2{pass[0]}});
+      wait_queues_empty();
+      wait_cycles(20);
+      for (int batch = 0; batch < 16; batch++) begin
+        /* verilator unroll_disable */
+        // Keep two batches, 32 messages of a connection, in flight at most, well inside the MSN range
+        if (batch >= 2) for (int i = 64 * batch - 128; i < 64 * batch - 64; i++) wait_posted(keys[i], 2000);
+        for (int i = 64 * batch; i < 64 * batch + 64; i++) begin
+          /* verilator unroll_disable */
+          push_packets(keys[i], 0);
+          if (batch < 15) push_ack(keys[i + 64], 1, 2'(keys[i + 64]) ^ {2{pass[0]}});
+        end
+        wait_queues_empty();
+      end
+      foreach (keys[i]) wait_posted(keys[i], 3000);
+    end
+  endtask
+
   // Slot allocations at full rate; the workload runs the contiguous one
   task automatic dr4_patterns();
     string  name;
@@ -737,6 +896,7 @@
   // Background ring traffic
   bit ring_background_writes;
   int raise_queue[$];
+  int top_queue[$];
   bit ring_background_busy;
   int idle_conns[4][$];
 
@@ -805,6 +965,10 @@
         conn = raise_queue.pop_front();
         write_conn_state(conn, 12'(rand32()), 4'(rand32()), 8'h80 | 8'(rand32() % 64));
         conn_reserved[conn] = 0;
+      end
+      while (ring_background_on && top_queue.size() > 0) begin
+        conn = top_queue.pop_front();
+        write_conn_state(conn, 12'(rand32()), 4'(rand32()), 8'hc0 | 8'(rand32() % 64));
       end
     end
     ring_background_busy = 0;
