@@ -15,8 +15,8 @@ The design is **not signed off**. The full-size RTL passes its bench, coverage a
 | Descriptors per 1,000 cycles (workload) | 1,000 | 1,000 | `make bench`, run `test=workload` |
 | Entries per 1,000 cycles (workload) | 1,000 | 1,000 | same |
 | Head latency, acknowledgment to entry | at most 14 cycles | 12 cycles | run `test=latency` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 (sequencer's own draw 28 of 30 / 20 of 20) | `make mutants`, runs/009_mutant_directed_tests.rst |
-| Line and branch coverage of the bench | at least 90% | 99.2% and 98.8% | `make coverage` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 on the banked slice (26 of 30 / 18 of 20 before the tests of run 016); sequencer's own draw 28 of 30 / 19 of 20 (run 013) | `make mutants`, runs/016_bank_mutant_tests.rst |
+| Line and branch coverage of the bench | at least 90% | 99.5% and 98.5% | `make coverage` |
 | No control output unknown after reset | none | none, at every level | `make reset-check` |
 | Protocol model | no violation | none in 7 configurations | `make model`, doc/model_check.rst |
 | Slice placed setup WNS at SS | no worse than -59 ps | -19.3 ps, scan controls free (16 banks, outline of run 008) | runs/014_slice_record_banks.rst |
@@ -39,7 +39,7 @@ The design is **not signed off**. The full-size RTL passes its bench, coverage a
 | Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 599.5 ps at the east slices' latest flops and 106 to 109 ps of spread after the top's route (estimates on tree-stage views, open) | runs/015_top_floorplan.rst |
 | Flat timing, top GDS, top IR drop, top DRC and LVS | see doc/plan.rst | not run yet | |
 
-Directed tests for the races that the bench did not reach were added in run 009. One control mutant of the top's draw survives (the gate enable of `d1_same_slot` in the slice), and two of the sequencer's draw cannot change any output under the stated reset lengths and clocks.
+Directed tests for the races that the bench did not reach were added in runs 009 and 016. Two mutants of the top's draw survive, and run 016 gives the reason why neither can show at a port: a ready flag that a post does not clear (a ready record is always picked before it can post) and the gate enable of `d1_same_slot` in the slice. The sequencer's own draw leaves one control survivor in its bank queue (run 013).
 
 Figures before routing use placement parasitics and ideal clocks, and the SRAM timing comes from typical-only views with a 10% derate, so they are estimates.
 
