@@ -1747,11 +1747,11 @@ module cqe_slice #(
     assign post_fifo[index] = value;
   end
 
-  // Move the oldest post into the output stage once its context has gone, while the spare is free
-  logic post_spare_valid;
+  // Move the oldest post into the output stage once its context has gone, while the stage has room
+  logic post_second_valid;
   logic post_offer;
 
-  assign post_offer = post_candidate_valid && !post_context_pending && !post_spare_valid;
+  assign post_offer = post_candidate_valid && !post_context_pending && !post_second_valid;
   assign post_credit = post_fifo_count[0] || post_fifo_count[1] || (post_fifo_count[2] && !p1_valid);
 
   always_ff @(posedge clk) begin
@@ -1774,92 +1774,151 @@ module cqe_slice #(
     end
   end
 
-  // Output stage, the output register and a spare behind it
-  // Only these two valid bits and the output register's load enable see post_ready.
-  logic [41:0] post_spare;
-  logic        post_spare_gated_clk;
+  // Output stage, a queue of two words in two copies of the output register
+  // post_ready comes from the port late in the cycle. As the load enable of one 42-bit output register, through
+  // a clock gate (run 014) or a mux (run 017), it missed setup at SS by 36.6 ps and hold at FF by 13.9 ps. It now
+  // reaches only the two valid bits and the select registers, which pick the copy shown at the port behind the
+  // flops. The copies take words in turn, each through its own gate whose enable comes from registers alone: a
+  // word is written into the copy after the last one held, and a transfer shows the other copy.
+  localparam int POST_GROUPS = 6;
+  localparam int POST_GROUP_WIDTH = 7;
+
+  logic [41:0]            post_copy [2];
+  logic [1:0]             post_copy_load;
+  logic                   post_write_second;
+  logic [POST_GROUPS-1:0] post_show_first;
+  logic [POST_GROUPS-1:0] post_show_second;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       post_valid <= 1'b0;
-      post_spare_valid <= 1'b0;
+      post_second_valid <= 1'b0;
     end else begin
-      post_valid <= (post_valid && !post_ready) || post_spare_valid || post_offer;
-      post_spare_valid <= post_valid && !post_ready && (post_spare_valid || post_offer);
+      post_valid <= (post_valid && !post_ready) || post_second_valid || post_offer;
+      post_second_valid <= post_valid && !post_ready && (post_second_valid || post_offer);
     end
   end
 
-  // Write the spare on every offer, and keep it only while the output register holds
-  cqe_clock_gate u_post_spare_gate (
-    .clk       (clk),
-    .enable    (post_offer),
-    .test_mode (test_mode),
-    .gated_clk (post_spare_gated_clk)
-  );
-
-  always_ff @(posedge post_spare_gated_clk) begin
-    post_spare <= post_candidate;
-  end
-
-  // Load the output register whenever it is free, since what it takes while post_valid is 0 is never seen
-  // The load enable is a mux, not a clock gate. A gate's clock arrives ahead of its registers, and the port's
-  // budget leaves no room for that (setup -36 ps at SS after global routing, run 014).
+  // One pair of select registers for each group of output bits, each pair the complement of the other, so
+  // that each drives a few bits. A pair's own value feeds back, which keeps synthesis from merging the pairs.
   always_ff @(posedge clk) begin
-    if (post_ready || !post_valid) begin
-      post_data <= post_spare_valid ? post_spare : post_candidate;
+    for (int g = 0; g < POST_GROUPS; g++) begin
+      if (core_reset) begin
+        post_show_first[g] <= 1'b1;
+        post_show_second[g] <= 1'b0;
+      end else begin
+        post_show_first[g] <= post_show_first[g] ^ (post_valid && post_ready);
+        post_show_second[g] <= post_show_second[g] ^ (post_valid && post_ready);
+      end
     end
   end
 
-  // Context queue, one entry behind the output register
-  // The output register loads whenever it is free, as the post output stage does, so that ctx_ready reaches
-  // its load enable through one gate. What it takes while ctx_valid stays 0 is never seen.
-  logic        context_spare_valid;
-  logic [71:0] context_spare;
-  logic        context_hold;
-  logic [71:0] context_candidate;
-  logic        context_spare_gated_clk;
-  logic [7:0]  context_sent_slot;
+  // The copy after the shown one takes the next word while one word is held, the shown one while none is
+  assign post_write_second = post_show_second[0] ^ post_valid;
+  assign post_copy_load[0] = post_offer && !post_write_second;
+  assign post_copy_load[1] = post_offer && post_write_second;
 
-  assign context_candidate = context_spare_valid ? context_spare : {context_push_slot, context_push_data};
-  assign context_hold = ctx_valid && !ctx_ready;
-  assign context_room = !(ctx_valid && context_spare_valid);
+  for (genvar c = 0; c < 2; c++) begin : g_post_copy
+    logic        gated_clk;
+    logic [41:0] held;
+
+    cqe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (post_copy_load[c]),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held <= post_candidate;
+    end
+
+    assign post_copy[c] = held;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 42; b++) begin
+      post_data[b] = (post_show_first[b / POST_GROUP_WIDTH] && post_copy[0][b])
+                     || (post_show_second[b / POST_GROUP_WIDTH] && post_copy[1][b]);
+    end
+  end
+
+  // Context output stage, a queue of two words in two copies of the output register, as the post output stage
+  // ctx_ready missed setup at SS as the load enable of the one output register (run 017), as post_ready did.
+  localparam int CONTEXT_GROUPS = 9;
+  localparam int CONTEXT_GROUP_WIDTH = 8;
+
+  logic [71:0]               context_copy [2];
+  logic [1:0]                context_copy_load;
+  logic [1:0]                context_copy_held;
+  logic                      context_second_valid;
+  logic                      context_write_second;
+  logic [CONTEXT_GROUPS-1:0] context_show_first;
+  logic [CONTEXT_GROUPS-1:0] context_show_second;
+  logic [71:0]               context_port;
+
+  assign context_room = !context_second_valid;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ctx_valid <= 1'b0;
-      context_spare_valid <= 1'b0;
+      context_second_valid <= 1'b0;
     end else begin
-      ctx_valid <= context_hold || context_spare_valid || context_push;
-      context_spare_valid <= (context_hold && (context_spare_valid || context_push)) || (context_spare_valid && context_push);
+      ctx_valid <= (ctx_valid && !ctx_ready) || context_second_valid || context_push;
+      context_second_valid <= ctx_valid && !ctx_ready && (context_second_valid || context_push);
     end
   end
 
-  // Write the spare on every push, so that its gate does not wait for ctx_ready
-  cqe_clock_gate u_context_spare_gate (
-    .clk       (clk),
-    .enable    (context_push),
-    .test_mode (test_mode),
-    .gated_clk (context_spare_gated_clk)
-  );
-
-  always_ff @(posedge context_spare_gated_clk) begin
-    context_spare <= {context_push_slot, context_push_data};
-  end
-
-  // Keep a copy of the slot on the port for the post check, so that the port register drives the port alone.
-  // The copy clears in reset, which also keeps synthesis from merging it back into the port register.
-  // The load enable is a mux, not a clock gate, for the reason given at the post output register
-  // (setup -64 ps at SS after global routing, run 014).
   always_ff @(posedge clk) begin
-    if (!context_hold) begin
-      ctx_slot <= context_candidate[71:64];
-      ctx_data <= context_candidate[63:0];
-      context_sent_slot <= core_reset ? 8'd0 : context_candidate[71:64];
+    for (int g = 0; g < CONTEXT_GROUPS; g++) begin
+      if (core_reset) begin
+        context_show_first[g] <= 1'b1;
+        context_show_second[g] <= 1'b0;
+      end else begin
+        context_show_first[g] <= context_show_first[g] ^ (ctx_valid && ctx_ready);
+        context_show_second[g] <= context_show_second[g] ^ (ctx_valid && ctx_ready);
+      end
     end
   end
 
-  assign post_context_pending = (ctx_valid && context_sent_slot == post_candidate[7:0])
-                                || (context_spare_valid && context_spare[71:64] == post_candidate[7:0]);
+  assign context_write_second = context_show_second[0] ^ ctx_valid;
+  assign context_copy_load[0] = context_push && !context_write_second;
+  assign context_copy_load[1] = context_push && context_write_second;
+
+  for (genvar c = 0; c < 2; c++) begin : g_context_copy
+    logic        gated_clk;
+    logic [71:0] held;
+
+    cqe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (context_copy_load[c]),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held <= {context_push_slot, context_push_data};
+    end
+
+    assign context_copy[c] = held;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 72; b++) begin
+      context_port[b] = (context_show_first[b / CONTEXT_GROUP_WIDTH] && context_copy[0][b])
+                        || (context_show_second[b / CONTEXT_GROUP_WIDTH] && context_copy[1][b]);
+    end
+  end
+
+  assign ctx_slot = context_port[71:64];
+  assign ctx_data = context_port[63:0];
+
+  // A copy holds a context still to be sent while both are held, or while it is the one shown
+  assign context_copy_held[0] = context_second_valid || (ctx_valid && context_show_first[0]);
+  assign context_copy_held[1] = context_second_valid || (ctx_valid && context_show_second[0]);
+
+  assign post_context_pending = (context_copy_held[0] && context_copy[0][71:64] == post_candidate[7:0])
+                                || (context_copy_held[1] && context_copy[1][71:64] == post_candidate[7:0]);
 
   // Fragment memory
   logic       frag_enable;
