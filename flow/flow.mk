@@ -67,7 +67,8 @@ place-top: abstract-slice abstract-seq
 	$(call orfs,cqe_top) place
 
 # Timing views are written one corner a session: with both loaded, the fast
-# view would take the slow clock-to-output. A routed partition gives its
+# view would take the slow clock-to-output. The typical view serves
+# sign-off's clock checks at the top; the top's own flow reads the other two. A routed partition gives its
 # views from the final layout, one with a clock tree from that stage, and
 # otherwise from placement. A placement view's clock pin carries the load
 # of every flop, which the top's tree cannot drive.
@@ -75,11 +76,13 @@ view_of = results=$(call results,cqe_$(1)); \
   if [ -f $$results/6_final.odb ]; then source=final; layout=$$results/6_final.odb; \
   elif [ -f $$results/4_cts.odb ]; then source=cts; layout=$$results/4_cts.odb; \
   else source=place; layout=$$results/3_place.odb; fi; \
-  if [ ! -f $$results/cqe_$(1)_fast.lib ] || [ $$layout -nt $$results/cqe_$(1)_fast.lib ]; then \
+  if [ ! -f $$results/cqe_$(1)_typical.lib ] || [ $$layout -nt $$results/cqe_$(1)_typical.lib ]; then \
     $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_slow \
       CORNERS=slow VIEW_SOURCE=$$source && \
     $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_fast \
-      CORNERS=fast VIEW_SOURCE=$$source; \
+      CORNERS=fast VIEW_SOURCE=$$source && \
+    $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_typical \
+      CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)' VIEW_SOURCE=$$source; \
   else echo "Views of cqe_$(1) are up to date with its $$source layout"; fi
 
 abstract-slice abstract-seq: abstract-%: place-%

@@ -21,6 +21,11 @@ export SKIP_BUFFER_REMOVAL = 1
 # inside a partition a few picoseconds worse than the level alone
 export HOLD_SLACK_MARGIN = 10
 
+# Repair slew to 10% under the limits from the tree on. Without a margin,
+# detailed routing left 11 pins of the slice at 0.3275 ns against the FF
+# corner's 0.32 (sign-off, run 017), and no repair runs after it.
+export SLEW_MARGIN = 10
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_pre.tcl
 # After repair, shrink the hold cells behind input ports against global

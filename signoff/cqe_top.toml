@@ -106,13 +106,13 @@ reason = "read data and status, held in the core domain and taken in the ring do
 name = "cqe_slice"
 lef = "build/flow/cqe_slice/results/asap7/cqe_slice/base/cqe_slice.lef"
 gds = "build/flow/cqe_slice/results/asap7/cqe_slice/base/6_final.gds"
-lib = { slow = "build/flow/cqe_slice/results/asap7/cqe_slice/base/cqe_slice_slow.lib", fast = "build/flow/cqe_slice/results/asap7/cqe_slice/base/cqe_slice_fast.lib" }
+lib = { slow = "build/flow/cqe_slice/results/asap7/cqe_slice/base/cqe_slice_slow.lib", typical = "build/flow/cqe_slice/results/asap7/cqe_slice/base/cqe_slice_typical.lib", fast = "build/flow/cqe_slice/results/asap7/cqe_slice/base/cqe_slice_fast.lib" }
 
 [[macro]]
 name = "cqe_seq"
 lef = "build/flow/cqe_seq/results/asap7/cqe_seq/base/cqe_seq.lef"
 gds = "build/flow/cqe_seq/results/asap7/cqe_seq/base/6_final.gds"
-lib = { slow = "build/flow/cqe_seq/results/asap7/cqe_seq/base/cqe_seq_slow.lib", fast = "build/flow/cqe_seq/results/asap7/cqe_seq/base/cqe_seq_fast.lib" }
+lib = { slow = "build/flow/cqe_seq/results/asap7/cqe_seq/base/cqe_seq_slow.lib", typical = "build/flow/cqe_seq/results/asap7/cqe_seq/base/cqe_seq_typical.lib", fast = "build/flow/cqe_seq/results/asap7/cqe_seq/base/cqe_seq_fast.lib" }
 
 # Bumps over the M9 straps, each rail every 50 um along both axes (doc/plan.rst, Power and threshold voltage)
 [power]

@@ -122,3 +122,25 @@ foreach inst [$block getInsts] {
   incr moved_gates
 }
 puts "Moved $moved_gates clock gates to their registers"
+
+# Put each synchronizer's first stage beside its second
+# Placement pulls the first stage to the input port that feeds it, and the
+# tree builder then put both stages on one leaf net: the slice's ring reset
+# synchronizer had its stages 150 um apart, and their clock pins read a
+# slew of 112.9 ps at TT (sign-off, run 017). The flow legalizes the moved
+# flop after the tree.
+set moved_stages 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![regexp {^(.*_sync\.)stage1(.*)$} $name -> prefix suffix] } {
+    continue
+  }
+  set partner [$block findInst "${prefix}q$suffix"]
+  if { $partner eq "NULL" } {
+    error "Synchronizer stage $name has no second stage ${prefix}q$suffix"
+  }
+  lassign [$partner getLocation] x y
+  $inst setLocation [expr { $x + [[$partner getMaster] getWidth] }] $y
+  incr moved_stages
+}
+puts "Moved $moved_stages synchronizer first stages beside their second"
