@@ -292,9 +292,9 @@ unset_timing_derate
 # value while wire delay stays, so a delay chain at the tree's root put the
 # registers 61 ps ahead of the sequencer's at FF and failed hold on the east
 # ports, which no top cell can reach. Each top tree is therefore fed from
-# the trunk buffer that brings its latest register nearest the partitions'
-# latest flop, back along the strips, and delay buffers make up only what
-# remains.
+# the trunk buffer that brings its registers nearest the middle of the
+# partitions' flops, back along the strips, and delay buffers make up only
+# what remains.
 set spans [dict create]
 set added 0
 dict for {net_name tree_root} $tree_roots {
@@ -315,14 +315,35 @@ dict for {net_name tree_root} $tree_roots {
     }
   }
 
+  # The top's registers go to the middle of the partitions' flops: the mean
+  # of each partition's earliest and latest flop, over the partitions. Fed
+  # so that their latest met the partitions' latest (run 015), they came
+  # 50 ps after the partitions' middle at SS, their latest reached 610 ps,
+  # and the 5% derates on that latency cost hold buffers of 270 ps at SS on
+  # the top's input ports.
+  set middle_sum 0.0
+  set middle_count 0
+  dict for {pin span} $spans {
+    if { [lindex [split $pin /] 1] eq $net_name } {
+      set middle_sum [expr { $middle_sum + [rise_arrival $pin] + ([lindex $span 0] + [lindex $span 1]) / 2 }]
+      incr middle_count
+    }
+  }
+  set top_target [expr { $middle_sum / $middle_count }]
+  puts [format "Balancing the top's %s registers to a mean of %.1f ps" $net_name $top_target]
+
+  # Feed the tree from the trunk buffer that brings the registers' mean
+  # nearest the target without passing it, and delay the rest. Passing it
+  # cannot be taken back.
   set trials {}
   foreach node [dict get $trunks $net_name] {
     feed_tree $net_name $tree_root {*}$node
     estimate_parasitics -placement
     lassign [top_arrivals $net_name] mean low high
-    lappend trials [list [expr { abs($high - $latest_all) }] $node [expr { $latest_all - $high + $mean }]]
+    set short [expr { $top_target - $mean }]
+    lappend trials [list [expr { $short >= 0 ? $short : 1e6 - $short }] $node]
   }
-  lassign [lindex [lsort -real -index 0 $trials] 0] miss chosen top_target
+  lassign [lindex [lsort -real -index 0 $trials] 0] miss chosen
   feed_tree $net_name $tree_root {*}$chosen
   estimate_parasitics -placement
   incr added [delay_until "clkdelay_top_$net_name" $tree_root $top_target $net_name 0]

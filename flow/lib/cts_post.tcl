@@ -18,8 +18,24 @@ proc tree_root { inst } {
   return ""
 }
 
+# Whether a leaf buffer drives a clock gate
+# The tree builder puts clock gates on leaves of their own, which arrive
+# earlier than the registers' leaves by the gate's delay and the delay
+# buffers of the register tree. An SRAM hung on such a leaf was clocked
+# 134 ps before the sequencer's latest sink and 53 ps before its earliest
+# flop (clock-tree measure of run 018).
+proc drives_clock_gate { leaf } {
+  foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+    if { [$pin isInputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Hang each SRAM clock pin on the nearest leaf of the register tree that
-# comes from the same clock net, so that it sees the flops' insertion delay
+# comes from the same clock net and drives no clock gate, so that it sees
+# the flops' insertion delay
 set block [ord::get_db_block]
 foreach entry $::cqe_macro_clock_pins {
   lassign $entry iterm root_name
@@ -35,7 +51,7 @@ foreach entry $::cqe_macro_clock_pins {
     if { ![string match "clkbuf_leaf_*" [$candidate getName]] } {
       continue
     }
-    if { [tree_root $candidate] ne $root_name } {
+    if { [tree_root $candidate] ne $root_name || [drives_clock_gate $candidate] } {
       continue
     }
     lassign [$candidate getLocation] cx cy
