@@ -79,7 +79,8 @@ handoff: views-slice views-seq finish-top
 	done
 	@for level in cqe_slice cqe_seq; do \
 	  results=$(FLOW_WORK)/$$level/results/asap7/$$level/base; \
-	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $(HANDOFF)/$$level/ || exit 1; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib \
+	    $(HANDOFF)/$$level/ || exit 1; \
 	done
 
 # Every level to GDS, the sign-off command on each, partitions first, and

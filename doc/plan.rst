@@ -731,6 +731,48 @@ That is a ratio of 1.45. The top's cells take about 1,500 µm² in
 about 16,600 µm² of strips, which leaves the strips room for repeaters
 and hold buffers.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 773183a (run 018). Later changes need a reason
+from a report, a review finding or a failing test. The synthesized areas
+below are from the flow's synthesis of that RTL (``synth_stat.txt`` of
+each level, before scan insertion, buffers included). SRAM areas are the
+Liberty areas; the outline uses the LEF areas of the macros (slice
+1,755.6 µm², sequencer 3,089.9 µm²).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area
+     - SRAMs
+     - Core at the starting utilization
+   * - ``cqe_slice``
+     - 64,817 and 3 SRAMs
+     - 9,455.8 µm²
+     - 1,719.9 µm²
+     - (9,455.8 + 1,755.6) / 0.54 = 20,762 µm²
+   * - ``cqe_seq``
+     - 16,495 and 5 SRAMs
+     - 2,664.0 µm²
+     - 3,027.1 µm²
+     - (2,664.0 + 3,089.9) / 0.52 = 11,065 µm²
+   * - ``cqe_top``
+     - 4,537 of its own, 4 slices, 1 sequencer
+     - 677.2 µm²
+     -
+     -
+
+With the stacks of the section above, 12 µm channels and a ratio of
+1.4:1, these give a slice core of 160.8 x 129.1 µm (die 162.9 x 131.3
+µm), a sequencer die 40.3 µm wide, and a die of 414.9 x 296.3 µm
+(122,930 µm²). That outline is the goal on die area. The layout keeps
+the outline of run 015 (428.544 x 294.57 µm, 126,236 µm², 2.7% larger),
+whose slice core of 21,496.8 µm² starts at 52.2% utilization with the
+frozen RTL.
+
 Routing demand
 ~~~~~~~~~~~~~~
 
