@@ -50,6 +50,8 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export CTS_HOLD_MAX_UTILIZATION = 95
 
 # Routing
+# The top's clock nets route on M6 and M7 (route_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55

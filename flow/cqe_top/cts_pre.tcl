@@ -34,3 +34,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Took [llength $::cqe_partition_clock_pins] partition clock pins off the clock nets"
 
 source $::env(FLOW_LIB)/cts_pre.tcl
+
+# Estimate the top's clock wires on M7, where they are routed (route_pre.tcl)
+# The trunk runs about 350 um from the south-west corner to the east slices'
+# pins. On M5 it reached them 224 ps after the edge (run 015), and the
+# slices' own trees take up to 425 ps behind the pin at SS (run 018), so
+# the latest flops would pass 595 ps. M7 has 35% less resistance and 14%
+# less capacitance per micron than M5.
+set_wire_rc -clock -layer M7
