@@ -273,6 +273,24 @@ without macros.
      - 0
      - 0
      - 11,378
+   * - :doc:`018 <018_partitions_final>`
+     - cqe_slice
+     - routed, signed off (OPEN: size, slack, clocks, electrical, record)
+     - -20.2
+     - -48
+     - -4.6 (FF)
+     - 0
+     - 0
+     - 11,371
+   * - :doc:`018 <018_partitions_final>`
+     - cqe_seq
+     - routed, signed off (OPEN: slack, record)
+     - -8.9
+     - -26
+     - -25.2 (FF)
+     - 0
+     - 0
+     - 3,675
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -335,3 +353,12 @@ output registers loaded through a mux and signs it off whole in both
 modes. ``cqe_slice_route.png`` is the flow's own final report image of
 this run, scaled down to 420 pixels and 48 colours with ImageMagick's
 ``convert``.
+
+:doc:`018 <018_partitions_final>` builds both partitions from the frozen
+RTL: the slice with two copies of each output register behind select
+registers, the sequencer with the port gap of run 015. It keeps
+synchronizer stages together, hangs SRAM clock pins on register leaves
+only and writes a typical view of each partition. ``cqe_slice_route.png``
+and ``cqe_seq_route.png`` are the flow's final report images of this
+run, scaled with ImageMagick's ``convert`` (420 pixels wide and 1,014
+high, 48 colours).
