@@ -62,6 +62,15 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Resets into the partitions: each partition synchronizes both resets in its own cqe_sync instances, inside
+# the macro, where this level's search does not look; each partition's own crossings check passes them (run 018).
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_slice0.rst_n", "u_slice1.rst_n", "u_slice2.rst_n", "u_slice3.rst_n", "u_seq.rst_n",
+      "u_slice0.ring_rst_n", "u_slice1.ring_rst_n", "u_slice2.ring_rst_n", "u_slice3.ring_rst_n", "u_seq.ring_rst_n"]
+reason = "asynchronous resets into the partitions' pins, synchronized inside each partition by its own two-flop cqe_sync of the pin's domain"
+
 # Resets: the top's own synchronizers (the partitions' are inside their macros and not judged here).
 [[crossing]]
 scheme = "synchroniser"

@@ -371,6 +371,11 @@ foreach clock [dict keys $tree_roots] {
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_cts_clock_balance.rpt]
 
+# Tie the new clock cells to the supplies. Cells made here are on no
+# supply net until global_connect runs, and sign-off's grid check found
+# the 92 supply pins of the trunk, tap, return and delay buffers on none.
+global_connect
+
 # Keep repair off the new clock cells
 # Setup repair swapped the top's delay chain to SLVT and pulled its
 # registers 65 ps early.

@@ -65,6 +65,14 @@ foreach bterm [$block getBTerms] {
   } else {
     lassign [list $pin_x $pin_y $port_x $port_y] from_x from_y to_x to_y
     $bterm disconnect
+    # A net that keeps the port's name after the port has left it is the
+    # port again in the written netlist, which then drove the port from
+    # both ends of the repeaters (a loop through scan_out[4] of the top).
+    if { [$net getName] eq [$bterm getName] } {
+      set drive_name "[$net getName]_drive"
+      regsub -all {[\[\]]} $drive_name _ drive_name
+      $net rename $drive_name
+    }
   }
   set previous $net
   for { set index 1 } { $index <= $count } { incr index } {
