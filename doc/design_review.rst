@@ -109,8 +109,11 @@ and the faults that they cover stay open until they pass.
        uncertainty), at most 470 ps of top wiring, and 236 ps left for
        skew and OCV. Hold budgets of −50 ps on each side cover the
        100 ps of skew.
-     - Flat timing at SS and FF in both modes (not run yet), each
-       partition's sign-off against its budgets (not run yet)
+     - Flat timing at SS and FF in both modes (run 019: setup -6.0 ps
+       at SS on ``scan_out[4]``, hold -20.7 ps at FF on ``wack_valid``
+       into the sequencer; the report lists the three worst paths of
+       each group), each partition's sign-off against its budgets (run
+       018)
    * - R2.1
      - A write of a message fails and its acknowledgment carries status
        01. The forward carried the count only and the record kept no
@@ -145,7 +148,8 @@ and the faults that they cover stay open until they pass.
      - The middle channel becomes a strip of top logic, sized from the
        track count at 60% use (27 µm as placed).
      - The top placed with the partitions' abstracts and the floorplan
-       check (run 003); routing of the strip is not run yet
+       check (run 003); the top routed with the strip, with no overflow
+       and no router violation (runs 015 and 019)
    * - R2.4
      - ``rst_n`` falls shortly before a ``clk`` edge. Asserted
        asynchronously into synchronous reset logic, it reaches some flops
@@ -160,7 +164,8 @@ and the faults that they cover stay open until they pass.
        of the minimum reset lengths.
      - ``test=core_reset``, ``test=ring_reset``, ``test=both_resets``
        (minimum lengths, alone and together, in every cycle of a ring
-       access), flat timing of the reset paths (not run yet)
+       access), flat timing of the reset paths (run 019: the reset
+       bounds meet with 662.8 ps or more at SS)
    * - R2.5
      - MSN 5 completes ahead of its head, sets done bit 5 and later
        posts. MSNs 6 to 67 then post in order and write no window bit.
@@ -226,4 +231,6 @@ and the faults that they cover stay open until they pass.
      - Run 005 (sequencer after the tree, fast corner); the routed
        sequencer's sign-off run of run 010 (hold at FF -1.7 ps on one
        endpoint, against -61.2 ps on 1,115 in run 006). The crossings
-       are judged at the top and by flat timing, which have not run.
+       are judged at the top (run 019: hold -5.2 ps at FF on
+       ``wack_valid``) and by flat timing (run 019: hold -20.7 ps at FF on
+       75 endpoints, the worst ``wack_valid``).

@@ -384,6 +384,14 @@ the die thus sets the insertion delay. SRAM clock pins are on the
 register tree, not on a separate tree. ``ring_clk`` has a small tree in
 each partition.
 
+In the layout, the partitions' clock pins hang on a trunk of their own,
+which runs from the clock port north through the west strip and east
+along the middle strip on M6 and M7. Each partition is delayed until its
+latest flop, by its view's clock-tree path, meets the latest of all, and
+the top's registers are fed from the trunk so that their mean sits at
+the middle of the partitions' flops. In run 019 this gave 591.6 ps of
+insertion and 75.5 ps of spread at SS, flat on the routed levels.
+
 Resets
 ~~~~~~
 

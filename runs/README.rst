@@ -291,6 +291,15 @@ without macros.
      - 0
      - 0
      - 3,675
+   * - :doc:`019 <019_top_final>`
+     - cqe_top
+     - routed, signed off (OPEN: slack, electrical, ir, levels, record)
+     - -6.8
+     - -7
+     - -5.2 (FF)
+     - 0
+     - 0
+     - 1,038
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -362,3 +371,10 @@ only and writes a typical view of each partition. ``cqe_slice_route.png``
 and ``cqe_seq_route.png`` are the flow's final report images of this
 run, scaled with ImageMagick's ``convert`` (420 pixels wide and 1,014
 high, 48 colours).
+
+:doc:`019 <019_top_final>` builds the top to GDS on the final partition
+views, with its registers balanced to the middle of the partitions'
+flops and its clock on M6 and M7, signs it off, and measures flat timing,
+the clock tree across the levels and the level figures.
+``cqe_top_route.png`` is the flow's final report image of this run,
+scaled to 480 pixels and 48 colours with ImageMagick's ``convert``.

@@ -2,11 +2,15 @@
 
 Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA NIC, in ASAP7 at 850 MHz. Packet descriptors arrive out of order over several paths on the west edge, write acknowledgments arrive on the east edge, and a 256-bit completion entry leaves on the east edge once all of a message's packets have arrived, all of its writes are acknowledged and every earlier message on its connection has posted. The block is built as three levels: four copies of the hardened tracker slice `cqe_slice`, the hardened sequencer `cqe_seq`, and the top `cqe_top` with the distributor, 17 SRAM macros in all.
 
-<img src="runs/cqe_top_place.png" alt="Placed top" width="480">
+<img src="runs/cqe_top_route.png" alt="Routed top" width="480">
 
-*The top placed on the partitions' tree-stage views in the outline of run 015: slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge with its slice ports beside the middle strip, and the west strip with the distributor. Plain channels (11.664 um) are red.*
+*The routed top of run 019, the flow's final report image: slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge, and the west strip with the distributor, under the M7 to M9 power grid.*
 
-The design is **not signed off**. The full-size RTL passes its bench, coverage and the four-state reset check at every level. The slice's 256 slot records now sit in 16 banks that decode, compare and select locally (run 014). This brought the slice's routing demand at placement from 88% to 35% of the M2 to M6 resource, and the slice now routes in its outline. Signed off whole in both modes (run 017), it passes DRC, LVS, IR drop, equivalence, gate simulation, crossings and scan shift. Setup (-36.6 ps at SS) and hold (-13.9 ps at FF) behind `post_ready`, clock slew on two synchronizer flops, slew on 11 pins at FF and its size (61,218 cells against 60,000) are open. The sequencer's output register no longer puts `cqe_ready` on 108 load enables (run 013). Its sign-off is open on setup (-17.7 ps at SS) and hold (-3.8 ps at FF). The top has 11.664 um channels and the sequencer's slice ports sit in a 42 um gap beside the middle strip, and the partitions' clock pins hang on a trunk of their own (run 015). On the partitions' tree-stage views the top routes in detail without violations, at setup -24.5 ps and hold -6.3 ps at FF. The routed sequencer of run 013 predates the new pins and the chains stitched by clock gate, so no level's layout yet matches every committed script, and the top has no GDS, sign-off or flat timing. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. Every level is routed to GDS and has a recorded whole sign-off in both modes, and the RTL is frozen at commit 773183a (see RTL freeze below). The slice (run 018) shows its post and context words from two copies of each output register, which cleared the setup misses behind `post_ready`; it passes DRC, LVS, IR drop, equivalence, gate simulation, crossings and scan shift, and stays open on its size (60,806 cells against 60,000), setup (-20.2 ps at SS on a scan input), hold (-4.6 ps at FF), clock slew on 8 `ring_clk` pins and slew on 20 pins. The sequencer (run 018) passes every check but slack (setup -8.9 ps at SS, hold -25.2 ps at FF behind its slice-facing ports). The top (run 019) routes without violations and passes DRC checks run so far, LVS, equivalence, gate simulation and its clock checks; it is open on slack (-6.8 ps setup, -5.2 ps hold), slew on 10 pins and static IR drop (6.06% against 2%). Across the levels the clock tree meets both limits (591.6 ps insertion, 75.5 ps spread at SS), and flat timing misses setup by 6.0 ps at SS and hold by 20.7 ps at FF. Every known miss is listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 773183a. Later changes need a reason from a report, a review finding or a failing test. Synthesized areas (flow synthesis before scan insertion, buffers included): `cqe_slice` 9,455.8 um2 in 64,817 cells and 3 SRAMs, `cqe_seq` 2,664.0 um2 in 16,495 cells and 5 SRAMs, `cqe_top` 677.2 um2 in 4,537 cells of its own. At 54% (slice) and 52% (sequencer) starting utilization, with 12 um channels and a ratio of 1.4:1, these give a slice core of 160.8 x 129.1 um, a sequencer 40.3 um wide and a die of 414.9 x 296.3 um (122,930 um2), the goal on die area. The layout keeps the outline of run 015 (428.544 x 294.57 um, 2.7% larger). The derivation is in doc/plan.rst, RTL freeze.
 
 ## Targets and results
 
@@ -22,22 +26,24 @@ The design is **not signed off**. The full-size RTL passes its bench, coverage a
 | Slice placed setup WNS at SS | no worse than -59 ps | -19.3 ps, scan controls free (16 banks, outline of run 008) | runs/014_slice_record_banks.rst |
 | Sequencer placed setup WNS at SS | no worse than -59 ps | -1.1 ps, scan controls free (outline of run 008) | runs/013_sequencer_output_register.rst |
 | Top placed setup WNS at SS (partition views) | no worse than -59 ps | -16.6 ps, the same with the scan controls held (partitions' tree-stage views, outline of run 015) | runs/015_top_floorplan.rst |
-| Sequencer routed setup / hold (sign-off) | 0 / 0 | -17.7 ps at SS on 53 endpoints / -3.8 ps at FF on one (open) | runs/013_sequencer_output_register.rst |
-| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | runs/013_sequencer_output_register.rst |
-| Sequencer DRC and router violations | none | 0 and 0 | runs/013_sequencer_output_register.rst |
-| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 218 ps and 54 ps in sign-off (run 013); 243 ps and 72 ps spread at SS by `make clock-tree` on run 010's layout (level alone) | runs/013_sequencer_output_register.rst, runs/010_hold_split_routed_sequencer.rst |
-| Scan shift through every chain, routed sequencer | every chain passes | 4 of 4 chains | `make scan-sim-seq SCAN_STAGE=6_final`, run 013 |
-| Slice routed | overflow 0, no router violation | 0 and 0 (demand 39.7% of the resource after the tree) | runs/014_slice_record_banks.rst, runs/017_slice_signoff.rst |
-| Slice routed setup / hold (sign-off) | 0 / 0 | -36.6 ps at SS on 114 endpoints / -13.9 ps at FF on 48 (open) | runs/017_slice_signoff.rst |
-| Slice static IR drop, DRC, LVS | at most 1.0%, none, clean | 0.43%, 0, clean | runs/017_slice_signoff.rst |
-| Slice clock latency and skew | at most 595 ps and 100 ps | 384 ps mean and 46.6 ps at SS in sign-off (level alone) | runs/017_slice_signoff.rst |
-| Scan shift through every chain, routed slice | every chain passes | 4 of 4 chains | `make scan-sim-slice SCAN_STAGE=6_final`, run 017 |
-| Top routed on the partitions' tree-stage views | overflow 0, no router violation | 0 and 0; setup -24.5 ps at SS, hold -6.3 ps at FF, extracted | runs/015_top_floorplan.rst |
-| Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 65,228 in all, 61,218 besides buffers and ties (16 banks, sign-off's count; open) | runs/017_slice_signoff.rst |
-| Start utilization, slice and sequencer | 54% and 52% | slice 52.3% with 16 banks (11,236 um2 in the outline of run 008); sequencer 51.6% (run 008) | runs/014_slice_record_banks.rst, runs/008_outline_after_pipelining.rst |
-| Outline | about 1.4:1, channels at most 12 um | 428.544 x 294.57 um die (1.45:1), channels 11.664 um | runs/015_top_floorplan.rst |
-| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 599.5 ps at the east slices' latest flops and 106 to 109 ps of spread after the top's route (estimates on tree-stage views, open) | runs/015_top_floorplan.rst |
-| Flat timing, top GDS, top IR drop, top DRC and LVS | see doc/plan.rst | not run yet | |
+| Sequencer routed setup / hold (sign-off) | 0 / 0 | -8.9 ps at SS on 6 endpoints / -25.2 ps at FF on 35 (open) | runs/018_partitions_final.rst |
+| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.54% | runs/018_partitions_final.rst |
+| Sequencer DRC and router violations | none | 0 and 0 | runs/018_partitions_final.rst |
+| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 291.1 ps and 75.7 ps spread at SS by `make clock-tree` (level alone); 229.6 ps mean and 65.2 ps skew in sign-off | runs/018_partitions_final.rst |
+| Scan shift through every chain, routed sequencer | every chain passes | 4 of 4 chains | `make scan-sim-seq SCAN_STAGE=6_final`, run 018 |
+| Slice routed | overflow 0, no router violation | 0 and 0 | runs/018_partitions_final.rst |
+| Slice routed setup / hold (sign-off) | 0 / 0 | -20.2 ps at SS on 11 endpoints / -4.6 ps at FF on 100 (open) | runs/018_partitions_final.rst |
+| Slice static IR drop, DRC, LVS | at most 1.0%, none, clean | 0.43%, 0, clean | runs/018_partitions_final.rst |
+| Slice clock latency and skew | at most 595 ps and 100 ps | 425.0 ps and 66.3 ps spread at SS by `make clock-tree` (level alone); 386.6 ps mean and 64.5 ps skew in sign-off | runs/018_partitions_final.rst |
+| Scan shift through every chain, routed slice and top | every chain passes | 4 of 4 chains in the slice, the top's own 2 of 2 | `make scan-sim-slice SCAN_STAGE=6_final`, `make scan-sim-top SCAN_STAGE=6_final`, runs 018 and 019 |
+| Top routed on the final partition views | overflow 0, no router violation | 0 and 0; sign-off output setup -6.8 ps at SS, hold -5.2 ps at FF (open) | runs/019_top_final.rst |
+| Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 64,817 in all, 60,806 besides buffers and ties (sign-off's count; open) | runs/018_partitions_final.rst |
+| Start utilization, slice and sequencer | 54% and 52% | slice 52.2%, sequencer 51.4% in the outline of run 015, with the frozen RTL | doc/plan.rst, RTL freeze |
+| Outline | about 1.4:1, channels at most 12 um | 428.544 x 294.57 um die (1.45:1), channels 11.664 um by `make level-figures`; the frozen RTL gives 414.9 x 296.3 um at 1.4:1 | runs/019_top_final.rst, doc/plan.rst |
+| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 591.6 ps and 75.5 ps at SS, 415.2 ps and 80.8 ps at FF, flat on the routed levels by `make clock-tree` | runs/019_top_final.rst |
+| Flat timing across the levels | setup and hold 0 | setup -6.0 ps at SS on 30 endpoints, hold -20.7 ps at FF on 75 (func), -24.9 ps in shift (open) | `make flat-timing`, runs/019_top_final.rst |
+| Top static IR drop | at most 2% | 6.06% on VDD, 3.67% on VSS (open) | runs/019_top_final.rst |
+| SLVT share | at most 35% | 18.5% slice, 10.6% sequencer, 12.0% top | `make level-figures`, runs/019_top_final.rst |
 
 Directed tests for the races that the bench did not reach were added in runs 009 and 016. Two mutants of the top's draw survive, and run 016 gives the reason why neither can show at a port: a ready flag that a post does not clear (a ready record is always picked before it can post) and the gate enable of `d1_same_slot` in the slice. The sequencer's own draw leaves one control survivor in its bank queue (run 013).
 
