@@ -927,7 +927,7 @@ has a bump every 50 µm along both axes:
      - x (µm)
      - y (µm)
    * - VDD
-     - 14.16 + 50 i, i = 0 to 7
+     - 14.16 + 50 i, i = 0 to 8
      - 25 + 50 j, j = 0 to 5
    * - VSS
      - 37.16 + 50 i, i = 0 to 7
@@ -935,7 +935,10 @@ has a bump every 50 µm along both axes:
 
 Each point lies on the centre line of an M9 strap of its rail. The top's
 sign-off configuration feeds the grid at exactly these points, not over
-every strap.
+every strap. Until run 019 the table stopped the VDD columns at i = 7
+(364.16 µm), which left the east 62 µm of the die, the sequencer's
+strip, without a VDD bump, against the rule of a bump every 50 µm; the
+column at 414.16 µm lies on the last VDD strap.
 
 Verification
 ------------

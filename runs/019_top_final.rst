@@ -106,8 +106,9 @@ Sign-off's lines for this layout:
        repair buffer on a scan output wire
    * - ir
      - OPEN: static drop 6.06% on VDD (42.4 mV) and 3.67% on VSS (25.7
-       mV) against 2%, from the 48 and 40 bump points of doc/plan.rst;
-       the worst node is the sequencer's, at (405.864, 147.237) um
+       mV) against 2%, from the 48 and 40 bump points that doc/plan.rst
+       then gave; the worst node is the sequencer's, at (405.864,
+       147.237) um (4.06% on VDD with the bump column added below)
    * - levels
      - OPEN: the partitions' runs are OPEN (run 018)
    * - every other check
@@ -115,11 +116,21 @@ Sign-off's lines for this layout:
        partitions' pins), equivalence, gate simulation, crossings, the
        clock checks, routing and the grid
 
-The drop check places each partition's current on one node of the
-partition, and that node of the sequencer, a strip 41 um wide at the
-east edge, reads the lowest voltage. How the current of a hardened block
-is spread over its pins in this check was not read further, and the top's
-grid was not changed.
+The drop report (``ir/VDD.voltage.csv``) lists each partition as one
+node at its centre, and the sequencer's node, in a strip 41 um wide at
+the east edge, read the lowest voltage. The bump table of doc/plan.rst
+stopped the VDD columns at 364.16 um, so no VDD bump lay within 41 um of
+that strip, against the plan's rule of a bump every 50 um along both
+axes. The table and signoff/cqe_top.toml now carry a ninth VDD column at
+414.16 um, on the last VDD strap. The drop check alone on the same
+layout (``signoff run signoff/cqe_top.toml --only ir``) then read::
+
+    OPEN  ir           fail drop/VDD: 4.0606 % (at most 2), 28.4 mV at u_slice3 (288.792, 68.493)
+                       fail drop/VSS: 3.673 % (at most 2), 25.7 mV at u_slice0 (107.352, 225.693)
+
+The whole sign-off above predates that change. How the current of a
+hardened block is spread over its pins in this check was not read
+further, and the top's grid was not changed.
 
 Flat timing
 -----------

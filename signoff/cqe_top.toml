@@ -138,6 +138,8 @@ sources.VDD = [
   ["M9", 314.16, 25.0], ["M9", 314.16, 75.0], ["M9", 314.16, 125.0], ["M9", 314.16, 175.0],
   ["M9", 314.16, 225.0], ["M9", 314.16, 275.0], ["M9", 364.16, 25.0], ["M9", 364.16, 75.0],
   ["M9", 364.16, 125.0], ["M9", 364.16, 175.0], ["M9", 364.16, 225.0], ["M9", 364.16, 275.0],
+  ["M9", 414.16, 25.0], ["M9", 414.16, 75.0], ["M9", 414.16, 125.0], ["M9", 414.16, 175.0],
+  ["M9", 414.16, 225.0], ["M9", 414.16, 275.0],
 ]
 sources.VSS = [
   ["M9", 37.16, 50.0], ["M9", 37.16, 100.0], ["M9", 37.16, 150.0], ["M9", 37.16, 200.0],

@@ -6,7 +6,7 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 *The routed top of run 019, the flow's final report image: slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge, and the west strip with the distributor, under the M7 to M9 power grid.*
 
-The design is **not signed off**. Every level is routed to GDS and has a recorded whole sign-off in both modes, and the RTL is frozen at commit 773183a (see RTL freeze below). The slice (run 018) shows its post and context words from two copies of each output register, which cleared the setup misses behind `post_ready`; it passes DRC, LVS, IR drop, equivalence, gate simulation, crossings and scan shift, and stays open on its size (60,806 cells against 60,000), setup (-20.2 ps at SS on a scan input), hold (-4.6 ps at FF), clock slew on 8 `ring_clk` pins and slew on 20 pins. The sequencer (run 018) passes every check but slack (setup -8.9 ps at SS, hold -25.2 ps at FF behind its slice-facing ports). The top (run 019) routes without violations and passes DRC checks run so far, LVS, equivalence, gate simulation and its clock checks; it is open on slack (-6.8 ps setup, -5.2 ps hold), slew on 10 pins and static IR drop (6.06% against 2%). Across the levels the clock tree meets both limits (591.6 ps insertion, 75.5 ps spread at SS), and flat timing misses setup by 6.0 ps at SS and hold by 20.7 ps at FF. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. Every level is routed to GDS and has a recorded whole sign-off in both modes, and the RTL is frozen at commit 773183a (see RTL freeze below). The slice (run 018) shows its post and context words from two copies of each output register, which cleared the setup misses behind `post_ready`; it passes DRC, LVS, IR drop, equivalence, gate simulation, crossings and scan shift, and stays open on its size (60,806 cells against 60,000), setup (-20.2 ps at SS on a scan input), hold (-4.6 ps at FF), clock slew on 8 `ring_clk` pins and slew on 20 pins. The sequencer (run 018) passes every check but slack (setup -8.9 ps at SS, hold -25.2 ps at FF behind its slice-facing ports). The top (run 019) routes without violations and passes DRC checks run so far, LVS, equivalence, gate simulation and its clock checks; it is open on slack (-6.8 ps setup, -5.2 ps hold), slew on 10 pins and static IR drop (4.06% on VDD against 2%). Across the levels the clock tree meets both limits (591.6 ps insertion, 75.5 ps spread at SS), and flat timing misses setup by 6.0 ps at SS and hold by 20.7 ps at FF. Every known miss is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -42,7 +42,7 @@ The RTL is frozen at commit 773183a. Later changes need a reason from a report, 
 | Outline | about 1.4:1, channels at most 12 um | 428.544 x 294.57 um die (1.45:1), channels 11.664 um by `make level-figures`; the frozen RTL gives 414.9 x 296.3 um at 1.4:1 | runs/019_top_final.rst, doc/plan.rst |
 | Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 591.6 ps and 75.5 ps at SS, 415.2 ps and 80.8 ps at FF, flat on the routed levels by `make clock-tree` | runs/019_top_final.rst |
 | Flat timing across the levels | setup and hold 0 | setup -6.0 ps at SS on 30 endpoints, hold -20.7 ps at FF on 75 (func), -24.9 ps in shift (open) | `make flat-timing`, runs/019_top_final.rst |
-| Top static IR drop | at most 2% | 6.06% on VDD, 3.67% on VSS (open) | runs/019_top_final.rst |
+| Top static IR drop | at most 2% | 4.06% on VDD, 3.67% on VSS (open; 6.06% on VDD before the east VDD bump column) | runs/019_top_final.rst |
 | SLVT share | at most 35% | 18.5% slice, 10.6% sequencer, 12.0% top | `make level-figures`, runs/019_top_final.rst |
 
 Directed tests for the races that the bench did not reach were added in runs 009 and 016. Two mutants of the top's draw survive, and run 016 gives the reason why neither can show at a port: a ready flag that a post does not clear (a ready record is always picked before it can post) and the gate enable of `d1_same_slot` in the slice. The sequencer's own draw leaves one control survivor in its bank queue (run 013).
