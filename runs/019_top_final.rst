@@ -111,10 +111,14 @@ Sign-off's lines for this layout:
        147.237) um (4.06% on VDD with the bump column added below)
    * - levels
      - OPEN: the partitions' runs are OPEN (run 018)
+   * - drc
+     - passes on the 258 of the die's 1,290 windows that the command
+       draws (47 minutes); 143,412 markers in the 19 rules that stock
+       blocks break too are not judged
    * - every other check
-     - passes, among them DRC, LVS (metal traced to the cells' and
+     - passes, among them LVS (metal traced to the cells' and
        partitions' pins), equivalence, gate simulation, crossings, the
-       clock checks, routing and the grid
+       clock checks, routing, the grid and the mutant draw
 
 The drop report (``ir/VDD.voltage.csv``) lists each partition as one
 node at its centre, and the sequencer's node, in a strip 41 um wide at

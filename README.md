@@ -6,7 +6,7 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 *The routed top of run 019, the flow's final report image: slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge, and the west strip with the distributor, under the M7 to M9 power grid.*
 
-The design is **not signed off**. Every level is routed to GDS and has a recorded whole sign-off in both modes, and the RTL is frozen at commit 773183a (see RTL freeze below). The slice (run 018) shows its post and context words from two copies of each output register, which cleared the setup misses behind `post_ready`; it passes DRC, LVS, IR drop, equivalence, gate simulation, crossings and scan shift, and stays open on its size (60,806 cells against 60,000), setup (-20.2 ps at SS on a scan input), hold (-4.6 ps at FF), clock slew on 8 `ring_clk` pins and slew on 20 pins. The sequencer (run 018) passes every check but slack (setup -8.9 ps at SS, hold -25.2 ps at FF behind its slice-facing ports). The top (run 019) routes without violations and passes DRC checks run so far, LVS, equivalence, gate simulation and its clock checks; it is open on slack (-6.8 ps setup, -5.2 ps hold), slew on 10 pins and static IR drop (4.06% on VDD against 2%). Across the levels the clock tree meets both limits (591.6 ps insertion, 75.5 ps spread at SS), and flat timing misses setup by 6.0 ps at SS and hold by 20.7 ps at FF. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. Every level is routed to GDS and has a recorded whole sign-off in both modes, and the RTL is frozen at commit 773183a (see RTL freeze below). The slice (run 018) shows its post and context words from two copies of each output register, which cleared the setup misses behind `post_ready`; it passes DRC, LVS, IR drop, equivalence, gate simulation, crossings and scan shift, and stays open on its size (60,806 cells against 60,000), setup (-20.2 ps at SS on a scan input), hold (-4.6 ps at FF), clock slew on 8 `ring_clk` pins and slew on 20 pins. The sequencer (run 018) passes every check but slack (setup -8.9 ps at SS, hold -25.2 ps at FF behind its slice-facing ports). The top (run 019) routes without violations and passes DRC (on the 258 windows that the command draws), LVS, equivalence, gate simulation and its clock checks; it is open on slack (-6.8 ps setup, -5.2 ps hold), slew on 10 pins and static IR drop (4.06% on VDD against 2%). Across the levels the clock tree meets both limits (591.6 ps insertion, 75.5 ps spread at SS), and flat timing misses setup by 6.0 ps at SS and hold by 20.7 ps at FF. Every known miss is listed in `signoff/pending`.
 
 ## RTL freeze
 
