@@ -89,7 +89,7 @@ three faults of the flow, fixed in commit 9fefab4 before this run:
 * the crossings check followed the resets into the partitions' pins,
   where each partition synchronizes them itself.
 
-Sign-off's lines for this layout:
+Sign-off's lines for this layout, from its first whole run:
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,17 @@ layout (``signoff run signoff/cqe_top.toml --only ir``) then read::
     OPEN  ir           fail drop/VDD: 4.0606 % (at most 2), 28.4 mV at u_slice3 (288.792, 68.493)
                        fail drop/VSS: 3.673 % (at most 2), 25.7 mV at u_slice0 (107.352, 225.693)
 
-The whole sign-off above predates that change. How the current of a
+The sign-off lines above are from the first whole run on this layout,
+which predates that change, and ended in SIGNOFF FAIL only because
+signoff/pending still held rows for checks that now pass at the top.
+With those rows dropped and the bump column added, a second whole run
+on the same layout (51 minutes, DRC 47 of them) gave the same slack and
+slew lines and::
+
+    OPEN  ir           fail drop/VDD: 4.0606 % (at most 2), 28.4 mV at u_slice3 (288.792, 68.493)
+                       fail drop/VSS: 3.673 % (at most 2), 25.7 mV at u_slice0 (107.352, 225.693)
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN cqe_top (not signed off): 25 passed; open: ir, slack, electrical, levels, record How the current of a
 hardened block is spread over its pins in this check was not read
 further, and the top's grid was not changed.
 
@@ -155,7 +165,9 @@ passes in the slice's own sign-off. Hold at FF misses on 75 endpoints,
 the worst ``wack_valid`` into the sequencer's write acknowledgment skid
 buffer (-20.7 ps). The top's east ports reach the sequencer's pins with
 no cell of the top between, and the top's sign-off, which times the
-sequencer by its view, reads -5.2 ps on the same path. The 2,301 unconstrained endpoints in shift are the clock
+sequencer by its view, reads -5.2 ps on the same path. In shift the
+same ``wack_valid`` paths are the worst at FF (-24.9 ps, 93 endpoints).
+The 2,301 unconstrained endpoints in shift are the clock
 gates' SE pins, which ``test_mode`` holds. Each session also reported
 3,433 drivers without parasitics; which nets these are was not read.
 
