@@ -9,6 +9,7 @@ include flow/flow.mk
 include scripts/reset_check.mk
 include scripts/scan/scan.mk
 include scripts/measure.mk
+include scripts/handoff/handoff.mk
 
 .PHONY: help ci ci-sim ci-flow bench mutants coverage early early-ci model model-faults handoff signoff
 
@@ -65,23 +66,33 @@ early-ci: ci-place-slice
 	  --early $(FLOW_WORK)/ci/cqe_seq/results/asap7/cqe_seq/base/1_2_yosys.v --out $(CHECKS)/cqe_seq.early
 
 # Hand-off views of the routed levels: GDS, LEF, Liberty per corner,
-# netlist, SPEF and SDC per mode
+# netlist, SPEF per corner and SDC per mode, the pin orders, and the flat
+# timing and clock tree reports. The kit has one extraction deck, so the
+# three SPEF files of a level are the same extraction.
 HANDOFF = build/handoff
-handoff: views-slice views-seq finish-top
+VIEW_CORNERS = slow typical fast
+handoff: views-slice views-seq views-top
 	@for level in $(LEVELS); do \
 	  results=$(FLOW_WORK)/$$level/results/asap7/$$level/base; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  echo "handoff: $$level"; \
 	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
+	  cp $$results/$$level.lef $(HANDOFF)/$$level/ || exit 1; \
+	  for corner in $(VIEW_CORNERS); do \
+	    cp $$results/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
+	    cp $$results/6_final.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	  done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
-	@for level in cqe_slice cqe_seq; do \
-	  results=$(FLOW_WORK)/$$level/results/asap7/$$level/base; \
-	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib \
-	    $(HANDOFF)/$$level/ || exit 1; \
-	done
+	$(MAKE) pin-orders PIN_ORDER_OUT=$(abspath $(HANDOFF))
+	cp doc/integration.rst $(HANDOFF)/
+	@status=0; \
+	for kind in flat-timing clock-tree; do \
+	  $(MAKE) $$kind || { echo "handoff: $$kind reports a miss; its reports go in as they are"; }; \
+	done; \
+	mkdir -p $(HANDOFF)/reports && cp -r build/measure/flat build/measure/clock $(HANDOFF)/reports/ || status=1; \
+	exit $$status
 
 # Every level to GDS, the sign-off command on each, partitions first, and
 # the project's own checks

@@ -40,8 +40,13 @@ if {[llength $typical_only]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# Leave the clock driver out of a timing view, which would otherwise count it into every arc.
+if {!([info exists ::cqe_view_sdc] && $::cqe_view_sdc)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
 
 # Core ports and clk chains
 set core_inputs [get_ports {desc_valid desc_data[*] wack_valid wack_data[*] cqe_ready

@@ -776,10 +776,68 @@ Liberty areas; the outline uses the LEF areas of the macros (slice
 With the stacks of the section above, 12 µm channels and a ratio of
 1.4:1, these give a slice core of 160.8 x 129.1 µm (die 162.9 x 131.3
 µm), a sequencer die 40.3 µm wide, and a die of 414.9 x 296.3 µm
-(122,930 µm²). That outline is the goal on die area. The layout keeps
-the outline of run 015 (428.544 x 294.57 µm, 126,236 µm², 2.7% larger),
-whose slice core of 21,496.8 µm² starts at 52.2% utilization with the
-frozen RTL.
+(122,930 µm²). The goal on die area is at most 123,000 µm².
+
+From run 020 on, the layout is built in the outline below. The slice
+keeps its 475 rows, so that the top's stack in height is unchanged, and
+takes the width that 54% asks. The sequencer is 0.5 µm wider than 52%
+asks, so that the top's easternmost VDD strap on M9 (413.36 to 414.96 µm)
+lies inside the top's core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core
+     - Die
+     - Starting utilization
+   * - ``cqe_slice``
+     - 162.0 x 128.25 µm (20,776.5 µm²)
+     - 164.16 x 130.41 µm
+     - 53.96%
+   * - ``cqe_seq``
+     - 38.718 x 288.09 µm (11,154.3 µm²)
+     - 40.878 x 290.25 µm
+     - 51.6%
+   * - ``cqe_top``
+     - 412.83 x 290.25 µm
+     - 417.15 x 294.57 µm (122,880 µm², 1.42:1)
+     -
+
+The east-west stack is margin 2.16, west strip 20.304, slice 164.16,
+channel 11.664, slice 164.16, channel 11.664, sequencer 40.878 and
+margin 2.16 µm. The north-south stack is unchanged at 294.57 µm.
+
+Planned sizes
+~~~~~~~~~~~~~
+
+The first plan sized the block at about 112,000 placed cells. Synthesis
+of the frozen RTL corrects every level, as the table shows. The slice
+holds its 256 slot records and running heads in registers (about
+14,000 flops), which no cell estimate of 20,000 could hold. The
+sequencer and the top came out smaller than planned, since their queues
+and the distributor's buffers need fewer flops than estimated. The
+planned size of a level is now the figure of the frozen RTL, and the
+limit on the slice's cells is twice that (120,000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First plan
+     - Corrected (synthesis at RTL freeze, buffers included)
+   * - ``cqe_slice``
+     - about 20,000 cells
+     - about 60,000 (64,817 cells, 60,806 besides buffers and ties)
+   * - ``cqe_seq``
+     - about 22,000 cells
+     - about 16,500 (16,495 cells)
+   * - ``cqe_top``, its own logic
+     - about 10,000 cells
+     - about 4,500 (4,537 cells)
+   * - Whole block, four slices, sequencer and top
+     - about 112,000 placed cells
+     - about 280,300 cells before scan, tree and repair buffers
 
 Routing demand
 ~~~~~~~~~~~~~~

@@ -23,7 +23,8 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 .PHONY: synth-slice synth-seq synth-top place-slice place-seq place-top
 .PHONY: abstract-slice abstract-seq check-floorplan-slice check-floorplan-seq check-floorplan-top
 .PHONY: picture-slice picture-seq picture-top ci-place-slice flow-clean
-.PHONY: route-slice route-seq route-top finish-slice finish-seq finish-top views-slice views-seq
+.PHONY: route-slice route-seq route-top eco-slice eco-seq eco-top finish-slice finish-seq finish-top
+.PHONY: views-slice views-seq views-top
 .PHONY: held-timing-slice held-timing-seq held-timing-top
 .PHONY: route-demand-slice route-demand-seq route-demand-top
 
@@ -38,7 +39,7 @@ floorplan_inputs = $(wildcard $(FLOW_MK_DIR)/$(1)/*) $(FLOW_MK_DIR)/common.mk $(
   macros.tcl pins.tcl partition_pdn.tcl checks.tcl check_supply.tcl repair_place.tcl \
   scan_swap.tcl scan_stitch.tcl scan_clock.tcl) $(FLOW_PROJECT)/constraints/$(1).func.sdc
 cts_inputs = $(FLOW_MK_DIR)/stages.mk \
-  $(addprefix $(FLOW_MK_DIR)/lib/,cts_pre.tcl cts_post.tcl)
+  $(addprefix $(FLOW_MK_DIR)/lib/,cts_pre.tcl cts_post.tcl port_clock.tcl)
 route_inputs = $(addprefix $(FLOW_MK_DIR)/lib/,route_pre.tcl route_post.tcl)
 refresh = results=$(call results,$(1)); \
   changed="$$($(FLOW_MK_DIR)/stage_inputs.sh $$results floorplan $(call floorplan_inputs,$(1))) \
@@ -82,7 +83,8 @@ view_of = results=$(call results,cqe_$(1)); \
     $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_fast \
       CORNERS=fast VIEW_SOURCE=$$source && \
     $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_typical \
-      CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)' VIEW_SOURCE=$$source; \
+      CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $$(PARTITION_TYPICAL_LIBS)' \
+      VIEW_SOURCE=$$source; \
   else echo "Views of cqe_$(1) are up to date with its $$source layout"; fi
 
 abstract-slice abstract-seq: abstract-%: place-%
@@ -105,7 +107,23 @@ route-slice route-seq: route-%: place-%
 	$(call refresh,cqe_$*)
 	$(call orfs,cqe_$*) route
 
-finish-slice finish-seq: finish-%: route-%
+# Repair of the routed layout: slew, clock slew at the leaves and hold, with
+# the new cells routed in place. The repaired layout replaces 5_route.odb,
+# so the final stage runs on it. A change to the repair script repeats the
+# repair from the routed layout before it.
+eco = results=$(call results,cqe_$(1)); \
+  if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results eco $(FLOW_MK_DIR)/lib/eco.tcl)" ]; then \
+    echo "Repair script of cqe_$(1) changed"; rm -f $$results/5_4_eco.odb; fi; \
+  if [ ! -f $$results/5_4_eco.odb ] || [ $$results/5_3_fillcell.odb -nt $$results/5_4_eco.odb ]; then \
+    $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+    cp $$results/5_4_eco.odb $$results/5_route.odb && \
+    $(call orfs,cqe_$(1)) clean_finish; \
+  else echo "Repair of cqe_$(1) is up to date with its routed layout"; fi
+
+eco-slice eco-seq: eco-%: route-%
+	@$(call eco,$*)
+
+finish-slice finish-seq: finish-%: eco-%
 	$(call orfs,cqe_$*) finish
 
 views-slice views-seq: views-%: finish-%
@@ -116,8 +134,15 @@ route-top: views-slice views-seq
 	$(call refresh,cqe_top)
 	$(call orfs,cqe_top) route
 
-finish-top: route-top
+eco-top: route-top
+	@$(call eco,top)
+
+finish-top: eco-top
 	$(call orfs,cqe_top) finish
+
+# The top's own views, for a chip that places the block whole
+views-top: finish-top
+	@$(call view_of,top)
 
 # Floorplan targets of a placed level
 check-floorplan-slice check-floorplan-seq check-floorplan-top: check-floorplan-%:

@@ -7,6 +7,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_LIB)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/cts_post.tcl
 export CQE_SDC = $(SDC_FILE)
+# Hang port registers more than 20 ps from the mean clock arrival on a net
+# of their branch within 40 um that arrives at the mean, since the port
+# budgets count from the mean
+export PORT_REGISTER_TOLERANCE ?= 20
+export PORT_REGISTER_REACH ?= 40
 # Bound setup repair after the tree. Where the RTL misses by a wide margin,
 # repair runs for hours without closing it.
 export CTS_SETUP_ITERATIONS ?= 2000
@@ -16,6 +21,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # repeaters off a 200 um scan port wire, and a do-not-touch mark stops hold
 # repair on that net instead (RSZ-3009).
 export SKIP_BUFFER_REMOVAL = 1
+
+# Keep 5 ps of setup margin in each level, since flat timing read a path
+# inside a slice 2.2 ps short where the slice alone met it (run 019)
+export SETUP_SLACK_MARGIN ?= 5
 
 # Keep 10 ps of hold margin in each level, since flat timing reads hold
 # inside a partition a few picoseconds worse than the level alone

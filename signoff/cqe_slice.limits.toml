@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the slice's planned 20,000 cells.
-cells = 40000
+# Twice the slice's planned size. Trial synthesis corrected the estimate of
+# 20,000 cells to about 60,000, because the 256 slot records and running heads are registers.
+cells = 120000
 
 [limits]
 ir_drop_pct = 1.0

@@ -99,3 +99,9 @@ min = 1000
 [[goal]]
 figure = "bench_head_latency_max_cycles"
 max = 14
+
+# Outline at RTL freeze: the slice at 54% and the sequencer at 52% starting utilization,
+# 12 um channels and 1.4:1 give a die of 414.9 x 296.3 um.
+[[goal]]
+figure = "die_area_um2"
+max = 123000

@@ -8,11 +8,12 @@ LEVEL_DIR = $(FLOW_DIR)/cqe_seq
 export VERILOG_FILES = $(RTL_WRAPPERS) $(sort $(wildcard $(RTL_DIR)/cqe_seq*.sv))
 
 # Outline: the die spans the top's core height, two slices and the middle
-# strip (290.25 um). 5,785 um2 of cells and macros at synthesis (run 008)
-# over a 52% core is 11,125 um2, which sets the width at 40.7 um, rounded
-# up to whole sites.
-export DIE_AREA = 0 0 41.04 290.25
-export CORE_AREA = 1.08 1.08 39.96 289.17
+# strip (290.25 um). 5,753.9 um2 of cells and macros at RTL freeze (run
+# 018) over a 52% core is 11,065 um2, which sets the core at 38.4 um wide.
+# The die is 757 sites wide (40.878 um), so that the top's east VDD strap
+# at 414.16 um still lies inside the top's core.
+export DIE_AREA = 0 0 40.878 290.25
+export CORE_AREA = 1.08 1.08 39.798 289.17
 
 # Stage scripts
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
@@ -27,3 +28,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
+
+# Repair setup to 10 ps, since the sequencer's cqe_ready and cqe_data paths
+# lost 9 ps between the tree and sign-off (run 018)
+export SETUP_SLACK_MARGIN = 10

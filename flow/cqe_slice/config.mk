@@ -20,12 +20,12 @@ endif
 SLICE_BANKS = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 export SYNTH_KEEP_MODULES = $(foreach bank,$(SLICE_BANKS),cqe_slice_bank$$cqe_slice.g_bank[$(bank)].u_bank)
 
-# Outline: 11,597 um2 of cells and macros at synthesis (run 008, the
-# pipelined RTL) over a 54% core is 21,477 um2, shaped 167.6 x 128.3 um so
-# that the top comes out near 1.4:1. The width is a whole number of sites
-# and M4 and M5 pitches (0.432 um), the height a whole number of rows.
-export DIE_AREA = 0 0 169.776 130.41
-export CORE_AREA = 1.08 1.08 168.696 129.33
+# Outline at RTL freeze: 11,211.4 um2 of cells and macros at synthesis
+# (run 018) over a 54% core is 20,762 um2. The core keeps 475 rows
+# (128.25 um) and is 162.0 um wide, a whole number of sites and M4 and M5
+# pitches (0.432 um).
+export DIE_AREA = 0 0 164.16 130.41
+export CORE_AREA = 1.08 1.08 163.08 129.33
 
 # Stage scripts
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl

@@ -15,15 +15,16 @@ partition_results = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base
 export PARTITION_LEFS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name).lef)
 export PARTITION_SLOW_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_slow.lib)
 export PARTITION_FAST_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_fast.lib)
+PARTITION_TYPICAL_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_typical.lib)
 
-# Outline: west strip 20.304, two slices 169.776 with two 11.664 um channels
-# and the sequencer 41.04 wide, all whole sites; two slices 130.41 high and
+# Outline: west strip 20.304, two slices 164.16 with two 11.664 um channels
+# and the sequencer 40.878 wide, all whole sites; two slices 130.41 high and
 # the middle strip 29.43. The core starts at 2.16 um, a whole number of rows,
 # sites and M4 and M5 pitches, and the west strip is sized so that the
 # sequencer, which fills the core edge to edge, keeps its pins on the
 # top's tracks.
-export DIE_AREA = 0 0 428.544 294.57
-export CORE_AREA = 2.16 2.16 426.384 292.41
+export DIE_AREA = 0 0 417.15 294.57
+export CORE_AREA = 2.16 2.16 414.99 292.41
 
 # Stage scripts
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
@@ -48,6 +49,8 @@ export MACRO_ROWS_HALO_X = 5.9
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export CTS_HOLD_MAX_UTILIZATION = 95
+# The top's own registers are balanced to the partitions by its own hook
+export PORT_REGISTER_TOLERANCE =
 
 # Routing
 # The top's clock nets route on M6 and M7 (route_pre.tcl)

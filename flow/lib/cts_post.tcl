@@ -73,6 +73,15 @@ foreach entry $::cqe_macro_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(CQE_SDC)
 estimate_parasitics -placement
+
+# Put the port registers on nets at the mean arrival
+source $::env(FLOW_LIB)/port_clock.tcl
+if { [info exists ::env(PORT_REGISTER_TOLERANCE)] && $::env(PORT_REGISTER_TOLERANCE) ne "" } {
+  foreach clock [all_clocks] {
+    balance_port_registers [get_full_name $clock] $::env(PORT_REGISTER_TOLERANCE) $::env(PORT_REGISTER_REACH)
+  }
+  estimate_parasitics -placement
+}
 repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
 
 # Keep the database ahead of hold repair, and show the worst hold path into each SRAM
