@@ -7,6 +7,535 @@ sequencer ``cqe_seq`` (``u_seq``), and the top ``cqe_top``, which holds the
 distributor ``u_dist``, the top ring node and the reset synchronizers of
 its own logic. Slice k serves the connections with ``conn[1:0]`` = k.
 
+You place the top as one hard block, once for each port of the NIC. Every
+figure on this page names the run that made it. The current layouts are
+those of run 018 (partitions) and run 019 (top). The timing of the routed
+levels reads the SRAMs through their typical-only view with a 10% derate,
+so every slack and clock arrival taken from it is an estimate and is
+marked (estimate).
+
+Outline and pins
+----------------
+
+The block is a rectangle of 428.544 x 294.57 µm (run 019), long east-west,
+with its origin at the south-west corner. The slices form a 2 x 2 array
+with a strip of top logic between the two rows, the sequencer fills a
+strip along the east edge, and a west strip holds the distributor, the top
+ring node and the reset synchronizers. The layout keeps the outline of run
+015, which is larger than the frozen RTL needs (design plan, RTL freeze).
+A layout rebuilt in a smaller outline moves the pins, so take positions
+from the pin listing of the layout that you place (see `Pin order`_).
+
+The block was built and checked in R0. Its signal pins lie on three edges,
+and the north edge has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west, beside the middle strip
+     - ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``
+     - M4
+   * - east, each pin level with the sequencer pin that it meets
+     - ``wack_valid``, ``wack_ready``, ``wack_data[31:0]``, and above them
+       ``cqe_valid``, ``cqe_ready``, ``cqe_data[255:0]``
+     - M4
+   * - south, west end
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,
+       ``test_mode``, ``ring_in[7:0]``, scan chains 0 to 15, 20 and 21
+     - M5
+   * - south, under the sequencer
+     - ``ring_out[7:0]``, scan chains 16 to 19
+     - M5
+
+A signal pin is 0.024 µm wide and reaches 0.192 µm into the block. The
+pins lie on the platform's M4 and M5 tracks of the block's own frame.
+They stay on the platform's tracks of the NIC if you place the block's
+origin on a multiple of 0.432 µm in x and of 2.16 µm in y, the grid on
+which sites, rows and the M4 and M5 tracks meet and on which the top
+places its partitions. If you mirror a copy, mirror its bump points with
+it.
+
+The block uses every metal layer over its whole outline. The partitions
+route on M1 to M6, the top routes its signals up to M7, and the top's grid
+carries power on M8 and M9 over the whole die, with the supply pins on M9.
+Keep your cells and wires out of the outline on every layer. No keep-out around
+the block was defined. Its pins lie on the die edge and its core starts
+2.16 µm inside it, so leave room outside each pin edge for your wires to
+reach the pins.
+
+Views
+~~~~~
+
+``make handoff`` writes the views of every level to
+``build/handoff/<level>/``: the GDS (the top's with the partitions
+merged into it), the netlist, the SPEF and the SDC of both modes. The
+partitions also get their LEF and a Liberty view at slow, typical and
+fast. The flow writes no LEF and no Liberty of the top, so you read the
+block flat, with its three netlists and SPEFs linked at the top, as
+``make flat-timing`` does. ``make pin-orders`` adds the pin listing of
+each level (see `Pin order`_).
+
+Supplies and bumps
+------------------
+
+The block has one voltage domain with the supply pins ``VDD`` and ``VSS``.
+Both are M9 straps of the top's grid, in VSS and VDD pairs every 25 µm
+across the die (listed under `Pin order`_). The block is fed from the chip's
+bump array above it, with VDD and VSS bumps in a checkerboard so that each
+rail has a bump every 50 µm along both axes. The points below are those
+of the design plan for the outline of run 019, in the block's frame, and
+each lies on the centre line of an M9 strap of its rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (µm)
+     - y (µm)
+     - Points
+   * - VDD
+     - 14.16 + 50 i, i = 0 to 8
+     - 25 + 50 j, j = 0 to 5
+     - 54
+   * - VSS
+     - 37.16 + 50 i, i = 0 to 7
+     - 50 + 50 j, j = 0 to 4
+     - 40
+
+The drop analysis feeds the grid at exactly these points, as ideal
+sources. The drop in your bumps and package therefore comes on top of the
+block's own figures. The block takes a static drop of 3% on each rail,
+shared between its levels, whose drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Static drop
+   * - each slice
+     - 1.0%
+     - 0.43% (3.0 mV), run 018
+   * - sequencer
+     - 1.0%
+     - 0.54% (3.7 mV), run 018
+   * - top grid
+     - 2.0%
+     - 4.06% on VDD (28.4 mV) and 3.67% on VSS (25.7 mV), run 019, open
+
+The top's figures already exceed the whole 3% on both rails, so the block
+needs more than its share until its grid is changed. The top's analysis
+counts each partition as one node at its centre. Every analysis assumes
+that each of the 17 SRAMs draws 2 mW at full activity (34 mW in all),
+which is an assumption and not a figure of the SRAMs' views.
+
+Clocks
+------
+
+``clk`` enters at the south-west corner as the first pin of the south
+edge, and ``ring_clk`` sits a few pins east of it. The two clocks are
+asynchronous. In the functional mode ``clk`` has a period of 1,176 ps (850 MHz)
+and ``ring_clk`` one of 5,000 ps, and in scan shift both have 10,000 ps. The
+constraints assume that every input, the clocks included, is driven by a
+``BUFx4_ASAP7_75t_R``.
+
+Inside the block a trunk carries ``clk`` from the pin through the west
+strip and along the middle strip to each partition, and each partition
+builds its own tree from its clock pin. Your tree sees these arrivals
+behind the block's clock pins (``make clock-tree``, flat on the routed
+levels, run 019, estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the pin to
+     - SS
+     - FF
+   * - the top's own ``clk`` registers (1,335 flops)
+     - 537.8 to 563.8 ps
+     - 362.8 to 381.8 ps
+   * - every ``clk`` sink (61,939 flops and 18 SRAM clock pins)
+     - 516.1 to 591.6 ps, spread 75.5 ps
+     - 334.4 to 415.2 ps, spread 80.8 ps
+   * - the top's own ``ring_clk`` registers (112 flops)
+     - 340.9 to 344.3 ps
+     - 234.4 to 237.8 ps
+   * - every ``ring_clk`` sink (672 flops)
+     - 308.1 to 386.7 ps
+     - 201.5 to 273.3 ps
+
+Insertion delay is held within 595 ps and the spread of ``clk`` across the
+block within 100 ps. The port budgets below count from the mean arrival at
+the top's own registers of each clock. Treat each clock pin as a sink whose
+insertion delay is that mean, and balance the registers that you connect
+to the block's ports to it. Skew between your registers and that mean
+comes out of your side of the budget for setup. For hold the block assumes
+that your data does not change before that mean edge, so your own minimum
+path delay must cover the skew.
+
+Port timing
+-----------
+
+The budgets are those of ``constraints/cqe_top.func.sdc``. The time
+outside is yours. For an input it runs from your register's clock edge to
+the pin, and for an output from the pin to your register, its setup
+included. Hold is checked with nothing outside (``-min 0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside the block
+   * - ``desc_valid``, ``desc_data`` in, ``desc_ready`` out
+     - ``clk``
+     - 530 ps
+     - 646 ps, to and from ``u_dist``'s registers
+   * - ``wack_valid``, ``wack_data`` in, ``wack_ready`` out
+     - ``clk``
+     - 640 ps
+     - 536 ps
+   * - ``cqe_ready`` in, ``cqe_valid``, ``cqe_data`` out
+     - ``clk``
+     - 590 ps
+     - 586 ps
+   * - ``ring_in`` in, ``ring_out`` out
+     - ``ring_clk``
+     - 2,000 ps
+     - 3,000 ps
+   * - scan chains 0 to 2, 4 to 6, 8 to 10, 12 to 14, 16 to 18 and 20
+     - ``clk``
+     - 588 ps
+     - 588 ps
+   * - scan chains 3, 7, 11, 15, 19 and 21
+     - ``ring_clk``
+     - 2,500 ps
+     - 2,500 ps
+
+In scan shift every port has 5,000 ps outside on its own clock. Every
+output drives 10 fF in the constraints, so keep the load of each output
+within 10 fF. The east ports reach the sequencer's pins with no cell of
+the top between them, and the sequencer buffers them inside.
+
+The top's sign-off of run 019 misses output setup by 6.8 ps at SS on
+``scan_out[4]`` and hold by 5.2 ps at FF on 3 endpoints, the worst
+``wack_valid`` into the sequencer. Flat timing of run 019 misses hold by
+20.7 ps at FF on 75 endpoints (estimate), again the worst from
+``wack_valid`` into the sequencer's acknowledgment skid buffer. Until the
+block closes it, at least 21 ps of minimum delay outside on ``wack_*``
+at FF covers that path (estimate).
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring side of every ring
+node. Both are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer in every partition and at the top, so you can assert
+and release them at any time, alone or overlapping in any way. The clock
+of a domain must run while its reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After release
+   * - ``rst_n``
+     - 32 ``clk`` cycles (37.6 ns)
+     - The count RAM and the connection state are swept, and
+       ``wack_ready`` and ``desc_ready`` rise about 260 cycles after
+       release.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles (40 ns)
+     - Every ring node drives ``ring_out`` to 0x00 while in reset.
+
+Inside the block each path from a reset pin to a synchronizer is bounded
+at 1,176 ps, and no port budget applies on your side. What each reset
+clears is given in the interface specification.
+
+Register ring
+-------------
+
+The ring carries one byte a ``ring_clk`` cycle from ``ring_in`` through
+six nodes (the top, slices 0 to 3 and the sequencer) to ``ring_out``. A
+frame that no node takes comes back on ``ring_out`` 6 cycles after it
+entered, and responses pass every node unchanged. Frames and registers are
+given in the interface specification.
+
+The node numbers 0 to 5 are fixed inside the block, and no pin tells one
+copy of the engine from the other. A node takes every request that carries
+its number, so in a chain of two engines the first one takes every
+request for nodes 0 to 5 and the second cannot be reached. Give each
+engine a ring of its own, with its ``ring_in`` and ``ring_out`` both at
+your ring master. The budgets rule out a direct link as well. Each engine
+keeps 3,000 ps of the 5,000 ps period on ``ring_in`` and on ``ring_out``,
+so a wire from one engine's ``ring_out`` to the other's ``ring_in`` would
+need 6,000 ps. ``ring_clk`` and ``ring_rst_n`` can be shared by both
+engines.
+
+Scan chains
+-----------
+
+Each engine has 22 chains, each within one partition and one clock
+domain. The lengths below are from the chain order that the flow writes
+(``scan_chains.txt`` of each level's results).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (top ports)
+     - Partition
+     - Clock
+     - Flops per chain
+   * - 4k, 4k + 1, 4k + 2
+     - slice k
+     - ``clk``
+     - 4,647, 4,646, 4,646 (run 018)
+   * - 4k + 3
+     - slice k
+     - ``ring_clk``
+     - 106 (run 018)
+   * - 16, 17, 18
+     - sequencer
+     - ``clk``
+     - 1,610, 1,609, 1,609 (run 018)
+   * - 19
+     - sequencer
+     - ``ring_clk``
+     - 106 (run 018)
+   * - 20
+     - top
+     - ``clk``
+     - 1,331 (run 019)
+   * - 21
+     - top
+     - ``ring_clk``
+     - 106 (run 019)
+
+``scan_en`` and ``test_mode`` are 0 in the functional mode. In shift both
+are 1, both clocks run at 10 ns and every clock gate is held open. A chain
+starts and ends in a buffer on its ``scan_in`` and ``scan_out`` pins, and
+it inverts once per flop, because the SDFH flop has only an inverted
+output. The longest chain sets 4,647 shift cycles a load. The switch
+between shift and capture is not timed, so change ``scan_en`` only with
+the clocks stopped or at the shift rate.
+
+Pin order
+---------
+
+Each level's pin order is read from its routed database by
+``scripts/handoff/pin_order.tcl``. ``make pin-orders`` writes two files for
+each level to ``build/handoff/<level>/``, and it fails when a database is
+missing, when a pin is unplaced or off the die edge, or when the pins
+differ from the level's LEF. The top has no LEF, so its pins are compared
+with its final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``<level>.pins.csv``
+     - One row a pin: level, edge, order along the edge, name,
+       direction, use, layer, offset along the edge and the centre (x,
+       y), in µm. The supply pins follow with the edge ``area``.
+   * - ``<level>.pins.txt``
+     - The pins of each edge in order, with neighbouring bits of one bus
+       folded into a range, and the supply straps by layer.
+
+Offsets run from the west end of the north and south edges and from the
+south end of the east and west edges to the pin centre, in the level's
+own frame. The slices' pins lie on their south edge. In the top the north
+row (R0) turns that edge south and the south row (MX) turns it north, in
+both cases onto the middle strip, and a pin keeps its offset. The block
+below is written by ``make pin-order-doc`` and replaced whole on each run.
+Set ``PIN_ORDER_RUNS`` to the runs that made the layouts, for example
+``make pin-order-doc PIN_ORDER_RUNS='018 (partitions) and 019 (top)'``.
+
+.. pin-order begin
+
+The listings below were written by ``scripts/handoff/pin_order.tcl`` from
+the routed databases of runs 018 (partitions) and 019 (top).
+
+Top (``cqe_top``)::
+
+   Pin order of cqe_top, written by scripts/handoff/pin_order.tcl from build/flow/cqe_top/results/asap7/cqe_top/base/6_final.odb
+   Die 428.544 x 294.570 um in the level's own frame
+   Offsets in um to the pin centre, from the west end of the north and south edges
+   and from the south end of the east and west edges
+   488 signal and 2 supply pins, 490 in 6_final.def
+
+   north: no pins
+
+   east: 292 pins
+     wack_valid       M4     121.452
+     wack_ready       M4     121.644
+     wack_data[0:31]  M4     121.836 .. 129.132
+     cqe_valid        M4     165.180
+     cqe_ready        M4     165.276
+     cqe_data[0:255]  M4     165.372 .. 195.036
+
+   south: 66 pins
+     clk              M5     2.700
+     rst_n            M5     2.988
+     ring_clk         M5     3.372
+     ring_rst_n       M5     3.756
+     scan_en          M5     4.044
+     test_mode        M5     4.428
+     ring_in[0:7]     M5     4.812 .. 7.308
+     scan_in[0:15]    M5     7.692 .. 12.972
+     scan_in[20:21]   M5     13.356 .. 13.740
+     scan_out[0:15]   M5     14.124 .. 19.404
+     scan_out[20:21]  M5     19.788 .. 20.172
+     ring_out[0:7]    M5     409.356 .. 415.884
+     scan_in[16:19]   M5     416.844 .. 419.628
+     scan_out[16:19]  M5     420.588 .. 423.468
+
+   west: 130 pins
+     desc_valid        M4     134.316
+     desc_ready        M4     134.508
+     desc_data[0:127]  M4     134.700 .. 160.044
+
+   supply: 2 pins
+     VSS  M9   17 straps north-south, 1.600 um wide, centres at x 12.160 .. 412.160, pitch 25.000
+     VDD  M9   17 straps north-south, 1.600 um wide, centres at x 14.160 .. 414.160, pitch 25.000
+
+Slice (``cqe_slice``)::
+
+   Pin order of cqe_slice, written by scripts/handoff/pin_order.tcl from build/flow/cqe_slice/results/asap7/cqe_slice/base/6_final.odb
+   Die 169.776 x 130.410 um in the level's own frame
+   Offsets in um to the pin centre, from the west end of the north and south edges
+   and from the south end of the east and west edges
+   337 signal and 2 supply pins, 339 in cqe_slice.lef
+
+   north: no pins
+
+   east: no pins
+
+   south: 337 pins
+     clk              M5     2.028
+     rst_n            M5     2.508
+     ring_clk         M5     2.988
+     ring_rst_n       M5     3.468
+     scan_en          M5     3.948
+     test_mode        M5     4.428
+     scan_in[0:3]     M5     4.908 .. 6.444
+     scan_out[0:3]    M5     6.924 .. 8.364
+     ring_in[0:7]     M5     8.844 .. 12.300
+     ring_out[0:7]    M5     12.780 .. 16.236
+     slice_id[0:1]    M5     16.716 .. 17.196
+     in_valid         M5     17.676
+     in_ready         M5     18.252
+     in_data[0:127]   M5     18.732 .. 81.228
+     ctx_valid        M5     81.708
+     ctx_ready        M5     82.188
+     ctx_slot[0:7]    M5     82.668 .. 86.124
+     ctx_data[0:63]   M5     86.604 .. 117.612
+     post_valid       M5     118.092
+     post_ready       M5     118.572
+     post_data[0:41]  M5     119.052 .. 139.212
+     rr_valid         M5     139.692
+     rr_ready         M5     140.268
+     rr_data[0:21]    M5     140.748 .. 151.020
+     fwd_valid        M5     151.500
+     fwd_data[0:31]   M5     152.076 .. 167.244
+
+   west: no pins
+
+   supply: 2 pins
+     VSS  M6   24 straps east-west, 0.288 um wide, centres at y 1.593 .. 125.793, pitch 5.400
+     VDD  M6   24 straps east-west, 0.288 um wide, centres at y 1.977 .. 126.177, pitch 5.400
+
+Sequencer (``cqe_seq``)::
+
+   Pin order of cqe_seq, written by scripts/handoff/pin_order.tcl from build/flow/cqe_seq/results/asap7/cqe_seq/base/6_final.odb
+   Die 41.040 x 290.250 um in the level's own frame
+   Offsets in um to the pin centre, from the west end of the north and south edges
+   and from the south end of the east and west edges
+   1022 signal and 2 supply pins, 1024 in cqe_seq.lef
+
+   north: no pins
+
+   east: 292 pins
+     wack_valid       M4     119.292
+     wack_ready       M4     119.484
+     wack_data[0:31]  M4     119.676 .. 126.972
+     cqe_valid        M4     163.020
+     cqe_ready        M4     163.116
+     cqe_data[0:255]  M4     163.212 .. 192.876
+
+   south: 16 pins
+     ring_out[0:7]  M5     25.116 .. 30.684
+     scan_in[0:3]   M5     31.548 .. 33.948
+     scan_out[0:3]  M5     34.716 .. 37.116
+
+   west: 714 pins
+     ctx_valid[3]        M4     124.140
+     ctx_ready[3]        M6     124.176
+     ctx_slot[24:31]     M4/M6  124.236 .. 124.620
+     ctx_data[192:255]   M4/M6  124.688 .. 128.272
+     post_valid[3]       M4     128.364
+     post_ready[3]       M6     128.400
+     post_data[126:167]  M4/M6  128.460 .. 130.832
+     rr_valid[3]         M4     130.860
+     rr_ready[3]         M4     130.956
+     rr_data[66:87]      M4/M6  130.960 .. 132.204
+     fwd_valid[3]        M6     132.240
+     fwd_data[96:127]    M4/M6  132.300 .. 134.032
+     ctx_valid[2]        M4     134.124
+     ctx_ready[2]        M6     134.160
+     ctx_slot[16:23]     M4/M6  134.220 .. 134.604
+     ctx_data[128:191]   M4/M6  134.672 .. 138.256
+     post_valid[2]       M4     138.348
+     post_ready[2]       M6     138.384
+     post_data[84:125]   M4/M6  138.444 .. 140.816
+     rr_valid[2]         M4     140.844
+     rr_ready[2]         M4     140.940
+     rr_data[44:65]      M4/M6  140.944 .. 142.188
+     fwd_valid[2]        M6     142.224
+     fwd_data[64:95]     M4/M6  142.284 .. 144.016
+     clk                 M4     144.396
+     rst_n               M4     144.492
+     ring_clk            M4     144.588
+     ring_rst_n          M4     144.684
+     scan_en             M4     144.780
+     test_mode           M4     144.876
+     ring_in[0:7]        M4     144.972 .. 145.740
+     ctx_valid[1]        M6     146.128
+     ctx_ready[1]        M4     146.172
+     ctx_slot[8:15]      M4/M6  146.256 .. 146.640
+     ctx_data[64:127]    M4/M6  146.652 .. 150.300
+     post_valid[1]       M6     150.352
+     post_ready[1]       M4     150.396
+     post_data[42:83]    M4/M6  150.480 .. 152.796
+     rr_valid[1]         M4     152.892
+     rr_ready[1]         M6     152.912
+     rr_data[22:43]      M4/M6  152.988 .. 154.192
+     fwd_valid[1]        M4     154.236
+     fwd_data[32:63]     M4/M6  154.320 .. 156.060
+     ctx_valid[0]        M6     156.112
+     ctx_ready[0]        M4     156.156
+     ctx_slot[0:7]       M4/M6  156.240 .. 156.624
+     ctx_data[0:63]      M4/M6  156.636 .. 160.284
+     post_valid[0]       M6     160.336
+     post_ready[0]       M4     160.380
+     post_data[0:41]     M4/M6  160.464 .. 162.780
+     rr_valid[0]         M4     162.876
+     rr_ready[0]         M6     162.896
+     rr_data[0:21]       M4/M6  162.972 .. 164.176
+     fwd_valid[0]        M4     164.220
+     fwd_data[0:31]      M4/M6  164.304 .. 166.044
+
+   supply: 2 pins
+     VSS  M6   54 straps east-west, 0.288 um wide, centres at y 1.593 .. 287.793, pitch 5.400
+     VDD  M6   54 straps east-west, 0.288 um wide, centres at y 1.977 .. 288.177, pitch 5.400
+
+.. pin-order end
+
 Partition ports
 ---------------
 
@@ -130,3 +659,254 @@ Top (``cqe_top``)
 ``ring_in`` to the top node, then ``u_slice0`` to ``u_slice3``,
 ``u_seq`` and ``ring_out``. Scan chains 0 to 15 go to the slices, 16 to
 19 to the sequencer and 20 and 21 to the top's own logic.
+
+Partition budgets
+-----------------
+
+Every budget of a partition port counts from the mean arrival of its
+clock at the partition's own registers. The figures are those of
+``constraints/cqe_slice.func.sdc`` and ``constraints/cqe_seq.func.sdc``,
+and the sign-off configurations ``signoff/cqe_slice.toml`` and
+``signoff/cqe_seq.toml`` give the same in ns. A delay is the time outside
+the partition, from its min to its max. In scan shift every port has 0 to
+5,000 ps on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Slice ports
+     - Sequencer ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - Descriptor in
+     - ``in_valid``, ``in_data[127:0]`` in
+     -
+     - ``clk``
+     - 0 to 941 ps
+     -
+   * - Post request out
+     - ``post_valid``, ``post_data[41:0]`` out
+     - ``post_valid[3:0]``, ``post_data[167:0]`` in
+     - ``clk``
+     - 0 to 941 ps
+     - 0 to 941 ps
+   * - Context out
+     - ``ctx_valid``, ``ctx_slot[7:0]``, ``ctx_data[63:0]`` out
+     - ``ctx_valid[3:0]``, ``ctx_slot[31:0]``, ``ctx_data[255:0]`` in
+     - ``clk``
+     - 0 to 941 ps
+     - 0 to 941 ps
+   * - Forwarded acknowledgment
+     - ``fwd_valid``, ``fwd_data[31:0]`` in
+     - ``fwd_valid[3:0]``, ``fwd_data[127:0]`` out
+     - ``clk``
+     - 0 to 941 ps
+     - 0 to 941 ps
+   * - Re-read
+     - ``rr_valid``, ``rr_data[21:0]`` out
+     - ``rr_valid[3:0]``, ``rr_data[87:0]`` in
+     - ``clk``
+     - 0 to 941 ps
+     - 0 to 941 ps
+   * - Ready signals
+     - ``in_ready`` out, ``ctx_ready``, ``post_ready``, ``rr_ready`` in
+     - ``ctx_ready[3:0]``, ``post_ready[3:0]``, ``rr_ready[3:0]`` out
+     - ``clk``
+     - 0 to 941 ps
+     - 0 to 941 ps
+   * - Acknowledgments and entries
+     -
+     - ``wack_valid``, ``wack_data[31:0]``, ``cqe_ready`` in,
+       ``wack_ready``, ``cqe_valid``, ``cqe_data[255:0]`` out
+     - ``clk``
+     - 0 to 941 ps
+     - 0 to 941 ps
+   * - Ring
+     - ``ring_in[7:0]`` in, ``ring_out[7:0]`` out
+     - the same
+     - ``ring_clk``
+     - -50 to 4,000 ps
+     - -50 to 4,000 ps
+   * - Scan chains 0 to 2
+     - ``scan_in[2:0]`` in, ``scan_out[2:0]`` out
+     - the same
+     - ``clk``
+     - 0 to 941 ps (slice), 0 to 776 ps (sequencer)
+     - 0 to 941 ps (slice), 0 to 776 ps (sequencer)
+   * - Scan chain 3
+     - ``scan_in[3]`` in, ``scan_out[3]`` out
+     - the same
+     - ``ring_clk``
+     - -50 to 4,000 ps
+     - -50 to 4,000 ps
+   * - Scan controls
+     - ``scan_en``, ``test_mode``
+     - the same
+     - ``clk``
+     - held by case analysis, 0 in func and 1 in shift
+     -
+   * - Resets
+     - ``rst_n``, ``ring_rst_n``
+     - the same
+     - ``clk``, ``ring_clk``
+     - 0, only to give each a clock. ``set_max_delay`` 1,176 ps from the
+       pin bounds them, with no hold check.
+     -
+   * - Slice number
+     - ``slice_id[1:0]``, tied at the top
+     -
+     - ``clk``
+     - as the resets
+     -
+   * - Clocks
+     - ``clk``, ``ring_clk``
+     - the same
+     - 1,176 and 5,000 ps, 10,000 ps in shift
+     - driven by ``BUFx4_ASAP7_75t_R``, except when a timing view is
+       written
+     -
+
+The layout flow leaves ``scan_en`` and ``test_mode`` free and gives them
+588 ps outside, so that their nets are buffered and the paths into the
+scan inputs get hold repair. Sign-off holds them by case analysis.
+
+Derivation
+~~~~~~~~~~
+
+A port path inside a partition may take 20% of the 1,176 ps period, which
+is 235 ps including the 35 ps of setup uncertainty, and the outside gets
+941 ps. Between two partitions the period is shared as follows (design
+plan, Budgets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - ps
+   * - Sender, inside its partition
+     - 235
+   * - Top's wiring
+     - at most 470
+   * - Receiver, inside its partition
+     - 235
+   * - Clock skew across the hierarchy
+     - 100
+   * - OCV of the clock branches that the two ends do not share (60) and of
+       the top's wiring (24), and 52 to spare
+     - 136
+   * - Period
+     - 1,176
+
+Hold counts from the mean edge (``-min 0``), so a port path needs only its
+register's own hold and the 10 ps of hold uncertainty. The top's wiring
+carries the 100 ps of skew, since its hold repair gives each crossing the
+delay that the clock arrivals of its two ends call for. The ring ports
+split the 5,000 ps ``ring_clk`` period into 1,000 ps inside each node and
+3,000 ps of top wiring between two nodes, and they keep ``-min -50``.
+
+The crossings that end at the block's ports take the top's budgets of
+`Port timing`_. The last column is filled in from the flat timing of each
+crossing on the rebuilt layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Partition
+     - Top's wiring
+     - Other end
+     - Skew and OCV
+     - Worst flat slack, setup SS and hold FF
+   * - Slice to sequencer (context, post request, re-read, readies back)
+     - 235 ps
+     - 470 ps
+     - 235 ps
+     - 236 ps
+     - from the flat run
+   * - Sequencer to slice (forwarded acknowledgment)
+     - 235 ps
+     - 470 ps
+     - 235 ps
+     - 236 ps
+     - from the flat run
+   * - Distributor to slice (``in_*``, ``in_ready`` back)
+     - 235 ps
+     - 941 ps from ``u_dist``'s registers
+     - top logic
+     - within the 941 ps
+     - from the flat run
+   * - NIC to sequencer (``wack_*``)
+     - 235 ps
+     - 941 − 640 = 301 ps
+     - 640 ps outside the block
+     - within the 301 ps
+     - from the flat run
+   * - Sequencer to NIC (``cqe_*``)
+     - 235 ps
+     - 941 − 590 = 351 ps
+     - 590 ps outside the block
+     - within the 351 ps
+     - from the flat run
+   * - Slice scan chains 0 to 2 and the top's scan ports
+     - 235 ps
+     - 588 − 235 = 353 ps
+     - 588 ps outside the block
+     - within the 353 ps
+     - from the flat run
+   * - Sequencer scan chains 0 to 2 and the top's scan ports
+     - 400 ps
+     - 588 − 400 = 188 ps
+     - 588 ps outside the block
+     - within the 188 ps
+     - from the flat run
+   * - Scan chain 3 of each partition and the top's scan ports
+     - 1,000 ps
+     - 2,500 − 1,000 = 1,500 ps
+     - 2,500 ps outside the block
+     - within the 1,500 ps
+     - from the flat run
+   * - Ring node to ring node
+     - 1,000 ps
+     - 3,000 ps
+     - 1,000 ps
+     - within the 3,000 ps
+     - from the flat run
+
+The sequencer's chains take 400 ps inside, because a chain's end can lie
+260 µm from its port in the 290 µm strip. At the east ports the skew
+between the sequencer's registers and the top's own registers, from which
+the block's budgets count, comes out of the top's 301 ps and 351 ps, which
+cover a short distance.
+
+The partitions' sign-off of run 018 misses at these ports (estimate). The
+slice misses setup by 20.2 ps at SS from ``scan_in[2]`` into the first
+flop of chain 2, which is clocked 64 ps before the mean arrival, and hold
+by 4.6 ps at FF from ``post_ready``. The sequencer misses hold by 25.2 ps
+at FF behind the ``ctx_valid`` ports, whose skid buffer flops sit late at
+the end of a 66 µm clock branch, and setup by 8.9 ps at SS from
+``cqe_ready`` and by 8.2 ps on 7 ``cqe_data`` outputs.
+
+What was not checked
+--------------------
+
+* The block is not signed off. The open items of each level are kept in
+  ``signoff/pending``.
+* No abstract or timing model of the top exists, so the block cannot yet
+  be read as one cell.
+* Two copies have not been placed together, and a mirrored copy has not
+  been checked.
+* DRC of the top ran on 258 of the die's 1,290 windows, and 143,412
+  markers in 19 rules that stock blocks break too were not judged (run
+  019). Pin access from outside the block was not checked.
+* The top has no LEF, so its pin listing is compared with its final DEF,
+  which the flow writes from the same database.
+* The top's drop exceeds its share (see `Supplies and bumps`_), and the
+  block's total current was not reported.
+* Scan shift was simulated through every chain of each partition (run
+  018) and through the top's own chains 20 and 21 with the partitions as
+  empty shells (run 019), not through chains 0 to 19 from the top's pins.
+* The switch between shift and capture is not timed.
+* The worst flat slack of each partition crossing, left open in
+  `Partition budgets`_, comes from the flat run on the rebuilt layout.

@@ -1,0 +1,42 @@
+# Pin order of the routed levels
+
+handoff_saved_goal := $(.DEFAULT_GOAL)
+
+PIN_ORDER_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PIN_ORDER_PROJECT := $(abspath $(PIN_ORDER_DIR)/../..)
+FLOW_WORK ?= $(PIN_ORDER_PROJECT)/build/flow
+PIN_ORDER_OUT ?= $(PIN_ORDER_PROJECT)/build/handoff
+PIN_ORDER_STAGE ?= 6_final
+PIN_ORDER_LEVELS ?= cqe_top cqe_slice cqe_seq
+PIN_ORDER_DOC ?= $(PIN_ORDER_PROJECT)/doc/integration.rst
+PYTHON ?= python3
+
+.PHONY: pin-orders pin-order-doc $(addprefix pin-order-,$(PIN_ORDER_LEVELS))
+
+pin_order_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+
+# The partitions are checked against their abstract. The flow writes no
+# abstract of the top, so the top is checked against its final DEF.
+PIN_ORDER_REFERENCE_cqe_top ?= $(call pin_order_results,cqe_top)/$(PIN_ORDER_STAGE).def
+pin_order_reference = $(or $(PIN_ORDER_REFERENCE_$(1)),$(call pin_order_results,$(1))/$(1).lef)
+
+# Listing and bus summary of each level
+$(addprefix pin-order-,$(PIN_ORDER_LEVELS)): pin-order-%:
+	@echo "pin-orders: $*"
+	@mkdir -p $(PIN_ORDER_OUT)/$*
+	PIN_ORDER_DB=$(call pin_order_results,$*)/$(PIN_ORDER_STAGE).odb \
+	  PIN_ORDER_REFERENCE=$(call pin_order_reference,$*) \
+	  PIN_ORDER_CSV=$(PIN_ORDER_OUT)/$*/$*.pins.csv PIN_ORDER_SUMMARY=$(PIN_ORDER_OUT)/$*/$*.pins.txt \
+	  openroad -exit -no_init -no_splash -threads 1 $(PIN_ORDER_DIR)/pin_order.tcl
+
+pin-orders: $(addprefix pin-order-,$(PIN_ORDER_LEVELS))
+	@echo "pin-orders: $(words $(PIN_ORDER_LEVELS)) levels in $(PIN_ORDER_OUT)"
+
+# Replace the generated block of the integration guide. The guide names the
+# runs that made the layouts, so PIN_ORDER_RUNS must say which they were.
+pin-order-doc: pin-orders
+	@test -n "$(PIN_ORDER_RUNS)" || { echo "pin-order-doc: set PIN_ORDER_RUNS to the runs of the layouts, for example PIN_ORDER_RUNS='018 (partitions) and 019 (top)'"; exit 1; }
+	$(PYTHON) $(PIN_ORDER_DIR)/pin_order_doc.py --doc $(PIN_ORDER_DOC) --runs '$(PIN_ORDER_RUNS)' \
+	  $(foreach level,$(PIN_ORDER_LEVELS),$(PIN_ORDER_OUT)/$(level)/$(level).pins.txt)
+
+.DEFAULT_GOAL := $(handoff_saved_goal)
