@@ -10,6 +10,7 @@ include scripts/reset_check.mk
 include scripts/scan/scan.mk
 include scripts/measure.mk
 include scripts/handoff/handoff.mk
+include scripts/ir/ir.mk
 
 .PHONY: help ci ci-sim ci-flow bench mutants coverage early early-ci model model-faults handoff signoff
 
@@ -105,6 +106,7 @@ signoff: handoff
 	for level in slice seq top; do \
 	  $(MAKE) scan-sim-$$level SCAN_STAGE=6_final || failed="$$failed scan-sim-$$level"; \
 	done; \
+	$(MAKE) ir-spread || failed="$$failed ir-spread"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) clock-tree || failed="$$failed clock-tree"; \
 	$(MAKE) level-figures || failed="$$failed level-figures"; \

@@ -237,10 +237,9 @@ listed synchronizers or held buses.
 Known limits
 ------------
 
-* The sequencer's constraints have been read by sign-off on its routed
-  layout (run 010). The slice's have been read only up to its clock tree,
-  and the top's up to its clock tree on the sequencer's routed views and
-  the slice's views from its tree stage (run 011).
+* Sign-off has read every level's constraints on its routed layout
+  (runs 018 and 019), and flat timing has read the three levels together
+  (run 019). Their open misses are listed in ``signoff/pending``.
 * ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
   the switch between shift and capture is not timed. The tester must
   change ``scan_en`` with the clocks stopped or at the shift rate.

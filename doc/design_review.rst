@@ -13,8 +13,9 @@ that the specification had to settle.
 
 In the last column ``test=NAME`` is a run of the top-level testbench
 with ``+test=NAME``, and the results of these runs are recorded in
-runs/. Flat timing and the partitions' sign-off have not been run yet,
-and the faults that they cover stay open until they pass.
+runs/. Rows that rest on layout name the sign-off or flat timing run
+that covers them, with its result. Such a row stays open while its run
+still misses.
 
 .. list-table::
    :header-rows: 1

@@ -69,10 +69,11 @@ foreach entry $::cqe_macro_clock_pins {
   puts "[$inst getName]: on [$leaf_net getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
 }
 
-# Time the ports against the built tree and repair
+# Time the ports against the built tree and repair. The constraints pick
+# their reference registers by clock arrival, so the parasitics go first.
 set ::clock_tree_built 1
-read_sdc $::env(CQE_SDC)
 estimate_parasitics -placement
+read_sdc $::env(CQE_SDC)
 
 # Put the port registers on nets at the mean arrival
 source $::env(FLOW_LIB)/port_clock.tcl

@@ -129,12 +129,18 @@ proc balance_port_registers { clock tolerance reach } {
     lappend candidates [list $input $root $input_time $x $y [expr { $reach / 4.0 }]]
   }
 
+  # Leave alone the registers that the port delays count from
+  set references {}
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    lappend references [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+  }
+
   set moved 0
   set delayed 0
   set worst_before 0.0
   set early [dict create]
   dict for {cell ports} [port_registers] {
-    if { ![dict exists $arrival $cell] } {
+    if { ![dict exists $arrival $cell] || $cell in $references } {
       continue
     }
     set offset [expr { [dict get $arrival $cell] - $mean }]
