@@ -1,6 +1,7 @@
 # Flat timing across the hierarchy
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] annotation.tcl]
 set report $::env(REPORT)
 file mkdir [file dirname $report]
 set stream [open $report w]
@@ -25,6 +26,9 @@ puts $stream "stage    $stage"
 puts $stream "sdc      $constraints_dir/cqe_top.$mode.sdc"
 dict for {level folder} $results {
   puts $stream [format "%-9s %s" $level $folder]
+}
+if { [info exists ::env(FLAT_SPEF_DIR)] } {
+  puts $stream "partition SPEF read from $::env(FLAT_SPEF_DIR), with the port coupling grounded"
 }
 flush $stream
 
@@ -106,9 +110,48 @@ if { [llength $others] > 20 } {
 }
 puts "unconstrained endpoints: $unconstrained, [llength $others] besides clock gate SE pins"
 
-# Parasitics
+# Parasitic annotation
+puts "Checking parasitic annotation"
+set annotation [parasitic_annotation]
+set classes [dict get $annotation classes]
+set partial [dict get $annotation partial]
+set unclassified [dict get $classes other]
+puts "Checking the wire of nets across partition edges"
+set boundary [boundary_wire]
+set mismatched [dict get $boundary mismatched]
+set faults [expr { [llength $unclassified] + [llength $partial] + [llength $mismatched] }]
+
 section parasitics
-puts -nonewline $stream [captured { report_parasitic_annotation }]
+set unannotated 0
+dict for {class names} $classes {
+  incr unannotated [llength $names]
+}
+puts $stream [format "%-18s %6d" unannotated $unannotated]
+dict for {class reason} $annotation_classes {
+  set names [dict get $classes $class]
+  puts $stream [format "%-18s %6d  %s" $class [llength $names] $reason]
+  if { [llength $names] } {
+    puts $stream [format "%-18s %6s  %s" "" "" [level_counts $names]]
+  }
+}
+puts $stream [format "%-18s %6d  unannotated drivers outside those classes" other [llength $unclassified]]
+puts $stream [format "%-18s %6d  drivers with loads missing from their parasitics" partial [llength $partial]]
+puts $stream [format "%-18s %6d  flat nets across a partition edge" boundary_nets [dict get $boundary nets]]
+puts $stream [format "%-18s %6d  of them whose wire differs from the SPEF totals" boundary_mismatch [llength $mismatched]]
+puts $stream [format "%-18s %6d" faults $faults]
+puts "unannotated drivers: $unannotated, [llength $unclassified] outside the named classes,\
+  [llength $partial] partial, [llength $mismatched] of [dict get $boundary nets] boundary nets off"
+
+# Put parasitic faults first, since they make the slack figures unsafe
+set parasitic_failures {}
+foreach {count text} [list [llength $unclassified] "unannotated drivers outside the named classes" \
+                        [llength $partial] "partially annotated drivers" \
+                        [llength $mismatched] "boundary nets off their SPEF wire"] {
+  if { $count } {
+    lappend parasitic_failures "$text $count"
+  }
+}
+set failures [concat $parasitic_failures $failures]
 
 # Worst paths
 foreach {check side} {setup max hold min} {
@@ -119,11 +162,36 @@ foreach {check side} {setup max hold min} {
   }]
 }
 
+# Every unannotated driver by class, then the faults
+# The named classes are listed in full, the faults up to a limit.
+proc list_entries { title entries limit } {
+  puts $::stream "$title [llength $entries]"
+  foreach entry [lrange $entries 0 [expr { $limit - 1 }]] {
+    puts $::stream "  $entry"
+  }
+  if { [llength $entries] > $limit } {
+    puts $::stream "  ... [expr { [llength $entries] - $limit }] more"
+  }
+}
+
+section "unannotated drivers"
+dict for {class names} $classes {
+  set limit [expr { $class eq "other" ? 200 : [llength $names] }]
+  list_entries $class $names $limit
+}
+list_entries partial $partial 200
+set lines {}
+foreach entry $mismatched {
+  lassign $entry name held wanted sources
+  lappend lines [format "%s held %.3f fF, SPEF %.3f fF from %s" $name $held $wanted [join $sources {, }]]
+}
+list_entries boundary_mismatch $lines 200
+
 section result
 if { [llength $failures] } {
   puts $stream "FAIL  [join $failures {, }]"
 } else {
-  puts $stream "PASS  setup and hold met"
+  puts $stream "PASS  setup and hold met, parasitics complete"
 }
 close $stream
 puts "Wrote $report"

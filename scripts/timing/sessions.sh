@@ -29,7 +29,7 @@ sessions=()
 case $kind in
   flat)
     tool=sta
-    sections=(setup hold unconstrained parasitics "setup paths" "hold paths" result)
+    sections=(setup hold unconstrained parasitics "setup paths" "hold paths" "unannotated drivers" result)
     for mode in func shift; do
       for corner in slow fast; do
         sessions+=("${mode}_${corner} flat_timing.tcl MODE=$mode CORNER=$corner")
@@ -67,6 +67,33 @@ esac
 command -v $tool > /dev/null || { echo "sessions: $tool not found" >&2; exit 1; }
 folder=$out/$kind
 mkdir -p "$folder"
+rm -f "$folder/summary.rpt"
+
+# Partition SPEFs for the flat hierarchy
+# Copy each with the coupling at its ports grounded, since the reader drops that coupling under -path.
+# The copies are shared by all sessions and removed at the end.
+flat_spef=""
+trap '[ -z "$flat_spef" ] || rm -rf "$flat_spef"' EXIT
+if [ $kind = flat ] || { [ $kind = clock ] && [[ " ${CLOCK_SCOPES:-flat} " == *" flat "* ]]; }; then
+  flat_spef=$folder/spef
+  mkdir -p "$flat_spef"
+  for level in cqe_slice cqe_seq; do
+    case $level in
+      cqe_slice) source_spef=${SLICE_RESULTS:?SLICE_RESULTS is not set}/$STAGE.spef ;;
+      cqe_seq) source_spef=${SEQ_RESULTS:?SEQ_RESULTS is not set}/$STAGE.spef ;;
+    esac
+    if [ ! -r "$source_spef" ]; then
+      echo "sessions: $source_spef is missing" >&2
+      exit 1
+    fi
+    if ! counts=$(awk -f "$here/ground_port_coupling.awk" "$source_spef" 2>&1 > "$flat_spef/$level.spef"); then
+      echo "sessions: grounding the port coupling of $source_spef failed: $counts" >&2
+      exit 1
+    fi
+    echo "$kind: $level SPEF for the flat sessions, $counts"
+  done
+  export FLAT_SPEF_DIR=$flat_spef
+fi
 
 # Run one session under the memory and time limits
 run_session() {
@@ -108,7 +135,7 @@ figure() {
 summary=$folder/summary.rpt
 failed=0
 case $kind in
-  flat) printf "%-14s %10s %12s %10s %12s %14s  %s\n" session setup_wns setup_tns hold_wns hold_tns unconstrained result ;;
+  flat) printf "%-14s %10s %12s %10s %12s %14s %11s  %s\n" session setup_wns setup_tns hold_wns hold_tns unconstrained parasitics result ;;
   clock) printf "%-22s %14s %11s %19s  %s\n" session clk_insertion clk_spread ring_clk_insertion result ;;
   levels) printf "%-14s  %s\n" session result ;;
 esac > "$summary"
@@ -135,10 +162,10 @@ for entry in "${sessions[@]}"; do
   [ "$verdict" = PASS ] || failed=$((failed + 1))
   case $kind in
     flat)
-      printf "%-14s %10s %12s %10s %12s %14s  %s\n" "$name" \
+      printf "%-14s %10s %12s %10s %12s %14s %11s  %s\n" "$name" \
         "$(figure "$report" setup wns_ps)" "$(figure "$report" setup tns_ps)" \
         "$(figure "$report" hold wns_ps)" "$(figure "$report" hold tns_ps)" \
-        "$(figure "$report" unconstrained endpoints)" "$verdict" ;;
+        "$(figure "$report" unconstrained endpoints)" "$(figure "$report" parasitics faults)" "$verdict" ;;
     clock)
       printf "%-22s %14s %11s %19s  %s\n" "$name" \
         "$(figure "$report" clk insertion_ps)" "$(figure "$report" clk spread_ps)" \

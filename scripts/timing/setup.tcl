@@ -72,18 +72,31 @@ proc link_checked { top } {
 }
 
 # Parasitics that must match the netlist
+# Any warning from the reader means a node or net it could not place, so it stops the session.
 proc read_parasitics { path args } {
   sta::redirect_string_begin
   set failed [catch { read_spef {*}$args $path } message]
-  set log [sta::redirect_string_end]
-  puts [join [lrange [split [string trimright $log] "\n"] 0 9] "\n"]
+  set log [string trim [sta::redirect_string_end]]
+  if { $log ne "" } {
+    puts [join [lrange [split $log "\n"] 0 9] "\n"]
+  }
   if { $failed } {
     stop "read_spef $path failed: $message"
   }
-  set unmatched [regexp -all -line {not found} $log]
-  if { $unmatched } {
-    stop "$path names $unmatched nets or pins that the netlist does not have"
+  set warnings [regexp -all -line {^Warning} $log]
+  set unmatched [regexp -all -line {^Warning.* not found} $log]
+  if { $warnings } {
+    stop "read_spef $path gave $warnings warnings, $unmatched of them for nets or pins that the netlist does not have"
   }
+}
+
+# Partition SPEF with its port coupling grounded
+# sessions.sh writes these copies before the sessions start.
+proc partition_spef { level } {
+  if { ![info exists ::env(FLAT_SPEF_DIR)] } {
+    stop "FLAT_SPEF_DIR is not set, run the flat sessions through scripts/timing/sessions.sh"
+  }
+  return [require_file [file join $::env(FLAT_SPEF_DIR) $level.spef]]
 }
 
 proc read_mode_sdc { level } {
@@ -125,7 +138,7 @@ proc load_flat { } {
   puts "Reading parasitics"
   read_parasitics [level_file cqe_top spef]
   dict for {instance level} $::partitions {
-    read_parasitics [level_file $level spef] -path $instance
+    read_parasitics [partition_spef $level] -path $instance
   }
 
   puts "Reading $::constraints_dir/cqe_top.$::mode.sdc"

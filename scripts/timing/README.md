@@ -34,7 +34,22 @@ For example, to check the sequencer's tree on its own:
 
 ## Flat timing
 
-A session reads the ASAP7 Liberty of one corner (SS for slow, FF for fast, in the L, R and SL flavours, with the SRAMs' typical view at both), the netlists of all three levels linked at `cqe_top`, the top's SPEF and each partition's SPEF under its instance path, and constraints/cqe_top.MODE.sdc with `::clock_tree_built` set. The report gives WNS, TNS and the count of violating endpoints for setup and hold, the unconstrained endpoints, the parasitic annotation and the three worst paths of each path group. Instance paths such as `u_slice2/` show where a path crosses between levels. A session fails where setup or hold WNS is negative.
+A session reads the ASAP7 Liberty of one corner (SS for slow, FF for fast, in the L, R and SL flavours, with the SRAMs' typical view at both), the netlists of all three levels linked at `cqe_top`, the top's SPEF and each partition's SPEF under its instance path, and constraints/cqe_top.MODE.sdc with `::clock_tree_built` set. The report gives WNS, TNS and the count of violating endpoints for setup and hold, the unconstrained endpoints, the parasitic annotation and the three worst paths of each path group. Instance paths such as `u_slice2/` show where a path crosses between levels. A session fails where setup or hold WNS is negative, or where the parasitics are incomplete as described below.
+
+### Parasitics across the levels
+
+The top's SPEF is read first. Each partition's SPEF is then read under its instance path, and OpenSTA joins the wire of every partition port net to the top's net on the same port. Read in the other order, the top's file would replace the partition side of those nets.
+
+Under an instance path, OpenSTA drops the coupling caps at a partition's port nodes, while it grounds every other coupling cap. Before the sessions start, sessions.sh therefore copies each partition SPEF with ground caps in place of the coupling caps at a net's own ports (ground_port_coupling.awk), and the sessions read these copies from the spef folder of the run. On the routed views at the time of writing, this restored 1.6 fF over 152 ports of `cqe_slice` and 27.7 fF over 406 ports of `cqe_seq`, up to 3.2 fF on `ctx_ready[1]`. Without the copies, 496 of the 1,631 boundary nets were short of wire. The same copies serve the flat clock tree sessions.
+
+Any warning from the SPEF reader stops a session. After timing, `report_parasitic_annotation -report_unannotated` is parsed line by line, and each unannotated driver is put in one of two classes that carry no wire:
+
+| Class | Driver | Why it has no parasitics |
+|---|---|---|
+| `unconnected` | output pin without a net, such as the `clkload*` cells that CTS leaves as dummy loads | there is no wire to extract |
+| `no_load` | output on a net without a load, such as `rd_out[31:24]` of the slice's `u_conn.u_macro` | the router leaves the net unrouted, so the SPEF has no entry |
+
+The parasitics section counts each class by level, and the "unannotated drivers" section lists every driver of each class. The session fails on any unannotated driver outside these classes, on any partially annotated driver, and on any boundary net whose wire in the timer differs from the sum of the totals of the top's net and of each partition port net on it in the original SPEF files. The summary gives the sum of these faults in its parasitics column.
 
 ## Clock tree
 
@@ -53,3 +68,7 @@ Utilization counts standard cells with taps, without fill and decap, plus macros
 In shift, OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated register unclocked. Both timing scripts therefore release `test_mode` from case analysis in shift. `test_mode` drives only the clock gates' SE pins, so the only change is that the gates' enables are checked as in func.
 
 A flat session of the placed levels took 7 to 10 GB and 3 to 11 minutes. With an unbuffered clock net at the top, as in a placed top without a tree, a session ran out of memory at 14 GB.
+
+The boundary check covers the nets at partition ports only. A net inside one level relies on the reader's warnings and on the annotation report. The check matches SPEF names to ports after dropping their escapes, so a port named with an escaped bracket would meet the bus bit of the same name.
+
+The copies of the partition SPEFs take about as much disk as the originals while a run lasts, and sessions.sh removes them when it ends.
