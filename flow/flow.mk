@@ -112,7 +112,7 @@ route-slice route-seq: route-%: place-%
 # so the final stage runs on it. A change to the repair script repeats the
 # repair from the routed layout before it.
 eco = results=$(call results,cqe_$(1)); \
-  if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results eco $(addprefix $(FLOW_MK_DIR)/lib/,eco.tcl hold_mend.tcl))" ]; then \
+  if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results eco $(FLOW_MK_DIR)/lib/eco.tcl)" ]; then \
     echo "Repair script of cqe_$(1) changed"; rm -f $$results/5_4_eco.odb; fi; \
   if [ ! -f $$results/5_4_eco.odb ] || [ $$results/5_3_fillcell.odb -nt $$results/5_4_eco.odb ]; then \
     $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \

@@ -142,9 +142,10 @@ slew lines and::
     OPEN  ir           fail drop/VDD: 4.0606 % (at most 2), 28.4 mV at u_slice3 (288.792, 68.493)
                        fail drop/VSS: 3.673 % (at most 2), 25.7 mV at u_slice0 (107.352, 225.693)
     PASS  drc          3 of 3 items passed
-    SIGNOFF OPEN cqe_top (not signed off): 25 passed; open: ir, slack, electrical, levels, record How the current of a
-hardened block is spread over its pins in this check was not read
-further, and the top's grid was not changed.
+    SIGNOFF OPEN cqe_top (not signed off): 25 passed; open: ir, slack, electrical, levels, record
+
+How the current of a hardened block is spread over its pins in this
+check was not read further, and the top's grid was not changed.
 
 Flat timing
 -----------
