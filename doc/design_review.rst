@@ -86,7 +86,10 @@ still misses.
      - The slice core is sized from its registers and the die from the
        slices. Both are derived again from the first synthesis.
      - First synthesis area report (runs/), utilization in the
-       floorplan check (``scripts/check_floorplan``)
+       floorplan check (``scripts/check_floorplan``); the slice core
+       sized again from the frozen RTL and routed in that outline in run
+       020 (53.96% at synthesis, 63.5% placed, every layout check of
+       its sign-off passing)
    * - DR6
      - Four context banks of 42 µm and the 33.6 µm count RAM stacked
        along the sequencer's east side need 201.6 µm of a 200 µm core
@@ -98,7 +101,9 @@ still misses.
        edge with its pins facing west. The sequencer spans the die's
        height.
      - The sequencer's placed floorplan and the floorplan check (macro
-       legality, orientation, pin sides)
+       legality, orientation, pin sides); the sequencer routed in its
+       40.878 µm strip with DRC, LVS, macros and routing passing in its
+       sign-off (run 020)
    * - DR7
      - From a slice's post register to the sequencer, 259 ps inside each
        partition and 588 ps of top wiring make 1,106 ps. With the
@@ -110,11 +115,12 @@ still misses.
        uncertainty), at most 470 ps of top wiring, and 236 ps left for
        skew and OCV. Hold budgets of −50 ps on each side cover the
        100 ps of skew.
-     - Flat timing at SS and FF in both modes (run 019: setup -6.0 ps
-       at SS on ``scan_out[4]``, hold -20.7 ps at FF on ``wack_valid``
-       into the sequencer; the report lists the three worst paths of
-       each group), each partition's sign-off against its budgets (run
-       018)
+     - Flat timing at SS and FF in both modes (run 020, open: setup
+       -98.7 ps at SS from ``scan_in[4]`` into ``u_slice1`` and -56.6 ps
+       inside each slice, hold -23.5 ps at FF on ``wack_valid`` into the
+       sequencer), each partition's sign-off against its budgets (run
+       020, open: the slice on setup -56.6 ps, the sequencer on setup
+       -17.6 ps and hold -23.4 ps at its ports)
    * - R2.1
      - A write of a message fails and its acknowledgment carries status
        01. The forward carried the count only and the record kept no
@@ -150,7 +156,8 @@ still misses.
        track count at 60% use (27 µm as placed).
      - The top placed with the partitions' abstracts and the floorplan
        check (run 003); the top routed with the strip, with no overflow
-       and no router violation (runs 015 and 019)
+       and no router violation (runs 015, 019 and 020, the last in the
+       frozen outline)
    * - R2.4
      - ``rst_n`` falls shortly before a ``clk`` edge. Asserted
        asynchronously into synchronous reset logic, it reaches some flops

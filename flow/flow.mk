@@ -110,7 +110,10 @@ route-slice route-seq: route-%: place-%
 # Repair of the routed layout: slew, clock slew at the leaves and hold, with
 # the new cells routed in place. The repaired layout replaces 5_route.odb,
 # so the final stage runs on it. A change to the repair script repeats the
-# repair from the routed layout before it.
+# repair from the routed layout before it. The final stage runs it only
+# with ROUTE_REPAIR=1: on the slice of run 020 its detailed routing broke
+# the clock net and ran out of memory.
+ROUTE_REPAIR ?= 0
 eco = results=$(call results,cqe_$(1)); \
   if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results eco $(FLOW_MK_DIR)/lib/eco.tcl)" ]; then \
     echo "Repair script of cqe_$(1) changed"; rm -f $$results/5_4_eco.odb; fi; \
@@ -123,7 +126,8 @@ eco = results=$(call results,cqe_$(1)); \
 eco-slice eco-seq: eco-%: route-%
 	@$(call eco,$*)
 
-finish-slice finish-seq: finish-%: eco-%
+finish-slice finish-seq: finish-%: route-%
+	@if [ "$(ROUTE_REPAIR)" = 1 ]; then $(call eco,$*); fi
 	$(call orfs,cqe_$*) finish
 
 views-slice views-seq: views-%: finish-%
@@ -137,7 +141,8 @@ route-top: views-slice views-seq
 eco-top: route-top
 	@$(call eco,top)
 
-finish-top: eco-top
+finish-top: route-top
+	@if [ "$(ROUTE_REPAIR)" = 1 ]; then $(call eco,top); fi
 	$(call orfs,cqe_top) finish
 
 # The top's own views, for a chip that places the block whole

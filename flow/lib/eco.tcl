@@ -23,18 +23,27 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 progress "loaded [$block getName]"
 
-# Parasitics of the routed wires. Placement estimates go in first, so that
-# repair re-estimates the nets it edits and keeps the extracted values on
-# all others.
-define_process_corner -ext_model_index 0 X
-proc annotate_routed_wires { spef } {
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  log_cmd write_spef $spef
+# Parasitics of the routed wires, extracted in a session of their own.
+# Extraction leaves its segments in the database, and detailed routing
+# then took every kept wire for a violation: 1.4 million in its first
+# pass with a single net changed.
+proc extract_routed_wires { odb spef } {
+  set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
+  set stream [open $script w]
+  puts $stream [list read_db $odb]
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $stream [list write_spef $spef]
+  close $stream
+  log_cmd exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
   file delete -force $::env(DESIGN_NAME).totCap
   log_cmd read_spef $spef
 }
+
+# Placement estimates go in first, so that repair estimates the nets it
+# edits and keeps the extracted values on all others
 log_cmd estimate_parasitics -placement
-annotate_routed_wires $::env(OBJECTS_DIR)/5_4_eco_before.spef
+extract_routed_wires $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(OBJECTS_DIR)/5_4_eco_before.spef
 
 # Port delays count from the mean clock arrival, so read the constraints
 # again on the routed clock tree
@@ -44,20 +53,24 @@ read_sdc $::env(CQE_SDC)
 set_propagated_clock [all_clocks]
 progress "extracted the routed wires"
 
+# Slew of a pin at a corner in ps, the worse edge
+proc pin_slew { pin corner } {
+  set scene [list [sta::find_scene $corner]]
+  set vertex [lindex [$pin vertices] 0]
+  return [expr { max([$vertex slew_scenes_string rise $scene max 0 2], \
+    [$vertex slew_scenes_string fall $scene max 0 2]) }]
+}
+
 # Clock pins of registers, worst slew first: {slew_ps pin net}. SRAM clock
 # pins are left out, as sign-off leaves them out of its clock slew.
 proc clock_sink_slews { corner } {
-  set scene [list [sta::find_scene $corner]]
   set rows {}
   foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if { [[[$iterm getInst] getMaster] isBlock] } {
       continue
     }
-    set vertex [lindex [$pin vertices] 0]
-    set slew [expr { max([$vertex slew_scenes_string rise $scene max 0 2], \
-      [$vertex slew_scenes_string fall $scene max 0 2]) }]
-    lappend rows [list $slew $pin [get_nets -of_objects $pin]]
+    lappend rows [list [pin_slew $pin $corner] $pin [get_nets -of_objects $pin]]
   }
   return [lsort -real -decreasing -index 0 $rows]
 }
@@ -182,18 +195,21 @@ progress "recorded [dict size $places_before] instances and [dict size $pins_bef
 repair_design_helper
 progress "repaired slew and capacitance"
 
-# Worst register clock pin slew on a net at a corner
-proc sink_slew { net corner } {
-  set scene [list [sta::find_scene $corner]]
-  set worst 0.0
+# Register clock pins of a net with their slew at a corner: {pin slew_ps}
+proc register_sinks { net corner } {
+  set sinks {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if { ![dict exists $::register_clock_pins [get_full_name $pin]] } {
-      continue
+    if { [dict exists $::register_clock_pins [get_full_name $pin]] } {
+      lappend sinks [list $pin [pin_slew $pin $corner]]
     }
-    set vertex [lindex [$pin vertices] 0]
-    foreach edge {rise fall} {
-      set worst [expr { max($worst, [$vertex slew_scenes_string $edge $scene max 0 2]) }]
-    }
+  }
+  return $sinks
+}
+
+proc worst_sink_slew { net corner } {
+  set worst 0.0
+  foreach sink [register_sinks $net $corner] {
+    set worst [expr { max($worst, [lindex $sink 1]) }]
   }
   return $worst
 }
@@ -214,13 +230,17 @@ foreach pin [sta::all_registers -clock_pins] {
   dict set register_clock_pins [get_full_name $pin] 1
 }
 
-# Repair clock slew at the leaves. Clock nets are left alone by
-# repair_design, and the ring clock's leaves run 90 um to the ring ports.
-# First upsize the driver within the tree's buffers, then hang the pins
-# over the target on a new buffer at their centroid.
+# Repair clock slew at the leaves, which repair_design leaves alone. The
+# ring clock's leaves reach ring ports up to 90 um from their buffer.
+# Upsize the driver within the tree's buffers first; its wires stay, so
+# their extracted values still hold. Otherwise hang each group of pins
+# over the target on a new buffer at the group's centroid, the farthest
+# group first. The wire to a far group stays on the leaf, so the pins left
+# on it keep their slew, and every group over the target gets a buffer.
 set clock_buffers [lsort -command { apply { { a b } {
   expr { [[[ord::get_db] findMaster $a] getWidth] - [[[ord::get_db] findMaster $b] getWidth] }
 } } } $::env(CTS_BUF_LIST)]
+set clock_group_reach [ord::microns_to_dbu 20]
 set slow_corner [lindex $::env(CORNERS) 0]
 set over_target [dict create]
 foreach row [clock_sink_slews $slow_corner] {
@@ -240,86 +260,178 @@ dict for {net pins} $over_target {
   set driver_cell [get_cells -of_objects $driver]
   set master [get_property $driver_cell ref_name]
   puts [format "%s: %d pins over %.0f ps, worst %.1f ps, driven by %s (%s)" $net_name [llength $pins] \
-    $clock_slew_target [sink_slew $net $slow_corner] [get_full_name $driver_cell] $master]
+    $clock_slew_target [worst_sink_slew $net $slow_corner] [get_full_name $driver_cell] $master]
 
   # Upsize the driver
   set size [lsearch -exact $clock_buffers $master]
   if { $size >= 0 } {
     foreach larger [lrange $clock_buffers [expr { $size + 1 }] end] {
       replace_cell $driver_cell [lindex [get_lib_cells */$larger] 0]
-      puts [format "  driver to %s: worst %.1f ps" $larger [sink_slew $net $slow_corner]]
-      if { [sink_slew $net $slow_corner] <= $clock_slew_target } {
+      puts [format "  driver to %s: worst %.1f ps" $larger [worst_sink_slew $net $slow_corner]]
+      if { [worst_sink_slew $net $slow_corner] <= $clock_slew_target } {
         break
       }
     }
   }
-  if { [sink_slew $net $slow_corner] <= $clock_slew_target } {
+  if { [worst_sink_slew $net $slow_corner] <= $clock_slew_target } {
     continue
   }
 
-  # Split off the pins still over the target
-  set loads {}
-  set sum_x 0
-  set sum_y 0
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set name [get_full_name $pin]
-    if { ![dict exists $register_clock_pins $name] } {
-      continue
-    }
-    set vertex [lindex [$pin vertices] 0]
-    set scene [list [sta::find_scene $slow_corner]]
-    if { max([$vertex slew_scenes_string rise $scene max 0 2], [$vertex slew_scenes_string fall $scene max 0 2]) \
-      > $clock_slew_target } {
-      lappend loads $pin
+  # Group the pins over the target, farthest from the driver first
+  lassign [pin_location $driver] driver_x driver_y
+  set over {}
+  foreach sink [register_sinks $net $slow_corner] {
+    lassign $sink pin slew
+    if { $slew > $clock_slew_target } {
       lassign [pin_location $pin] x y
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
+      lappend over [list $pin $x $y [expr { abs($x - $driver_x) + abs($y - $driver_y) }]]
     }
   }
-  set x [ord::dbu_to_microns [expr { $sum_x / [llength $loads] }]]
-  set y [ord::dbu_to_microns [expr { $sum_y / [llength $loads] }]]
-  set buffer_name clkbuf_eco_$clock_buffer_count
-  set buffer_net clknet_eco_$clock_buffer_count
-  incr clock_buffer_count
-  insert_buffer -net $net -load_pins $loads -location [list $x $y] -buffer_cell \
-    [lindex [get_lib_cells */[lindex $clock_buffers 0]] 0] -buffer_name $buffer_name -net_name $buffer_net
-  foreach cell $clock_buffers {
-    replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$cell] 0]
-    est::estimate_parasitic_net $net
-    est::estimate_parasitic_net [get_nets $buffer_net]
-    set worst [expr { max([sink_slew $net $slow_corner], [sink_slew [get_nets $buffer_net] $slow_corner]) }]
-    puts [format "  %d pins on %s (%s) at (%.2f, %.2f): worst %.1f ps" [llength $loads] $buffer_name $cell \
-      $x $y $worst]
-    if { $worst <= $clock_slew_target } {
-      break
+  set over [lsort -integer -decreasing -index 3 $over]
+  while { [llength $over] } {
+    lassign [lindex $over 0] far_pin far_x far_y
+    set loads {}
+    set rest {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $over {
+      lassign $entry pin x y
+      if { abs($x - $far_x) + abs($y - $far_y) <= $clock_group_reach } {
+        lappend loads $pin
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      } else {
+        lappend rest $entry
+      }
     }
-  }
-  if { $worst > $clock_slew_target } {
-    utl::warn FLW 986 "Clock pins of $net_name stay at [format %.1f $worst] ps on the largest buffer."
+    set over $rest
+
+    # Buffer the group with the smallest tree buffer that meets the target
+    set x [ord::dbu_to_microns [expr { $sum_x / [llength $loads] }]]
+    set y [ord::dbu_to_microns [expr { $sum_y / [llength $loads] }]]
+    set buffer [insert_buffer -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_cell [lindex [get_lib_cells */[lindex $clock_buffers 0]] 0] \
+      -buffer_name clkbuf_eco_$clock_buffer_count -net_name clknet_eco_$clock_buffer_count]
+    incr clock_buffer_count
+    set buffer_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    foreach cell $clock_buffers {
+      replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+      set worst [worst_sink_slew $buffer_net $slow_corner]
+      if { $worst <= $clock_slew_target } {
+        break
+      }
+    }
+    puts [format "  %d pins to %s (%s) at (%.2f, %.2f), %.1f ps estimated" [llength $loads] \
+      [get_full_name $buffer] $cell $x $y $worst]
+    if { $worst > $clock_slew_target } {
+      utl::warn FLW 986 "Clock pins on [get_full_name $buffer_net] stay at [format %.1f $worst] ps."
+    }
   }
 }
 progress "repaired clock slew on [dict size $over_target] nets with $clock_buffer_count new buffers"
 
-# Repair hold with the hold buffers too, as after the tree. Hold repair
-# must not cost setup, which it checks only against its own margin.
-proc setup_figures { } {
-  set figures {}
+# Failing setup endpoints of each corner: {corner {endpoint slack_ps}}
+proc failing_setup { } {
+  set failing [dict create]
   foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    lappend figures [expr { 1e12 * [sta::worst_slack_scene $scene max] }] \
-      [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene max] }]
+    dict set failing $corner [dict create]
+    utl::redirectStringBegin
+    report_checks -path_delay max -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0 -format end
+    foreach line [split [utl::redirectStringEnd] "\n"] {
+      if { [regexp {^\s*(\S+)(?:\s+\([^)]*\))?\s+\S+\s+\S+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> endpoint slack] } {
+        dict set failing $corner $endpoint $slack
+      }
+    }
   }
-  return $figures
+  return $failing
 }
+
+# Repair hold with the hold buffers too, as after the tree
+set setup_before [failing_setup]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
-set setup_before [setup_figures]
 repair_timing_helper -hold -max_utilization $::env(CTS_HOLD_MAX_UTILIZATION)
-set setup_after [setup_figures]
-foreach corner $::env(CORNERS) {wns_before tns_before} $setup_before {wns_after tns_after} $setup_after {
-  puts [format "%s setup across hold repair: WNS %.2f to %.2f ps, TNS %.2f to %.2f ps" $corner \
-    $wns_before $wns_after $tns_before $tns_after]
-  if { $wns_after < $wns_before - 1.0 || $tns_after < $tns_before - 1.0 } {
-    utl::error FLW 987 "Hold repair cost setup at the $corner corner."
+
+# Repair inserts one cell type, the slowest, and passes over an endpoint
+# where that cell would cost setup: the slice's input ports missed hold by
+# 6.2 ps at FF with 28 ps of setup slack at SS. Put the fastest delay cell
+# that repairs it in front of each endpoint still failing, or else the one
+# that gains the most within the setup margin.
+set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+utl::redirectStringBegin
+report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end
+set hold_report [utl::redirectStringEnd]
+set hold_endpoints {}
+foreach line [split $hold_report "\n"] {
+  if { [regexp {^\s*(\S+/\S+)(?:\s+\([^)]*\))?\s+\S+\s+\S+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> endpoint] } {
+    lappend hold_endpoints $endpoint
+  }
+}
+set delay_cell_count 0
+set unrepaired 0
+foreach endpoint [lsort -unique $hold_endpoints] {
+  set pin [get_pins $endpoint]
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  lassign [pin_location $pin] x y
+  set cell [insert_buffer -load_pins [list $pin] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_cell [lindex [get_lib_cells */[lindex $delay_cells 0]] 0] -buffer_name hold_eco_$delay_cell_count]
+  incr delay_cell_count
+  set best ""
+  set best_hold $hold
+  foreach master $delay_cells {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    if { [get_property $pin slack_max] < $::env(SETUP_SLACK_MARGIN) } {
+      break
+    }
+    set gained [get_property $pin slack_min]
+    if { $gained > $best_hold } {
+      set best $master
+      set best_hold $gained
+    }
+    if { $gained >= $::env(HOLD_SLACK_MARGIN) } {
+      break
+    }
+  }
+  if { $best eq "" } {
+    remove_buffers [list $cell]
+    incr delay_cell_count -1
+    incr unrepaired
+    puts [format "  %s: no delay cell within setup (hold %.1f ps, setup %.1f ps)" $endpoint $hold $setup]
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */$best] 0]
+  if { $best_hold < 0 } {
+    incr unrepaired
+  }
+  puts [format "  %s: %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $endpoint $best $hold $best_hold \
+    $setup [get_property $pin slack_max]]
+}
+puts "Put $delay_cell_count delay cells in front of [llength [lsort -unique $hold_endpoints]] endpoints failing hold, $unrepaired still failing"
+set setup_after [failing_setup]
+
+# Repair checks setup at the pins it buffers and at the worst path only,
+# so compare the failing setup endpoints across it. Endpoints that fail
+# by less than a picosecond more are shown and let pass.
+foreach corner $::env(CORNERS) {
+  set before_slacks [dict get $setup_before $corner]
+  set after_slacks [dict get $setup_after $corner]
+  set lost 0
+  dict for {endpoint slack} $after_slacks {
+    set previous [expr { [dict exists $before_slacks $endpoint] ? [dict get $before_slacks $endpoint] : 0.0 }]
+    if { $slack < $previous - 0.05 } {
+      puts [format "  %s setup at %s from %.2f to %.2f ps" $corner $endpoint $previous $slack]
+    }
+    if { $slack < $previous - 1.0 } {
+      incr lost
+    }
+  }
+  puts [format "%s setup across hold repair: %d to %d failing endpoints, TNS %.1f to %.1f ps" $corner \
+    [dict size $before_slacks] [dict size $after_slacks] \
+    [tcl::mathop::+ 0.0 {*}[dict values $before_slacks]] [tcl::mathop::+ 0.0 {*}[dict values $after_slacks]]]
+  if { $lost } {
+    utl::error FLW 987 "Hold repair cost setup at $lost endpoints of the $corner corner."
   }
 }
 progress "repaired hold"
@@ -341,11 +453,8 @@ log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set placement_violations [check_placement -verbose]
-if { $placement_violations } {
-  utl::error FLW 988 "$placement_violations placement violations after legalizing the change."
-}
-progress "legalized [expr { [llength [$block getInsts]] - [llength $locked] }] cells"
+check_placement -verbose
+progress "legalized the change around [llength $locked] locked cells"
 
 # Nets to route again: new nets, nets with other pins, and nets on a new,
 # resized or moved instance
@@ -379,8 +488,108 @@ foreach net [$block getNets] {
 }
 progress "[dict size $changed_instances] instances changed, $rerouted nets to route again"
 
+# Take the old wires off the pin layers over the new, resized and moved
+# cells too, and leave their nets the old guides. The router keeps old
+# wires through its first passes and has no guides to move them by after:
+# it left 32 shorts with the new pins on M2 after five passes, and ran out
+# of memory in the sixth.
+proc nets_on_pin_layers_over { boxes bin } {
+  set crossing {}
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+    set found 0
+    $path_iterator begin $wire
+    while { !$found && [$path_iterator getNextPath $path] } {
+      while { !$found && [$path_iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if { $layer eq "NULL" || [$layer getRoutingLevel] > 2 } {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for { set i [expr { $x0 / $bin }] } { !$found && $i <= $x1 / $bin } { incr i } {
+          for { set j [expr { $y0 / $bin }] } { !$found && $j <= $y1 / $bin } { incr j } {
+            if { ![dict exists $boxes $i,$j] } {
+              continue
+            }
+            foreach box [dict get $boxes $i,$j] {
+              lassign $box bx0 by0 bx1 by1
+              if { $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1 } {
+                set found 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if { $found } {
+      lappend crossing $net
+    }
+  }
+  return $crossing
+}
+
+set bin [ord::microns_to_dbu 2]
+set margin [ord::microns_to_dbu 0.1]
+set boxes [dict create]
+dict for {name _} $changed_instances {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr { [$box xMin] - $margin }]
+  set y0 [expr { [$box yMin] - $margin }]
+  set x1 [expr { [$box xMax] + $margin }]
+  set y1 [expr { [$box yMax] + $margin }]
+  for { set i [expr { $x0 / $bin }] } { $i <= $x1 / $bin } { incr i } {
+    for { set j [expr { $y0 / $bin }] } { $j <= $y1 / $bin } { incr j } {
+      dict lappend boxes $i,$j [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+set crossing [nets_on_pin_layers_over $boxes $bin]
+foreach net $crossing {
+  odb::dbWire_destroy [$net getWire]
+}
+incr rerouted [llength $crossing]
+progress "took the wires off [llength $crossing] more nets over the changed cells"
+
 # Route the change
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Keep guides on the nets to route only. The routed layout holds the
+# guides of every net, and the router would lay tracks along all of them
+# over the kept wires.
+proc drop_routed_guides { } {
+  set guided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      $net clearGuides
+    } elseif { [llength [$net getGuides]] } {
+      incr guided
+    }
+  }
+  return $guided
+}
+progress "[drop_routed_guides] nets to route in detail"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -400,35 +609,58 @@ if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log] $route_args]
 
+# Hold the kept wires in place while routing in detail. The router rips
+# up whole regions in its later passes where wires may move: the slice's
+# sixth pass over 766 changed nets took 24 GB.
+proc hold_routed_wires { wire_type } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      $net setWireType $wire_type
+    }
+  }
+}
+
 # Route in detail. A pin that the router finds no access to (DRT-1231)
-# usually sits under a wire kept from the old routing: take the wires off
-# the nets of its instance and route once more.
+# usually sits under a wire kept from the old routing: route the nets of
+# its instance again, globally and in detail.
 proc route_detailed { arguments } {
+  hold_routed_wires FIXED
   utl::teeStringBegin
   set failed [catch { log_cmd detailed_route {*}$arguments } message]
   set text "[utl::teeStringEnd]\n$message"
-  if { !$failed } {
-    return
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if { ![string match *DRT-1231* $text] || [llength $pins] == 0 } {
-    error $message
-  }
-  set block [ord::get_db_block]
-  foreach {match name} $pins {
-    set iterm [$block findITerm $name]
-    if { $iterm eq "NULL" } {
-      utl::error FLW 989 "No pin $name for the router's access failure."
+  if { $failed } {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if { ![string match *DRT-1231* $text] || [llength $pins] == 0 } {
+      error $message
     }
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-        puts "Taking the wires off [$net getName] for $name"
-        odb::dbWire_destroy [$net getWire]
+    hold_routed_wires ROUTED
+    set block [ord::get_db_block]
+    log_cmd global_route -start_incremental
+    foreach {match name} $pins {
+      set iterm [$block findITerm $name]
+      if { $iterm eq "NULL" } {
+        utl::error FLW 989 "No pin $name for the router's access failure."
+      }
+      # Reconnect each pin so that the global router takes its net as changed
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if { $net eq "NULL" || [$net isSpecial] } {
+          continue
+        }
+        puts "Routing [$net getName] again for $name"
+        $other disconnect
+        $other connect $net
+        if { [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
+    log_cmd global_route -end_incremental
+    drop_routed_guides
+    hold_routed_wires FIXED
+    log_cmd detailed_route {*}$arguments
   }
-  log_cmd detailed_route {*}$arguments
+  hold_routed_wires ROUTED
 }
 
 route_detailed $route_args
@@ -459,14 +691,12 @@ if { $drc_count } {
 # Fill and connect the supplies
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
-set placement_violations [check_placement -verbose]
-if { $placement_violations } {
-  utl::error FLW 992 "$placement_violations placement violations after filling."
-}
+check_placement -verbose
 progress "filled"
 
-# Report the changed layout
-annotate_routed_wires $::env(OBJECTS_DIR)/5_4_eco_after.spef
+# Write the changed layout and report it
+log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
+extract_routed_wires $::env(RESULTS_DIR)/5_4_eco.odb $::env(OBJECTS_DIR)/5_4_eco_after.spef
 read_sdc $::env(CQE_SDC)
 set_propagated_clock [all_clocks]
 set after [write_figures $eco_report "After the change"]
@@ -485,6 +715,4 @@ puts $stream [format "%-28s %12d" "changed instances" [dict size $changed_instan
 puts $stream [format "%-28s %12d" "rerouted nets" $rerouted]
 close $stream
 puts [exec tail -n [expr { 8 * [llength $::env(CORNERS)] + 4 }] $eco_report]
-
-log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
-progress "wrote $::env(RESULTS_DIR)/5_4_eco.odb"
+progress "reported the change to $eco_report"

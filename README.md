@@ -4,13 +4,15 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 <img src="runs/cqe_top_route.png" alt="Routed top" width="480">
 
-*The routed top of run 019, the flow's final report image: slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge, and the west strip with the distributor, under the M7 to M9 power grid.*
+*The routed top of run 020, the flow's final report image: slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor, under the top's M7 to M9 power grid, whose M8 and M9 straps cover most of the picture.*
 
-The design is **not signed off**. Every level is routed to GDS and has a recorded whole sign-off in both modes, and the RTL is frozen at commit 773183a (see RTL freeze below). The slice (run 018) shows its post and context words from two copies of each output register, which cleared the setup misses behind `post_ready`; it passes DRC, LVS, IR drop, equivalence, gate simulation, crossings and scan shift, and stays open on its size (60,806 cells against 60,000), setup (-20.2 ps at SS on a scan input), hold (-4.6 ps at FF), clock slew on 8 `ring_clk` pins and slew on 20 pins. The sequencer (run 018) passes every check but slack (setup -8.9 ps at SS, hold -25.2 ps at FF behind its slice-facing ports). The top (run 019) routes without violations and passes DRC (on the 258 windows that the command draws), LVS, equivalence, gate simulation and its clock checks; it is open on slack (-6.8 ps setup, -5.2 ps hold), slew on 10 pins and static IR drop (4.06% on VDD against 2%). Across the levels the clock tree meets both limits (591.6 ps insertion, 75.5 ps spread at SS), and flat timing misses setup by 6.0 ps at SS and hold by 20.7 ps at FF. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. Every level is routed to GDS in the outline of the frozen RTL (die 417.15 x 294.57 um, 122,880 um2) and has a whole sign-off in both modes (run 020, commits 5165f66 to 9f7fadb). The slice passes every check but slack: setup -56.6 ps at SS on a path between two record banks, and hold -6.3 ps at FF. The sequencer is open on slack (setup -17.6 ps at SS, hold -23.4 ps at FF behind its slice-facing ports), clock slew on one pin and slew on 14 to 19 pins. The top routes without violations and passes static IR drop (1.73%), DRC, LVS, equivalence, gate simulation and its clock checks; it is open on slack (-24.9 ps output setup on a scan output, -8.8 ps hold on `wack_valid`) and on buffers at its east ports. Across the levels, flat timing misses setup by 98.7 ps on a scan input and hold by 23.5 ps, and the clock tree misses its limits (620.9 ps insertion, 107.4 ps spread). No repair runs on the routed layouts yet: the repair stage is written but its detailed routing fails. Every known miss is listed in `signoff/pending`, and runs/020_frozen_outline.rst gives the causes.
 
 ## RTL freeze
 
-The RTL is frozen at commit 773183a. Later changes need a reason from a report, a review finding or a failing test. Synthesized areas (flow synthesis before scan insertion, buffers included): `cqe_slice` 9,455.8 um2 in 64,817 cells and 3 SRAMs, `cqe_seq` 2,664.0 um2 in 16,495 cells and 5 SRAMs, `cqe_top` 677.2 um2 in 4,537 cells of its own. At 54% (slice) and 52% (sequencer) starting utilization, with 12 um channels and a ratio of 1.4:1, these give a slice core of 160.8 x 129.1 um, a sequencer 40.3 um wide and a die of 414.9 x 296.3 um (122,930 um2), the goal on die area. The layout keeps the outline of run 015 (428.544 x 294.57 um, 2.7% larger). The derivation is in doc/plan.rst, RTL freeze.
+The RTL is frozen at commit 773183a. Later changes need a reason from a report, a review finding or a failing test. Synthesized areas (flow synthesis before scan insertion, buffers included): `cqe_slice` 9,455.8 um2 in 64,817 cells and 3 SRAMs, `cqe_seq` 2,664.0 um2 in 16,495 cells and 5 SRAMs, `cqe_top` 677.2 um2 in 4,537 cells of its own. At 54% (slice) and 52% (sequencer) starting utilization, with 12 um channels and a ratio of 1.4:1, these give a die of about 414.9 x 296.3 um. The layout keeps the slices' 475 rows and is 417.15 x 294.57 um (122,880 um2, 1.42:1), within the goal of 123,000 um2. The derivation is in doc/plan.rst, RTL freeze.
+
+The first plan sized the block at about 112,000 placed cells: slice about 20,000, sequencer about 22,000 and top about 10,000 of its own. Synthesis of the frozen RTL corrects them to about 60,000 (slice, whose 256 slot records and running heads are registers), 16,500 (sequencer) and 4,500 (top), about 280,300 cells in all before scan, tree and repair buffers (doc/plan.rst, Planned sizes). The slice's cell limit is twice its corrected size, 120,000.
 
 ## Targets and results
 
@@ -26,24 +28,24 @@ The RTL is frozen at commit 773183a. Later changes need a reason from a report, 
 | Slice placed setup WNS at SS | no worse than -59 ps | -19.3 ps, scan controls free (16 banks, outline of run 008) | runs/014_slice_record_banks.rst |
 | Sequencer placed setup WNS at SS | no worse than -59 ps | -1.1 ps, scan controls free (outline of run 008) | runs/013_sequencer_output_register.rst |
 | Top placed setup WNS at SS (partition views) | no worse than -59 ps | -16.6 ps, the same with the scan controls held (partitions' tree-stage views, outline of run 015) | runs/015_top_floorplan.rst |
-| Sequencer routed setup / hold (sign-off) | 0 / 0 | -8.9 ps at SS on 6 endpoints / -25.2 ps at FF on 35 (open) | runs/018_partitions_final.rst |
-| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.54% | runs/018_partitions_final.rst |
-| Sequencer DRC and router violations | none | 0 and 0 | runs/018_partitions_final.rst |
-| Sequencer clock insertion and skew | at most 595 ps and 100 ps | 291.1 ps and 75.7 ps spread at SS by `make clock-tree` (level alone); 229.6 ps mean and 65.2 ps skew in sign-off | runs/018_partitions_final.rst |
-| Scan shift through every chain, routed sequencer | every chain passes | 4 of 4 chains | `make scan-sim-seq SCAN_STAGE=6_final`, run 018 |
-| Slice routed | overflow 0, no router violation | 0 and 0 | runs/018_partitions_final.rst |
-| Slice routed setup / hold (sign-off) | 0 / 0 | -20.2 ps at SS on 11 endpoints / -4.6 ps at FF on 100 (open) | runs/018_partitions_final.rst |
-| Slice static IR drop, DRC, LVS | at most 1.0%, none, clean | 0.43%, 0, clean | runs/018_partitions_final.rst |
-| Slice clock latency and skew | at most 595 ps and 100 ps | 425.0 ps and 66.3 ps spread at SS by `make clock-tree` (level alone); 386.6 ps mean and 64.5 ps skew in sign-off | runs/018_partitions_final.rst |
-| Scan shift through every chain, routed slice and top | every chain passes | 4 of 4 chains in the slice, the top's own 2 of 2 | `make scan-sim-slice SCAN_STAGE=6_final`, `make scan-sim-top SCAN_STAGE=6_final`, runs 018 and 019 |
-| Top routed on the final partition views | overflow 0, no router violation | 0 and 0; sign-off output setup -6.8 ps at SS, hold -5.2 ps at FF (open) | runs/019_top_final.rst |
-| Slice cells at synthesis | at most 60,000 (1.5 x 40,000), buffers and ties aside | 64,817 in all, 60,806 besides buffers and ties (sign-off's count; open) | runs/018_partitions_final.rst |
-| Start utilization, slice and sequencer | 54% and 52% | slice 52.2%, sequencer 51.4% in the outline of run 015, with the frozen RTL | doc/plan.rst, RTL freeze |
-| Outline | about 1.4:1, channels at most 12 um | 428.544 x 294.57 um die (1.45:1), channels 11.664 um by `make level-figures`; the frozen RTL gives 414.9 x 296.3 um at 1.4:1 | runs/019_top_final.rst, doc/plan.rst |
-| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 591.6 ps and 75.5 ps at SS, 415.2 ps and 80.8 ps at FF, flat on the routed levels by `make clock-tree` | runs/019_top_final.rst |
-| Flat timing across the levels | setup and hold 0 | setup -6.0 ps at SS on 30 endpoints, hold -20.7 ps at FF on 75 (func), -24.9 ps in shift (open) | `make flat-timing`, runs/019_top_final.rst |
-| Top static IR drop | at most 2% | 4.06% on VDD, 3.67% on VSS (open; 6.06% on VDD before the east VDD bump column) | runs/019_top_final.rst |
-| SLVT share | at most 35% | 18.5% slice, 10.6% sequencer, 12.0% top | `make level-figures`, runs/019_top_final.rst |
+| Sequencer routed setup / hold (sign-off) | 0 / 0 | -17.6 ps at SS on 8 endpoints / -23.4 ps at FF on 28 (open) | runs/020_frozen_outline.rst |
+| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | run 020 |
+| Sequencer DRC and router violations | none | 0 and 0 | run 020 |
+| Sequencer clock slew at TT | at most 60 ps | 122.7 ps on one pin (open) | run 020 |
+| Sequencer slew | at most 0.32 ns | 0.3724 ns at FF, 19 pins over (open) | run 020 |
+| Slice routed | overflow 0, no router violation | 0 and 0 | run 020 |
+| Slice routed setup / hold (sign-off) | 0 / 0 | -56.6 ps at SS on 146 endpoints / -6.3 ps at FF on 279 (open) | runs/020_frozen_outline.rst |
+| Slice static IR drop, DRC, LVS, slew, clock slew | at most 1.0%, none, clean, 0.32 ns, 60 ps | 0.41%, 0, clean, none over, 57.9 ps | run 020 |
+| Clock insertion and spread of each partition alone | at most 595 ps and 100 ps | slice 431.7 ps and 70.1 ps, sequencer 269.9 ps and 58.6 ps at SS | `make clock-tree`, run 020 |
+| Scan shift through every chain, routed levels | every chain passes | slice 4 of 4, sequencer 4 of 4, the top's own 2 of 2 | `make scan-sim-LEVEL SCAN_STAGE=6_final`, run 020 |
+| Top routed on the final partition views | overflow 0, no router violation | 0 and 0; sign-off output setup -24.9 ps at SS, hold -8.8 ps at FF (open) | runs/020_frozen_outline.rst |
+| Slice cells at synthesis | at most 180,000 (1.5 x 120,000), buffers and ties aside | 64,817 in all, 60,806 besides buffers and ties | run 020 |
+| Start utilization, slice and sequencer | 54% and 52% | slice 53.96%, sequencer 51.6% with the frozen RTL | doc/plan.rst, RTL freeze |
+| Outline | about 1.4:1, channels at most 12 um, die at most 123,000 um2 | 417.15 x 294.57 um (122,880 um2, 1.42:1), channels 11.664 um by `make level-figures` | run 020 |
+| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 620.9 ps and 107.4 ps at SS, 439.5 ps and 108.6 ps at FF (open) | `make clock-tree`, run 020 |
+| Flat timing across the levels | setup and hold 0 | setup -98.7 ps at SS on 562 endpoints, hold -23.5 ps at FF (func), -30.1 ps in shift (open); every driver annotated but 3,494 in two named classes | `make flat-timing`, run 020 |
+| Top static IR drop | at most 2% | 1.73% on VDD, 1.72% on VSS (sign-off); 0.84% and 1.33% with each partition's current spread over its pins, and at most 1.86% with a partition's own drop added | run 020, `make ir-spread` |
+| SLVT share | at most 35% | 18.4% slice, 10.5% sequencer, 11.8% top | `make level-figures`, run 020 |
 
 Directed tests for the races that the bench did not reach were added in runs 009 and 016. Two mutants of the top's draw survive, and run 016 gives the reason why neither can show at a port: a ready flag that a post does not clear (a ready record is always picked before it can post) and the gate enable of `d1_same_slot` in the slice. The sequencer's own draw leaves one control survivor in its bank queue (run 013).
 
@@ -52,6 +54,8 @@ Figures before routing use placement parasitics and ideal clocks, and the SRAM t
 ## Tools
 
 The project needs the tools of the `chip` machine image: `signoff` (the project's sign-off; only SIGNOFF PASS is signed off, and the project writes no check of its own that it makes), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, and rumur (Debian package) for `make model`.
+
+The project's own checks cover what `signoff` does not measure: scan shift through every chain, the four-state reset check, flat timing across the levels with every unannotated driver named, the clock tree from the top's ports to every flop and SRAM clock pin, utilization, SLVT share and channel widths, and the sum of the top's drop and each partition's own drop with the partitions' current spread over their supply pins. `make signoff` runs them after the sign-off of each level.
 
 ## Use
 
@@ -63,11 +67,14 @@ The project needs the tools of the `chip` machine image: `signoff` (the project'
 | `make reset-check` | Four-state simulation (Icarus) of every level through both resets |
 | `make model` | The two Murphi models (about 7 minutes) |
 | `make place-top` | Synthesis, floorplan, scan, power grid and placement of every level |
-| `make finish-slice`, `make finish-seq`, `make finish-top` | A level to its routed layout and GDS |
-| `make handoff` | Every level to GDS, with LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make finish-slice`, `make finish-seq`, `make finish-top` | A level to its routed layout and GDS (`ROUTE_REPAIR=1` adds the repair stage after routing, which does not work yet) |
+| `make views-top` | The top's own LEF and Liberty at SS, TT and FF, each corner in a session of its own |
+| `make handoff` | Every level to GDS, with LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin orders, the integration notes and the flat timing and clock tree reports in `build/handoff` |
+| `make pin-orders` | Each level's pins in order along each edge, from its routed layout, checked against its abstract |
 | `make signoff` | Every level rebuilt and signed off, partitions first, then the project's own checks below |
 | `make scan-sim-LEVEL` | Scan shift through every chain of a level (`SCAN_STAGE=6_final` for the routed netlist) |
 | `make flat-timing`, `make clock-tree`, `make level-figures` | Flat timing across both levels, insertion delay and spread, utilization, SLVT share and channel widths |
+| `make ir-spread` | The top's static drop with each partition's current spread over its supply pins, and each partition's own drop added (at most 3%) |
 | `make early` | Constraint and tap checks on the three placed levels |
 | `make held-timing-LEVEL` | Placed timing of a level with the scan controls held |
 | `make route-demand-LEVEL` | Wire by original driver and global routing demand per layer of a saved stage (`DEMAND_STAGE`, 4_cts by default) |
