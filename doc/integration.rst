@@ -8,23 +8,25 @@ distributor ``u_dist``, the top ring node and the reset synchronizers of
 its own logic. Slice k serves the connections with ``conn[1:0]`` = k.
 
 You place the top as one hard block, once for each port of the NIC. Every
-figure on this page names the run that made it. The current layouts are
-those of run 018 (partitions) and run 019 (top). The timing of the routed
-levels reads the SRAMs through their typical-only view with a 10% derate,
-so every slack and clock arrival taken from it is an estimate and is
-marked (estimate).
+figure on this page names the run that made it. The current layouts of
+all three levels are those of run 020, the first built in the outline of
+the frozen RTL. The timing of the routed levels reads the SRAMs through
+their typical-only view with a 10% derate, so every slack and clock
+arrival taken from it is an estimate and is marked (estimate).
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 428.544 x 294.57 µm (run 019), long east-west,
-with its origin at the south-west corner. The slices form a 2 x 2 array
-with a strip of top logic between the two rows, the sequencer fills a
-strip along the east edge, and a west strip holds the distributor, the top
-ring node and the reset synchronizers. The layout keeps the outline of run
-015, which is larger than the frozen RTL needs (design plan, RTL freeze).
-A layout rebuilt in a smaller outline moves the pins, so take positions
-from the pin listing of the layout that you place (see `Pin order`_).
+The block is a rectangle of 417.15 x 294.57 µm (122,880 µm², run 020),
+long east-west, with its origin at the south-west corner. The slices form
+a 2 x 2 array with a strip of top logic between the two rows, the
+sequencer fills a strip along the east edge, and a west strip holds the
+distributor, the top ring node and the reset synchronizers. This is the
+outline that the frozen RTL gives (design plan, RTL freeze). It is 11.4 µm
+narrower than the outline of runs 015 to 019, and the pins at the east
+end of the south edge moved with it. A rebuilt layout can move pins
+again, so take positions from the pin listing of the layout that you
+place (see `Pin order`_).
 
 The block was built and checked in R0. Its signal pins lie on three edges,
 and the north edge has none.
@@ -71,23 +73,33 @@ Views
 
 ``make handoff`` writes the views of every level to
 ``build/handoff/<level>/``: the GDS (the top's with the partitions
-merged into it), the netlist, the SPEF and the SDC of both modes. The
-partitions also get their LEF and a Liberty view at slow, typical and
-fast. The flow writes no LEF and no Liberty of the top, so you read the
-block flat, with its three netlists and SPEFs linked at the top, as
-``make flat-timing`` does. ``make pin-orders`` adds the pin listing of
-each level (see `Pin order`_).
+merged into it), the netlist, the LEF, a Liberty view and a SPEF file at
+slow, typical and fast, and the SDC of both modes. The kit has one
+extraction deck, so the three SPEF files of a level hold the same
+extraction. The hand-off also holds the pin listing of each level (see
+`Pin order`_), this guide, and the flat timing and clock tree reports in
+``build/handoff/reports/``.
+
+The top's LEF and Liberty are written by ``make views-top`` from the
+routed top, first in run 020. The Liberty is a timing model of the top in
+which the partitions are read through their own Liberty views, so its
+arcs rest on the SRAMs' typical-only views and are estimates. The LEF
+obstructs M1 to M9 from the south edge up to y = 293.16 µm, which leaves
+the north 1.41 µm of the die open in the abstract. Keep out of the whole
+outline all the same. You can also read the block flat, with its three
+netlists and SPEFs linked at the top, as ``make flat-timing`` does.
 
 Supplies and bumps
 ------------------
 
 The block has one voltage domain with the supply pins ``VDD`` and ``VSS``.
-Both are M9 straps of the top's grid, in VSS and VDD pairs every 25 µm
-across the die (listed under `Pin order`_). The block is fed from the chip's
-bump array above it, with VDD and VSS bumps in a checkerboard so that each
+Both are M9 straps of the top's grid, in 65 VSS and VDD pairs every
+6.25 µm across the die (listed under `Pin order`_). Below them the M8
+straps run at a pitch of 5.4 µm. The block is fed from the chip's bump
+array above it, with VDD and VSS bumps in a checkerboard so that each
 rail has a bump every 50 µm along both axes. The points below are those
-of the design plan for the outline of run 019, in the block's frame, and
-each lies on the centre line of an M9 strap of its rail.
+of the design plan, unchanged for the outline of run 020, in the block's
+frame, and each lies on the centre line of an M9 strap of its rail.
 
 .. list-table::
    :header-rows: 1
@@ -118,19 +130,27 @@ shared between its levels, whose drops add.
      - Static drop
    * - each slice
      - 1.0%
-     - 0.43% (3.0 mV), run 018
+     - 0.39% on VDD (2.7 mV) and 0.41% on VSS (2.9 mV), run 020
    * - sequencer
      - 1.0%
-     - 0.54% (3.7 mV), run 018
+     - 0.53% (3.7 mV) on each rail, run 020
    * - top grid
      - 2.0%
-     - 4.06% on VDD (28.4 mV) and 3.67% on VSS (25.7 mV), run 019, open
+     - 1.73% on VDD and 1.72% on VSS (12.1 mV), run 020
 
-The top's figures already exceed the whole 3% on both rails, so the block
-needs more than its share until its grid is changed. The top's analysis
-counts each partition as one node at its centre. Every analysis assumes
-that each of the 17 SRAMs draws 2 mW at full activity (34 mW in all),
-which is an assumption and not a figure of the SRAMs' views.
+Every level is within its share. The top's sign-off analysis counts each
+partition as one node at its centre. ``make ir-spread`` spreads each
+partition's current over its supply pins instead, and reads 0.84% on VDD
+(5.9 mV) and 1.33% on VSS (9.3 mV) in the top's grid, the worst at the
+sequencer's pins. With each partition's own drop added, the worst total
+is 1.86%, at the sequencer on VSS (run 020).
+
+That check draws 146.3 mW in all, about 209 mA at 0.7 V: 28.2 mW for each
+slice and 31.3 mW for the sequencer, from their sign-off runs on the
+workload test, and 2.2 mW for the top's own cells at typical with default
+activity (run 020, estimate). Every analysis assumes that each of the 17
+SRAMs draws 2 mW at full activity (34 mW in all), which is an assumption
+and not a figure of the SRAMs' views.
 
 Clocks
 ------
@@ -146,7 +166,7 @@ Inside the block a trunk carries ``clk`` from the pin through the west
 strip and along the middle strip to each partition, and each partition
 builds its own tree from its clock pin. Your tree sees these arrivals
 behind the block's clock pins (``make clock-tree``, flat on the routed
-levels, run 019, estimate):
+levels, run 020, estimate):
 
 .. list-table::
    :header-rows: 1
@@ -155,23 +175,28 @@ levels, run 019, estimate):
      - SS
      - FF
    * - the top's own ``clk`` registers (1,335 flops)
-     - 537.8 to 563.8 ps
-     - 362.8 to 381.8 ps
+     - 542.9 to 564.4 ps
+     - 376.4 to 398.1 ps
    * - every ``clk`` sink (61,939 flops and 18 SRAM clock pins)
-     - 516.1 to 591.6 ps, spread 75.5 ps
-     - 334.4 to 415.2 ps, spread 80.8 ps
+     - 513.5 to 620.9 ps, spread 107.4 ps
+     - 330.9 to 439.5 ps, spread 108.6 ps
    * - the top's own ``ring_clk`` registers (112 flops)
-     - 340.9 to 344.3 ps
-     - 234.4 to 237.8 ps
+     - 326.5 to 329.7 ps
+     - 238.1 to 241.4 ps
    * - every ``ring_clk`` sink (672 flops)
-     - 308.1 to 386.7 ps
-     - 201.5 to 273.3 ps
+     - 302.1 to 354.3 ps
+     - 195.3 to 260.8 ps
 
-Insertion delay is held within 595 ps and the spread of ``clk`` across the
-block within 100 ps. The port budgets below count from the mean arrival at
-the top's own registers of each clock. Treat each clock pin as a sink whose
-insertion delay is that mean, and balance the registers that you connect
-to the block's ports to it. Skew between your registers and that mean
+The block's limits are 595 ps of insertion delay and 100 ps of ``clk``
+spread across the block, and run 020 misses both. The latest ``clk`` sink
+is the clock pin of the connection state RAM in ``u_slice3``, and the
+sinks of the east slices (``u_slice1`` and ``u_slice3``) arrive 36.5 ps
+later than those of the west slices at SS and 51.7 ps later at FF.
+
+The port budgets below count from the mean arrival at the top's own
+registers of each clock. Treat each clock pin as a sink whose insertion
+delay is that mean, and balance the registers that you connect to the
+block's ports to it. Skew between your registers and that mean
 comes out of your side of the budget for setup. For hold the block assumes
 that your data does not change before that mean edge, so your own minimum
 path delay must cover the skew.
@@ -221,13 +246,20 @@ output drives 10 fF in the constraints, so keep the load of each output
 within 10 fF. The east ports reach the sequencer's pins with no cell of
 the top between them, and the sequencer buffers them inside.
 
-The top's sign-off of run 019 misses output setup by 6.8 ps at SS on
-``scan_out[4]`` and hold by 5.2 ps at FF on 3 endpoints, the worst
-``wack_valid`` into the sequencer. Flat timing of run 019 misses hold by
-20.7 ps at FF on 75 endpoints (estimate), again the worst from
-``wack_valid`` into the sequencer's acknowledgment skid buffer. Until the
-block closes it, at least 21 ps of minimum delay outside on ``wack_*``
-at FF covers that path (estimate).
+The top's sign-off of run 020 misses output setup by 24.9 ps at SS on
+``scan_out[6]``, from ``u_slice1``'s ``scan_out[2]``, and hold by 8.8 ps
+at FF on 5 endpoints, the worst ``wack_valid`` into the sequencer.
+
+Flat timing of run 020 misses setup by 98.7 ps at SS on 562 endpoints
+(estimate). The worst path runs from ``scan_in[4]`` into the first flop
+of ``u_slice1``'s chain 0, over a top wire with 820 ps of slew, and the
+slices' own miss of 56.6 ps between two record banks appears there as
+well. Hold is missed by 23.5 ps at FF on 10 endpoints in the functional
+mode and by 30.1 ps on 133 endpoints in scan shift (estimate), the worst
+again from ``wack_valid`` into the sequencer's acknowledgment logic.
+Until the block closes them, at least 24 ps of minimum delay outside on
+``wack_*`` at FF covers the ``wack_valid`` paths in the functional mode,
+and 31 ps covers them in scan shift (estimate).
 
 Resets
 ------
@@ -294,27 +326,27 @@ domain. The lengths below are from the chain order that the flow writes
    * - 4k, 4k + 1, 4k + 2
      - slice k
      - ``clk``
-     - 4,647, 4,646, 4,646 (run 018)
+     - 4,647, 4,646, 4,646 (run 020)
    * - 4k + 3
      - slice k
      - ``ring_clk``
-     - 106 (run 018)
+     - 106 (run 020)
    * - 16, 17, 18
      - sequencer
      - ``clk``
-     - 1,610, 1,609, 1,609 (run 018)
+     - 1,610, 1,609, 1,609 (run 020)
    * - 19
      - sequencer
      - ``ring_clk``
-     - 106 (run 018)
+     - 106 (run 020)
    * - 20
      - top
      - ``clk``
-     - 1,331 (run 019)
+     - 1,331 (run 020)
    * - 21
      - top
      - ``ring_clk``
-     - 106 (run 019)
+     - 106 (run 020)
 
 ``scan_en`` and ``test_mode`` are 0 in the functional mode. In shift both
 are 1, both clocks run at 10 ns and every clock gate is held open. A chain
@@ -331,8 +363,7 @@ Each level's pin order is read from its routed database by
 ``scripts/handoff/pin_order.tcl``. ``make pin-orders`` writes two files for
 each level to ``build/handoff/<level>/``, and it fails when a database is
 missing, when a pin is unplaced or off the die edge, or when the pins
-differ from the level's LEF. The top has no LEF, so its pins are compared
-with its final DEF.
+differ from the level's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -354,20 +385,20 @@ row (R0) turns that edge south and the south row (MX) turns it north, in
 both cases onto the middle strip, and a pin keeps its offset. The block
 below is written by ``make pin-order-doc`` and replaced whole on each run.
 Set ``PIN_ORDER_RUNS`` to the runs that made the layouts, for example
-``make pin-order-doc PIN_ORDER_RUNS='018 (partitions) and 019 (top)'``.
+``make pin-order-doc PIN_ORDER_RUNS='020 (every level, in the frozen outline)'``.
 
 .. pin-order begin
 
 The listings below were written by ``scripts/handoff/pin_order.tcl`` from
-the routed databases of runs 018 (partitions) and 019 (top).
+the routed databases of run 020.
 
 Top (``cqe_top``)::
 
    Pin order of cqe_top, written by scripts/handoff/pin_order.tcl from build/flow/cqe_top/results/asap7/cqe_top/base/6_final.odb
-   Die 428.544 x 294.570 um in the level's own frame
+   Die 417.150 x 294.570 um in the level's own frame
    Offsets in um to the pin centre, from the west end of the north and south edges
    and from the south end of the east and west edges
-   488 signal and 2 supply pins, 490 in 6_final.def
+   488 signal and 2 supply pins, 490 in cqe_top.lef
 
    north: no pins
 
@@ -391,9 +422,9 @@ Top (``cqe_top``)::
      scan_in[20:21]   M5     13.356 .. 13.740
      scan_out[0:15]   M5     14.124 .. 19.404
      scan_out[20:21]  M5     19.788 .. 20.172
-     ring_out[0:7]    M5     409.356 .. 415.884
-     scan_in[16:19]   M5     416.844 .. 419.628
-     scan_out[16:19]  M5     420.588 .. 423.468
+     ring_out[0:7]    M5     398.124 .. 404.556
+     scan_in[16:19]   M5     405.516 .. 408.300
+     scan_out[16:19]  M5     409.260 .. 412.044
 
    west: 130 pins
      desc_valid        M4     134.316
@@ -401,13 +432,13 @@ Top (``cqe_top``)::
      desc_data[0:127]  M4     134.700 .. 160.044
 
    supply: 2 pins
-     VSS  M9   17 straps north-south, 1.600 um wide, centres at x 12.160 .. 412.160, pitch 25.000
-     VDD  M9   17 straps north-south, 1.600 um wide, centres at x 14.160 .. 414.160, pitch 25.000
+     VSS  M9   65 straps north-south, 1.600 um wide, centres at x 12.160 .. 412.160, pitch 6.250
+     VDD  M9   65 straps north-south, 1.600 um wide, centres at x 14.160 .. 414.160, pitch 6.250
 
 Slice (``cqe_slice``)::
 
    Pin order of cqe_slice, written by scripts/handoff/pin_order.tcl from build/flow/cqe_slice/results/asap7/cqe_slice/base/6_final.odb
-   Die 169.776 x 130.410 um in the level's own frame
+   Die 164.160 x 130.410 um in the level's own frame
    Offsets in um to the pin centre, from the west end of the north and south edges
    and from the south end of the east and west edges
    337 signal and 2 supply pins, 339 in cqe_slice.lef
@@ -418,31 +449,31 @@ Slice (``cqe_slice``)::
 
    south: 337 pins
      clk              M5     2.028
-     rst_n            M5     2.508
-     ring_clk         M5     2.988
-     ring_rst_n       M5     3.468
-     scan_en          M5     3.948
-     test_mode        M5     4.428
-     scan_in[0:3]     M5     4.908 .. 6.444
-     scan_out[0:3]    M5     6.924 .. 8.364
-     ring_in[0:7]     M5     8.844 .. 12.300
-     ring_out[0:7]    M5     12.780 .. 16.236
-     slice_id[0:1]    M5     16.716 .. 17.196
-     in_valid         M5     17.676
-     in_ready         M5     18.252
-     in_data[0:127]   M5     18.732 .. 81.228
-     ctx_valid        M5     81.708
-     ctx_ready        M5     82.188
-     ctx_slot[0:7]    M5     82.668 .. 86.124
-     ctx_data[0:63]   M5     86.604 .. 117.612
-     post_valid       M5     118.092
-     post_ready       M5     118.572
-     post_data[0:41]  M5     119.052 .. 139.212
-     rr_valid         M5     139.692
-     rr_ready         M5     140.268
-     rr_data[0:21]    M5     140.748 .. 151.020
-     fwd_valid        M5     151.500
-     fwd_data[0:31]   M5     152.076 .. 167.244
+     rst_n            M5     2.412
+     ring_clk         M5     2.892
+     ring_rst_n       M5     3.372
+     scan_en          M5     3.852
+     test_mode        M5     4.332
+     scan_in[0:3]     M5     4.812 .. 6.252
+     scan_out[0:3]    M5     6.732 .. 8.172
+     ring_in[0:7]     M5     8.652 .. 12.012
+     ring_out[0:7]    M5     12.396 .. 15.756
+     slice_id[0:1]    M5     16.236 .. 16.716
+     in_valid         M5     17.196
+     in_ready         M5     17.676
+     in_data[0:127]   M5     18.156 .. 78.540
+     ctx_valid        M5     79.020
+     ctx_ready        M5     79.500
+     ctx_slot[0:7]    M5     79.980 .. 83.244
+     ctx_data[0:63]   M5     83.724 .. 113.676
+     post_valid       M5     114.156
+     post_ready       M5     114.636
+     post_data[0:41]  M5     115.116 .. 134.604
+     rr_valid         M5     135.084
+     rr_ready         M5     135.564
+     rr_data[0:21]    M5     136.044 .. 146.028
+     fwd_valid        M5     146.508
+     fwd_data[0:31]   M5     146.988 .. 161.772
 
    west: no pins
 
@@ -453,7 +484,7 @@ Slice (``cqe_slice``)::
 Sequencer (``cqe_seq``)::
 
    Pin order of cqe_seq, written by scripts/handoff/pin_order.tcl from build/flow/cqe_seq/results/asap7/cqe_seq/base/6_final.odb
-   Die 41.040 x 290.250 um in the level's own frame
+   Die 40.878 x 290.250 um in the level's own frame
    Offsets in um to the pin centre, from the west end of the north and south edges
    and from the south end of the east and west edges
    1022 signal and 2 supply pins, 1024 in cqe_seq.lef
@@ -470,8 +501,8 @@ Sequencer (``cqe_seq``)::
 
    south: 16 pins
      ring_out[0:7]  M5     25.116 .. 30.684
-     scan_in[0:3]   M5     31.548 .. 33.948
-     scan_out[0:3]  M5     34.716 .. 37.116
+     scan_in[0:3]   M5     31.452 .. 33.852
+     scan_out[0:3]  M5     34.620 .. 37.020
 
    west: 714 pins
      ctx_valid[3]        M4     124.140
@@ -807,8 +838,10 @@ split the 5,000 ps ``ring_clk`` period into 1,000 ps inside each node and
 3,000 ps of top wiring between two nodes, and they keep ``-min -50``.
 
 The crossings that end at the block's ports take the top's budgets of
-`Port timing`_. The last column is filled in from the flat timing of each
-crossing on the rebuilt layout.
+`Port timing`_. The last column gives the flat timing of run 020
+(estimate) where its report shows the worst path of the crossing. The
+report lists the three worst paths of each path group, so the other
+crossings were not measured.
 
 .. list-table::
    :header-rows: 1
@@ -824,55 +857,55 @@ crossing on the rebuilt layout.
      - 470 ps
      - 235 ps
      - 236 ps
-     - from the flat run
+     - not measured
    * - Sequencer to slice (forwarded acknowledgment)
      - 235 ps
      - 470 ps
      - 235 ps
      - 236 ps
-     - from the flat run
+     - not measured
    * - Distributor to slice (``in_*``, ``in_ready`` back)
      - 235 ps
      - 941 ps from ``u_dist``'s registers
      - top logic
      - within the 941 ps
-     - from the flat run
+     - not measured
    * - NIC to sequencer (``wack_*``)
      - 235 ps
      - 941 − 640 = 301 ps
      - 640 ps outside the block
      - within the 301 ps
-     - from the flat run
+     - hold -23.5 ps (-30.1 ps in shift), setup not measured
    * - Sequencer to NIC (``cqe_*``)
      - 235 ps
      - 941 − 590 = 351 ps
      - 590 ps outside the block
      - within the 351 ps
-     - from the flat run
+     - not measured
    * - Slice scan chains 0 to 2 and the top's scan ports
      - 235 ps
      - 588 − 235 = 353 ps
      - 588 ps outside the block
      - within the 353 ps
-     - from the flat run
+     - setup -98.7 ps, ``scan_in[4]`` into ``u_slice1``, hold not measured
    * - Sequencer scan chains 0 to 2 and the top's scan ports
      - 400 ps
      - 588 − 400 = 188 ps
      - 588 ps outside the block
      - within the 188 ps
-     - from the flat run
+     - not measured
    * - Scan chain 3 of each partition and the top's scan ports
      - 1,000 ps
      - 2,500 − 1,000 = 1,500 ps
      - 2,500 ps outside the block
      - within the 1,500 ps
-     - from the flat run
+     - setup 1,434.3 ps, ``u_slice1`` to ``scan_out[7]``, hold not measured
    * - Ring node to ring node
      - 1,000 ps
      - 3,000 ps
      - 1,000 ps
      - within the 3,000 ps
-     - from the flat run
+     - not measured
 
 The sequencer's chains take 400 ps inside, because a chain's end can lie
 260 µm from its port in the 290 µm strip. At the east ports the skew
@@ -880,33 +913,36 @@ between the sequencer's registers and the top's own registers, from which
 the block's budgets count, comes out of the top's 301 ps and 351 ps, which
 cover a short distance.
 
-The partitions' sign-off of run 018 misses at these ports (estimate). The
-slice misses setup by 20.2 ps at SS from ``scan_in[2]`` into the first
-flop of chain 2, which is clocked 64 ps before the mean arrival, and hold
-by 4.6 ps at FF from ``post_ready``. The sequencer misses hold by 25.2 ps
-at FF behind the ``ctx_valid`` ports, whose skid buffer flops sit late at
-the end of a 66 µm clock branch, and setup by 8.9 ps at SS from
-``cqe_ready`` and by 8.2 ps on 7 ``cqe_data`` outputs.
+The partitions' sign-off of run 020 misses at these ports (estimate). The
+slice misses hold from ``post_ready`` into ``post_second_valid``, by
+6.9 ps at SS on 2 endpoints and by 6.3 ps at FF on 279. Its setup miss of
+56.6 ps at SS lies between two record banks inside the slice and not at a
+port. The sequencer misses hold by 23.4 ps at FF on 28 endpoints (11.9 ps
+at TT) behind the ``ctx_valid`` ports, into the control flops of their
+skid buffers, whose setup at SS leaves no room for delay cells. It misses
+setup by 17.6 ps at SS on 8 endpoints, the worst from ``cqe_ready`` into
+the output FIFO's select registers.
 
 What was not checked
 --------------------
 
 * The block is not signed off. The open items of each level are kept in
   ``signoff/pending``.
-* No abstract or timing model of the top exists, so the block cannot yet
-  be read as one cell.
+* No layout of run 020 went through the repair stage after routing
+  (``flow/lib/eco.tcl``). The stage runs only with ``ROUTE_REPAIR=1``,
+  because its detailed routing failed on the slice, so every slew, setup
+  and hold miss on this page stands as routed.
+* The top's LEF and Liberty of run 020 have not been read in a parent
+  design, and the Liberty was not compared with flat timing.
 * Two copies have not been placed together, and a mirrored copy has not
   been checked.
-* DRC of the top ran on 258 of the die's 1,290 windows, and 143,412
-  markers in 19 rules that stock blocks break too were not judged (run
-  019). Pin access from outside the block was not checked.
-* The top has no LEF, so its pin listing is compared with its final DEF,
-  which the flow writes from the same database.
-* The top's drop exceeds its share (see `Supplies and bumps`_), and the
-  block's total current was not reported.
-* Scan shift was simulated through every chain of each partition (run
-  018) and through the top's own chains 20 and 21 with the partitions as
-  empty shells (run 019), not through chains 0 to 19 from the top's pins.
+* DRC of the top of run 020 is not yet reported. Pin access from outside
+  the block was not checked.
+* Scan shift was simulated on the routed netlists through every chain of
+  each partition and through the top's own chains 20 and 21 with the
+  partitions as empty shells (run 020), not through chains 0 to 19 from
+  the top's pins.
 * The switch between shift and capture is not timed.
-* The worst flat slack of each partition crossing, left open in
-  `Partition budgets`_, comes from the flat run on the rebuilt layout.
+* The flat run reports only the worst paths of each path group, so the
+  worst flat slack of most partition crossings in `Partition budgets`_
+  was not measured.

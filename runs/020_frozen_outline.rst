@@ -79,9 +79,9 @@ limit (23.4 ps at SS against 58.8 ps). It also did harm in both
 partitions:
 
 * A slice delay buffer (``BUFx2_ASAP7_75t_R``) drives all the early
-  registers of a leaf, up to 70 of ``g_context_copy[1].held``, and its
-  clock pins saw 76.8 ps of slew at SS. Sign-off reads 57.9 ps at TT,
-  under the limit of 60 ps but with little to spare.
+  registers of a leaf, up to 13 of ``g_context_copy[1].held``, and their
+  clock pins saw 76.8 ps of slew at SS. Sign-off reads at most 57.9 ps
+  at TT, under the limit of 60 ps but with little to spare.
 * The sequencer's ``u_regs.cqe_count[11]`` was hung on the input net of
   a leaf, an upper net of the tree whose driver stands far from the
   register, and sign-off reads 122.7 ps of clock slew at TT on its pin.
@@ -115,7 +115,7 @@ Sign-off of the partitions
    * - slack
      - OPEN: setup -56.6 ps at SS on 146 endpoints, from ``g_bank[1]``
        ``record_chain`` through the 40-load broadcast buffers into
-       ``g_bank[11]`` ``record_early``; hold -6.3 ps at FF on 279
+       ``g_bank[11]`` ``record_early``; hold -6.9 ps at SS on 2 and -6.3 ps at FF on 279
        endpoints, the worst ``post_ready`` into ``post_second_valid``
      - OPEN: setup -17.6 ps at SS on 8 endpoints, ``cqe_ready`` into the
        output FIFO's ``show_first``; hold -23.4 ps at FF on 28
@@ -162,3 +162,176 @@ ended its first pass with 3,643,522 violations and reported
 slice ran out of memory at 25 GB. The flow's final stage therefore runs
 the repair only with ``ROUTE_REPAIR=1``, and no layout of this run was
 repaired.
+
+Top
+---
+
+The top was built on the routed partitions' views of this run, with
+its floorplan, tree and routing from scratch in the new outline. Global
+routing had no overflow, and detailed routing ended with no violation.
+The tree stage's report (``4_cts_clock_balance.rpt``, arrivals at SS
+without derates, before hold repair)::
+
+    sink                    pin earliest     mean   latest
+    u_seq/clk             335.0    526.7             573.1
+    u_slice0/clk          204.6    529.8             572.8
+    u_slice1/clk          222.0    547.2             590.2
+    top clk                        538.6    550.1    557.2
+
+The east slices' clock pins see the edge 17.4 ps after the west ones.
+In run 019 they saw it 4.4 ps before them.
+
+Static drop
+~~~~~~~~~~~
+
+The top's grid now has M8 straps every 5.4 µm and M9 pairs every 6.25
+µm, four times as dense as in run 019, with the M9 pairs still centred
+on the bump points of doc/plan.rst. M8 and M9 carry no signals. The run
+019 drop report showed why: sign-off's solver feeds each partition's
+current in at the middle of each of its supply pin shapes, joined to one
+node, and that current spread over single 1.6 µm M8 and M9 straps 21.6
+and 25 µm apart. Sign-off's drop check on this layout::
+
+    VDD  Worstcase IR drop: 1.21e-02 V   Percentage drop: 1.73 %  (u_slice3's node)
+    VSS  Worstcase IR drop: 1.21e-02 V   Percentage drop: 1.72 %
+
+against 4.06% and 3.67% in run 019 and a limit of 2%. The project's own
+check (``make ir-spread``, build/ir020/report.rpt) spreads each
+partition's sign-off power over its M6 supply pins and adds the
+partition's own drop::
+
+    VDD   5.89 mV  0.84%  at a supply pin of u_seq (413.242, 95.937)
+    VSS   9.31 mV  1.33%  at a supply pin of u_seq (413.242, 3.753)
+    u_seq     VSS  top 1.331%  own 0.531%  sum 1.862%
+    u_slice3  VSS  top 0.816%  own 0.409%  sum 1.225%
+    PASS: top drop within 2% and each partition's total within 3% on both rails
+
+The check was seen to fail on a configuration with one bump column
+(154.98% on VDD), on a missing database, on a configuration without
+bump points and on a VDD point placed on a VSS strap.
+
+Flat timing
+-----------
+
+``make flat-timing`` now names every driver without parasitics, checks
+every net across a partition edge against its SPEF files, and fails on
+anything else. The 3,433 drivers of run 019 were two classes with no
+wire: outputs of the tree's dummy loads without a net, and eight SRAM
+read outputs of each slice whose nets have no load. Reading a partition's
+SPEF under its instance path, OpenSTA dropped the coupling at the
+partition's own port nodes on 496 of 1,631 boundary nets (up to 3.2 fF on
+``u_seq/ctx_ready[1]``). The sessions now read copies with that coupling
+grounded. A damaged sequencer SPEF (one internal and one port net
+removed) made every session fail with ``other 1, partial 1,
+boundary_mismatch 1``.
+
+::
+
+    session         setup_wns    setup_tns   hold_wns     hold_tns  unconstrained  parasitics  result
+    func_slow           -98.7      -9179.1       -6.0        -18.8              0           0  FAIL setup WNS -98.7 ps, hold WNS -6.0 ps
+    func_fast            83.7          0.0      -23.5        -72.1              0           0  FAIL hold WNS -23.5 ps
+    shift_slow          667.4          0.0      -13.3        -48.1           2301           0  FAIL hold WNS -13.3 ps
+    shift_fast          777.4          0.0      -30.1       -499.1           2301           0  FAIL hold WNS -30.1 ps
+
+    unannotated          3494   unconnected 3462, no_load 32, other 0, partial 0
+    boundary_nets        1630   boundary_mismatch 0
+
+The worst setup path is the functional mode's ``scan_in[4]`` into the
+first flop of ``u_slice1``'s chain 0: a ``BUFx5`` of the top drives
+59.8 fF of wire to the slice's pin, which arrives with 820 ps of slew and
+273 ps of wire delay. The top's own sign-off times the slice by its view
+and does not see that slew. Next come the slices' own -56.6 ps. Hold at
+FF misses on the sequencer's ``wack_valid`` skid buffer (-23.5 ps).
+
+Clock tree and level figures
+----------------------------
+
+``make clock-tree``::
+
+    session                 clk_insertion  clk_spread  result
+    flat_func_slow                  620.9       107.4  FAIL
+    flat_func_fast                  439.5       108.6  FAIL
+    cqe_slice_func_slow             431.7        70.1  PASS
+    cqe_seq_func_slow               269.9        58.6  PASS
+
+    level        sinks     min_ps     max_ps  spread_ps
+    cqe_top       1335      542.9      564.4       21.4
+    u_seq         4838      538.6      597.1       58.5
+    u_slice0     13946      513.5      583.6       70.1
+    u_slice3     13946      550.7      620.9       70.1
+
+The latest sink is ``u_slice3``'s ``u_conn`` SRAM clock pin. The slice
+alone reaches it at 431.7 ps, against 425.0 ps in run 018, and the east
+slices' latest sinks come 37 ps after the west ones' (17.4 ps of it at
+their clock pins before hold repair). Insertion and spread
+both miss their limits, where run 019 had 3.4 ps to spare.
+
+``make level-figures`` passes: utilization 63.5% (slice), 61.3%
+(sequencer) and 82.2% (top, partitions included), SLVT 18.4%, 10.5% and
+11.8%, and the four plain channels 11.664 µm.
+
+Scan shift passes through every chain of the routed levels (slice 4 of
+4, sequencer 4 of 4, the top's own 2 of 2), and the four-state reset
+check passes at every level.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Runs 018 and 019
+     - Run 020
+   * - Top die
+     - 428.544 x 294.57 µm (126,236 µm²)
+     - 417.15 x 294.57 µm (122,880 µm²)
+   * - Slice setup / hold (sign-off)
+     - -20.2 ps (``scan_in[2]``) / -4.6 ps at FF
+     - -56.6 ps (bank to bank) / -6.9 ps at SS, -6.3 ps at FF
+   * - Slice clock slew at TT, slew
+     - 81.1 ps on 8 pins, 20 pins over 0.32 ns
+     - 57.9 ps, none over
+   * - Sequencer setup / hold (sign-off)
+     - -8.9 ps / -25.2 ps at FF
+     - -17.6 ps / -23.4 ps at FF
+   * - Sequencer clock slew at TT, slew
+     - passed, passed
+     - 122.7 ps on one pin, 19 pins over 0.32 ns at FF
+   * - Top output setup / hold (sign-off)
+     - -6.8 ps / -5.2 ps at FF
+     - -24.9 ps / -8.8 ps at FF
+   * - Top slew
+     - 10 pins over 0.32 ns
+     - none over
+   * - Top static drop (sign-off)
+     - 4.06% VDD, 3.67% VSS
+     - 1.73% VDD, 1.72% VSS
+   * - Flat setup / hold (func)
+     - -6.0 ps at SS / -20.7 ps at FF
+     - -98.7 ps at SS / -23.5 ps at FF
+   * - Flat drivers without parasitics
+     - 3,433, not named
+     - 3,494, all in two named classes
+   * - Clock insertion / spread across the levels (SS)
+     - 591.6 ps / 75.5 ps
+     - 620.9 ps / 107.4 ps
+
+What failed or went unchecked
+-----------------------------
+
+* The repair stage after routing did not complete on any level, so the
+  slew, hold and wire-driven setup misses stand as routed.
+* The port register balance moved few registers (4 in the slice and
+  sequencer together, and 144 of the slice's context output registers
+  behind 16 delay buffers) and
+  caused the sequencer's clock slew miss.
+* The setup margin of 5 and 10 ps left the sequencer's ports with less
+  hold repair and did not clear its setup misses.
+* The slice's bank-to-bank setup path got worse in the narrower core.
+  Its cause, the two 40-load broadcast buffers, was not repaired.
+* The top's east ports have no buffer of the top, which sign-off's
+  electrical check now reports on its own line (171 ports).
+* ``make signoff`` was not run from a fresh clone. The levels were built
+  through make in a working build, with ``-o`` where a level was
+  already built.

@@ -300,6 +300,33 @@ without macros.
      - 0
      - 0
      - 1,038
+   * - :doc:`020 <020_frozen_outline>`
+     - cqe_slice
+     - routed in the frozen outline, signed off (OPEN: slack, record)
+     - -56.6
+     - -2,316
+     - -6.9 (SS)
+     - 0
+     - 0
+     - 11,366
+   * - :doc:`020 <020_frozen_outline>`
+     - cqe_seq
+     - routed in the frozen outline, signed off (OPEN: slack, clocks, electrical, record)
+     - -17.6
+     - -30
+     - -23.4 (FF)
+     - 0
+     - 0
+     - 3,674
+   * - :doc:`020 <020_frozen_outline>`
+     - cqe_top
+     - routed in the frozen outline, signed off (OPEN: slack, electrical, levels, record)
+     - -24.9
+     - -25
+     - -8.8 (FF)
+     - 0
+     - 0
+     - 1,035
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -378,3 +405,14 @@ flops and its clock on M6 and M7, signs it off, and measures flat timing,
 the clock tree across the levels and the level figures.
 ``cqe_top_route.png`` is the flow's final report image of this run,
 scaled to 480 pixels and 48 colours with ImageMagick's ``convert``.
+
+:doc:`020 <020_frozen_outline>` builds every level again in the outline
+of the frozen RTL (die 417.15 x 294.57 µm), with port registers hung on
+nets at the mean clock arrival and the top's M8 and M9 straps four
+times as dense. It signs off every level, measures flat timing with
+every unannotated driver named, the clock tree across the levels, the
+level figures and the top's drop with each partition's current spread
+over its pins. ``cqe_slice_route.png``, ``cqe_seq_route.png`` and
+``cqe_top_route.png`` are the flow's final report images of this run,
+scaled with ImageMagick's ``convert`` to 420, 155 and 480 pixels wide
+and 48 colours.

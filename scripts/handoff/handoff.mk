@@ -15,9 +15,7 @@ PYTHON ?= python3
 
 pin_order_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
-# The partitions are checked against their abstract. The flow writes no
-# abstract of the top, so the top is checked against its final DEF.
-PIN_ORDER_REFERENCE_cqe_top ?= $(call pin_order_results,cqe_top)/$(PIN_ORDER_STAGE).def
+# Each level is checked against its abstract (make views-top for the top)
 pin_order_reference = $(or $(PIN_ORDER_REFERENCE_$(1)),$(call pin_order_results,$(1))/$(1).lef)
 
 # Listing and bus summary of each level
@@ -35,7 +33,7 @@ pin-orders: $(addprefix pin-order-,$(PIN_ORDER_LEVELS))
 # Replace the generated block of the integration guide. The guide names the
 # runs that made the layouts, so PIN_ORDER_RUNS must say which they were.
 pin-order-doc: pin-orders
-	@test -n "$(PIN_ORDER_RUNS)" || { echo "pin-order-doc: set PIN_ORDER_RUNS to the runs of the layouts, for example PIN_ORDER_RUNS='018 (partitions) and 019 (top)'"; exit 1; }
+	@test -n "$(PIN_ORDER_RUNS)" || { echo "pin-order-doc: set PIN_ORDER_RUNS to the runs of the layouts, for example PIN_ORDER_RUNS='run 020' or PIN_ORDER_RUNS='runs 018 (partitions) and 019 (top)'"; exit 1; }
 	$(PYTHON) $(PIN_ORDER_DIR)/pin_order_doc.py --doc $(PIN_ORDER_DOC) --runs '$(PIN_ORDER_RUNS)' \
 	  $(foreach level,$(PIN_ORDER_LEVELS),$(PIN_ORDER_OUT)/$(level)/$(level).pins.txt)
 

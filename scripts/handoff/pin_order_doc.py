@@ -29,7 +29,7 @@ def read_summary(path):
 def block(summaries, runs):
     generators = sorted({generator for _, generator, _ in summaries})
     sentence = (f"The listings below were written by ``{'``, ``'.join(generators)}`` from the routed "
-                f"databases of runs {runs}.")
+                f"databases of {runs}.")
     text = [BEGIN, ""] + textwrap.wrap(sentence, width=74, break_on_hyphens=False)
     for level, _, lines in summaries:
         text += ["", f"{TITLES.get(level, level)} (``{level}``)::", ""]

@@ -31,7 +31,7 @@ IR_PARTITION_POWER ?= signoff
 
 # Own drop of each partition's grid; an empty value reads the level's
 # sign-off report
-IR_SLICE_OWN_DROP_PCT ?= 0.43
+IR_SLICE_OWN_DROP_PCT ?=
 IR_SEQ_OWN_DROP_PCT ?=
 
 # Supply and limits

@@ -6,7 +6,7 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 *The routed top of run 020, the flow's final report image: slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor, under the top's M7 to M9 power grid, whose M8 and M9 straps cover most of the picture.*
 
-The design is **not signed off**. Every level is routed to GDS in the outline of the frozen RTL (die 417.15 x 294.57 um, 122,880 um2) and has a whole sign-off in both modes (run 020, commits 5165f66 to 9f7fadb). The slice passes every check but slack: setup -56.6 ps at SS on a path between two record banks, and hold -6.3 ps at FF. The sequencer is open on slack (setup -17.6 ps at SS, hold -23.4 ps at FF behind its slice-facing ports), clock slew on one pin and slew on 14 to 19 pins. The top routes without violations and passes static IR drop (1.73%), DRC, LVS, equivalence, gate simulation and its clock checks; it is open on slack (-24.9 ps output setup on a scan output, -8.8 ps hold on `wack_valid`) and on buffers at its east ports. Across the levels, flat timing misses setup by 98.7 ps on a scan input and hold by 23.5 ps, and the clock tree misses its limits (620.9 ps insertion, 107.4 ps spread). No repair runs on the routed layouts yet: the repair stage is written but its detailed routing fails. Every known miss is listed in `signoff/pending`, and runs/020_frozen_outline.rst gives the causes.
+The design is **not signed off**. Every level is routed to GDS in the outline of the frozen RTL (die 417.15 x 294.57 um, 122,880 um2) and has a whole sign-off in both modes (run 020, commits 5165f66 to 9f7fadb). The slice passes every check but slack: setup -56.6 ps at SS on a path between two record banks, and hold -6.9 ps at SS and -6.3 ps at FF. The sequencer is open on slack (setup -17.6 ps at SS, hold -23.4 ps at FF behind its slice-facing ports), clock slew on one pin and slew on 14 to 19 pins. The top routes without violations and passes static IR drop (1.73%), DRC, LVS, equivalence, gate simulation and its clock checks; it is open on slack (-24.9 ps output setup on a scan output, -8.8 ps hold on `wack_valid`) and on buffers at its east ports. Across the levels, flat timing misses setup by 98.7 ps on a scan input and hold by 23.5 ps, and the clock tree misses its limits (620.9 ps insertion, 107.4 ps spread). No repair runs on the routed layouts yet: the repair stage is written but its detailed routing fails. Every known miss is listed in `signoff/pending`, and runs/020_frozen_outline.rst gives the causes.
 
 ## RTL freeze
 
@@ -34,7 +34,7 @@ The first plan sized the block at about 112,000 placed cells: slice about 20,000
 | Sequencer clock slew at TT | at most 60 ps | 122.7 ps on one pin (open) | run 020 |
 | Sequencer slew | at most 0.32 ns | 0.3724 ns at FF, 19 pins over (open) | run 020 |
 | Slice routed | overflow 0, no router violation | 0 and 0 | run 020 |
-| Slice routed setup / hold (sign-off) | 0 / 0 | -56.6 ps at SS on 146 endpoints / -6.3 ps at FF on 279 (open) | runs/020_frozen_outline.rst |
+| Slice routed setup / hold (sign-off) | 0 / 0 | -56.6 ps at SS on 146 endpoints / -6.9 ps at SS on 2 and -6.3 ps at FF on 279 (open) | runs/020_frozen_outline.rst |
 | Slice static IR drop, DRC, LVS, slew, clock slew | at most 1.0%, none, clean, 0.32 ns, 60 ps | 0.41%, 0, clean, none over, 57.9 ps | run 020 |
 | Clock insertion and spread of each partition alone | at most 595 ps and 100 ps | slice 431.7 ps and 70.1 ps, sequencer 269.9 ps and 58.6 ps at SS | `make clock-tree`, run 020 |
 | Scan shift through every chain, routed levels | every chain passes | slice 4 of 4, sequencer 4 of 4, the top's own 2 of 2 | `make scan-sim-LEVEL SCAN_STAGE=6_final`, run 020 |

@@ -15,7 +15,7 @@ From the project root, through the Makefile or with `make -f scripts/ir/ir.mk ir
 | `IR_SPREAD` | uniform | `uniform` (power by pin length) or `layout` (power of the cells under each stretch of pin) |
 | `IR_SINK_PITCH_UM` | 1.35 | largest distance between two current sinks along a pin |
 | `IR_PARTITION_POWER` | signoff | `signoff` (`power_mw` of its sign-off report) or `layout` (report_power in the partition's own session) |
-| `IR_SLICE_OWN_DROP_PCT`, `IR_SEQ_OWN_DROP_PCT` | 0.43, empty | drop of each partition's own grid on both rails; empty reads the level's sign-off report |
+| `IR_SLICE_OWN_DROP_PCT`, `IR_SEQ_OWN_DROP_PCT` | empty, empty | drop of each partition's own grid on both rails; empty reads the level's sign-off report |
 | `IR_TOP_LIMIT_PCT`, `IR_TOTAL_LIMIT_PCT` | 2, 3 | limit of the top's grid and of the top plus a partition |
 | `IR_OUT`, `IR_POWER_OUT` | build/ir_dev, IR_OUT/power | reports; partition power files, shared between runs |
 | `IR_THREADS`, `IR_TIMEOUT` | 2, 3600 | threads and time limit of each session |
@@ -37,7 +37,7 @@ The report gives the worst drop of each rail with its place, and for each partit
 ## Known limits
 
 - The default activity of `report_power` is far above the workload: 72.7 mW for the slice against 28.2 mW in its sign-off run, 35.1 mW against 31.4 mW for the sequencer. The drop scales with it. `IR_PARTITION_POWER=signoff` uses the sign-off figures, checked against the digest of the layout they were made on.
-- The own drop is taken at the power of its own sign-off run (0.43% for the slice, 0.53% for the sequencer) and is not rescaled to the power used at the top, except when it comes from the partition session's own solve.
+- The own drop is taken at the power of its own sign-off run (0.39% and 0.41% for the slice, 0.53% for the sequencer, run 020) and is not rescaled to the power used at the top, except when it comes from the partition session's own solve.
 - The pins stand alone in the spread model: the partition's grid below M6, which would share current between rows, is left out, and the own drop is added at each partition's worst point rather than solved with the top's voltages at its pins.
 - The map puts each cell's power on the rows above it. A macro's current reaches the rows through the partition's grid, which may spread it further.
 - A source of zero size feeds the grid at the one M9 node nearest the point. The sign-off run reads the same points but how it shapes the bumps is not known here; with the sign-off powers, the concentrated model gives 3.86% on VDD and 3.35% on VSS against sign-off's 4.06% and 3.67% on the run 019 layouts.
