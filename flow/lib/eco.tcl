@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# Report a step with the time and peak memory so far
 set eco_start [clock seconds]
 proc progress { message } {
   set elapsed [expr { [clock seconds] - $::eco_start }]
@@ -225,6 +226,23 @@ proc pin_location { pin } {
   return [list $x $y]
 }
 
+# Estimate the wires on the pins of cells edited here and time again.
+# The resizer leaves the driver's side of an inserted cell without
+# parasitics, which timed a long input wire as none: a hold cell picked on
+# 22.7 ps of setup slack left -59.9 ps after routing.
+proc estimate_cell_nets { cells } {
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net ne "" } {
+        est::estimate_parasitic_net $net
+      }
+    }
+  }
+  sta::delays_invalid
+}
+
+# Look up register clock pins by name
 set register_clock_pins [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   dict set register_clock_pins [get_full_name $pin] 1
@@ -232,11 +250,11 @@ foreach pin [sta::all_registers -clock_pins] {
 
 # Repair clock slew at the leaves, which repair_design leaves alone. The
 # ring clock's leaves reach ring ports up to 90 um from their buffer.
-# Upsize the driver within the tree's buffers first; its wires stay, so
-# their extracted values still hold. Otherwise hang each group of pins
-# over the target on a new buffer at the group's centroid, the farthest
-# group first. The wire to a far group stays on the leaf, so the pins left
-# on it keep their slew, and every group over the target gets a buffer.
+# Upsize the driver within the tree's buffers first. Otherwise hang each
+# group of pins over the target on a new buffer at the group's centroid,
+# the farthest group first. The wire to a far group stays on the leaf, so
+# the pins left on it keep their slew, and every group over the target
+# gets a buffer.
 set clock_buffers [lsort -command { apply { { a b } {
   expr { [[[ord::get_db] findMaster $a] getWidth] - [[[ord::get_db] findMaster $b] getWidth] }
 } } } $::env(CTS_BUF_LIST)]
@@ -267,6 +285,7 @@ dict for {net pins} $over_target {
   if { $size >= 0 } {
     foreach larger [lrange $clock_buffers [expr { $size + 1 }] end] {
       replace_cell $driver_cell [lindex [get_lib_cells */$larger] 0]
+      estimate_cell_nets [list $driver_cell]
       puts [format "  driver to %s: worst %.1f ps" $larger [worst_sink_slew $net $slow_corner]]
       if { [worst_sink_slew $net $slow_corner] <= $clock_slew_target } {
         break
@@ -316,6 +335,7 @@ dict for {net pins} $over_target {
     set buffer_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     foreach cell $clock_buffers {
       replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+      estimate_cell_nets [list $buffer]
       set worst [worst_sink_slew $buffer_net $slow_corner]
       if { $worst <= $clock_slew_target } {
         break
@@ -329,6 +349,12 @@ dict for {net pins} $over_target {
   }
 }
 progress "repaired clock slew on [dict size $over_target] nets with $clock_buffer_count new buffers"
+
+# Repair setup on the extracted wires before hold. Detailed routing took
+# the slice's bank-to-bank broadcast from -22 ps at global route to -57 ps
+# at SS (run 020), and hold repair needs the setup window back.
+repair_timing_helper -setup -max_utilization $::env(CTS_HOLD_MAX_UTILIZATION)
+progress "repaired setup"
 
 # Failing setup endpoints of each corner: {corner {endpoint slack_ps}}
 proc failing_setup { } {
@@ -356,7 +382,8 @@ repair_timing_helper -hold -max_utilization $::env(CTS_HOLD_MAX_UTILIZATION)
 # where that cell would cost setup: the slice's input ports missed hold by
 # 6.2 ps at FF with 28 ps of setup slack at SS. Put the fastest delay cell
 # that repairs it in front of each endpoint still failing, or else the one
-# that gains the most within the setup margin.
+# that gains the most within the setup margin. The cells are tried one
+# type at a time on all endpoints, since each try times the whole design.
 set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 utl::redirectStringBegin
@@ -368,47 +395,92 @@ foreach line [split $hold_report "\n"] {
     lappend hold_endpoints $endpoint
   }
 }
-set delay_cell_count 0
-set unrepaired 0
-foreach endpoint [lsort -unique $hold_endpoints] {
+set hold_endpoints [lsort -unique $hold_endpoints]
+
+# Insert a cell in front of each, after taking their slacks
+set pending [dict create]
+foreach endpoint $hold_endpoints {
   set pin [get_pins $endpoint]
   set hold [get_property $pin slack_min]
-  set setup [get_property $pin slack_max]
-  lassign [pin_location $pin] x y
-  set cell [insert_buffer -load_pins [list $pin] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_cell [lindex [get_lib_cells */[lindex $delay_cells 0]] 0] -buffer_name hold_eco_$delay_cell_count]
-  incr delay_cell_count
-  set best ""
-  set best_hold $hold
-  foreach master $delay_cells {
-    replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    if { [get_property $pin slack_max] < $::env(SETUP_SLACK_MARGIN) } {
-      break
-    }
-    set gained [get_property $pin slack_min]
-    if { $gained > $best_hold } {
-      set best $master
-      set best_hold $gained
-    }
-    if { $gained >= $::env(HOLD_SLACK_MARGIN) } {
-      break
-    }
-  }
-  if { $best eq "" } {
-    remove_buffers [list $cell]
-    incr delay_cell_count -1
-    incr unrepaired
-    puts [format "  %s: no delay cell within setup (hold %.1f ps, setup %.1f ps)" $endpoint $hold $setup]
+  dict set pending $endpoint [dict create pin $pin best "" best_hold $hold hold $hold \
+    setup [get_property $pin slack_max]]
+}
+# A pin the resizer cannot buffer, such as a partition pin on a port net
+# at the top (RSZ-3017), keeps its slack and is listed
+set delay_cell_count 0
+set unbuffered {}
+dict for {endpoint state} $pending {
+  lassign [pin_location [dict get $state pin]] x y
+  if { [catch { insert_buffer -load_pins [list [dict get $state pin]] \
+         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+         -buffer_cell [lindex [get_lib_cells */[lindex $delay_cells 0]] 0] \
+         -buffer_name hold_eco_$delay_cell_count } cell] } {
+    puts "  $endpoint: no delay cell, $cell"
+    lappend unbuffered $endpoint
+    dict unset pending $endpoint
     continue
   }
-  replace_cell $cell [lindex [get_lib_cells */$best] 0]
-  if { $best_hold < 0 } {
+  dict set pending $endpoint cell $cell
+  incr delay_cell_count
+}
+
+# Try the cells from the fastest
+set settled [dict create]
+foreach master $delay_cells {
+  if { [dict size $pending] == 0 } {
+    break
+  }
+  set cells {}
+  dict for {endpoint state} $pending {
+    replace_cell [dict get $state cell] [lindex [get_lib_cells */$master] 0]
+    lappend cells [dict get $state cell]
+  }
+  estimate_cell_nets $cells
+  dict for {endpoint state} $pending {
+    set pin [dict get $state pin]
+    set done [expr { [get_property $pin slack_max] < $::env(SETUP_SLACK_MARGIN) }]
+    if { !$done } {
+      set gained [get_property $pin slack_min]
+      if { $gained > [dict get $state best_hold] } {
+        dict set state best $master
+        dict set state best_hold $gained
+      }
+      set done [expr { $gained >= $::env(HOLD_SLACK_MARGIN) }]
+    }
+    if { $done } {
+      dict set settled $endpoint $state
+      dict unset pending $endpoint
+    } else {
+      dict set pending $endpoint $state
+    }
+  }
+}
+set settled [dict merge $settled $pending]
+
+# Keep the best cell of each, or none
+set kept {}
+set unrepaired 0
+dict for {endpoint state} $settled {
+  if { [dict get $state best] eq "" } {
+    remove_buffers [list [dict get $state cell]]
+    incr delay_cell_count -1
+  } else {
+    replace_cell [dict get $state cell] [lindex [get_lib_cells */[dict get $state best]] 0]
+    lappend kept [dict get $state cell]
+  }
+}
+estimate_cell_nets $kept
+dict for {endpoint state} $settled {
+  set pin [get_pins $endpoint]
+  set best [expr { [dict get $state best] eq "" ? "no cell" : [dict get $state best] }]
+  if { [get_property $pin slack_min] < 0 } {
     incr unrepaired
   }
-  puts [format "  %s: %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $endpoint $best $hold $best_hold \
-    $setup [get_property $pin slack_max]]
+  puts [format "  %s: %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $endpoint $best \
+    [dict get $state hold] [get_property $pin slack_min] [dict get $state setup] [get_property $pin slack_max]]
 }
-puts "Put $delay_cell_count delay cells in front of [llength [lsort -unique $hold_endpoints]] endpoints failing hold, $unrepaired still failing"
+puts "Put $delay_cell_count delay cells in front of [llength $hold_endpoints] endpoints failing hold,\
+  [expr { $unrepaired + [llength $unbuffered] }] still failing"
 set setup_after [failing_setup]
 
 # Repair checks setup at the pins it buffers and at the worst path only,
@@ -466,7 +538,7 @@ dict for {name place} $places_after {
   }
 }
 set pins_after [net_pins]
-set rerouted 0
+set routed_again {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -480,19 +552,19 @@ foreach net [$block getNets] {
     set changed [dict exists $changed_instances [[$iterm getInst] getName]]
   }
   if { $changed } {
-    incr rerouted
+    lappend routed_again $net
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
-progress "[dict size $changed_instances] instances changed, $rerouted nets to route again"
+progress "[dict size $changed_instances] instances changed, [llength $routed_again] nets to route again"
 
-# Take the old wires off the pin layers over the new, resized and moved
-# cells too, and leave their nets the old guides. The router keeps old
-# wires through its first passes and has no guides to move them by after:
-# it left 32 shorts with the new pins on M2 after five passes, and ran out
-# of memory in the sixth.
+# Route the nets with old wires on the pin layers over the new, resized
+# and moved cells again too. With these wires kept, the router left 32
+# shorts with the new pins on M2 after five passes. Clock nets keep their
+# wires: the top's, on double spacing, left 85 spacing violations to the
+# supply rails when routed again.
 proc nets_on_pin_layers_over { boxes bin } {
   set crossing {}
   set path_iterator [odb::dbWirePathItr]
@@ -500,7 +572,7 @@ proc nets_on_pin_layers_over { boxes bin } {
   set path_shape [odb::dbWirePathShape]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if { [$net isSpecial] || $wire eq "NULL" } {
+    if { [$net isSpecial] || $wire eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" } {
       continue
     }
     set found 0
@@ -566,19 +638,24 @@ set crossing [nets_on_pin_layers_over $boxes $bin]
 foreach net $crossing {
   odb::dbWire_destroy [$net getWire]
 }
-incr rerouted [llength $crossing]
+lappend routed_again {*}$crossing
 progress "took the wires off [llength $crossing] more nets over the changed cells"
 
-# Route the change
+# Route the change globally. Incremental routing takes up only the nets
+# whose pins moved, and left the nets taken off over the changed cells
+# their old guides, on which detailed routing lost the access to a scan
+# pin (DRT-1231). Route the unrouted nets once more from scratch.
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Keep guides on the nets to route only. The routed layout holds the
 # guides of every net, and the router would lay tracks along all of them
-# over the kept wires.
+# over the kept wires. Nets on a non-default rule, which stay free, keep
+# theirs to be routed again by.
 proc drop_routed_guides { } {
   set guided 0
   foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] } {
+    if { [$net isSpecial] || [$net getNonDefaultRule] ne "NULL" } {
       continue
     }
     if { [$net getWire] ne "NULL" } {
@@ -611,18 +688,20 @@ set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS
 
 # Hold the kept wires in place while routing in detail. The router rips
 # up whole regions in its later passes where wires may move: the slice's
-# sixth pass over 766 changed nets took 24 GB.
+# sixth pass over 766 changed nets took 24 GB. Nets on a non-default rule
+# stay free, since the router checks a held wire's double spacing even at
+# its pins: the top's clock nets came out as 88 spacing violations to the
+# supply rails.
 proc hold_routed_wires { wire_type } {
   foreach net [[ord::get_db_block] getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL" } {
       $net setWireType $wire_type
     }
   }
 }
 
-# Route in detail. A pin that the router finds no access to (DRT-1231)
-# usually sits under a wire kept from the old routing: route the nets of
-# its instance again, globally and in detail.
+# Route in detail. Where the router finds no access to a pin (DRT-1231),
+# route the nets of its instance again, globally and in detail, once.
 proc route_detailed { arguments } {
   hold_routed_wires FIXED
   utl::teeStringBegin
@@ -633,7 +712,13 @@ proc route_detailed { arguments } {
     if { ![string match *DRT-1231* $text] || [llength $pins] == 0 } {
       error $message
     }
+    # Take off any wire the failed call left on the nets to route
     hold_routed_wires ROUTED
+    foreach net $::routed_again {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     set block [ord::get_db_block]
     log_cmd global_route -start_incremental
     foreach {match name} $pins {
@@ -653,6 +738,7 @@ proc route_detailed { arguments } {
         if { [$net getWire] ne "NULL" } {
           odb::dbWire_destroy [$net getWire]
         }
+        lappend ::routed_again $net
       }
     }
     log_cmd global_route -end_incremental
@@ -712,7 +798,7 @@ foreach corner $::env(CORNERS) {
 }
 puts $stream [format "%-28s %12d" "new clock buffers" $clock_buffer_count]
 puts $stream [format "%-28s %12d" "changed instances" [dict size $changed_instances]]
-puts $stream [format "%-28s %12d" "rerouted nets" $rerouted]
+puts $stream [format "%-28s %12d" "rerouted nets" [llength $routed_again]]
 close $stream
 puts [exec tail -n [expr { 8 * [llength $::env(CORNERS)] + 4 }] $eco_report]
 progress "reported the change to $eco_report"
