@@ -42,6 +42,10 @@ if {[llength $typical_only]} {
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+# Limit every pin's transition to the cells' own 320 ps. The partitions' timing views carry no limit on
+# their input pins, so a top wire into one would otherwise go unrepaired and unchecked: flat timing read
+# 820 ps at the end of the wire from scan_in[4] into u_slice1 (run 020).
+set_max_transition 320 [current_design]
 
 # Leave the clock driver out of a timing view, which would otherwise count it into every arc.
 if {!([info exists ::cqe_view_sdc] && $::cqe_view_sdc)} {

@@ -86,6 +86,13 @@ view is written. ``write_timing_model`` would count the driver into every
 arc of the view, which hides hold at the top. Set ``::cqe_view_sdc`` to 1
 before you read the SDC for a view, and the clock ports are left undriven.
 
+The top's SDC sets a transition limit of 320 ps on the whole design, the
+same as the cells' own Liberty limit. The partitions' timing views carry no
+limit on their input pins. Without this setting, the top's repair and
+sign-off do not check a top wire that ends on a partition pin. In run 020
+the flat run read 820 ps at the end of the wire from ``scan_in[4]`` into
+``u_slice1``, and 544 partition pins were over 320 ps.
+
 Port budgets
 ------------
 

@@ -107,15 +107,15 @@ route-slice route-seq: route-%: place-%
 	$(call refresh,cqe_$*)
 	$(call orfs,cqe_$*) route
 
-# Repair of the routed layout: slew, clock slew at the leaves and hold, with
+# Repair of the routed layout: a level's own edits (the top's clock balance
+# on the routed trunk), setup, slew, clock slew at the leaves and hold, with
 # the new cells routed in place. The repaired layout replaces 5_route.odb,
-# so the final stage runs on it. A change to the repair script repeats the
-# repair from the routed layout before it. The final stage runs it only
-# with ROUTE_REPAIR=1: on the slice of run 020 its detailed routing broke
-# the clock net and ran out of memory.
-ROUTE_REPAIR ?= 0
+# so the final stage runs on it. A change to the repair scripts repeats the
+# repair from the routed layout before it. ROUTE_REPAIR=0 leaves it out.
+ROUTE_REPAIR ?= 1
+eco_inputs = $(FLOW_MK_DIR)/lib/eco.tcl $(wildcard $(FLOW_MK_DIR)/cqe_$(1)/eco_*.tcl $(FLOW_MK_DIR)/cqe_$(1)/clock_lib.tcl)
 eco = results=$(call results,cqe_$(1)); \
-  if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results eco $(FLOW_MK_DIR)/lib/eco.tcl)" ]; then \
+  if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results eco $(call eco_inputs,$(1)))" ]; then \
     echo "Repair script of cqe_$(1) changed"; rm -f $$results/5_4_eco.odb; fi; \
   if [ ! -f $$results/5_4_eco.odb ] || [ $$results/5_3_fillcell.odb -nt $$results/5_4_eco.odb ]; then \
     $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \

@@ -71,3 +71,7 @@ export ADDITIONAL_GDS = $(foreach name,$(PARTITIONS),$(call partition_results,$(
 # The platform gives M8 and M9 no resistance, which stops the drop
 # analysis of the final report
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
+
+# Repair after routing: balance the partitions' clocks again on the
+# extracted trunk before setup and hold repair
+export ECO_PRE_REPAIR_TCL = $(LEVEL_DIR)/eco_clock.tcl

@@ -192,6 +192,13 @@ set pins_before [net_pins]
 log_cmd global_route -start_incremental
 progress "recorded [dict size $places_before] instances and [dict size $pins_before] nets"
 
+# A level's own edits ahead of the repair: the top balances its clock on
+# the routed trunk (cqe_top/eco_clock.tcl)
+if { [info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne "" } {
+  source $::env(ECO_PRE_REPAIR_TCL)
+  progress "ran [file tail $::env(ECO_PRE_REPAIR_TCL)]"
+}
+
 # Repair slew and capacitance
 repair_design_helper
 progress "repaired slew and capacitance"
@@ -405,13 +412,49 @@ foreach endpoint $hold_endpoints {
   dict set pending $endpoint [dict create pin $pin best "" best_hold $hold hold $hold \
     setup [get_property $pin slack_max]]
 }
+# The delay cell goes on the worst hold path at the cell input with the
+# most setup slack through it, which is the endpoint only where no pin
+# upstream has more. At the endpoint it delays every path into the flop: the
+# sequencer's skid pointers missed hold by 24.9 ps at FF behind their ports
+# with 20 ps of setup at SS, the setup coming from other paths (run 020).
+proc hold_insert_pin { endpoint } {
+  set best $endpoint
+  set best_setup [get_property $endpoint slack_max]
+  set ends [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $ends] == 0 } {
+    return $best
+  }
+  foreach point [get_property [lindex $ends 0] points] {
+    set pin [get_property $point pin]
+    if { [sta::Pin_is_top_level_port $pin] || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup > $best_setup + 1.0 } {
+      set best $pin
+      set best_setup $setup
+    }
+  }
+  return $best
+}
+
 # A pin the resizer cannot buffer, such as a partition pin on a port net
 # at the top (RSZ-3017), keeps its slack and is listed
 set delay_cell_count 0
 set unbuffered {}
+set insert_pins [dict create]
+set moved_up 0
 dict for {endpoint state} $pending {
-  lassign [pin_location [dict get $state pin]] x y
-  if { [catch { insert_buffer -load_pins [list [dict get $state pin]] \
+  set at [hold_insert_pin [dict get $state pin]]
+  if { [dict exists $insert_pins [get_full_name $at]] } {
+    set at [dict get $state pin]
+  }
+  if { [get_full_name $at] ne $endpoint } {
+    incr moved_up
+  }
+  dict set insert_pins [get_full_name $at] 1
+  lassign [pin_location $at] x y
+  if { [catch { insert_buffer -load_pins [list $at] \
          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
          -buffer_cell [lindex [get_lib_cells */[lindex $delay_cells 0]] 0] \
          -buffer_name hold_eco_$delay_cell_count } cell] } {
@@ -479,9 +522,30 @@ dict for {endpoint state} $settled {
   puts [format "  %s: %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $endpoint $best \
     [dict get $state hold] [get_property $pin slack_min] [dict get $state setup] [get_property $pin slack_max]]
 }
+puts "Put delay cells upstream of the endpoint for $moved_up of [llength $hold_endpoints] endpoints"
 puts "Put $delay_cell_count delay cells in front of [llength $hold_endpoints] endpoints failing hold,\
   [expr { $unrepaired + [llength $unbuffered] }] still failing"
 set setup_after [failing_setup]
+
+# Hold repair inserts on shared nets too, and on the top it took six
+# endpoints 14 to 22 ps below zero at SS. Repair setup once more on such a
+# loss, before the comparison below.
+proc setup_lost { before after } {
+  foreach corner $::env(CORNERS) {
+    dict for {endpoint slack} [dict get $after $corner] {
+      set previous [expr { [dict exists $before $corner $endpoint] ? [dict get $before $corner $endpoint] : 0.0 }]
+      if { $slack < $previous - 1.0 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+if { [setup_lost $setup_before $setup_after] } {
+  puts "Hold repair cost setup: repairing setup again"
+  repair_timing_helper -setup -max_utilization $::env(CTS_HOLD_MAX_UTILIZATION)
+  set setup_after [failing_setup]
+}
 
 # Repair checks setup at the pins it buffers and at the worst path only,
 # so compare the failing setup endpoints across it. Endpoints that fail
@@ -741,7 +805,11 @@ proc route_detailed { arguments } {
         lappend ::routed_again $net
       }
     }
+    # As for the first call, route every net without a wire from scratch:
+    # the incremental pass guides only the reconnected nets, and on the
+    # sequencer over 1,000 other nets were left unguided and unrouted.
     log_cmd global_route -end_incremental
+    log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
     drop_routed_guides
     hold_routed_wires FIXED
     log_cmd detailed_route {*}$arguments
@@ -753,7 +821,7 @@ route_detailed $route_args
 progress "routed the change"
 
 # Repair antennas as the flow does after routing
-if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+if { ![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
   set antenna_rounds 0
   while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
     repair_antennas
