@@ -928,10 +928,12 @@ What was not checked
 
 * The block is not signed off. The open items of each level are kept in
   ``signoff/pending``.
-* No layout of run 020 went through the repair stage after routing
-  (``flow/lib/eco.tcl``). The stage runs only with ``ROUTE_REPAIR=1``,
-  because its detailed routing failed on the slice, so every slew, setup
-  and hold miss on this page stands as routed.
+* The figures on this page are those of run 020, where no layout went
+  through the repair stage after routing (``flow/lib/eco.tcl``). From run
+  021 the stage runs on the sequencer only (``REPAIR_LEVELS``), since its
+  detailed routing ended with violations on the slice and on the top.
+  runs/021_route_repair.rst gives the sequencer's and the top's figures
+  of that run.
 * The top's LEF and Liberty of run 020 have not been read in a parent
   design, and the Liberty was not compared with flat timing.
 * Two copies have not been placed together, and a mirrored copy has not

@@ -111,8 +111,14 @@ route-slice route-seq: route-%: place-%
 # on the routed trunk), setup, slew, clock slew at the leaves and hold, with
 # the new cells routed in place. The repaired layout replaces 5_route.odb,
 # so the final stage runs on it. A change to the repair scripts repeats the
-# repair from the routed layout before it. ROUTE_REPAIR=0 leaves it out.
-ROUTE_REPAIR ?= 1
+# repair from the routed layout before it.
+#
+# REPAIR_LEVELS names the levels that run it. In run 021 its detailed
+# routing ended with violations on two of them, so they are left out: the
+# slice with 849 after 64 passes (671 changed instances, against 422 in a
+# clean trial on run 018's slice), and the top with 162, most of them
+# against the clock wires that it keeps on their double spacing.
+REPAIR_LEVELS ?= seq
 eco_inputs = $(FLOW_MK_DIR)/lib/eco.tcl $(wildcard $(FLOW_MK_DIR)/cqe_$(1)/eco_*.tcl $(FLOW_MK_DIR)/cqe_$(1)/clock_lib.tcl)
 eco = results=$(call results,cqe_$(1)); \
   if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results eco $(call eco_inputs,$(1)))" ]; then \
@@ -127,7 +133,7 @@ eco-slice eco-seq: eco-%: route-%
 	@$(call eco,$*)
 
 finish-slice finish-seq: finish-%: route-%
-	@if [ "$(ROUTE_REPAIR)" = 1 ]; then $(call eco,$*); fi
+	@$(if $(filter $*,$(REPAIR_LEVELS)),$(call eco,$*),true)
 	$(call orfs,cqe_$*) finish
 
 views-slice views-seq: views-%: finish-%
@@ -142,7 +148,7 @@ eco-top: route-top
 	@$(call eco,top)
 
 finish-top: route-top
-	@if [ "$(ROUTE_REPAIR)" = 1 ]; then $(call eco,top); fi
+	@$(if $(filter top,$(REPAIR_LEVELS)),$(call eco,top),true)
 	$(call orfs,cqe_top) finish
 
 # The top's own views, for a chip that places the block whole

@@ -67,7 +67,7 @@ The project's own checks cover what `signoff` does not measure: scan shift throu
 | `make reset-check` | Four-state simulation (Icarus) of every level through both resets |
 | `make model` | The two Murphi models (about 7 minutes) |
 | `make place-top` | Synthesis, floorplan, scan, power grid and placement of every level |
-| `make finish-slice`, `make finish-seq`, `make finish-top` | A level to its routed layout and GDS (`ROUTE_REPAIR=1` adds the repair stage after routing, which does not work yet) |
+| `make finish-slice`, `make finish-seq`, `make finish-top` | A level to its routed layout and GDS (the repair stage after routing runs on the levels in `REPAIR_LEVELS`, by default the sequencer only) |
 | `make views-top` | The top's own LEF and Liberty at SS, TT and FF, each corner in a session of its own |
 | `make handoff` | Every level to GDS, with LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin orders, the integration notes and the flat timing and clock tree reports in `build/handoff` |
 | `make pin-orders` | Each level's pins in order along each edge, from its routed layout, checked against its abstract |
