@@ -115,12 +115,11 @@ still misses.
        uncertainty), at most 470 ps of top wiring, and 236 ps left for
        skew and OCV. Hold budgets of −50 ps on each side cover the
        100 ps of skew.
-     - Flat timing at SS and FF in both modes (run 020, open: setup
-       -98.7 ps at SS from ``scan_in[4]`` into ``u_slice1`` and -56.6 ps
-       inside each slice, hold -23.5 ps at FF on ``wack_valid`` into the
-       sequencer), each partition's sign-off against its budgets (run
-       020, open: the slice on setup -56.6 ps, the sequencer on setup
-       -17.6 ps and hold -23.4 ps at its ports)
+     - Flat timing at SS and FF in both modes (run 021, open: setup
+       -56.6 ps inside each slice, hold -19.5 ps at FF on ``wack_valid``
+       into the sequencer), each partition's sign-off against its
+       budgets (runs 020 and 021, open: the slice on setup -56.6 ps, the
+       sequencer on setup -6.8 ps and hold -18.7 ps at its ports)
    * - R2.1
      - A write of a message fails and its acknowledgment carries status
        01. The forward carried the count only and the record kept no

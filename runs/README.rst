@@ -327,6 +327,24 @@ without macros.
      - 0
      - 0
      - 1,035
+   * - :doc:`021 <021_route_repair>`
+     - cqe_seq
+     - repaired after routing, signed off (OPEN: slack, electrical, record)
+     - -6.8
+     - -28
+     - -18.7 (FF)
+     - 0
+     - 0
+     - 3,774
+   * - :doc:`021 <021_route_repair>`
+     - cqe_top
+     - rebuilt with a transition limit on every pin, signed off (OPEN: slack, electrical, levels, record)
+     - -12.1
+     - -13
+     - 0
+     - 0
+     - 0
+     - 1,120
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -416,3 +434,12 @@ over its pins. ``cqe_slice_route.png``, ``cqe_seq_route.png`` and
 ``cqe_top_route.png`` are the flow's final report images of this run,
 scaled with ImageMagick's ``convert`` to 420, 155 and 480 pixels wide
 and 48 colours.
+
+:doc:`021 <021_route_repair>` repairs the sequencer after routing,
+limits the transition on every pin of the top so that its wires into
+partition pins are repaired, balances the partitions' clocks at the top
+with a fine step, and finds why the repair stage fails on the slice and
+the top and why the sequencer's port hold and the clock spread across
+the levels stay open. ``cqe_seq_route.png`` and ``cqe_top_route.png``
+are the flow's final report images of this run, scaled with
+ImageMagick's ``convert`` to 155 and 480 pixels wide and 48 colours.
