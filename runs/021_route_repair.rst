@@ -192,7 +192,9 @@ check now reads the wires into partition pins too: 8 pins over at SS
 after routing, where run 020 read none and flat timing read 820 ps.
 
 The sequencer's run above ended FAIL only on its stale ``clocks``
-pending row, which is gone; the top's ``levels`` item read that report.
+pending row; the top's ``levels`` item read that report. Run again with
+the row gone (same command, 15 minutes), it ends SIGNOFF OPEN: 25
+passed, open on slack, electrical and record.
 
 Flat timing and the clock tree
 ------------------------------
