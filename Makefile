@@ -2,6 +2,7 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_PARTITION_CORES ?= 7
 LEVELS = cqe_slice cqe_seq cqe_top
 CHECKS = build/checks
 
@@ -88,27 +89,45 @@ handoff: views-slice views-seq views-top
 	done
 	$(MAKE) pin-orders PIN_ORDER_OUT=$(abspath $(HANDOFF))
 	cp doc/integration.rst $(HANDOFF)/
-	@status=0; \
+	@status=0; mkdir -p $(HANDOFF)/reports || exit 1; \
 	for kind in flat-timing clock-tree; do \
-	  $(MAKE) $$kind || { echo "handoff: $$kind reports a miss; its reports go in as they are"; }; \
+	  rm -f $(HANDOFF)/reports/$$kind.verdict; \
+	  if $(MAKE) $$kind; then echo pass > $(HANDOFF)/reports/$$kind.verdict; \
+	  else echo miss > $(HANDOFF)/reports/$$kind.verdict; \
+	    echo "handoff: $$kind reports a miss; its reports go in as they are"; fi; \
 	done; \
-	mkdir -p $(HANDOFF)/reports && cp -r build/measure/flat build/measure/clock $(HANDOFF)/reports/ || status=1; \
+	cp -r build/measure/flat build/measure/clock $(HANDOFF)/reports/ || status=1; \
 	exit $$status
 
-# Every level to GDS, the sign-off command on each, partitions first, and
-# the project's own checks
+# Every level to GDS, the sign-off command on each, the two partitions side
+# by side and then the top, which judges their runs, and the project's own
+# checks. Flat timing and the clock tree were measured on these layouts by
+# the hand-off; their verdicts are read from it, and a missing one fails.
+SIGNOFF_LOGS = build/signoff/logs
 signoff: handoff
-	@for level in cqe_slice cqe_seq cqe_top; do \
-	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
+	@mkdir -p $(SIGNOFF_LOGS); \
+	for level in cqe_slice cqe_seq; do \
+	  echo "signoff: $$level, output in $(SIGNOFF_LOGS)/$$level.log"; \
+	  ( $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_PARTITION_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$level.status ) & \
 	done; \
+	wait; \
+	for level in cqe_slice cqe_seq; do \
+	  cat $(SIGNOFF_LOGS)/$$level.log; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 || failed="$$failed $$level"; \
+	done; \
+	echo "signoff: cqe_top"; \
+	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) || failed="$$failed cqe_top"; \
 	$(MAKE) reset-check || failed="$$failed reset-check"; \
 	for level in slice seq top; do \
 	  $(MAKE) scan-sim-$$level SCAN_STAGE=6_final || failed="$$failed scan-sim-$$level"; \
 	done; \
 	$(MAKE) ir-spread || failed="$$failed ir-spread"; \
-	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
-	$(MAKE) clock-tree || failed="$$failed clock-tree"; \
+	for kind in flat-timing clock-tree; do \
+	  verdict=$$(cat $(HANDOFF)/reports/$$kind.verdict 2>/dev/null); \
+	  echo "signoff: $$kind from the hand-off: $${verdict:-no verdict}"; \
+	  test "$$verdict" = pass || failed="$$failed $$kind"; \
+	done; \
 	$(MAKE) level-figures || failed="$$failed level-figures"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
