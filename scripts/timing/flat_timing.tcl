@@ -162,6 +162,184 @@ foreach {check side} {setup max hold min} {
   }]
 }
 
+# Worst path through each group of partition and block ports
+# A group is the pins of one interface and direction: the slices' by name,
+# the sequencer's also by the slice that a packed bit belongs to, and the
+# block's own ports by name. The functional sessions measure setup at the
+# slow corner and hold at the fast one, the checks that the port budgets
+# are judged by. Besides the slack, each group's worst path gives the
+# delay of the top's wiring that it crosses: from the last pin inside the
+# sending partition (or the block's input port, or a top register) to the
+# first pin inside the receiving one (or the block's output port, or a top
+# register), repeaters of the top included.
+set port_controls {clk ring_clk rst_n ring_rst_n scan_en test_mode slice_id}
+set slice_vectors {ctx_valid ctx_ready ctx_slot ctx_data post_valid post_ready post_data
+  fwd_valid fwd_data rr_valid rr_ready rr_data}
+
+proc port_groups { instance } {
+  set groups [dict create]
+  set widths [dict create]
+  if { $instance eq "" } {
+    set pins [get_ports *]
+  } else {
+    set pins [get_pins $instance/*]
+  }
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if { $instance ne "" } {
+      set name [string range $name [string length $instance/] end]
+    }
+    regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base bit
+    if { $base in $::port_controls } {
+      continue
+    }
+    dict lappend widths $base $bit
+    set direction [expr { [get_property $pin direction] eq "input" ? "in" : "out" }]
+    set interface [lindex [split $base _] 0]
+    dict lappend groups [list $interface $direction $base] [list $pin $bit]
+  }
+  # Name a group by its port when it has one, else by the interface, and
+  # split the sequencer's slice vectors by slice
+  set bases [dict create]
+  set directions [dict create]
+  set members [dict create]
+  dict for {key entries} $groups {
+    lassign $key interface direction base
+    dict lappend bases [list $interface $direction] $base
+  }
+  dict for {key entries} $groups {
+    lassign $key interface direction base
+    set names [dict get $bases [list $interface $direction]]
+    set name [expr { [llength [lsort -unique $names]] == 1 ? $base : "${interface}_*" }]
+    foreach entry $entries {
+      lassign $entry pin bit
+      set label "$name $direction"
+      if { $instance eq "u_seq" && $base in $::slice_vectors } {
+        set width [expr { [llength [dict get $widths $base]] / 4 }]
+        set label "$label, slice [expr { $bit / $width }]"
+      }
+      dict set directions $label $direction
+      dict lappend members $label $pin
+    }
+  }
+  set result [dict create]
+  dict for {label members_of} $members {
+    dict set result $label [dict create direction [dict get $directions $label] pins $members_of]
+  }
+  return $result
+}
+
+# Owner of a pin on a path: a partition instance or the top
+proc pin_owner { name } {
+  set first [lindex [split $name /] 0]
+  if { [dict exists $::partitions $first] && [string first / $name] > 0 } {
+    return $first
+  }
+  return top
+}
+
+# Worst path through a group: slack, endpoint and the top's wire delay
+proc group_worst { pins side instance direction } {
+  set text [captured {
+    report_checks -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+      -format full -fields {input_pin} -digits 1
+  }]
+  set worst ""
+  set points {}
+  set ending ""
+  set best {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^Startpoint:} $line] } {
+      set points {}
+      set ending ""
+      set in_data 1
+      continue
+    }
+    if { [regexp {^Endpoint: (\S+)} $line -> ending] } {
+      continue
+    }
+    if { [regexp {data arrival time} $line] } {
+      set in_data 0
+      continue
+    }
+    if { [info exists in_data] && $in_data
+         && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> delay time name] } {
+      lappend points [list $name $time]
+      continue
+    }
+    if { [regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack] } {
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+        set best [list $ending $points]
+      }
+    }
+  }
+  if { $worst eq "" } {
+    return {}
+  }
+  lassign $best ending points
+  # The crossing: the pins of the path outside every partition, next to
+  # the group's own instance
+  set owners {}
+  foreach point $points {
+    lappend owners [pin_owner [lindex $point 0]]
+  }
+  set wire ""
+  if { $instance ne "" } {
+    set n [llength $points]
+    if { $direction eq "in" } {
+      set i [lsearch -exact $owners $instance]
+      if { $i > 0 } {
+        set j [expr { $i - 1 }]
+        while { $j > 0 && [lindex $owners $j] eq "top" } {
+          incr j -1
+        }
+        set wire [expr { [lindex $points $i 1] - [lindex $points $j 1] }]
+      }
+    } else {
+      set i [expr { $n - 1 - [lsearch -exact [lreverse $owners] $instance] }]
+      if { $i >= 0 && $i < $n - 1 } {
+        set k [expr { $i + 1 }]
+        while { $k < $n - 1 && [lindex $owners $k] eq "top" } {
+          incr k
+        }
+        set wire [expr { [lindex $points $k 1] - [lindex $points $i 1] }]
+      }
+    }
+  }
+  return [list $worst $ending $wire]
+}
+
+section "partition ports"
+if { $mode ne "func" } {
+  puts $stream "not measured in $mode: the port budgets are those of the functional mode"
+} else {
+  set side [expr { $corner eq "slow" ? "max" : "min" }]
+  set check [expr { $side eq "max" ? "setup" : "hold" }]
+  puts "Worst $check path through each port group"
+  puts $stream "check        $check"
+  puts $stream [format "%-9s %-26s %5s %9s %9s  %s" instance group pins slack_ps wire_ps endpoint]
+  foreach instance {"" u_slice0 u_slice1 u_slice2 u_slice3 u_seq} {
+    set label [expr { $instance eq "" ? "cqe_top" : $instance }]
+    dict for {group entry} [port_groups $instance] {
+      set pins [dict get $entry pins]
+      set worst [group_worst $pins $side $instance [dict get $entry direction]]
+      if { ![llength $worst] } {
+        puts $stream [format "%-9s %-26s %5d %9s %9s  %s" $label $group [llength $pins] none - "no constrained path"]
+        continue
+      }
+      lassign $worst slack ending wire
+      if { $wire eq "" } {
+        set wire -
+      } else {
+        set wire [format %.1f $wire]
+      }
+      puts $stream [format "%-9s %-26s %5d %9.1f %9s  %s" $label $group [llength $pins] $slack $wire $ending]
+    }
+    flush $stream
+  }
+}
+
 # Every unannotated driver by class, then the faults
 # The named classes are listed in full, the faults up to a limit.
 proc list_entries { title entries limit } {

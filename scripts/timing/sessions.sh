@@ -29,7 +29,7 @@ sessions=()
 case $kind in
   flat)
     tool=sta
-    sections=(setup hold unconstrained parasitics "setup paths" "hold paths" "unannotated drivers" result)
+    sections=(setup hold unconstrained parasitics "setup paths" "hold paths" "partition ports" "unannotated drivers" result)
     for mode in func shift; do
       for corner in slow fast; do
         sessions+=("${mode}_${corner} flat_timing.tcl MODE=$mode CORNER=$corner")

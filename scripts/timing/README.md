@@ -36,6 +36,8 @@ For example, to check the sequencer's tree on its own:
 
 A session reads the ASAP7 Liberty of one corner (SS for slow, FF for fast, in the L, R and SL flavours, with the SRAMs' typical view at both), the netlists of all three levels linked at `cqe_top`, the top's SPEF and each partition's SPEF under its instance path, and constraints/cqe_top.MODE.sdc with `::clock_tree_built` set. The report gives WNS, TNS and the count of violating endpoints for setup and hold, the unconstrained endpoints, the parasitic annotation and the three worst paths of each path group. Instance paths such as `u_slice2/` show where a path crosses between levels. A session fails where setup or hold WNS is negative, or where the parasitics are incomplete as described below.
 
+The functional sessions also list, in the section `partition ports`, the worst path through each group of ports: the block's own ports by name, each slice's ports by interface and direction, and the sequencer's also by the slice that a packed bit belongs to. The slow session gives setup and the fast one hold, the checks that the port budgets are judged by. Each row gives the group's pin count, the worst slack, the endpoint, and the delay of the top's wiring on that path: from the last pin inside the sending partition (or the block's input port, or a top register) to the first pin inside the receiving one (or the block's output port, or a top register), the top's repeaters included. A group with no constrained path reads `none`. The shift sessions state that the section was not measured in their mode. Each group takes about 3 s, which adds about 6 minutes to each functional session.
+
 ### Parasitics across the levels
 
 The top's SPEF is read first. Each partition's SPEF is then read under its instance path, and OpenSTA joins the wire of every partition port net to the top's net on the same port. Read in the other order, the top's file would replace the partition side of those nets.
