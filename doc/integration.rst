@@ -840,10 +840,7 @@ split the 5,000 ps ``ring_clk`` period into 1,000 ps inside each node and
 3,000 ps of top wiring between two nodes, and they keep ``-min -50``.
 
 The crossings that end at the block's ports take the top's budgets of
-`Port timing`_. The last column gives the flat timing of run 020
-(estimate) where its report shows the worst path of the crossing. The
-report lists the three worst paths of each path group, so the other
-crossings were not measured.
+`Port timing`_:
 
 .. list-table::
    :header-rows: 1
@@ -853,61 +850,51 @@ crossings were not measured.
      - Top's wiring
      - Other end
      - Skew and OCV
-     - Worst flat slack, setup SS and hold FF
    * - Slice to sequencer (context, post request, re-read, readies back)
      - 235 ps
      - 470 ps
      - 235 ps
      - 236 ps
-     - not measured
    * - Sequencer to slice (forwarded acknowledgment)
      - 235 ps
      - 470 ps
      - 235 ps
      - 236 ps
-     - not measured
    * - Distributor to slice (``in_*``, ``in_ready`` back)
      - 235 ps
      - 941 ps from ``u_dist``'s registers
      - top logic
      - within the 941 ps
-     - not measured
    * - NIC to sequencer (``wack_*``)
      - 235 ps
      - 941 − 640 = 301 ps
      - 640 ps outside the block
      - within the 301 ps
-     - hold -23.5 ps (-30.1 ps in shift), setup not measured
    * - Sequencer to NIC (``cqe_*``)
      - 235 ps
      - 941 − 590 = 351 ps
      - 590 ps outside the block
      - within the 351 ps
-     - not measured
    * - Slice scan chains 0 to 2 and the top's scan ports
      - 235 ps
      - 588 − 235 = 353 ps
      - 588 ps outside the block
      - within the 353 ps
-     - setup -98.7 ps, ``scan_in[4]`` into ``u_slice1``, hold not measured
    * - Sequencer scan chains 0 to 2 and the top's scan ports
      - 400 ps
      - 588 − 400 = 188 ps
      - 588 ps outside the block
      - within the 188 ps
-     - not measured
    * - Scan chain 3 of each partition and the top's scan ports
      - 1,000 ps
      - 2,500 − 1,000 = 1,500 ps
      - 2,500 ps outside the block
      - within the 1,500 ps
-     - setup 1,434.3 ps, ``u_slice1`` to ``scan_out[7]``, hold not measured
    * - Ring node to ring node
      - 1,000 ps
      - 3,000 ps
      - 1,000 ps
      - within the 3,000 ps
-     - not measured
 
 The sequencer's chains take 400 ps inside, because a chain's end can lie
 260 µm from its port in the 290 µm strip. At the east ports the skew
@@ -915,15 +902,21 @@ between the sequencer's registers and the top's own registers, from which
 the block's budgets count, comes out of the top's 301 ps and 351 ps, which
 cover a short distance.
 
-The partitions' sign-off of run 022 misses at these ports (estimate). The
-slice misses hold from ``in_data`` into its input entries by 2.2 ps at FF
-on 9 endpoints. Its setup miss of 24.2 ps at SS lies inside the slice,
-from ``forward_slot`` into ``f2_tags_read``, and not at a port. The
-sequencer misses hold by 13.1 ps at FF on 23 endpoints behind the
-``ctx_valid`` ports, into the control flops of their skid buffers, which
-its register tree clocks 41 ps after the launch reference at FF. It
-misses setup by 14.1 ps at SS on 12 endpoints from ``cqe_ready`` into the
-output FIFO's select registers.
+Ports in the four placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One slice abstract serves all four placements. The flat run measures the
+worst path through each group of ports of every copy (``make
+flat-timing``, section ``partition ports`` of its functional reports), and
+the tables below are generated from it by ``make port-slack-doc``. The
+west column (``u_slice0`` and ``u_slice2``) lies farther from the
+sequencer than the east column, and its crossings to the sequencer carry
+the longest top wiring. The sequencer's two halves face the north row
+(``u_slice0``, ``u_slice1``) and the south row (``u_slice2``,
+``u_slice3``), so each slice row gives the figures of one half.
+
+.. port-slack begin
+.. port-slack end
 
 What was not checked
 --------------------

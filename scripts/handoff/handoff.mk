@@ -37,4 +37,14 @@ pin-order-doc: pin-orders
 	$(PYTHON) $(PIN_ORDER_DIR)/pin_order_doc.py --doc $(PIN_ORDER_DOC) --runs '$(PIN_ORDER_RUNS)' \
 	  $(foreach level,$(PIN_ORDER_LEVELS),$(PIN_ORDER_OUT)/$(level)/$(level).pins.txt)
 
+# Replace the port slack tables of the integration guide from the flat
+# timing reports of the functional mode (make flat-timing first). The guide
+# names the run, so PORT_SLACK_RUNS must say which it was.
+PORT_SLACK_FLAT ?= $(PIN_ORDER_PROJECT)/build/measure/flat
+.PHONY: port-slack-doc
+port-slack-doc:
+	@test -n "$(PORT_SLACK_RUNS)" || { echo "port-slack-doc: set PORT_SLACK_RUNS to the run of the flat timing reports, for example PORT_SLACK_RUNS='run 023'"; exit 1; }
+	$(PYTHON) $(PIN_ORDER_DIR)/port_slack_doc.py --doc $(PIN_ORDER_DOC) --runs '$(PORT_SLACK_RUNS)' \
+	  --setup $(PORT_SLACK_FLAT)/func_slow.rpt --hold $(PORT_SLACK_FLAT)/func_fast.rpt
+
 .DEFAULT_GOAL := $(handoff_saved_goal)
