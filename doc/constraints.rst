@@ -244,9 +244,10 @@ listed synchronizers or held buses.
 Known limits
 ------------
 
-* Sign-off has read every level's constraints on its routed layout
-  (runs 018 and 019), and flat timing has read the three levels together
-  (run 019). Their open misses are listed in ``signoff/pending``.
+* Sign-off has read every level's constraints on its routed layout in
+  each run from 018 on, last in the release run 023, and flat timing has
+  read the three levels together in runs 019 to 023. Their open misses
+  are listed in ``signoff/pending``.
 * ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
   the switch between shift and capture is not timed. The tester must
   change ``scan_en`` with the clocks stopped or at the shift rate.

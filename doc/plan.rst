@@ -972,9 +972,11 @@ sequencer, most of it in the bank column. At most 35% of the cells of
 each level are SLVT.
 
 The partitions' grids end on M6, where their supply pins are. The top
-carries M7 straps onto those pins, M8 straps across the die and M9
-straps in VSS and VDD pairs every 25 µm, the first VSS strap centred
-10 µm in from the core edge and its VDD partner 2 µm east of it. The block is fed from the chip's bump array above it. Its drop
+carries M7 straps onto those pins every 10.8 µm, M8 straps across the
+die every 5.4 µm and M9 straps in VSS and VDD pairs every 6.25 µm, the
+first VSS strap centred 10 µm in from the core edge and its VDD partner
+2 µm east of it, all 1.6 µm wide on M8 and M9. In run 019 the M8 and M9
+straps were four times as sparse, and the top's drop read 4.06% on VDD. The block is fed from the chip's bump array above it. Its drop
 analysis takes VDD and VSS bumps in a checkerboard, so that each rail
 has a bump every 50 µm along both axes:
 

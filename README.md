@@ -71,6 +71,7 @@ The project's own checks cover what `signoff` does not measure: scan shift throu
 | `make views-top` | The top's own LEF and Liberty at SS, TT and FF, each corner in a session of its own |
 | `make handoff` | Every level to GDS, with LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin orders, the integration notes and the flat timing and clock tree reports in `build/handoff` |
 | `make pin-orders` | Each level's pins in order along each edge, from its routed layout, checked against its abstract |
+| `make pin-order-doc PIN_ORDER_RUNS=...`, `make port-slack-doc PORT_SLACK_RUNS=...` | The generated blocks of doc/integration.rst: the pin listings, and the port slack tables from the flat run's functional reports |
 | `make signoff` | Every level rebuilt and signed off, partitions first, then the project's own checks below |
 | `make scan-sim-LEVEL` | Scan shift through every chain of a level (`SCAN_STAGE=6_final` for the routed netlist) |
 | `make flat-timing`, `make clock-tree`, `make level-figures` | Flat timing across both levels, insertion delay and spread, utilization, SLVT share and channel widths |
