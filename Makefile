@@ -101,7 +101,8 @@ handoff: views-slice views-seq views-top
 
 # Every level to GDS, the sign-off command on each, the two partitions side
 # by side and then the top, which judges their runs, and the project's own
-# checks. Flat timing and the clock tree were measured on these layouts by
+# checks. A level passes only on its SIGNOFF PASS line: the command exits 0
+# on SIGNOFF OPEN too. Flat timing and the clock tree were measured on these layouts by
 # the hand-off; their verdicts are read from it, and a missing one fails.
 SIGNOFF_LOGS = build/signoff/logs
 signoff: handoff
@@ -114,10 +115,16 @@ signoff: handoff
 	wait; \
 	for level in cqe_slice cqe_seq; do \
 	  cat $(SIGNOFF_LOGS)/$$level.log; \
-	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 || failed="$$failed $$level"; \
 	done; \
-	echo "signoff: cqe_top"; \
-	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) || failed="$$failed cqe_top"; \
+	echo "signoff: cqe_top, output in $(SIGNOFF_LOGS)/cqe_top.log"; \
+	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/cqe_top.log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/cqe_top.status; \
+	cat $(SIGNOFF_LOGS)/cqe_top.log; \
+	for level in cqe_slice cqe_seq cqe_top; do \
+	  verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$$level.log | tail -1); \
+	  echo "signoff: $$level: $${verdict:-no verdict}, exit $$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)"; \
+	  case "$$verdict" in "SIGNOFF PASS $$level"*) ;; *) failed="$$failed $$level";; esac; \
+	done; \
 	$(MAKE) reset-check || failed="$$failed reset-check"; \
 	for level in slice seq top; do \
 	  $(MAKE) scan-sim-$$level SCAN_STAGE=6_final || failed="$$failed scan-sim-$$level"; \
