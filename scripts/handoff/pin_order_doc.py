@@ -6,6 +6,8 @@ import sys
 import textwrap
 from pathlib import Path
 
+from doc_block import find_block, write_block
+
 BEGIN = ".. pin-order begin"
 END = ".. pin-order end"
 TITLES = {"cqe_top": "Top", "cqe_slice": "Slice", "cqe_seq": "Sequencer"}
@@ -46,21 +48,17 @@ def main():
     arguments = parser.parse_args()
 
     # Find the one generated block
-    if not arguments.doc.is_file():
-        fail(f"{arguments.doc} is missing")
-    lines = arguments.doc.read_text().split("\n")
-    begins = [index for index, line in enumerate(lines) if line.strip() == BEGIN]
-    ends = [index for index, line in enumerate(lines) if line.strip() == END]
-    if len(begins) != 1 or len(ends) != 1 or ends[0] < begins[0]:
-        fail(f"{arguments.doc} needs exactly one '{BEGIN}' line followed by one '{END}' line")
+    found, error = find_block(arguments.doc, BEGIN, END)
+    if error:
+        fail(error)
 
     # Replace it
     summaries = [read_summary(path) for path in arguments.summaries]
     generated = block(summaries, arguments.runs.strip())
-    arguments.doc.write_text("\n".join(lines[: begins[0]] + generated + lines[ends[0] + 1 :]))
+    first = write_block(arguments.doc, found, generated)
     levels = ", ".join(level for level, _, _ in summaries)
     print(f"pin-order-doc: wrote the pin order of {levels} into {arguments.doc}, "
-          f"lines {begins[0] + 1} to {begins[0] + len(generated)}")
+          f"lines {first} to {first + len(generated) - 1}")
 
 
 if __name__ == "__main__":

@@ -5,6 +5,8 @@ import sys
 import textwrap
 from pathlib import Path
 
+from doc_block import find_block, write_block
+
 BEGIN = ".. port-slack begin"
 END = ".. port-slack end"
 SECTION = "== partition ports"
@@ -215,20 +217,16 @@ def main():
     parser.add_argument("--hold", type=Path, required=True, help="flat report of the functional mode at FF")
     arguments = parser.parse_args()
 
-    if not arguments.doc.is_file():
-        fail(f"{arguments.doc} is missing")
-    lines = arguments.doc.read_text().split("\n")
-    begins = [index for index, line in enumerate(lines) if line.strip() == BEGIN]
-    ends = [index for index, line in enumerate(lines) if line.strip() == END]
-    if len(begins) != 1 or len(ends) != 1 or ends[0] < begins[0]:
-        fail(f"{arguments.doc} needs exactly one '{BEGIN}' line followed by one '{END}' line")
+    found, error = find_block(arguments.doc, BEGIN, END)
+    if error:
+        fail(error)
 
     setup = read_section(arguments.setup, "setup")
     hold = read_section(arguments.hold, "hold")
     generated, over = block(setup, hold, arguments.setup, arguments.hold, arguments.runs.strip())
-    arguments.doc.write_text("\n".join(lines[: begins[0]] + generated + lines[ends[0] + 1 :]))
+    first = write_block(arguments.doc, found, generated)
     print(f"port-slack-doc: wrote the port slack tables into {arguments.doc}, "
-          f"lines {begins[0] + 1} to {begins[0] + len(generated)}")
+          f"lines {first} to {first + len(generated) - 1}")
     for entry in over:
         print(f"port-slack-doc: top wiring over its share: {entry}")
 
