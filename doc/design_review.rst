@@ -87,9 +87,9 @@ still misses.
        slices. Both are derived again from the first synthesis.
      - First synthesis area report (runs/), utilization in the
        floorplan check (``scripts/check_floorplan``); the slice core
-       sized again from the frozen RTL and routed in that outline in run
-       020 (53.96% at synthesis, 63.5% placed, every layout check of
-       its sign-off passing)
+       sized again from the frozen RTL and routed in that outline in runs
+       020 to 023 (53.96% at synthesis; 64.5% at sign-off in the release
+       run 023, every layout check of its sign-off passing)
    * - DR6
      - Four context banks of 42 µm and the 33.6 µm count RAM stacked
        along the sequencer's east side need 201.6 µm of a 200 µm core
@@ -103,7 +103,7 @@ still misses.
      - The sequencer's placed floorplan and the floorplan check (macro
        legality, orientation, pin sides); the sequencer routed in its
        40.878 µm strip with DRC, LVS, macros and routing passing in its
-       sign-off (run 020)
+       sign-off (runs 020 to 023, the last the release run)
    * - DR7
      - From a slice's post register to the sequencer, 259 ps inside each
        partition and 588 ps of top wiring make 1,106 ps. With the
@@ -113,13 +113,18 @@ still misses.
      - medium
      - 20% of the period inside each partition (235 ps including the
        uncertainty), at most 470 ps of top wiring, and 236 ps left for
-       skew and OCV. Hold budgets of −50 ps on each side cover the
-       100 ps of skew.
-     - Flat timing at SS and FF in both modes (run 022, open: setup
-       -24.2 ps inside each slice, hold -18.3 ps at FF from top ports
-       into the sequencer), each partition's sign-off against its
-       budgets (run 022, open: the slice on setup -24.2 ps inside it and
-       hold -2.2 ps at its ``in_data`` ports, the sequencer on setup
+       skew and OCV. Hold counts from the mean clock edge
+       (``-min 0``), and the top's wiring carries the 100 ps of skew
+       (first −50 ps on each side, changed by row P1).
+     - Flat timing at SS and FF in both modes (release run 023, open:
+       setup -24.2 ps inside each slice, hold -18.3 ps
+       at FF from top ports into the sequencer). Its port groups
+       (doc/integration.rst, Ports in the four placements) give the top's
+       wiring from each slice to the sequencer at 262.6 ps at most
+       against the 470 ps share, with setup met by 431.7 ps or
+       more. Each partition's sign-off against its budgets (run 023,
+       open: the slice on setup -24.2 ps inside it and hold
+       -2.2 ps at its ``in_data`` ports, the sequencer on setup
        -14.1 ps and hold -13.1 ps at its ports)
    * - R2.1
      - A write of a message fails and its acknowledgment carries status
@@ -156,9 +161,9 @@ still misses.
        track count at 60% use (27 µm as placed).
      - The top placed with the partitions' abstracts and the floorplan
        check (run 003); the top routed with the strip, with no overflow
-       and no router violation (runs 015, 019, 020 and 022, the last two
-       in the frozen outline; in run 022 routed again whole by the
-       repair stage, with no violation)
+       and no router violation (runs 015, 019, 020, 022 and the release
+       run 023, the last three in the frozen outline; in runs 022 and 023
+       routed again whole by the repair stage, with no violation)
    * - R2.4
      - ``rst_n`` falls shortly before a ``clk`` edge. Asserted
        asynchronously into synchronous reset logic, it reaches some flops

@@ -8,16 +8,18 @@ distributor ``u_dist``, the top ring node and the reset synchronizers of
 its own logic. Slice k serves the connections with ``conn[1:0]`` = k.
 
 You place the top as one hard block, once for each port of the NIC. Every
-figure on this page names the run that made it. The current layouts of
-all three levels are those of run 020, the first built in the outline of
-the frozen RTL. The timing of the routed levels reads the SRAMs through
+figure on this page names the run that made it. The layouts of all three
+levels are those of the release run 023 of Bamburgh-CQE 1.0, built by one
+``make signoff`` from a fresh clone in the outline of the frozen RTL. The
+block is not signed off: the open items are listed under `What was not
+checked`_. The timing of the routed levels reads the SRAMs through
 their typical-only view with a 10% derate, so every slack and clock
 arrival taken from it is an estimate and is marked (estimate).
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 417.15 x 294.57 µm (122,880 µm², run 020),
+The block is a rectangle of 417.15 x 294.57 µm (122,880 µm², run 023),
 long east-west, with its origin at the south-west corner. The slices form
 a 2 x 2 array with a strip of top logic between the two rows, the
 sequencer fills a strip along the east edge, and a west strip holds the
@@ -81,7 +83,7 @@ extraction. The hand-off also holds the pin listing of each level (see
 ``build/handoff/reports/``.
 
 The top's LEF and Liberty are written by ``make views-top`` from the
-routed top, first in run 020. The Liberty is a timing model of the top in
+routed top, in run 023 as part of ``make handoff``. The Liberty is a timing model of the top in
 which the partitions are read through their own Liberty views, so its
 arcs rest on the SRAMs' typical-only views and are estimates. The LEF
 obstructs M1 to M9 from the south edge up to y = 293.16 µm, which leaves
@@ -98,7 +100,7 @@ Both are M9 straps of the top's grid, in 65 VSS and VDD pairs every
 straps run at a pitch of 5.4 µm. The block is fed from the chip's bump
 array above it, with VDD and VSS bumps in a checkerboard so that each
 rail has a bump every 50 µm along both axes. The points below are those
-of the design plan, unchanged for the outline of run 020, in the block's
+of the design plan, unchanged since the outline of run 020, in the block's
 frame, and each lies on the centre line of an M9 strap of its rail.
 
 .. list-table::
@@ -130,25 +132,25 @@ shared between its levels, whose drops add.
      - Static drop
    * - each slice
      - 1.0%
-     - 0.39% on VDD (2.7 mV) and 0.41% on VSS (2.9 mV), run 020
+     - 0.39% on VDD (2.7 mV) and 0.41% on VSS (2.9 mV), run 023
    * - sequencer
      - 1.0%
-     - 0.53% (3.7 mV) on each rail, run 020
+     - 0.53% (3.7 mV) on each rail, run 023
    * - top grid
      - 2.0%
-     - 1.73% on VDD and 1.72% on VSS (12.1 mV), run 020
+     - 1.74% on VDD (12.2 mV) and 1.73% on VSS (12.1 mV), run 023
 
 Every level is within its share. The top's sign-off analysis counts each
 partition as one node at its centre. ``make ir-spread`` spreads each
 partition's current over its supply pins instead, and reads 0.84% on VDD
 (5.9 mV) and 1.33% on VSS (9.3 mV) in the top's grid, the worst at the
 sequencer's pins. With each partition's own drop added, the worst total
-is 1.86%, at the sequencer on VSS (run 020).
+is 1.87%, at the sequencer on VSS (run 023).
 
-That check draws 146.3 mW in all, about 209 mA at 0.7 V: 28.2 mW for each
-slice and 31.3 mW for the sequencer, from their sign-off runs on the
-workload test, and 2.2 mW for the top's own cells at typical with default
-activity (run 020, estimate). Every analysis assumes that each of the 17
+That check draws 146.7 mW in all, about 210 mA at 0.7 V: 28.3 mW for each
+slice and 31.4 mW for the sequencer, from their sign-off runs on the
+workload test, and 2.3 mW for the top's own cells at typical with default
+activity (run 023, estimate). Every analysis assumes that each of the 17
 SRAMs draws 2 mW at full activity (34 mW in all), which is an assumption
 and not a figure of the SRAMs' views.
 
@@ -166,7 +168,7 @@ Inside the block a trunk carries ``clk`` from the pin through the west
 strip and along the middle strip to each partition, and each partition
 builds its own tree from its clock pin. Your tree sees these arrivals
 behind the block's clock pins (``make clock-tree``, flat on the routed
-levels, run 022, estimate):
+levels, run 023, estimate):
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +190,7 @@ levels, run 022, estimate):
      - 200.2 to 263.7 ps
 
 The block's limits are 595 ps of insertion delay and 100 ps of ``clk``
-spread across the block, and run 022 meets both, with 14.1 ps of
+spread across the block, and run 023 meets both, with 14.1 ps of
 insertion to spare at SS. The latest ``clk`` sink at SS is a record flop
 in ``u_slice3``, and at FF the clock pin of the connection state RAM in
 ``u_slice3``. Since run 022 the top's trunk stops at each partition's
@@ -248,20 +250,25 @@ output drives 10 fF in the constraints, so keep the load of each output
 within 10 fF. The east ports reach the sequencer's pins with no cell of
 the top between them, and the sequencer buffers them inside.
 
-The top's sign-off of run 020 misses output setup by 24.9 ps at SS on
-``scan_out[6]``, from ``u_slice1``'s ``scan_out[2]``, and hold by 8.8 ps
-at FF on 5 endpoints, the worst ``wack_valid`` into the sequencer.
+The top's sign-off of the release run 023 passes output setup and hold
+at every corner and input hold, and misses input setup by 23.9 ps
+at SS on 10 endpoints, from ``desc_data`` into ``u_dist``'s
+slice buffers through hold cells behind the port (estimate).
 
-Flat timing of run 020 misses setup by 98.7 ps at SS on 562 endpoints
-(estimate). The worst path runs from ``scan_in[4]`` into the first flop
-of ``u_slice1``'s chain 0, over a top wire with 820 ps of slew, and the
-slices' own miss of 56.6 ps between two record banks appears there as
-well. Hold is missed by 23.5 ps at FF on 10 endpoints in the functional
-mode and by 30.1 ps on 133 endpoints in scan shift (estimate), the worst
-again from ``wack_valid`` into the sequencer's acknowledgment logic.
-Until the block closes them, at least 24 ps of minimum delay outside on
-``wack_*`` at FF covers the ``wack_valid`` paths in the functional mode,
-and 31 ps covers them in scan shift (estimate).
+Flat timing of run 023 misses setup by 24.2 ps at SS on
+19 endpoints (estimate), the worst on the slices' own path from
+``forward_slot`` into ``f2_tags_read``, and by 22.2 ps at the block's
+``desc_data`` ports into ``u_dist``.
+Hold is missed at FF by 18.3 ps on 164 endpoints in the
+functional mode and by 21.6 ps in scan shift (estimate), from
+the block's input ports into the sequencer's register tree and from
+``desc_data`` into ``u_dist``. The block's ports against their budgets, by
+port group, are in `Ports in the four placements`_. Until the block
+closes them, a minimum delay outside at FF of 17 ps on ``wack_*``
+and ``cqe_ready``, 13 ps on ``desc_*``, 19 ps on ``scan_in`` and 2 ps
+on ``ring_in`` covers the functional mode (estimate). At SS the flat run
+also misses hold by 7.4 ps on 17 endpoints, from ``cqe_ready`` into the
+sequencer's output FIFO.
 
 Resets
 ------
@@ -328,27 +335,27 @@ domain. The lengths below are from the chain order that the flow writes
    * - 4k, 4k + 1, 4k + 2
      - slice k
      - ``clk``
-     - 4,647, 4,646, 4,646 (run 020)
+     - 4,647, 4,646, 4,646 (run 023)
    * - 4k + 3
      - slice k
      - ``ring_clk``
-     - 106 (run 020)
+     - 106 (run 023)
    * - 16, 17, 18
      - sequencer
      - ``clk``
-     - 1,610, 1,609, 1,609 (run 020)
+     - 1,610, 1,609, 1,609 (run 023)
    * - 19
      - sequencer
      - ``ring_clk``
-     - 106 (run 020)
+     - 106 (run 023)
    * - 20
      - top
      - ``clk``
-     - 1,331 (run 020)
+     - 1,331 (run 023)
    * - 21
      - top
      - ``ring_clk``
-     - 106 (run 020)
+     - 106 (run 023)
 
 ``scan_en`` and ``test_mode`` are 0 in the functional mode. In shift both
 are 1, both clocks run at 10 ns and every clock gate is held open. A chain
@@ -392,7 +399,7 @@ Set ``PIN_ORDER_RUNS`` to the runs that made the layouts, for example
 .. pin-order begin
 
 The listings below were written by ``scripts/handoff/pin_order.tcl`` from
-the routed databases of run 020.
+the routed databases of the release run 023.
 
 Top (``cqe_top``)::
 
@@ -916,29 +923,330 @@ the longest top wiring. The sequencer's two halves face the north row
 ``u_slice3``), so each slice row gives the figures of one half.
 
 .. port-slack begin
+
+The tables below were written by ``scripts/handoff/port_slack_doc.py``
+from the section ``partition ports`` of the flat timing reports of the
+release run 023 (``func_slow.rpt`` for setup at SS and ``func_fast.rpt``
+for hold at FF, functional mode). They rest on the SRAMs' typical-only
+view and are estimates.
+
+Worst slack through each slice's ports, setup at SS / hold at FF, in ps.
+Slices 0 and 1 sit in the north row (R0), slices 2 and 3 in the south row
+(MX):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``u_slice0`` (R0)
+     - ``u_slice1`` (R0)
+     - ``u_slice2`` (MX)
+     - ``u_slice3`` (MX)
+   * - ``in_valid``, ``in_data`` in, from ``u_dist``
+     - 803.5 / 56.2
+     - 726.5 / 50.0
+     - 797.4 / 56.9
+     - 749.7 / 42.7
+   * - ``in_ready`` out, to ``u_dist``
+     - 574.8 / 16.3
+     - 409.8 / 124.3
+     - 606.7 / 6.7
+     - 333.8 / 133.3
+   * - ``ctx_valid``, ``ctx_slot``, ``ctx_data`` out
+     - 431.7 / 142.8
+     - 669.6 / 79.7
+     - 473.9 / 132.1
+     - 657.3 / 95.5
+   * - ``ctx_ready`` in
+     - 553.7 / 194.6
+     - 685.3 / 127.8
+     - 510.4 / 236.6
+     - 681.2 / 131.8
+   * - ``post_valid``, ``post_data`` out
+     - 509.4 / 114.5
+     - 713.6 / 73.5
+     - 512.8 / 127.1
+     - 694.2 / 88.7
+   * - ``post_ready`` in
+     - 564.7 / 185.8
+     - 732.0 / 94.7
+     - 577.3 / 198.1
+     - 741.7 / 82.3
+   * - ``rr_valid``, ``rr_data`` out
+     - 567.3 / 117.0
+     - 760.8 / 55.1
+     - 555.3 / 103.4
+     - 753.0 / 66.5
+   * - ``rr_ready`` in
+     - 561.2 / 209.0
+     - 769.8 / 83.9
+     - 596.5 / 189.8
+     - 776.8 / 77.8
+   * - ``fwd_valid``, ``fwd_data`` in
+     - 551.2 / 144.4
+     - 741.0 / 46.6
+     - 572.7 / 147.7
+     - 787.8 / 40.7
+   * - ``ring_in`` in
+     - 4,071.8 / 171.1
+     - 3,941.6 / 254.5
+     - 3,919.3 / 295.7
+     - 3,938.9 / 240.5
+   * - ``ring_out`` out
+     - 3,941.6 / 254.5
+     - 3,919.3 / 295.7
+     - 3,938.9 / 240.5
+     - 4,093.1 / 237.1
+   * - ``scan_in`` in
+     - 184.5 / 94.5
+     - 74.9 / 124.9
+     - 179.1 / 45.8
+     - 50.7 / 148.7
+   * - ``scan_out`` out
+     - 204.6 / 166.3
+     - 79.9 / 235.7
+     - 336.3 / 113.1
+     - 9.8 / 284.1
+
+Delay of the top's wiring on each of those worst setup paths at SS, in ps,
+from the last pin inside the sending partition (or a top register) to the
+first pin inside the receiving one (or a top register), the top's
+repeaters included, against the top wiring that the budgets leave to the
+crossing. A figure over its share is marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+   * - ``in_valid``, ``in_data`` in, from ``u_dist``
+     - 941
+     - 139.7
+     - 226.3
+     - 135.4
+     - 196.8
+   * - ``in_ready`` out, to ``u_dist``
+     - 941
+     - 173.0
+     - 348.9
+     - 172.4
+     - 432.6
+   * - ``ctx_valid``, ``ctx_slot``, ``ctx_data`` out
+     - 470
+     - 262.6
+     - 35.5
+     - 252.8
+     - 36.5
+   * - ``ctx_ready`` in
+     - 470
+     - 215.6
+     - 79.3
+     - 225.1
+     - 59.6
+   * - ``post_valid``, ``post_data`` out
+     - 470
+     - 214.2
+     - 22.7
+     - 190.3
+     - 15.3
+   * - ``post_ready`` in
+     - 470
+     - 194.0
+     - 35.2
+     - 171.8
+     - 24.4
+   * - ``rr_valid``, ``rr_data`` out
+     - 470
+     - 147.9
+     - 7.9
+     - 185.4
+     - 8.7
+   * - ``rr_ready`` in
+     - 470
+     - 143.9
+     - 7.2
+     - 153.9
+     - 9.3
+   * - ``fwd_valid``, ``fwd_data`` in
+     - 470
+     - 185.6
+     - 5.4
+     - 141.1
+     - 4.7
+   * - ``ring_in`` in
+     - 3,000
+     - 222.9
+     - 131.6
+     - 116.9
+     - 138.7
+   * - ``ring_out`` out
+     - 3,000
+     - 131.6
+     - 116.9
+     - 138.7
+     - 244.2
+   * - ``scan_in`` in
+     - 353
+     - 126.5
+     - 281.0
+     - 137.8
+     - 315.5
+   * - ``scan_out`` out
+     - 353
+     - 177.6
+     - 295.6
+     - 53.5
+     - 360.0 (over)
+
+The longest top wiring of each crossing over the four placements, on the
+worst setup path of each port group at SS, with the worst slacks of the
+crossing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Share
+     - Longest top wiring
+     - Worst setup at SS
+     - Worst hold at FF
+   * - Slice to sequencer (context, post request, re-read)
+     - 470
+     - 262.6 (``u_slice0``)
+     - 431.7
+     - 55.1
+   * - Sequencer to slice (forwarded acknowledgment, readies)
+     - 470
+     - 225.1 (``u_slice2``)
+     - 510.4
+     - 40.7
+   * - Distributor to slice (``in_*``)
+     - 941
+     - 226.3 (``u_slice1``)
+     - 726.5
+     - 42.7
+   * - Slice to distributor (``in_ready``)
+     - 941
+     - 432.6 (``u_slice3``)
+     - 333.8
+     - 6.7
+   * - Ring node to ring node
+     - 3,000
+     - 244.2 (``u_slice3``)
+     - 3,919.3
+     - 171.1
+   * - Slice scan ports and the top's scan ports
+     - 353
+     - 360.0 (``u_slice3``) over its share
+     - 9.8
+     - 45.8
+
+Worst slack through the block's own ports against their budgets outside,
+setup at SS and hold at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Setup at SS
+     - Hold at FF
+   * - ``desc_valid``, ``desc_data`` in
+     - 530 ps
+     - -22.2
+     - -12.1
+   * - ``desc_ready`` out
+     - 530 ps
+     - 393.8
+     - 94.8
+   * - ``wack_valid``, ``wack_data`` in
+     - 640 ps
+     - 261.5
+     - -16.6
+   * - ``wack_ready`` out
+     - 640 ps
+     - 338.7
+     - 61.9
+   * - ``cqe_ready`` in
+     - 590 ps
+     - 304.6
+     - -16.4
+   * - ``cqe_valid``, ``cqe_data`` out
+     - 590 ps
+     - 342.6
+     - 39.1
+   * - ``ring_in`` in
+     - 2,000 ps
+     - 2,476.0
+     - -1.9
+   * - ``ring_out`` out
+     - 2,000 ps
+     - 2,765.6
+     - 81.1
+   * - ``scan_in`` in
+     - 588 ps (``clk``), 2,500 ps (``ring_clk``)
+     - 50.7
+     - -18.3
+   * - ``scan_out`` out
+     - 588 ps (``clk``), 2,500 ps (``ring_clk``)
+     - 9.8
+     - 113.1
+
 .. port-slack end
+
+Each partition's own sign-off in the release run 023 judges these ports
+against the budgets of `Partition budgets`_ (estimate). The slice misses
+hold from ``in_data`` into its input entries by 2.2 ps at FF on 9
+endpoints. Its setup miss of 24.2 ps at SS lies inside the slice, from
+``forward_slot`` into ``f2_tags_read``, and not at a port. The sequencer
+misses hold by 13.1 ps at FF on 23 endpoints behind the ``ctx_valid``
+ports, into the control flops of their skid buffers, which its register
+tree clocks 41 ps after the launch reference at FF. It misses setup by
+14.1 ps at SS on 12 endpoints from ``cqe_ready`` into the output FIFO's
+select registers. In the flat run the same paths meet both checks at
+these ports, since the top's wiring is shorter than its share.
 
 What was not checked
 --------------------
 
-* The block is not signed off. The open items of each level are kept in
-  ``signoff/pending``.
-* The figures on this page are those of run 020 unless a paragraph names
-  run 022. In run 022 the repair stage after routing
-  (``flow/lib/eco.tcl``) runs on the slice and the top and routes every
-  net of them again; the sequencer is built without it.
-  runs/022_tree_balance.rst gives the figures of that run.
-* The top's LEF and Liberty of run 020 have not been read in a parent
-  design, and the Liberty was not compared with flat timing.
-* Two copies have not been placed together, and a mirrored copy has not
-  been checked.
-* DRC of the top of run 020 is not yet reported. Pin access from outside
-  the block was not checked.
+* The block is not signed off. In the release run 023 the sign-off
+  command reads OPEN at every level: the slice on slack, the sequencer
+  on slack, the top on slack, on slew at 9 pins and on its east
+  port buffers, and on the partitions' verdicts. Each open item, with its
+  figure and the attempts made at it, is kept in ``signoff/pending``, and
+  runs/023_release.rst gives the run.
+* The repair stage after routing (``flow/lib/eco.tcl``) runs on the slice
+  and the top and routes every net of them again; the sequencer is built
+  without it.
+* The top's LEF and Liberty have not been read in a parent design, and the
+  Liberty was not compared with flat timing.
+* Two copies have not been placed together, and a mirrored copy of the
+  block has not been checked. Inside the block, the slice's abstract is
+  placed in R0 (slices 0 and 1) and MX (slices 2 and 3), and the top's
+  router connected every pin of all four copies with no violation: the
+  top's sign-off in run 023 finds no open net and no rule violation in
+  routing, and passes DRC and LVS.
+* Pin access from outside the block was not checked.
 * Scan shift was simulated on the routed netlists through every chain of
   each partition and through the top's own chains 20 and 21 with the
-  partitions as empty shells (run 020), not through chains 0 to 19 from
+  partitions as empty shells (run 023), not through chains 0 to 19 from
   the top's pins.
 * The switch between shift and capture is not timed.
-* The flat run reports only the worst paths of each path group, so the
-  worst flat slack of most partition crossings in `Partition budgets`_
-  was not measured.
+* The flat run's path reports give the worst paths of each path group,
+  and its port groups the worst path through each group of ports. Paths
+  behind those worst ones were not listed.
+* The top's wiring to the slices' scan ports does not fit the share that
+  the budgets leave it: 360.0 ps from ``u_slice3``'s ``scan_out``
+  against 353 ps (run 023). The block's scan ports still meet their
+  budget, by 15.6 ps at the top's sign-off. The slices' scan
+  ports use their own
+  share almost whole (at SS, slack 1.3 ps at ``scan_in[2]`` and 12.2 ps
+  at ``scan_out[1]`` in the slice's own timing of run 022, whose layout
+  run 023 repeats), because a chain's end lies up to four repeaters from
+  its port. An entry of their own in signoff/cqe_slice.toml with less
+  time inside would therefore fail; the budget that has no room is the
+  top's, 588 ps outside on a scan port, which leaves nothing for skew.

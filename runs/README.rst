@@ -372,6 +372,33 @@ without macros.
      - 0
      - 0
      - 1,072
+   * - :doc:`023 <023_release>`
+     - cqe_slice
+     - release run: built from a fresh clone by make signoff, signed off (OPEN: slack, record)
+     - -24.2
+     - -56
+     - -2.2 (FF)
+     - 0
+     - 0
+     - 11,561
+   * - :doc:`023 <023_release>`
+     - cqe_seq
+     - release run: built from a fresh clone by make signoff, signed off (OPEN: slack, record)
+     - -14.1
+     - -74
+     - -13.1 (FF)
+     - 0
+     - 0
+     - 3,704
+   * - :doc:`023 <023_release>`
+     - cqe_top
+     - release run: built from a fresh clone by make signoff, signed off (OPEN: slack, electrical, levels, record)
+     - -23.9
+     - -149
+     - 0
+     - 0
+     - 0
+     - 1,072
 
 The layout pictures (``cqe_slice_place.png``, ``cqe_seq_place.png``,
 ``cqe_top_place.png``) are drawn by ``make picture-slice`` and its
@@ -480,3 +507,13 @@ and signs each off. ``cqe_slice_route.png``, ``cqe_seq_route.png`` and ``cqe_top
 are the flow's final report images of this run, scaled with
 ImageMagick's ``convert`` to 420, 155 and 480 pixels wide and 48
 colours.
+
+:doc:`023 <023_release>` is the release run of Bamburgh-CQE 1.0: one
+``make signoff`` from a fresh clone of commit c0f6a85 with an empty build
+folder. It builds every level, writes the hand-off, signs off every level
+and runs the project's own checks. Its layouts repeat those of run 022
+exactly (the same netlists and DEF files). ``cqe_slice_route.png``,
+``cqe_seq_route.png`` and ``cqe_top_route.png`` are the flow's final
+report images of this run, scaled with ImageMagick's ``convert`` to 420,
+155 and 480 pixels wide and 48 colours; their pixels equal those of run
+022.

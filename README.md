@@ -4,9 +4,25 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 <img src="runs/cqe_top_route.png" alt="Routed top" width="480">
 
-*The routed top of run 022, the flow's final report image: slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor, under the top's M7 to M9 power grid, whose M8 and M9 straps cover most of the picture.*
+*The routed top of the release run 023, the flow's final report image: slices 0 and 1 (R0) above the middle strip of top logic, slices 2 and 3 (MX) below it, the sequencer along the east edge and the west strip with the distributor, under the top's M7 to M9 power grid, whose M8 and M9 straps cover most of the picture.*
 
-The design is **not signed off**. Every level is routed to GDS in the outline of the frozen RTL (die 417.15 x 294.57 um, 122,880 um2) and has a whole sign-off in both modes from run 022 (scripts of commits 4d6c54e to 6d2f1df). The slice, repaired after routing, passes every check but slack: setup -24.2 ps at SS on 6 endpoints inside it, and hold -2.2 ps at FF on 9 input entries. The sequencer passes every check but slack: setup -14.1 ps at SS behind `cqe_ready`, and hold -13.1 ps at FF behind its `ctx_valid` ports, whose register tree is late at FF. The top, repaired after routing, passes DRC, LVS, equivalence, gate simulation, its clock and supply checks and hold; it is open on setup (-23.9 ps at SS from `desc_data`, through a hold cell that its repair stage added), on slew at 9 pins and on buffers at its east ports. Its static IR drop passes at 1.74% with each partition's power from its own run, which a separate run of those checks gave after the partitions were signed off again (runs/022_tree_balance.rst). Across the levels, the clock tree now meets its limits (580.9 ps insertion and 87.7 ps spread at SS), and flat timing misses setup by 24.2 ps (the slice's own path) and hold by 18.3 ps at FF (top ports into the sequencer). Every known miss is listed in `signoff/pending`, and runs/022_tree_balance.rst gives the causes.
+## Release 1.0
+
+Release 1.0 is the layout of the release run 023 (runs/023_release.rst): one `make signoff` from a fresh clone of commit c0f6a85 with an empty build folder, at pinned thread counts, on 2026-12-26 from 06:19 to 10:58 UTC (4 h 38 min, `make -j2 signoff FLOW_CORES=7 SIGNOFF_CORES=8 SIGNOFF_PARTITION_CORES=7`). Later commits change only measurement reports, how `make signoff` reads each level's verdict, and documents, so the flow of the current commit builds the same layouts. `make handoff` gives every view and report of the hand-off (doc/integration.rst).
+
+The design is **not signed off**. The sign-off command reads OPEN at every level of the release run. The open rows of `signoff/pending`, each with the attempts made at it (runs/023_release.rst), are:
+
+| Row | Figure in run 023 | What limits it |
+|---|---|---|
+| `cqe_slice:slack` | setup -24.2 ps at SS on 6 endpoints, hold -2.2 ps at FF on 9 | a 20-load split buffer of the placement repair on the slice's own `forward_slot` path; hold at the `in_data` ports |
+| `cqe_seq:slack` | setup -14.1 ps at SS on 12 endpoints, hold -13.1 ps at FF on 23 | `cqe_ready` into the output FIFO's select registers; the register tree's leaf of the `ctx_valid` skid buffers, late at FF; the repair stage does not run through on this layout |
+| `cqe_top:slack` | setup -23.9 ps at SS on 10 endpoints | hold cells behind `desc_data` on the way into `u_dist` |
+| `cqe_top:electrical` | slew over 0.32 ns on 9 pins at SS; 168 east ports without a top buffer | long top wires after every net is routed again; the sequencer fills the core to the east edge |
+| `cqe_top:levels` | the slice's and the sequencer's runs are OPEN | the rows above |
+| `flat_timing` | setup -24.2 ps at SS, hold -18.3 ps at FF (func), -21.6 ps in shift and -7.4 ps at SS | the slice's own path; top ports into the sequencer's register tree |
+| `cqe_*:record` | no level is clean enough to record | |
+
+Closed in run 023: every layout check of every level (DRC, LVS, routing, grid, macros, placement, equivalence, gate simulation, crossings), the clock tree across the levels (580.9 ps insertion and 87.7 ps spread at SS), the top's static drop (1.74%) and the drop with each partition's current spread over its pins, the level figures, scan shift through every chain of every level, the four-state reset check, the top's output setup and hold and its input hold.
 
 ## RTL freeze
 
@@ -28,24 +44,25 @@ The first plan sized the block at about 112,000 placed cells: slice about 20,000
 | Slice placed setup WNS at SS | no worse than -59 ps | -19.3 ps, scan controls free (16 banks, outline of run 008) | runs/014_slice_record_banks.rst |
 | Sequencer placed setup WNS at SS | no worse than -59 ps | -1.1 ps, scan controls free (outline of run 008) | runs/013_sequencer_output_register.rst |
 | Top placed setup WNS at SS (partition views) | no worse than -59 ps | -16.6 ps, the same with the scan controls held (partitions' tree-stage views, outline of run 015) | runs/015_top_floorplan.rst |
-| Sequencer routed setup / hold (sign-off) | 0 / 0 | -14.1 ps at SS on 12 endpoints / -13.1 ps at FF on 23 (open), no repair stage | runs/022_tree_balance.rst |
-| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | run 022 |
-| Sequencer DRC and router violations | none | 0 and 0 | run 022 |
-| Sequencer clock slew at TT | at most 60 ps | passes (47.9 ps) | run 022 |
-| Sequencer slew | at most 0.32 ns | passes | run 022 |
-| Slice routed | overflow 0, no router violation | 0 and 0, and 0 after the repair stage routed every net again | run 022 |
-| Slice routed setup / hold (sign-off) | 0 / 0 | -24.2 ps at SS on 6 endpoints / -2.2 ps at FF on 9 (open), after the repair stage | runs/022_tree_balance.rst |
-| Slice static IR drop, DRC, LVS, slew, clock slew | at most 1.0%, none, clean, 0.32 ns, 60 ps | 0.41%, 0, clean, none over, 49.6 ps | run 022 |
-| Clock insertion and spread of each partition alone | at most 595 ps and 100 ps | slice 403.0 ps and 60.2 ps, sequencer 245.7 ps and 38.5 ps at SS | `make clock-tree`, run 022 |
-| Scan shift through every chain, routed levels | every chain passes | slice 4 of 4, sequencer 4 of 4 and the top's own 2 of 2 (run 022) | `make scan-sim-LEVEL SCAN_STAGE=6_final` |
-| Top routed on the final partition views | overflow 0, no router violation | 0 and 0, and 0 after the repair stage routed every net again; sign-off setup -23.9 ps at SS (`desc_data`), output setup and hold pass (open) | runs/022_tree_balance.rst |
+| Sequencer routed setup / hold (sign-off) | 0 / 0 | -14.1 ps at SS on 12 endpoints / -13.1 ps at FF on 23 (open), no repair stage | runs/023_release.rst |
+| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | run 023 |
+| Sequencer DRC and router violations | none | 0 and 0 | run 023 |
+| Sequencer clock slew at TT | at most 60 ps | passes (47.9 ps) | run 023 |
+| Sequencer slew | at most 0.32 ns | passes | run 023 |
+| Slice routed | overflow 0, no router violation | 0 and 0, and 0 after the repair stage routed every net again | run 023 |
+| Slice routed setup / hold (sign-off) | 0 / 0 | -24.2 ps at SS on 6 endpoints / -2.2 ps at FF on 9 (open), after the repair stage | runs/023_release.rst |
+| Slice static IR drop, DRC, LVS, slew, clock slew | at most 1.0%, none, clean, 0.32 ns, 60 ps | 0.41%, 0, clean, none over, 49.6 ps | run 023 |
+| Clock insertion and spread of each partition alone | at most 595 ps and 100 ps | slice 403.0 ps and 60.2 ps, sequencer 245.7 ps and 38.5 ps at SS | `make clock-tree`, run 023 |
+| Scan shift through every chain, routed levels | every chain passes | slice 4 of 4, sequencer 4 of 4 and the top's own 2 of 2 (run 023) | `make scan-sim-LEVEL SCAN_STAGE=6_final` |
+| Top routed on the final partition views | overflow 0, no router violation | 0 and 0, and 0 after the repair stage routed every net again; sign-off setup -23.9 ps at SS (`desc_data`), output setup and hold pass (open) | runs/023_release.rst |
 | Slice cells at synthesis | at most 180,000 (1.5 x 120,000), buffers and ties aside | 64,817 in all, 60,806 besides buffers and ties | run 020 |
 | Start utilization, slice and sequencer | 54% and 52% | slice 53.96%, sequencer 51.6% with the frozen RTL | doc/plan.rst, RTL freeze |
-| Outline | about 1.4:1, channels at most 12 um, die at most 123,000 um2 | 417.15 x 294.57 um (122,880 um2, 1.42:1), channels 11.664 um by `make level-figures` | run 020 |
-| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 580.9 ps and 87.7 ps at SS, 405.6 ps and 85.0 ps at FF | `make clock-tree`, run 022 |
-| Flat timing across the levels | setup and hold 0 | setup -24.2 ps at SS (the slice's own path in each copy), hold -18.3 ps at FF (func), -21.6 ps in shift (open), the worst from top ports into the sequencer; every driver annotated but 3,452 in the named classes | `make flat-timing`, run 022 |
-| Top static IR drop | at most 2% | 1.74% on VDD, 1.73% on VSS (sign-off's power and IR checks run alone after the partitions' runs); 0.84% and 1.33% with each partition's current spread over its pins | run 022, `make ir-spread` |
-| SLVT share | at most 35% | 18.6% slice, 11.0% sequencer, 10.3% top | `make level-figures`, run 022 |
+| Outline | about 1.4:1, channels at most 12 um, die at most 123,000 um2 | 417.15 x 294.57 um (122,880 um2, 1.42:1), channels 11.664 um by `make level-figures` | runs 020 to 023 |
+| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 580.9 ps and 87.7 ps at SS, 405.6 ps and 85.0 ps at FF | `make clock-tree`, run 023 |
+| Flat timing across the levels | setup and hold 0 | setup -24.2 ps at SS (the slice's own path in each copy), hold -18.3 ps at FF (func), -21.6 ps in shift (open), the worst from top ports into the sequencer; every driver annotated but 3,452 in the named classes | `make flat-timing`, run 023 |
+| Top static IR drop | at most 2% | 1.74% on VDD, 1.73% on VSS (the top's sign-off, with each partition's power from its own run); 0.84% and 1.33% with each partition's current spread over its pins | run 023, `make ir-spread` |
+| Slice abstract in its four placements (flat timing, by port group) | every group met | setup 9.8 ps or more at SS and hold 6.7 ps or more at FF over the 13 port groups of each copy; top wiring from a slice to the sequencer at most 262.6 ps of its 470 ps share; the top's wiring to `u_slice3`'s `scan_out` 360.0 ps against 353 ps | doc/integration.rst, run 023 |
+| SLVT share | at most 35% | 18.6% slice, 11.0% sequencer, 10.3% top | `make level-figures`, run 023 |
 
 Directed tests for the races that the bench did not reach were added in runs 009 and 016. Two mutants of the top's draw survive, and run 016 gives the reason why neither can show at a port: a ready flag that a post does not clear (a ready record is always picked before it can post) and the gate enable of `d1_same_slot` in the slice. The sequencer's own draw leaves one control survivor in its bank queue (run 013).
 
@@ -72,7 +89,7 @@ The project's own checks cover what `signoff` does not measure: scan shift throu
 | `make handoff` | Every level to GDS, with LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin orders, the integration notes and the flat timing and clock tree reports in `build/handoff` |
 | `make pin-orders` | Each level's pins in order along each edge, from its routed layout, checked against its abstract |
 | `make pin-order-doc PIN_ORDER_RUNS=...`, `make port-slack-doc PORT_SLACK_RUNS=...` | The generated blocks of doc/integration.rst: the pin listings, and the port slack tables from the flat run's functional reports |
-| `make signoff` | Every level rebuilt and signed off, partitions first, then the project's own checks below |
+| `make signoff` | Every level rebuilt through `make handoff` and signed off, the two partitions side by side and then the top, then the project's own checks below (flat timing and the clock tree read from the hand-off's run); 4 h 38 min from a fresh clone with `-j2 FLOW_CORES=7` (run 023) |
 | `make scan-sim-LEVEL` | Scan shift through every chain of a level (`SCAN_STAGE=6_final` for the routed netlist) |
 | `make flat-timing`, `make clock-tree`, `make level-figures` | Flat timing across both levels, insertion delay and spread, utilization, SLVT share and channel widths |
 | `make ir-spread` | The top's static drop with each partition's current spread over its supply pins, and each partition's own drop added (at most 3%) |
