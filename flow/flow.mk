@@ -145,13 +145,34 @@ eco = results=$(call results,cqe_$(1)); \
 eco-slice eco-seq: eco-%: route-%
 	@$(call eco,$*)
 
-# Threshold-voltage swaps on the routed layout, after the repair where a
-# level runs it (flow/lib/vt_swap.tcl). A swap keeps every wire, so the
-# stage times the layout's own extracted wires, which the repair stage's
-# rerouting changes after its repair. Its result replaces 5_route.odb too.
+# Port registers balanced again on the routed clock tree, after the repair
+# where a level runs it (flow/lib/port_eco.tcl): registers that miss from a
+# port move to a net nearer the clock's mean arrival or go behind a delay
+# buffer, and only the changed nets are routed again.
+# The slice is left out: its change of run 025 (three delay buffers) met a
+# pin without router access (DRT-1231) beside a new cell, and routing the
+# pin's nets again left over 1,000 nets unrouted.
+PORT_ECO_LEVELS ?= seq
+# Hold margin at the fast corner on the scan inputs of registers that the
+# stage clocks later, where a level needs one (the sequencer, run 025)
+PORT_SCAN_HOLD_MARGIN_seq = 10
+port_eco = results=$(call results,cqe_$(1)); \
+  source=$(if $(filter $(1),$(REPAIR_LEVELS)),5_4_eco.odb,5_3_fillcell.odb); \
+  if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results port $(FLOW_MK_DIR)/lib/port_eco.tcl $(FLOW_MK_DIR)/lib/port_clock.tcl)" ]; then \
+    echo "Port balance script of cqe_$(1) changed"; rm -f $$results/5_4_port.odb; fi; \
+  if [ ! -f $$results/5_4_port.odb ] || [ $$results/$$source -nt $$results/5_4_port.odb ]; then \
+    $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/port_eco.tcl RUN_LOG_NAME_STEM=5_4_port \
+      PORT_ECO_SOURCE=$$source $(if $(PORT_SCAN_HOLD_MARGIN_$(1)),PORT_SCAN_HOLD_MARGIN=$(PORT_SCAN_HOLD_MARGIN_$(1))); \
+  else echo "Port balance of cqe_$(1) is up to date with its $$source"; fi
+
+# Threshold-voltage swaps on the routed layout, after the repair and the
+# port balance where a level runs them (flow/lib/vt_swap.tcl). A swap keeps
+# every wire, so the stage times the layout's own extracted wires, which
+# the repair stage's rerouting changes after its repair. Its result
+# replaces 5_route.odb too.
 VT_LEVELS ?= slice seq top
 vt = results=$(call results,cqe_$(1)); \
-  source=$(if $(filter $(1),$(REPAIR_LEVELS)),5_4_eco.odb,5_3_fillcell.odb); \
+  source=$(if $(filter $(1),$(PORT_ECO_LEVELS)),5_4_port.odb,$(if $(filter $(1),$(REPAIR_LEVELS)),5_4_eco.odb,5_3_fillcell.odb)); \
   if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results vt $(FLOW_MK_DIR)/lib/vt_swap.tcl)" ]; then \
     echo "Swap script of cqe_$(1) changed"; rm -f $$results/5_5_vt.odb; fi; \
   if [ ! -f $$results/5_5_vt.odb ] || [ $$results/$$source -nt $$results/5_5_vt.odb ]; then \
@@ -163,6 +184,7 @@ vt = results=$(call results,cqe_$(1)); \
 
 finish-slice finish-seq: finish-%: route-%
 	@$(if $(filter $*,$(REPAIR_LEVELS)),$(call eco,$*),true)
+	@$(if $(filter $*,$(PORT_ECO_LEVELS)),$(call port_eco,$*),true)
 	@$(if $(filter $*,$(VT_LEVELS)),$(call vt,$*),true)
 	$(call orfs,cqe_$*) finish
 
