@@ -145,8 +145,9 @@ switch $design {
         "u_slice2 south-west, nearest the clock pin"
       position [expr { $nw_x0 == $sw_x0 && $ne_x0 == $se_x0 && $ne_y0 == $nw_y0 }] \
         "u_slice0 north-west, u_slice1 north-east, u_slice3 south-east"
-      position [expr { $cx1 - $sq_x1 < $flush && abs(($sq_y1 - $sq_y0) - ($cy1 - $cy0)) < $flush }] \
-        "u_seq a full-height strip at the east edge"
+      set east_strip [expr { $cx1 - $sq_x1 }]
+      position [expr { $east_strip >= 1.0 && $east_strip <= 2.2 && abs(($sq_y1 - $sq_y0) - ($cy1 - $cy0)) < $flush }] \
+        [format "u_seq a full-height strip at the east edge, %.2f um of port buffer rows east of it" $east_strip]
       set column [expr { $ne_x0 - $nw_x1 }]
       set beside [expr { $sq_x0 - $ne_x1 }]
       position [expr { $column <= 12.0 && $beside <= 12.0 }] \
@@ -207,7 +208,8 @@ note utilization [format "%.1f%% placed, cells, taps and macros over the core" \
   [expr { 100.0 * ($placed + $macro_area) / $core_area }]]
 
 # Halos: no row within the row halo of a partition or macro, and a soft
-# keep-out along each memory's pin edge
+# keep-out along each memory's pin edge. At the top, the rows east of the
+# sequencer hold the east ports' buffers and are left out.
 set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
 set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
 set keepout [ord::microns_to_dbu 4.32]
@@ -224,6 +226,9 @@ foreach name [dict keys [dict get $target orient]] {
   set inside 0
   foreach row [$block getRows] {
     set area [$row getBBox]
+    if { $design eq "cqe_top" && $name eq "u_seq" && [$area xMin] >= [$box xMax] } {
+      continue
+    }
     if { [$area xMin] < $x1 && [$area xMax] > $x0 && [$area yMin] < $y1 && [$area yMax] > $y0 } {
       incr inside
     }

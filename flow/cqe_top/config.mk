@@ -17,14 +17,17 @@ export PARTITION_SLOW_LIBS = $(foreach name,$(PARTITIONS),$(call partition_resul
 export PARTITION_FAST_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_fast.lib)
 PARTITION_TYPICAL_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_typical.lib)
 
-# Outline: west strip 20.304, two slices 164.16 with two 11.664 um channels
-# and the sequencer 40.878 wide, all whole sites; two slices 130.41 high and
-# the middle strip 29.43. The core starts at 2.16 um, a whole number of rows,
-# sites and M4 and M5 pitches, and the west strip is sized so that the
-# sequencer, which fills the core edge to edge, keeps its pins on the
-# top's tracks.
+# Outline: west strip 20.304, two slices 164.16 with two 11.664 um channels,
+# the sequencer 40.878 wide and the east strip 1.944, all whole sites; two
+# slices 130.41 high and the middle strip 29.43. The core starts at 2.16 um,
+# a whole number of rows, sites and M4 and M5 pitches, and the west strip is
+# sized so that the sequencer, which fills the core height, keeps its pins
+# on the top's tracks. The east strip's rows hold the buffers between the
+# east ports and the sequencer. The core stops 0.216 um short of the east
+# die edge: where the rails and straps touched it, the grid made supply pins
+# on M1, M2, M6 and M8 as well as M9.
 export DIE_AREA = 0 0 417.15 294.57
-export CORE_AREA = 2.16 2.16 414.99 292.41
+export CORE_AREA = 2.16 2.16 416.934 292.41
 
 # Stage scripts
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
@@ -39,6 +42,9 @@ export MACRO_PLACE_HALO = 0 0
 # Plain channels lose their rows entirely, whatever the track snap of the
 # partitions leaves of them: the halo is over half of the 11.664 um channel
 export MACRO_ROWS_HALO_X = 5.9
+# The halo also cuts the east strip, so the strip gets its rows and end
+# cells back after the cut
+export POST_TAPCELL_TCL = $(LEVEL_DIR)/tapcell_post.tcl
 
 # Clock tree
 # The top's hooks remove the channel keep-outs ahead of the tree, build the
@@ -59,10 +65,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 
-# The east ports meet the sequencer's pins straight across its 2 um margin,
-# and the sequencer buffers them inside. A port buffer of the top would
-# have to sit in the nearest top row, 40 to 150 um away.
-export DONT_BUFFER_PORTS = 1
+# Every port gets a buffer of the top; the east ones stand in the east strip
+export DONT_BUFFER_PORTS = 0
 
 # Final layout
 # The partitions' layouts are merged into the top's GDS

@@ -13,10 +13,15 @@ foreach entry $::cqe_partition_clock_pins {
 # Centre lines of the middle strip and of the west strip's rows
 lassign [core_box] x0 y0 x1 y1
 set strip_y [expr { ($y0 + $y1) / 2 }]
-lassign [lindex [lsort -integer -index 1 $::rows] 0] row_x0 row_y0 row_x1
+# The lowest row of the west strip: the west-most of the lowest rows, since
+# the east strip's rows, made after the row cut, can come first in the list
+lassign [lindex [lsort -integer -index 1 [lsort -integer -index 0 $::rows]] 0] row_x0 row_y0 row_x1
 set strip_x [ord::dbu_to_microns [expr { ($row_x0 + $row_x1) / 2 }]]
+# The east strip's rows, past the sequencer, are not the middle strip's
+set seq_west [[[$block findInst u_seq] getBBox] xMin]
 set east [tcl::mathfunc::max {*}[lmap row $::rows {
-  expr { [lindex $row 1] < [ord::microns_to_dbu $strip_y] && [lindex $row 3] > [ord::microns_to_dbu $strip_y] ? [lindex $row 2] : 0 }
+  expr { [lindex $row 1] < [ord::microns_to_dbu $strip_y] && [lindex $row 3] > [ord::microns_to_dbu $strip_y]
+         && [lindex $row 2] <= $seq_west ? [lindex $row 2] : 0 }
 }]]
 set east [expr { [ord::dbu_to_microns $east] - 2.0 }]
 
@@ -215,10 +220,10 @@ foreach inst [$block getInsts] {
 }
 
 # Keep hold repair off ports wired straight to a partition
-# The top has no rows beside the sequencer's east and south edges, and
-# hold buffers on the wack_* and cqe_* nets were legalized 410 um away in
-# the west strip, which cost 1.7 ns of setup. The sequencer keeps its own
-# hold margin behind those pins.
+# Port buffering skips constant outputs, so the sequencer's tied cqe_data
+# bits are the ones left. Before the east strip had rows, hold buffers on
+# such nets were legalized 410 um away in the west strip, which cost 1.7 ns
+# of setup.
 set direct 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

@@ -11,10 +11,11 @@ dict for {name place} [partition_places] {
   place_at [macro_instance $name] $x $y $orient
 }
 
-# The sequencer is a full-height strip at the east edge
+# The sequencer is a full-height strip at the east edge, short of the east
+# strip
 set box [[macro_instance u_seq] getBBox]
-if { abs([ord::dbu_to_microns [$box xMax]] - $x1) > 0.1 || abs([ord::dbu_to_microns [$box getDY]] - ($y1 - $y0)) > 0.1 } {
-  utl::error FLW 931 "The sequencer does not fill the east edge of the core."
+if { abs([ord::dbu_to_microns [$box xMax]] + $::east_strip - $x1) > 0.1 || abs([ord::dbu_to_microns [$box getDY]] - ($y1 - $y0)) > 0.1 } {
+  utl::error FLW 931 "The sequencer does not end $::east_strip um short of the east core edge."
 }
 
 # Keep top cells out of the plain channels beside the slices; the middle

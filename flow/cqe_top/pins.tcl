@@ -31,6 +31,7 @@ place_edge_pins south [expr { $x0 + 0.5 }] [expr { $x0 + $::west_strip - 2.0 }] 
 
 # South edge under the sequencer: its ring output and scan chains
 set sequencer_pins [concat [ports ring_out] [lrange $chains 16 19] [lrange $outputs 16 19]]
-place_edge_pins south [expr { $seq_x + 24.0 }] [expr { $x1 - 2.0 }] $sequencer_pins M5
+set seq_east [expr { $seq_x + [ord::dbu_to_microns [$sequencer getWidth]] }]
+place_edge_pins south [expr { $seq_x + 24.0 }] [expr { $seq_east - 2.0 }] $sequencer_pins M5
 
 check_all_pins_placed

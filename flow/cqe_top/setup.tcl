@@ -17,6 +17,10 @@ set ::channel 11.664
 # upper slice row then starts on a multiple of 2.16 um (rows and M4 tracks).
 set ::middle_strip 29.43
 
+# Rows east of the sequencer, between it and the east ports, for the port
+# buffers: 36 sites of the core's 2.16 um east margin
+set ::east_strip 1.944
+
 proc core_box { } {
   set core [[ord::get_db_block] getCoreArea]
   return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
