@@ -245,13 +245,22 @@ Known limits
 ------------
 
 * Sign-off has read every level's constraints on its routed layout in
-  each run from 018 on, last in run 024, and flat timing has read the
-  three levels together in runs 019 to 024. Their open misses are listed
+  each run from 018 on, last in run 025, and flat timing has read the
+  three levels together in runs 019 to 025. Their open misses are listed
   in ``signoff/pending``.
 * A partition's input budget assumes a ``BUFx4_ASAP7_75t_R`` driver at
-  its pin. The top of run 024 drives ``u_slice3``'s ``scan_in[2]`` with
-  264 ps of slew, which slows the slice's first cell by about 50 ps; flat
-  timing sees it, the top's timing through the slice's view does not.
+  its pin, and the partition's timing view gives the top a setup and hold
+  time that does not depend on the pin's slew, so only flat timing sees
+  what a slow edge costs inside the partition. Run 024's top drove
+  ``u_slice3``'s ``scan_in[2]`` with 264 ps, and flat setup missed by
+  35.1 ps inside the slice. OpenSTA's ``set_max_transition`` takes no
+  pins, so a limit on the partitions' input pins has to come from the
+  flow's own repair.
+* Flat timing derates the whole clock path from the clock port to a
+  register behind a partition's input port, with no common path to
+  credit against the port's launch reference. At the sequencer's east
+  ports that is about 40 ps at FF, of which the sequencer's own run sees
+  about 17 ps.
 * ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
   the switch between shift and capture is not timed. The tester must
   change ``scan_en`` with the clocks stopped or at the shift rate.

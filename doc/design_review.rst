@@ -131,7 +131,13 @@ still misses.
        the sequencer; the top's wiring from each slice to the sequencer
        at 258.1 ps at most; the slice on setup -8.7 ps at its
        ``ctx_ready`` and ``post_ready`` ports with hold met, the
-       sequencer on setup -14.1 ps and hold -12.2 ps at its ports
+       sequencer on setup -14.1 ps and hold -12.2 ps at its ports. Run
+       025, with the sequencer's port registers balanced again on the
+       routed tree and a top buffer at every east port, again open: flat
+       setup -0.3 ps at SS (``u_slice1``'s scan chain end to
+       ``scan_out[6]``) and hold -8.4 ps at FF (``desc_data`` into
+       ``u_dist``); the slice as in run 024, the sequencer on setup
+       -1.2 ps and hold -4.8 ps at its ports
    * - R2.1
      - A write of a message fails and its acknowledgment carries status
        01. The forward carried the count only and the record kept no
@@ -170,8 +176,9 @@ still misses.
        and no router violation (runs 015, 019, 020, 022 and the release
        run 023, the last three in the frozen outline; in runs 022 and 023
        routed again whole by the repair stage, with no violation), and
-       in run 024 built again on the partitions' new views, with the
-       same result
+       in runs 024 and 025 built again on the partitions' new views, with
+       the same result (run 025 with a strip of port buffers east of the
+       sequencer)
    * - R2.4
      - ``rst_n`` falls shortly before a ``clk`` edge. Asserted
        asynchronously into synchronous reset logic, it reaches some flops
@@ -255,4 +262,6 @@ still misses.
        endpoint, against -61.2 ps on 1,115 in run 006). The crossings
        are judged at the top (run 019: hold -5.2 ps at FF on
        ``wack_valid``) and by flat timing (run 019: hold -20.7 ps at FF on
-       75 endpoints, the worst ``wack_valid``).
+       75 endpoints, the worst ``wack_valid``; run 025: the top's hold
+       met at FF, flat hold -8.4 ps at FF at ``desc_data``, with a top
+       buffer at every east port).

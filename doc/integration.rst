@@ -12,10 +12,12 @@ figure on this page names the run that made it. The layouts of all three
 levels are those of the release run 023 of Bamburgh-CQE 1.0, built by one
 ``make signoff`` from a fresh clone in the outline of the frozen RTL. The
 block is not signed off: the open items are listed under `What was not
-checked`_. The current commit's flow adds two stages after routing
-(run 024, runs/024_vt_swap.rst), which change cells' threshold flavours
-and build the top again; its outline and pins are those of the release,
-but it is no release, and this page stays with release 1.0. The timing of the routed levels reads the SRAMs through
+checked`_. The current commit's flow adds stages after routing
+(runs 024 and 025), which change cells' threshold flavours and move some
+port registers' clocks, and gives the top a strip of port buffers
+between the sequencer and the east pins inside the same die (run 025).
+Its outline and pins are those of the release, but it is no release, and
+this page stays with release 1.0. The timing of the routed levels reads the SRAMs through
 their typical-only view with a 10% derate, so every slack and clock
 arrival taken from it is an estimate and is marked (estimate).
 

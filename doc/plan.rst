@@ -492,7 +492,8 @@ Floorplan
 
 The die is a rectangle of about 1.4:1, long east-west. The sequencer is a
 full-height strip at the east edge, next to the host interface and the
-``wack_*`` and ``cqe_*`` pins. The four slices form a 2 x 2 array west of
+``wack_*`` and ``cqe_*`` pins, with a narrow strip of rows between it and
+the pins for the top's port buffers. The four slices form a 2 x 2 array west of
 it. A west strip of top logic holds ``cqe_dist``, the top ring node and
 the reset synchronizers, beside the ``desc_*`` pins. Between the two
 slice rows runs a middle strip of top logic that carries the buses
@@ -807,6 +808,14 @@ lies inside the top's core.
 The east-west stack is margin 2.16, west strip 20.304, slice 164.16,
 channel 11.664, slice 164.16, channel 11.664, sequencer 40.878 and
 margin 2.16 µm. The north-south stack is unchanged at 294.57 µm.
+
+From run 025 the top's core reaches 1.944 µm (36 sites) past the
+sequencer into the east margin, which leaves 0.216 µm to the die edge.
+That strip of rows holds the top's buffers between the east pins and the
+sequencer, so every port of the top has a buffer of its own. The die,
+the partitions' places and the pins stay as they are. The row halo around
+the partitions would cut the strip, so the top's tap-cell hook makes its
+rows again, each with a tap cell at both ends.
 
 Planned sizes
 ~~~~~~~~~~~~~

@@ -525,6 +525,33 @@ ImageMagick's ``convert`` to 155 and 480 pixels wide and 48 colours.
      - 0
      - 0
      - 1,101
+   * - :doc:`025 <025_port_balance>`
+     - cqe_slice
+     - port balance on the routed tree tried, its change did not route; run 024's layout signed off again (OPEN: slack, record)
+     - -8.7
+     - -17
+     - 0.8 (FF)
+     - 0
+     - 0
+     - 11,561
+   * - :doc:`025 <025_port_balance>`
+     - cqe_seq
+     - port registers balanced again on the routed tree, delay buffers and scan hold cells, swaps, signed off (OPEN: slack, record)
+     - -1.2
+     - -2
+     - -4.8 (FF)
+     - 0
+     - 0
+     - 3,705
+   * - :doc:`025 <025_port_balance>`
+     - cqe_top
+     - built again on the new views with a strip of port buffers east of the sequencer, repair, swaps, signed off (OPEN: electrical, levels, record)
+     - 4.2
+     - 0
+     - 0.6 (FF)
+     - 0
+     - 0
+     - 1,126
 
 :doc:`022 <022_tree_balance>` splits nets of more than 20 loads at
 placement, balances the port registers and the tree builder's register
@@ -551,5 +578,14 @@ layout of every level, a slew margin of 30% in the top's repair stage and
 a clock trim of the partitions on the top. It starts from the release
 run's routed partitions in a working build, builds the top again on their
 new views and signs off every level. ``cqe_top_route_024.png`` is the
+flow's final report image of its top, scaled with ImageMagick's
+``convert`` to 480 pixels wide and 48 colours.
+
+:doc:`025 <025_port_balance>` balances the partitions' port registers
+again on the routed tree, with delay buffers of their own where they
+still miss setup, and gives the top a strip of rows for the east ports'
+buffers inside the same die. The sequencer takes the new stage; the
+slice's change did not route and the slice keeps run 024's layout. The
+top is built again on the new views. ``cqe_top_route_025.png`` is the
 flow's final report image of its top, scaled with ImageMagick's
 ``convert`` to 480 pixels wide and 48 colours.

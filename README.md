@@ -10,22 +10,22 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 Release 1.0 is the layout of the release run 023 (runs/023_release.rst): one `make signoff` from a fresh clone of commit c0f6a85 with an empty build folder, at pinned thread counts, on 2026-12-26 from 06:19 to 10:58 UTC (4 h 38 min, `make -j2 signoff FLOW_CORES=7 SIGNOFF_CORES=8 SIGNOFF_PARTITION_CORES=7`). Commits up to f106678 change only measurement reports, how `make signoff` reads each level's verdict, and documents. doc/integration.rst describes this release. The sign-off command read OPEN at every level of it.
 
-## State of the current commit (run 024)
+## State of the current commit (run 025)
 
-Commits 3839a1e and 07a1a04 add two stages after routing, so the flow of the current commit builds other layouts than release 1.0: threshold-voltage swaps on the routed layout of every level (flow/lib/vt_swap.tcl), and, on the top, faster flavours on the buffers that clock one partition alone where hold misses at its pins (flow/lib/tap_trim.tcl). The top's repair stage now repairs slew to 30% under the limit. Run 024 (runs/024_vt_swap.rst) built them in a working build from the release run's routed partitions, with the top built again from synthesis, and signed off every level; it is not a fresh-clone run and not a release.
+The flow of the current commit builds other layouts than release 1.0. Commits 3839a1e and 07a1a04 add threshold-voltage swaps on the routed layout of every level (flow/lib/vt_swap.tcl) and a clock trim of the partitions on the top (flow/lib/tap_trim.tcl), with the top's repair stage at 30% under the slew limit (run 024). Commit 4f6fd75 balances the sequencer's port registers again on its routed clock tree, with delay buffers and scan hold cells, and routes only the changed nets (flow/lib/port_eco.tcl). Commit 86f5217 gives the top a 1.944 um strip of rows between the sequencer and the east pins, inside the same die, so that every port of the top that switches has a buffer of its own. Run 025 (runs/025_port_balance.rst) built them in the working build of run 024, with the top built again from synthesis, and signed off every level. It is not a fresh-clone run and not a release.
 
-The design is **not signed off**. The sign-off command reads OPEN at every level of run 024. The open rows of `signoff/pending`, each with the attempts made at it, are:
+The design is **not signed off**. The sign-off command reads OPEN at every level of run 025. The open rows of `signoff/pending`, each with the attempts made at it, are:
 
-| Row | Figure in run 024 (release run 023) | What limits it |
+| Row | Figure in run 025 (run 024) | What limits it |
 |---|---|---|
-| `cqe_slice:slack` | setup -8.7 ps at SS on 4 endpoints (-24.2 ps on 6); hold passes (-2.2 ps on 9) | `ctx_ready` and `post_ready` into registers that routing left clocked 50 ps before the launch reference, behind SLVT cells |
-| `cqe_seq:slack` | setup -14.1 ps at SS on 6 endpoints (12), hold -12.2 ps at FF on 16 (-13.1 ps on 23) | the same at `cqe_ready` (43 ps early); the register tree's leaf of the `ctx_valid` skid buffers, 41 ps late at FF |
-| `cqe_top:electrical` | slew over 0.32 ns on 1 pin at SS (9), `u_seq/post_data[6]` at 0.3321 ns; 168 east ports without a top buffer | a top wire that the sequencer's own output drives; the sequencer fills the core to the east edge |
+| `cqe_slice:slack` | setup -8.7 ps at SS on 4 endpoints (the same layout); hold passes | `ctx_ready` and `post_ready` into registers 6 to 7 ps before the mean; the budget counts the launch reference's late arrival against the capture's early one, and the 134 ps paths get 125 ps. The port balance's delay buffers for them did not route |
+| `cqe_seq:slack` | setup -1.2 ps at SS on 2 endpoints (-14.1 ps on 6), hold -4.8 ps at FF on 7 (-12.2 ps on 16) | the `cqe_ready` and `ctx_valid` port windows, at their limit once the registers sit at the mean |
+| `cqe_top:electrical` | slew over 0.32 ns on 7 pins at SS (1), 0.3356 ns at worst, in the distributor; every port has a top buffer (168 ports had none) | long top wires into `u_dist`'s slice buffers after the repair stage routed every net again |
 | `cqe_top:levels` | the slice's and the sequencer's runs are OPEN | the rows above |
-| `flat_timing` | setup -35.1 ps at SS (-24.2 ps), hold -18.6 ps at FF (func) and -21.1 ps in shift (-18.3, -21.6 ps); hold at SS and shift at SS pass (-7.4, -11.6 ps) | the rebuilt top's 264 ps of slew at `u_slice3`'s `scan_in[2]`; the 5% derate on the whole clock path at the sequencer's ports |
+| `flat_timing` | setup -0.3 ps at SS (-35.1 ps), hold -8.4 ps at FF (func) and -11.0 ps in shift (-18.6, -21.1 ps); hold at SS and shift at SS pass | setup at `scan_out[6]` from `u_slice1`; hold at `desc_data` into `u_dist`'s registers, timed from the whole block's mean clock arrival, which is later than the top's own registers' mean |
 | `cqe_*:record` | no level is clean enough to record | |
 
-Closed in run 024: the top's slack (setup at SS was -23.9 ps in run 023; hold at FF at the sequencer's east pins is met by the clock trim), every layout check of every level (DRC, LVS, routing, grid, macros, placement, equivalence, gate simulation, crossings), the clock tree across the levels (575.3 ps insertion and 66.9 ps spread at SS), the top's static drop and the drop with each partition's current spread over its pins, the level figures, scan shift through every chain of every level and the four-state reset check.
+Closed or better in run 025: the top's port buffers (`port_buffers` passes), the top's slack (passes at every corner and mode), the sequencer's port misses (setup -14.1 to -1.2 ps, hold -12.2 to -4.8 ps) and flat setup (-35.1 to -0.3 ps). Every layout check of every level passes (DRC, LVS, routing, grid, macros, placement, equivalence, gate simulation, crossings), as do the clock tree across the levels (588.0 ps insertion and 77.7 ps spread at SS), the top's drop with each partition's current spread over its pins, the level figures, scan shift through every chain of every level and the four-state reset check.
 
 ## RTL freeze
 
@@ -47,25 +47,25 @@ The first plan sized the block at about 112,000 placed cells: slice about 20,000
 | Slice placed setup WNS at SS | no worse than -59 ps | -19.3 ps, scan controls free (16 banks, outline of run 008) | runs/014_slice_record_banks.rst |
 | Sequencer placed setup WNS at SS | no worse than -59 ps | -1.1 ps, scan controls free (outline of run 008) | runs/013_sequencer_output_register.rst |
 | Top placed setup WNS at SS (partition views) | no worse than -59 ps | -16.6 ps, the same with the scan controls held (partitions' tree-stage views, outline of run 015) | runs/015_top_floorplan.rst |
-| Sequencer routed setup / hold (sign-off) | 0 / 0 | -14.1 ps at SS on 6 endpoints / -12.2 ps at FF on 16 (open), no repair stage, threshold-voltage swaps | runs/024_vt_swap.rst |
-| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | run 024 |
-| Sequencer DRC and router violations | none | 0 and 0 | run 024 |
-| Sequencer clock slew at TT | at most 60 ps | passes (47.9 ps) | run 024 |
-| Sequencer slew | at most 0.32 ns | passes | run 024 |
+| Sequencer routed setup / hold (sign-off) | 0 / 0 | -1.2 ps at SS on 2 endpoints / -4.8 ps at FF on 7 (open), port registers balanced again on the routed tree, threshold-voltage swaps | runs/025_port_balance.rst |
+| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | run 025 |
+| Sequencer DRC and router violations | none | 0 and 0 | run 025 |
+| Sequencer clock slew at TT | at most 60 ps | passes (47.8 ps) | run 025 |
+| Sequencer slew | at most 0.32 ns | passes | run 025 |
 | Slice routed | overflow 0, no router violation | 0 and 0, and 0 after the repair stage routed every net again | run 023 |
-| Slice routed setup / hold (sign-off) | 0 / 0 | -8.7 ps at SS on 4 endpoints (open) / met (0.8 ps at FF), after the repair stage and the threshold-voltage swaps | runs/024_vt_swap.rst |
-| Slice static IR drop, DRC, LVS, slew, clock slew | at most 1.0%, none, clean, 0.32 ns, 60 ps | 0.41%, 0, clean, none over, 49.6 ps | run 024 |
-| Clock insertion and spread of each partition alone | at most 595 ps and 100 ps | slice 403.0 ps and 60.2 ps, sequencer 245.7 ps and 38.5 ps at SS | `make clock-tree`, run 024 |
-| Scan shift through every chain, routed levels | every chain passes | slice 4 of 4, sequencer 4 of 4 and the top's own 2 of 2 (run 024) | `make scan-sim-LEVEL SCAN_STAGE=6_final` |
-| Top routed on the final partition views | overflow 0, no router violation | 0 and 0, and 0 after the repair stage routed every net again; sign-off setup +1.2 ps at SS (`desc_data`), hold +2.0 ps at FF, output setup and hold pass | runs/024_vt_swap.rst |
+| Slice routed setup / hold (sign-off) | 0 / 0 | -8.7 ps at SS on 4 endpoints (open) / met (0.8 ps at FF), after the repair stage and the threshold-voltage swaps; run 025 signed off the same layout again | runs/024_vt_swap.rst, runs/025_port_balance.rst |
+| Slice static IR drop, DRC, LVS, slew, clock slew | at most 1.0%, none, clean, 0.32 ns, 60 ps | 0.41%, 0, clean, none over, 49.6 ps | run 025 |
+| Clock insertion and spread of each partition alone | at most 595 ps and 100 ps | slice 403.0 ps and 60.2 ps, sequencer 257.7 ps and 50.1 ps at SS | `make clock-tree`, run 025 |
+| Scan shift through every chain, routed levels | every chain passes | slice 4 of 4, sequencer 4 of 4 and the top's own 2 of 2 (run 025) | `make scan-sim-LEVEL SCAN_STAGE=6_final` |
+| Top routed on the final partition views | overflow 0, no router violation | 0 and 0, and 0 after the repair stage routed every net again; sign-off setup +4.2 ps at SS, hold +0.6 ps at FF, output setup and hold pass | runs/025_port_balance.rst |
 | Slice cells at synthesis | at most 180,000 (1.5 x 120,000), buffers and ties aside | 64,817 in all, 60,806 besides buffers and ties | run 020 |
 | Start utilization, slice and sequencer | 54% and 52% | slice 53.96%, sequencer 51.6% with the frozen RTL | doc/plan.rst, RTL freeze |
 | Outline | about 1.4:1, channels at most 12 um, die at most 123,000 um2 | 417.15 x 294.57 um (122,880 um2, 1.42:1), channels 11.664 um by `make level-figures` | runs 020 to 023 |
-| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 575.3 ps and 66.9 ps at SS, 401.8 ps and 70.3 ps at FF | `make clock-tree`, run 024 |
-| Flat timing across the levels | setup and hold 0 | setup -35.1 ps at SS (`scan_in[12]` into `u_slice3`), hold -18.6 ps at FF (func), -21.1 ps in shift (open), the worst from top ports into the sequencer; hold at SS passes; every driver annotated but 3,459 in the named classes | `make flat-timing`, run 024 |
-| Top static IR drop | at most 2% | 1.74% on VDD, 1.73% on VSS (the top's sign-off, with each partition's power from its own run); 0.84% and 1.33% with each partition's current spread over its pins, 1.87% at worst with a partition's own drop | run 024, `make ir-spread` |
-| Slice abstract in its four placements (flat timing, by port group) | every group met | run 024: missed at `u_slice3`'s `scan_in` (-35.1 ps at SS, 264 ps of slew at its pin); the other groups 12.9 ps or more at SS and hold 16.9 ps or more at FF; top wiring from a slice to the sequencer at most 258.1 ps of its 470 ps share; the top's wiring to `u_slice3`'s `scan_out` 366.1 ps against 353 ps (run 023: every group met, 9.8 ps and 6.7 ps) | doc/integration.rst (run 023), runs/024_vt_swap.rst |
-| SLVT share | at most 35% | 18.6% slice, 11.0% sequencer, 9.8% top | `make level-figures`, run 024 |
+| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 588.0 ps and 77.7 ps at SS, 408.7 ps and 74.4 ps at FF | `make clock-tree`, run 025 |
+| Flat timing across the levels | setup and hold 0 | setup -0.3 ps at SS (`u_slice1`'s scan chain end to `scan_out[6]`), hold -8.4 ps at FF (func), -11.0 ps in shift (open), the worst from `desc_data` into `u_dist`; hold at SS passes; every driver annotated but 3,417 in the named classes | `make flat-timing`, run 025 |
+| Top static IR drop | at most 2% | 0.81% on VDD and 1.32% on VSS with each partition's current spread over its pins, 1.86% at worst with a partition's own drop, 146.8 mW (run 025); the top's sign-off read 1.74% and 1.73% in run 024 with each partition's power from its own run, and 1.74% and 1.73% in run 025 (the top's `power`, `ir` and `levels` checks run again once the partitions had judged the hand-off's GDS) | `make ir-spread`, runs/025_port_balance.rst |
+| Slice abstract in its four placements (flat timing, by port group) | every group met | run 024: missed at `u_slice3`'s `scan_in` (-35.1 ps at SS, 264 ps of slew at its pin); in run 025 flat setup misses only at `u_slice1`'s `scan_out` (-0.3 ps, TNS -0.3 ps); the port group table was not written for run 025 (run 023: every group met, 9.8 ps and 6.7 ps) | doc/integration.rst (run 023), runs/025_port_balance.rst |
+| SLVT share | at most 35% | 18.6% slice, 11.0% sequencer, 9.0% top | `make level-figures`, run 025 |
 
 Directed tests for the races that the bench did not reach were added in runs 009 and 016. Two mutants of the top's draw survive, and run 016 gives the reason why neither can show at a port: a ready flag that a post does not clear (a ready record is always picked before it can post) and the gate enable of `d1_same_slot` in the slice. The sequencer's own draw leaves one control survivor in its bank queue (run 013).
 
