@@ -179,13 +179,24 @@ port_eco = results=$(call results,cqe_$(1)); \
 # the repair stage's rerouting changes after its repair. Its result
 # replaces 5_route.odb too.
 VT_LEVELS ?= slice seq top
+# Margins in ps on the top's port paths, over the flow's targets, for flat
+# timing, which reads them tighter than the top's own run. On run 027's
+# layout: 18 ps of setup at scan_out[14], whose signal reaches the top's
+# first buffer 23 ps later in flat timing than through the slice's view,
+# over a 36 ps wire across the slice's edge; 5 ps of setup and 4 ps of
+# hold on the desc_data inputs, where flat timing's reference register
+# lies in a slice and shares less of the clock tree with the top's own.
+VT_PORT_SETUP_MARGIN_top = 25
+VT_PORT_HOLD_MARGIN_top = 8
+vt_settings = VT_PORT_SETUP_MARGIN=$(or $(VT_PORT_SETUP_MARGIN_$(1)),0) VT_PORT_HOLD_MARGIN=$(or $(VT_PORT_HOLD_MARGIN_$(1)),0)
 vt = results=$(call results,cqe_$(1)); \
   source=$(if $(filter $(1),$(PORT_ECO_LEVELS)),5_4_port.odb,$(if $(filter $(1),$(REPAIR_LEVELS)),5_4_eco.odb,5_3_fillcell.odb)); \
-  if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results vt $(FLOW_MK_DIR)/lib/vt_swap.tcl)" ]; then \
-    echo "Swap script of cqe_$(1) changed"; rm -f $$results/5_5_vt.odb; fi; \
+  mkdir -p $$results && echo "$(call vt_settings,$(1))" > $$results/.vt_settings; \
+  if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results vt $(FLOW_MK_DIR)/lib/vt_swap.tcl $$results/.vt_settings)" ]; then \
+    echo "Swap script or settings of cqe_$(1) changed"; rm -f $$results/5_5_vt.odb; fi; \
   if [ ! -f $$results/5_5_vt.odb ] || [ $$results/$$source -nt $$results/5_5_vt.odb ]; then \
     $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt \
-      VT_SOURCE=$$source && \
+      VT_SOURCE=$$source $(call vt_settings,$(1)) && \
     cp $$results/5_5_vt.odb $$results/5_route.odb && \
     $(call orfs,cqe_$(1)) clean_finish; \
   else echo "Swaps of cqe_$(1) are up to date with its $$source"; fi

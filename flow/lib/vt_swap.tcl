@@ -11,6 +11,12 @@
 # is timed on the wires that the layout keeps.
 #
 # VT_SOURCE names the layout to start from; the result is 5_5_vt.odb.
+#
+# VT_PORT_SETUP_MARGIN and VT_PORT_HOLD_MARGIN (ps, 0 unless set) raise the
+# targets of the paths that start at an input port or end at an output
+# port, and the guard that a swap keeps on them, for a level whose ports
+# flat timing reads tighter than the level's own run does (the top, in
+# flow/flow.mk).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VT_SOURCE) 5_route.sdc
@@ -43,6 +49,8 @@ set fast [lindex $::env(CORNERS) end]
 set setup_target $::env(SETUP_SLACK_MARGIN)
 set hold_target $::env(HOLD_SLACK_MARGIN)
 set flavours {R L SL}
+set port_margin(max) [expr { [info exists ::env(VT_PORT_SETUP_MARGIN)] ? $::env(VT_PORT_SETUP_MARGIN) : 0 }]
+set port_margin(min) [expr { [info exists ::env(VT_PORT_HOLD_MARGIN)] ? $::env(VT_PORT_HOLD_MARGIN) : 0 }]
 
 # Figures of a corner, in ps: setup and hold WNS and TNS, slew violators
 proc figures { } {
@@ -161,12 +169,30 @@ proc path_cells { endpoint side corner } {
   return $cells
 }
 
-# Endpoints failing a side at a corner, worst first: {pin slack}
-proc failing_endpoints { side corner } {
+# A path that starts at an input port or ends at an output port
+proc port_path { path } {
+  return [expr { [sta::Pin_is_top_level_port [get_property $path startpoint]]
+                 || [sta::Pin_is_top_level_port [get_property $path endpoint]] }]
+}
+
+# Endpoints failing a side at a corner, worst first: {pin slack target}.
+# An endpoint fails below zero, and one whose worst path is a port path
+# below the target plus the port margin; its target then includes that
+# margin.
+proc failing_endpoints { side corner target } {
+  set margin $::port_margin($side)
+  set limit [expr { $margin > 0 ? $target + $margin : 0 }]
   set rows {}
   foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max 0] {
-    lappend rows [list [get_property $path endpoint] [get_property $path slack]]
+                  -endpoint_path_count 1 -slack_max $limit] {
+    set slack [get_property $path slack]
+    set goal $target
+    if { $margin > 0 && [port_path $path] } {
+      set goal [expr { $target + $margin }]
+    } elseif { $slack > 0 } {
+      continue
+    }
+    lappend rows [list [get_property $path endpoint] $slack $goal]
   }
   return [lsort -real -index 1 $rows]
 }
@@ -250,17 +276,20 @@ proc swap_pass { side corner } {
   if { $side eq "max" } {
     set step 1
     set guard min
-    set target $::setup_target
+    set level_target $::setup_target
     set guard_target $::hold_target
   } else {
     set step -1
     set guard max
-    set target $::hold_target
+    set level_target $::hold_target
     set guard_target $::setup_target
   }
+  # Port margins raise the guard too, since a swap's cell may lie on a
+  # port path of the other check
+  set guard_target [expr { $guard_target + $::port_margin($guard) }]
   set swaps 0
-  foreach row [failing_endpoints $side $corner] {
-    set endpoint [lindex $row 0]
+  foreach row [failing_endpoints $side $corner $level_target] {
+    lassign $row endpoint - target
     # An output port that ends a failing path has no register of its own
     # (get_cells stopped the stage on one at the top, run 027)
     set register ""
