@@ -245,9 +245,10 @@ Known limits
 ------------
 
 * Sign-off has read every level's constraints on its routed layout in
-  each run from 018 on, last in runs 026 (a fresh clone) and 027, and
-  flat timing has read the three levels together in runs 019 to 027. Their open misses are listed
-  in ``signoff/pending``.
+  each run from 018 on, last in runs 026 (a fresh clone), 027 and 028, and
+  flat timing has read the three levels together in runs 019 to 028. Their open misses are listed
+  in ``signoff/pending``; flat timing passes in run 028, on the top of its
+  swap stage with port margins.
 * A partition's input budget assumes a ``BUFx4_ASAP7_75t_R`` driver at
   its pin, and the partition's timing view gives the top a setup and hold
   time that does not depend on the pin's slew, so only flat timing sees

@@ -142,7 +142,11 @@ still misses.
        the top's repair stage with no net over 100 µm on run 025's
        partitions, again open: flat setup -13.2 ps at SS
        (``scan_out[14]`` from ``u_slice3``) and hold -0.8 ps at FF
-       (-3.3 ps in shift)
+       (-3.3 ps in shift). Run 028, the top's swap stage with margins
+       on its port paths on the partitions of runs 024 and 025, passes
+       flat timing in both modes at SS and FF: setup +1.1 ps inside the
+       sequencer and hold +0.6 ps inside the top; the partitions'
+       sign-off as in run 025
    * - R2.1
      - A write of a message fails and its acknowledgment carries status
        01. The forward carried the count only and the record kept no
@@ -272,4 +276,5 @@ still misses.
        75 endpoints, the worst ``wack_valid``; run 025: the top's hold
        met at FF, flat hold -8.4 ps at FF at ``desc_data``, with a top
        buffer at every east port; run 026 the same; run 027: the top's
-       hold +0.3 ps at FF, flat hold -0.8 ps at FF).
+       hold +0.3 ps at FF, flat hold -0.8 ps at FF; run 028: the top's
+       hold +0.56 ps at FF, flat hold +0.6 ps at FF in both modes).

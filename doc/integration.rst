@@ -18,7 +18,8 @@ port registers' clocks, and gives the top a strip of port buffers
 between the sequencer and the east pins inside the same die (run 025),
 and bounds the top's wires at 100 µm in its repair stage, which adds
 repeaters on the top's long nets (run 027; run 026 is a fresh-clone run
-of the flow of run 025). Its outline and pins are those of the release, but it is no release, and
+of the flow of run 025), and gives the top's swap stage margins on its
+port paths for flat timing (run 028). Its outline and pins are those of the release, but it is no release, and
 this page stays with release 1.0. The timing of the routed levels reads the SRAMs through
 their typical-only view with a 10% derate, so every slack and clock
 arrival taken from it is an estimate and is marked (estimate).

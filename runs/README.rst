@@ -597,7 +597,33 @@ ImageMagick's ``convert`` to 155 and 480 pixels wide and 48 colours.
      - 0
      - 0
      - 1,208
-
+   * - :doc:`028 <028_port_margins>`
+     - cqe_top
+     - swap stage with port margins on run 027's repaired top, trim; whole sign-off (OPEN: levels, record); flat timing passes
+     - 31.0
+     - 0
+     - 0.56 (FF)
+     - 0
+     - 0
+     - 1,208
+   * - :doc:`028 <028_port_margins>`
+     - cqe_seq
+     - swap stage taking every endpoint below its target, signed off (OPEN: slack, record); not landed
+     - 1.0
+     - 0
+     - -6.3 (FF)
+     - 0
+     - 0
+     - 3,705
+   * - :doc:`028 <028_port_margins>`
+     - cqe_seq
+     - hold cells at the port data inputs with wider windows, a stage after the port balance; stopped with four nets unrouted, not signed off, not landed
+     -
+     -
+     -
+     -
+     -
+     -
 :doc:`022 <022_tree_balance>` splits nets of more than 20 loads at
 placement, balances the port registers and the tree builder's register
 tree at every corner, sizes the delay buffers of early port registers,
@@ -646,3 +672,9 @@ partitions, in the working build; it also tries two ways of mending the
 sequencer's hold at its ports, which do not land.
 ``cqe_top_route_027.png`` is the flow's final report image of that top,
 scaled with ImageMagick's ``convert`` to 480 pixels wide and 48 colours.
+
+:doc:`028 <028_port_margins>` gives the top's swap stage margins on its
+port paths, on run 027's repaired top in the working build, and flat
+timing passes for the first time; it also tries two ways of mending the
+sequencer's port hold. A swap keeps every wire, so the picture of run
+027 stands for the top.
