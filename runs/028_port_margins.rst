@@ -194,10 +194,11 @@ left it at setup +10.8 ps and hold -2.0 ps; 17 cells in all.
 
 The stage did not run through. After its detailed route (0 violations),
 four nets on ``rr_full[1]``'s paths (``_11263_``, ``net1012``,
-``net715``, ``net8571``) read as unrouted; ``rr_full[1]``'s widening had
-been taken back, and those nets are the nets of the cells it swapped and
-swapped back. Routing them again from a new global route, with their
-wires taken off, left them so in a first try. An earlier form also left
+``net715``, ``net8571``) read as unrouted. Each touches the AOI21
+``_24499_``, which the widening swapped to L and took back, or the
+buffer ``input716``, which it tried and took back at once. Routing them
+again from a new global route, with their wires taken off, left them so
+in two runs (07:20 and 08:31 UTC). An earlier form also left
 the port net ``rr_valid[1]`` unrouted, where the widening had swapped a
 cell on the port's net; cells on a port's net were then left out of the
 widening. No sign-off of this trial was reached, and the stage does not
