@@ -59,13 +59,21 @@ early: place-top
 	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) --early $(call results,cqe_top)/3_place.odb \
 	  --out $(CHECKS)/cqe_top.early
 
-# The slice on its globally placed database, the sequencer on its netlist
+# The slice on its globally placed database, the sequencer and the top on
+# their netlists, the top with the partitions as black boxes
+CI_TOP_RESULTS = $(FLOW_WORK)/ci/cqe_top/results/asap7/cqe_top/base
 early-ci: ci-place-slice
 	$(call orfs,cqe_seq,$(FLOW_WORK)/ci/cqe_seq) synth
+	$(call orfs,cqe_top,$(FLOW_WORK)/ci/cqe_top) $(CI_TOP_RESULTS)/1_2_yosys.v PARTITIONS_BLACKBOXED=1
+	# Take the parameters off the partitions' instances, since the netlist reader refuses them on a black box
+	perl -0pe 's/\b(cqe_(?:slice|seq)) #\(\s*(?:\.\w+\([^()]*\),?\s*)*\)/$$1/g' \
+	  $(CI_TOP_RESULTS)/1_2_yosys.v > $(CI_TOP_RESULTS)/cqe_top_blackboxed.v
 	$(SIGNOFF) run signoff/cqe_slice.toml -j 4 \
 	  --early $(FLOW_WORK)/ci/cqe_slice/results/asap7/cqe_slice/base/3_3_place_gp.odb --out $(CHECKS)/cqe_slice.early
 	$(SIGNOFF) run signoff/cqe_seq.toml -j 4 \
 	  --early $(FLOW_WORK)/ci/cqe_seq/results/asap7/cqe_seq/base/1_2_yosys.v --out $(CHECKS)/cqe_seq.early
+	$(SIGNOFF) run signoff/cqe_top.toml -j 4 \
+	  --early $(CI_TOP_RESULTS)/cqe_top_blackboxed.v --out $(CHECKS)/cqe_top.early
 
 # Hand-off views of the routed levels: GDS, LEF, Liberty per corner,
 # netlist, SPEF per corner and SDC per mode, the pin orders, and the flat
@@ -136,6 +144,7 @@ signoff: handoff
 	  test "$$verdict" = pass || failed="$$failed $$kind"; \
 	done; \
 	$(MAKE) level-figures || failed="$$failed level-figures"; \
+	$(MAKE) check-floorplan-top || failed="$$failed check-floorplan-top"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Protocol models, outside CI

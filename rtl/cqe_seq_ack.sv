@@ -338,9 +338,21 @@ module cqe_seq_ack (
     .gated_clk (ring_clock)
   );
 
+  // Answer a read made during the sweep with zero, since the row may not be swept yet and nothing counts until
+  // the sweep ends
+  logic read_swept;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_swept <= 1'b0;
+    end else begin
+      read_swept <= sweeping;
+    end
+  end
+
   always_ff @(posedge ring_clock) begin
     for (int j = 0; j < 8; j++) begin
-      ring_row_data[8*j +: 8] <= row_lane[j];
+      ring_row_data[8*j +: 8] <= read_swept ? 8'd0 : row_lane[j];
     end
   end
 

@@ -271,6 +271,8 @@ module cqe_slice #(
   logic [7:0]  post_slot;
   logic [7:0]  post_conn;
   logic        post_clear_set;
+  logic        post_clear_kept;
+  logic        clear_queue_any;
   logic        post_credit;
   logic        select_candidate;
   logic        chain_valid;
@@ -413,7 +415,7 @@ module cqe_slice #(
   end
 
   // Hold a window read until no posted message still has its done bit set
-  assign clear_outstanding = (|clear_groups) || (engine_state != ENGINE_IDLE && engine_clear);
+  assign clear_outstanding = (|clear_groups) || clear_queue_any || (engine_state != ENGINE_IDLE && engine_clear);
 
   // Start the connection state access without the window's wait, which would put a 256-bit OR ahead of every post
   assign ring_conn_go = ring_state == RING_WAIT && ring_conn && !sweep_active;
@@ -658,7 +660,7 @@ module cqe_slice #(
   assign change.arrive = arrive_now;
   assign change.descriptor_slot = d1.slot;
   assign change.post = post_now;
-  assign change.post_clear = post_clear_set;
+  assign change.post_clear = post_clear_kept;
   assign change.post_slot = post_slot;
   assign change.ack = forward_ack_now;
   assign change.ack_slot = f2_slot;
@@ -1260,6 +1262,80 @@ module cqe_slice #(
   // A posted waiting record needs its done bit cleared unless it was never marked
   assign post_clear_set = select_chain && !(|bank_chain_marked);
 
+  // Window clear queue
+  // A posted message's clear waits here, apart from its record, so that a descriptor can open the slot again at
+  // once. Clears of one connection share an entry. Only a clear that finds every entry taken by other
+  // connections stays in its record, and a descriptor that reopens that slot then waits for it.
+  localparam int CLEAR_ENTRIES = 4;
+
+  logic [CLEAR_ENTRIES-1:0]       clear_valid;
+  logic [CLEAR_ENTRIES-1:0][7:0]  clear_conn;
+  logic [CLEAR_ENTRIES-1:0][63:0] clear_mask;
+  logic [CLEAR_ENTRIES-1:0]       clear_take;
+  logic [CLEAR_ENTRIES-1:0]       clear_match;
+  logic [CLEAR_ENTRIES-1:0]       clear_fill;
+  logic [63:0]                    clear_bit;
+  logic                           clear_merge;
+  logic                           clear_room;
+  logic                           clear_start;
+  logic [7:0]                     clear_start_conn;
+  logic [63:0]                    clear_start_mask;
+
+  function automatic logic [CLEAR_ENTRIES-1:0] first_clear(input logic [CLEAR_ENTRIES-1:0] vector);
+    logic                     seen;
+    logic [CLEAR_ENTRIES-1:0] result;
+    seen = 1'b0;
+    for (int entry = 0; entry < CLEAR_ENTRIES; entry++) begin
+      result[entry] = vector[entry] & ~seen;
+      seen = seen | vector[entry];
+    end
+    return result;
+  endfunction
+
+  assign clear_queue_any = |clear_valid;
+  assign clear_bit = 64'd1 << chain_msn[5:0];
+  assign clear_take = clear_start ? first_clear(clear_valid) : '0;
+
+  always_comb begin
+    for (int entry = 0; entry < CLEAR_ENTRIES; entry++) begin
+      clear_match[entry] = clear_valid[entry] && !clear_take[entry] && clear_conn[entry] == chain_conn;
+    end
+  end
+
+  assign clear_merge = |clear_match;
+  assign clear_room = !(&clear_valid);
+  assign clear_fill = (post_clear_set && !clear_merge) ? first_clear(~clear_valid) : '0;
+  assign post_clear_kept = post_clear_set && !clear_merge && !clear_room;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      clear_valid <= '0;
+    end else begin
+      clear_valid <= (clear_valid & ~clear_take) | clear_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < CLEAR_ENTRIES; entry++) begin
+      if (clear_fill[entry]) begin
+        clear_conn[entry] <= chain_conn;
+        clear_mask[entry] <= clear_bit;
+      end else if (post_clear_set && clear_match[entry]) begin
+        clear_mask[entry] <= clear_mask[entry] | clear_bit;
+      end
+    end
+  end
+
+  // Read the entry that the engine takes next
+  always_comb begin
+    clear_start_conn = '0;
+    clear_start_mask = '0;
+    for (int entry = 0; entry < CLEAR_ENTRIES; entry++) begin
+      clear_start_conn = clear_start_conn | (clear_take[entry] ? clear_conn[entry] : 8'd0);
+      clear_start_mask = clear_start_mask | (clear_take[entry] ? clear_mask[entry] : 64'd0);
+    end
+  end
+
   // Chain key, the connection and head of the last post
   logic chain_valid_next;
 
@@ -1430,7 +1506,8 @@ module cqe_slice #(
   assign serve_urgent = engine_free && urgent_any;
   assign serve_ready = !serve_urgent && candidate_room && ready_any;
   assign serve_reread = !serve_urgent && !serve_ready && reread_free && reread_any;
-  assign serve_window = !serve_urgent && !serve_ready && !serve_reread && engine_free && (clear_any || mark_any);
+  assign serve_window = !serve_urgent && !serve_ready && !serve_reread && engine_free && !clear_queue_any
+                        && (clear_any || mark_any);
 
   always_comb begin
     if (serve_urgent) begin
@@ -1559,22 +1636,25 @@ module cqe_slice #(
   // The first read takes its address straight from stage C, and a read that has to wait takes it from the register.
   engine_state_t    engine_state_q;
   logic [7:0]       engine_conn;
-  logic [5:0]       engine_msn;
+  logic [63:0]      engine_mask;
+  logic             engine_queued;
   logic             engine_waiting;
   logic             engine_read_go;
   logic             engine_write_go;
   logic             engine_still_waiting;
   logic             engine_write;
-  logic [63:0]      engine_bit;
   logic [63:0]      engine_word;
   lines_t           engine_lines;
 
   assign engine_state = engine_state_q;
   assign window_port_free = !sweep_active && !ring_window_go && !ring_conn_write_go;
-  assign engine_read_go = window_port_free && (engine_start || engine_state_q == ENGINE_READ);
+  assign engine_read_go = window_port_free && (engine_start || clear_start || engine_state_q == ENGINE_READ);
   assign engine_write_go = engine_state_q == ENGINE_WRITE && window_port_free;
-  assign engine_bit = 64'd1 << engine_msn;
-  assign engine_word = engine_clear ? (window_rdata & ~engine_bit) : (window_rdata | engine_bit);
+  assign engine_word = engine_clear ? (window_rdata & ~engine_mask) : (window_rdata | engine_mask);
+
+  // Start a queued clear when no descriptor waits for an urgent one and no pick is on its way to the engine
+  assign clear_start = clear_queue_any && engine_state_q == ENGINE_IDLE && !d1_open_blocked
+                       && !pick_b_window && !pick_c_window;
 
   // Follow the record's waiting flag from its pick, since only a post clears it
   assign engine_still_waiting = engine_waiting && !(p1_valid && p1_slot == engine_slot);
@@ -1585,10 +1665,10 @@ module cqe_slice #(
 
   // Skip the set when the message posted since it was picked
   assign engine_write = engine_write_go && (engine_clear || engine_still_waiting);
-  assign count_window_error = engine_write_go && !engine_clear && engine_still_waiting && |(window_rdata & engine_bit);
+  assign count_window_error = engine_write_go && !engine_clear && engine_still_waiting && |(window_rdata & engine_mask);
 
   assign engine_lines = number_lines(engine_slot);
-  assign clear_done_now = engine_write_go && engine_clear;
+  assign clear_done_now = engine_write_go && engine_clear && !engine_queued;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -1596,9 +1676,9 @@ module cqe_slice #(
     end else begin
       case (engine_state_q)
         ENGINE_IDLE: begin
-          if (engine_start && window_port_free) begin
+          if ((engine_start || clear_start) && window_port_free) begin
             engine_state_q <= ENGINE_WRITE;
-          end else if (engine_start) begin
+          end else if (engine_start || clear_start) begin
             engine_state_q <= ENGINE_READ;
           end
         end
@@ -1621,9 +1701,15 @@ module cqe_slice #(
   always_ff @(posedge clk) begin
     if (engine_start) begin
       engine_clear <= pick_c_kind != PICK_MARK;
+      engine_queued <= 1'b0;
       engine_slot <= pick_slot;
       engine_conn <= pick_conn;
-      engine_msn <= pick_msn;
+      engine_mask <= 64'd1 << pick_msn;
+    end else if (clear_start) begin
+      engine_clear <= 1'b1;
+      engine_queued <= 1'b1;
+      engine_conn <= clear_start_conn;
+      engine_mask <= clear_start_mask;
     end
   end
 
@@ -1660,6 +1746,7 @@ module cqe_slice #(
       .key_msn              (key_msn),
       .mark_done            (engine_write_go && !engine_clear),
       .clear_done           (clear_done_now),
+      .clear_keep           (post_clear_kept),
       .marking              (engine_write && !engine_clear),
       .engine_lines         ({engine_lines.upper[bank], engine_lines.lower}),
       .p1_valid             (p1_valid),
@@ -1951,7 +2038,7 @@ module cqe_slice #(
     end else if (ring_conn_write_go || ring_window_go) begin
       window_address = reg_addr[7:0];
     end else if (engine_state_q == ENGINE_IDLE) begin
-      window_address = pick_conn;
+      window_address = pick_c_window ? pick_conn : clear_start_conn;
     end else begin
       window_address = engine_conn;
     end

@@ -34,6 +34,7 @@ module cqe_slice_bank (
 
   input  logic        mark_done,
   input  logic        clear_done,
+  input  logic        clear_keep,
   input  logic        marking,
   input  logic [16:0] engine_lines,
 
@@ -193,7 +194,9 @@ module cqe_slice_bank (
       record_waiting <= (record_waiting | wait_vector) & ~post_vector;
       record_ready <= (record_ready | ready_vector) & ~ready_pick_vector & ~post_vector;
       record_mark_pending <= (record_mark_pending | wait_vector) & ~mark_done_vector & ~post_vector;
-      record_clear_pending <= (record_clear_pending | (post_vector & record_waiting & (~record_mark_pending | marking_vector)))
+      record_clear_pending <= (record_clear_pending
+                               | (post_vector & record_waiting & (~record_mark_pending | marking_vector)
+                                  & {SLOTS{clear_keep}}))
                               & ~clear_done_vector;
       record_chain <= chain_next;
     end

@@ -6,11 +6,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 LEVEL_DIR = $(FLOW_DIR)/cqe_slice
 
 export VERILOG_FILES = $(RTL_WRAPPERS) $(sort $(wildcard $(RTL_DIR)/cqe_slice*.sv))
-# The top instantiates the slice without parameters, so the hardened slice
-# keeps the RTL's default. LOOKUP_ENTRIES on the command line is for sizing
-# runs in a work folder of their own.
-ifdef LOOKUP_ENTRIES
-endif
 
 # Synthesis
 # Every bank of 16 slot records stays a module of its own, so that its

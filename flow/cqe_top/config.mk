@@ -17,6 +17,18 @@ export PARTITION_SLOW_LIBS = $(foreach name,$(PARTITIONS),$(call partition_resul
 export PARTITION_FAST_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_fast.lib)
 PARTITION_TYPICAL_LIBS = $(foreach name,$(PARTITIONS),$(call partition_results,$(name))/$(name)_typical.lib)
 
+# Partitions as black boxes with their RTL's ports, for the constraint check
+# of the top's netlist before any partition is placed
+ifdef PARTITIONS_BLACKBOXED
+MACROS = fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+export VERILOG_FILES += $(filter $(RTL_DIR)/cqe_sram%,$(RTL_WRAPPERS)) \
+  $(sort $(wildcard $(RTL_DIR)/cqe_slice*.sv $(RTL_DIR)/cqe_seq*.sv))
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+PARTITION_LEFS =
+PARTITION_SLOW_LIBS =
+PARTITION_FAST_LIBS =
+endif
+
 # Outline: west strip 20.304, two slices 164.16 with two 11.664 um channels,
 # the sequencer 40.878 wide and the east strip 1.944, all whole sites; two
 # slices 130.41 high and the middle strip 29.43. The core starts at 2.16 um,
