@@ -295,9 +295,9 @@ of a domain must run while its reset is asserted.
      - After release
    * - ``rst_n``
      - 32 ``clk`` cycles (37.6 ns)
-     - The count RAM and the connection state are swept, and
-       ``wack_ready`` and ``desc_ready`` rise about 260 cycles after
-       release.
+     - The count RAM and the connection state are swept.
+       ``wack_ready`` rises about 130 cycles after release and
+       ``desc_ready`` about 260.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (40 ns)
      - Every ring node drives ``ring_out`` to 0x00 while in reset.
@@ -682,7 +682,8 @@ Slice (``cqe_slice``)
      - Chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``.
 
 A slice sends a message's post request only after the transfer of its
-context has completed.
+context has completed. A slot can be opened again by a descriptor from
+the cycle after its post transfer.
 
 Sequencer (``cqe_seq``)
 ~~~~~~~~~~~~~~~~~~~~~~~

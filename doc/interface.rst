@@ -45,7 +45,8 @@ partition, for assertion and for release alike, so that the logic enters
 and leaves reset on a clock edge. Reset takes effect two to three cycles
 of the domain's clock after the port falls, and the partitions of one
 domain can enter and leave reset up to one cycle apart. The clock of a
-domain must run while its reset is asserted.
+domain must run while its reset is asserted. ``ring_clk`` must also run
+while ``rst_n`` is asserted, and it can stop between ring accesses.
 
 .. list-table::
    :header-rows: 1
@@ -76,16 +77,19 @@ overlap in any way.
 While the core is in reset, ``desc_ready``, ``wack_ready`` and
 ``cqe_valid`` are 0. After ``rst_n`` rises the count RAM is swept with 128
 writes while ``wack_ready`` stays 0, and the connection state with 256
-writes while ``desc_ready`` stays 0. Both ports are ready about 260
-cycles after release. A completion entry that was on ``cqe_valid`` when
-the reset took effect is lost, and so are all messages in flight. The
-receive pipeline must not present, after a core reset, an acknowledgment
-of a write that it issued before the reset.
+writes while ``desc_ready`` stays 0. ``wack_ready`` rises about 130
+cycles after release and ``desc_ready`` about 260. A completion entry
+that was on ``cqe_valid`` when the reset took effect is lost, and so are
+all messages in flight. The receive pipeline must not present, after a
+core reset, an acknowledgment of a write that it issued before the
+reset.
 
 While the ring is in reset, every ring node drives ``ring_out`` to 0x00
 and ignores ``ring_in``. A core whose ring side is reset in the middle of
 an access finishes that access and drops its answer. A frame addressed
-to a node whose core is in reset is answered with status 01.
+to a node whose core is in reset is answered with status 01. An access
+whose request is in flight when ``rst_n`` falls is either answered 01 and
+not done, or answered 00 and done, before the reset or after it.
 
 Descriptor port (west edge)
 ---------------------------
@@ -154,7 +158,7 @@ The receive pipeline must keep these rules:
   is dropped: it opens no slot, changes no state and is counted in the
   slice's ``msn_range_errors`` register.
 * Every packet of a message is presented exactly once. A repeated packet
-  is ignored.
+  is ignored within the limits given in Ordering and races.
 * A packet's write is issued only after its descriptor has transferred.
   Its acknowledgment can then be presented from the next cycle on. The
   engine relies on no longer delay: an acknowledgment that reaches its
@@ -190,14 +194,19 @@ ready interface with the same rules as the descriptor port.
      - 00 for success. Any other value reports a failed write.
 
 The acknowledgments of one message must add up to exactly its packet
-count. An acknowledgment whose ``conn`` and ``msn`` do not match an open
-slot's message is ignored by the slice and counted in its
-``tag_errors`` register. It is still added to the slot's count in the
-sequencer, so the slot's later messages complete at the wrong count
-until the count has wrapped back: such an acknowledgment breaks the
-port's rules, and the counter only reports it. ``wack_ready`` is 0 during reset and during the
-count RAM sweep. It can also fall for a cycle when the count RAM serves
-an early acknowledgment's second forward or a ring read.
+count. An acknowledgment whose ``conn`` and ``msn`` do not match the
+message open in its slot is ignored by the slice and counted in its
+``tag_errors`` register. One that reaches a slot with no open message is
+held as an early acknowledgment instead. It is not counted, and its
+status appears in the entry of the slot's next message. Either one is
+still added to the slot's count in the sequencer, so the count runs
+ahead of the slot's target and the slot's messages can complete at the
+wrong count, or never, until the next core reset. Such an acknowledgment
+breaks the port's rules and is not corrected.
+
+``wack_ready`` is 0 during reset and during the count RAM sweep. It can
+also fall for a cycle when the count RAM serves an early
+acknowledgment's second forward or a ring read.
 
 Completion port (east edge)
 ---------------------------
@@ -372,7 +381,8 @@ Slice registers (nodes 1 to 4)
    * - 0x0003
      - ``tag_errors``
      - R, W clears
-     - [15:0] acknowledgments ignored for a tag that does not match.
+     - [15:0] acknowledgments ignored because their ``conn`` and ``msn``
+       do not match the message open in their slot.
    * - 0x0004
      - ``evictions``
      - R, W clears
@@ -382,8 +392,8 @@ Slice registers (nodes 1 to 4)
      - R, W
      - Connection state of local connection c (connection
        ``4 * c + slice``): [11:0] ``cq``, [15:12] ``flags``, [23:16]
-       ``start_head``, [31:24] reserved. A write also sets the
-       connection's running head to ``start_head`` and clears its
+       ``start_head``, [31:24] reserved, read as 0. A write also sets
+       the connection's running head to ``start_head`` and clears its
        window. Write only a connection with no message in flight.
    * - 0x2000 + c
      - ``window[c]``
@@ -472,8 +482,12 @@ Where two requests can meet on one resource, the outcome is as follows.
        ``msn[7:0]`` is 64 or more ahead; otherwise the outcome is
        undefined.
    * - Repeated packet of a message
-     - Ignored. A packet repeated after its message has posted opens no
-       slot and is counted in ``msn_range_errors``.
+     - Ignored until its message posts. After that it is dropped and
+       counted in ``msn_range_errors`` while the connection's running
+       head is 1 to 192 MSNs past it (modulo 256) and its connection
+       state has not been written since. Any other repeat can open its
+       slot as a new message and block the slot, so it must not be
+       presented.
    * - A second forward that arrives after its message has posted
      - The message has already completed through a later acknowledgment,
        and its entry is correct. The late forward then finds the slot

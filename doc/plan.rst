@@ -28,9 +28,11 @@ Data flow
 
 A descriptor enters on the west edge. The distributor ``cqe_dist``
 steers it by ``conn[1:0]`` to its slice through a two-entry skid buffer
-per slice and lowers ``desc_ready`` only when that slice cannot take it.
-Pipeline stations can be added to the descriptor bus where the
-floorplan needs them, because it is not on the latency path.
+per slice. It parks a descriptor whose slice cannot take it and keeps
+``desc_ready`` at 0 until it has moved on, so the descriptors behind it
+wait whatever their slice. Pipeline stations can be added to the
+descriptor bus where the floorplan needs them, because it is not on the
+latency path.
 
 The slice looks the descriptor's slot up in its lookup, which holds
 ``LOOKUP_ENTRIES`` partly received messages (slot, 64-bit fragment
@@ -288,7 +290,7 @@ each context bank carries half an access per cycle. The block therefore
 runs at one descriptor in and one entry out per cycle while these hold:
 
 * No slice has more partly received messages than ``LOOKUP_ENTRIES``.
-  The value is 32, and any value from 16 to 48 is accepted. Messages
+  The value is 16, and any value from 16 to 48 is accepted. Messages
   that wait for their head are kept in the slot records and never take a
   lookup entry.
 * Slots are allocated as in Context bank load.
