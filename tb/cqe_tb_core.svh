@@ -16,6 +16,7 @@
   logic [255:0] cqe_hold_data;
   bit           measure_stalls;
   bit           ack_shuffle;
+  bit           ack_shuffle_seeded;
   int           ack_block_order[$];
   int           ack_block_position;
   longint       ack_block_base;
@@ -72,6 +73,7 @@
     gen_order = 0;
     gen_slot_mode = 0;
     gen_stride = 1;
+    gen_pool_slots = 64;
     gen_slice_mode = 0;
     gen_conn_mode = 0;
     gen_bank = 0;
@@ -90,6 +92,7 @@
     cqe_hold_data = '0;
     measure_stalls = 0;
     ack_shuffle = 0;
+    ack_shuffle_seeded = 0;
     ack_block_position = 0;
     ack_block_base = 0;
     window_open = 0;
@@ -119,6 +122,7 @@
       window_index[key] = -1;
       entry_valid_cycle[key] = 0;
       entry_cycle[key] = 0;
+      gen_freed[key] = 0;
     end
     for (int conn = 0; conn < CONNS; conn++) begin
       next_msn[conn] = '0;
@@ -128,6 +132,7 @@
     for (int i = 0; i < 1024; i++) calendar[i].delete();
     ack_keys.delete();
     gen_active.delete();
+    gen_recent_banks.delete();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     desc_valid = 1'b0;
@@ -178,6 +183,23 @@
           if (!gen_busy[slice * 256 + slot]) return slot;
         end
         return -1;
+      end
+
+      // The free slot of the pool that was freed last, with at most 8 of 16 consecutive messages on one bank
+      4: begin
+        int best;
+        best = -1;
+        for (int candidate = 0; candidate < gen_pool_slots; candidate++) begin
+          int key;
+          int same;
+          key = slice * 256 + candidate;
+          if (gen_busy[key]) continue;
+          same = 0;
+          foreach (gen_recent_banks[i]) same += int'(gen_recent_banks[i] == int'(bank_of(8'(candidate))));
+          if (same >= 8) continue;
+          if (best < 0 || gen_freed[key] > gen_freed[slice * 256 + best]) best = candidate;
+        end
+        return best;
       end
       default: begin
         slot = bank_slots[gen_bank][gen_slot_pointer[slice] % bank_slots[gen_bank].size()];
@@ -270,6 +292,8 @@
         packets = rand_range(gen_packets_min, gen_packets_max);
         order = gen_order == 3 ? int'(rand32() % 3) : gen_order;
         advance_slot(slice);
+        gen_recent_banks.push_back(int'(bank_of(8'(slot))));
+        if (gen_recent_banks.size() > 15) void'(gen_recent_banks.pop_front());
         key = new_message(10'(conn), slot, packets, order);
         gen_active.push_back(key);
         if (gen_budget > 0) gen_budget--;
@@ -328,6 +352,18 @@
     end
   endfunction
 
+  // Shuffle with the bench's own generator, so that +seed changes the order
+  function automatic void shuffle_seeded(ref int order[$]);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int pick;
+      int value;
+      pick = int'(rand32() % (i + 1));
+      value = order[i];
+      order[i] = order[pick];
+      order[pick] = value;
+    end
+  endfunction
+
   function automatic void schedule_write(int key);
     longint due;
     due = cycle + longint'(rand_range(ack_latency_min, ack_latency_max));
@@ -340,7 +376,8 @@
       if (ack_block_position == 0) begin
         ack_block_order.delete();
         for (int i = 0; i < block; i++) ack_block_order.push_back(i);
-        ack_block_order.shuffle();
+        if (ack_shuffle_seeded) shuffle_seeded(ack_block_order);
+        else ack_block_order.shuffle();
         ack_block_base = cycle;
       end
       due = ack_block_base + longint'((ack_latency_min + ack_latency_max) / 2 + ack_block_order[ack_block_position]);
@@ -409,6 +446,7 @@
         else begin
           entry_valid_cycle[key] = entry_first_valid;
           entry_cycle[key] = cycle;
+          gen_freed[key] = cycle;
           if (window_index[key] >= 0) begin
             window_latency[window_index[key]] = cycle - desc_cycle[key];
             window_index[key] = -1;

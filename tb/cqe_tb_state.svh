@@ -58,6 +58,7 @@
   int           gen_order;
   int           gen_slot_mode;
   int           gen_stride;
+  int           gen_pool_slots;
   int           gen_slice_mode;
   int           gen_conn_mode;
   int           gen_conn_pointer[4];
@@ -76,6 +77,8 @@
   logic [15:0]  next_msn[CONNS];
   bit           conn_reserved[CONNS];
   int           bank_slots[4][$];
+  longint       gen_freed[SLOTS];
+  int           gen_recent_banks[$];
 
   // Measurements
   longint       desc_transfers;

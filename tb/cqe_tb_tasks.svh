@@ -97,6 +97,7 @@
     gen_order = 0;
     gen_slot_mode = 0;
     gen_stride = 1;
+    gen_pool_slots = 64;
     gen_slice_mode = 0;
     gen_conn_mode = 0;
     gen_bank = 0;

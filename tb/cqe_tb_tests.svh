@@ -361,6 +361,7 @@
     dr4_patterns();
     dr4_banks();
     dr4_queue_reuse();
+    dr4_prompt_reuse();
     drain(1, 20000);
     check_window_errors();
     check_traffic_counters();
@@ -432,6 +433,204 @@
     wait_cycles(100);
     push_ack(second, 1, 2'b00);
     wait_posted(second, 2000);
+  endtask
+
+  // Descriptor port over a window of an exact number of cycles
+  int desc_watch_left;
+  int desc_watch_transfers;
+  int desc_watch_idle;
+  int desc_watch_stalls;
+  int desc_stall_runs;
+  int desc_stall_length;
+  int desc_stall_longest;
+
+  initial begin
+    desc_watch_left = 0;
+    desc_watch_transfers = 0;
+    desc_watch_idle = 0;
+    desc_watch_stalls = 0;
+    desc_stall_runs = 0;
+    desc_stall_length = 0;
+    desc_stall_longest = 0;
+  end
+
+  always @(posedge clk) begin
+    if (desc_watch_left > 0) begin
+      desc_watch_left--;
+      if (!desc_valid) desc_watch_idle++;
+      if (desc_valid && desc_ready) desc_watch_transfers++;
+      if (desc_valid && !desc_ready) begin
+        desc_watch_stalls++;
+        if (desc_stall_length == 0) desc_stall_runs++;
+        desc_stall_length++;
+        if (desc_stall_length > desc_stall_longest) desc_stall_longest = desc_stall_length;
+      end else begin
+        desc_stall_length = 0;
+      end
+    end
+  end
+
+  // Start on a falling edge, so that the count covers exactly the next rising edges
+  task automatic watch_descriptors(input int cycles);
+    @(negedge clk);
+    desc_watch_transfers = 0;
+    desc_watch_idle = 0;
+    desc_watch_stalls = 0;
+    desc_stall_runs = 0;
+    desc_stall_length = 0;
+    desc_stall_longest = 0;
+    desc_watch_left = cycles;
+    while (desc_watch_left > 0) @(negedge clk);
+  endtask
+
+  // Slot reuse and context banks of the transferred descriptors
+  bit     reuse_watch;
+  longint reuse_cycle;
+  longint reuse_open[SLOTS];
+  longint reuse_left[SLOTS];
+  int     reuse_prompt;
+  int     reuse_count;
+  longint reuse_gap_max;
+  longint reuse_distance_min;
+  longint reuse_distance_max;
+  int     reuse_banks[$];
+  int     reuse_bank_peak;
+  int     reuse_entries;
+  int     reuse_waited;
+  longint reuse_wait_max;
+
+  initial begin
+    reuse_watch = 0;
+    reuse_cycle = 0;
+    reuse_bank_peak = 0;
+  end
+
+  always @(posedge clk) begin
+    if (reuse_watch) begin
+      reuse_cycle++;
+      if (cqe_valid && cqe_ready) begin
+        int key;
+        longint waited;
+        key = int'(cqe_data[9:8]) * 256 + int'(cqe_data[7:0]);
+        reuse_left[key] = reuse_cycle;
+
+        // Time the entry from the acknowledgment or descriptor that completed its message
+        waited = cycle - model.slot_complete_cycle[key];
+        reuse_entries++;
+        if (waited > 14) reuse_waited++;
+        if (waited > reuse_wait_max) reuse_wait_max = waited;
+      end
+      if (desc_valid && desc_ready) begin
+        int key;
+        int counts[4];
+        key = int'(desc_data[9:8]) * 256 + int'(desc_data[7:0]);
+        if (reuse_open[key] > 0 && reuse_left[key] > reuse_open[key]) begin
+          longint gap;
+          longint distance;
+          gap = reuse_cycle - reuse_left[key];
+          distance = reuse_cycle - reuse_open[key];
+          reuse_count++;
+          if (gap <= 3) reuse_prompt++;
+          if (gap > reuse_gap_max) reuse_gap_max = gap;
+          if (distance < reuse_distance_min) reuse_distance_min = distance;
+          if (distance > reuse_distance_max) reuse_distance_max = distance;
+        end
+        reuse_open[key] = reuse_cycle;
+
+        // Count the banks of the last 16 descriptors
+        reuse_banks.push_back(int'(bank_of(desc_data[7:0])));
+        if (reuse_banks.size() > 16) void'(reuse_banks.pop_front());
+        counts = '{0, 0, 0, 0};
+        foreach (reuse_banks[i]) counts[reuse_banks[i]]++;
+        foreach (counts[bank]) if (counts[bank] > reuse_bank_peak) reuse_bank_peak = counts[bank];
+      end
+    end
+  end
+
+  function automatic void reuse_watch_start();
+    for (int key = 0; key < SLOTS; key++) begin
+      reuse_open[key] = 0;
+      reuse_left[key] = 0;
+    end
+    reuse_cycle = 0;
+    reuse_prompt = 0;
+    reuse_count = 0;
+    reuse_gap_max = 0;
+    reuse_distance_min = 64'h7fff_ffff;
+    reuse_distance_max = 0;
+    reuse_banks.delete();
+    reuse_bank_peak = 0;
+    reuse_entries = 0;
+    reuse_waited = 0;
+    reuse_wait_max = 0;
+    reuse_watch = 1;
+  endfunction
+
+  // Single-packet messages in every cycle on four connections of slice 1, on slots 0 to 63. Each new message
+  // takes the slot whose entry left last, so a slot opens again 2 or 3 cycles after its entry, while the window
+  // may still have to clear the done bit of its last message. Acknowledgments come one a cycle, 2 to 28
+  // cycles after their descriptors in an order shuffled by +seed, and leave most messages waiting behind
+  // their head.
+  task automatic dr4_prompt_reuse();
+    int window;
+    int slice;
+    window = 1000;
+    slice = 1;
+    gen_plain();
+    ports_plain();
+    conn_pool[slice] = conn_pool[slice][0:3];
+    phase($sformatf("DR4: slots 0 to 63 of slice %0d opened again as their entries leave, connections %0d %0d %0d %0d",
+                    slice, conn_pool[slice][0], conn_pool[slice][1], conn_pool[slice][2], conn_pool[slice][3]));
+
+    // Start from slot 0 upwards
+    for (int slot = 0; slot < gen_pool_slots; slot++) gen_freed[slice * 256 + slot] = -longint'(slot);
+    gen_slice_mode = 2;
+    gen_slice = slice;
+    gen_conn_mode = 1;
+    gen_slot_mode = 4;
+    ack_latency_min = 1;
+    ack_latency_max = 30;
+    ack_shuffle = 1;
+    ack_shuffle_seeded = 1;
+    cqe_ready_forced = 1;
+    cqe_ready_value = 1;
+    reuse_watch_start();
+    gen_on = 1;
+    wait_cycles(400);
+
+    phase($sformatf("DR4: warm-up done, %0d entries; counting descriptors over %0d cycles", cqe_transfers, window));
+    watch_descriptors(window);
+    reuse_watch = 0;
+    gen_on = 0;
+    ack_shuffle = 0;
+    ack_shuffle_seeded = 0;
+    phase($sformatf("DR4: %0d of %0d slots opened again within 3 cycles of their entries (the rest up to %0d)",
+                    reuse_prompt, reuse_count, reuse_gap_max));
+    phase($sformatf("DR4: slots opened again %0d to %0d cycles after their last opening", reuse_distance_min,
+                    reuse_distance_max));
+    phase($sformatf("DR4: %0d of %0d entries left more than 14 cycles after their message completed, up to %0d",
+                    reuse_waited, reuse_entries, reuse_wait_max));
+    phase($sformatf("DR4: at most %0d of 16 consecutive descriptors on one context bank", reuse_bank_peak));
+    phase($sformatf("DR4: desc_ready low with a descriptor waiting in %0d cycles, %0d times, for up to %0d cycles",
+                    desc_watch_stalls, desc_stall_runs, desc_stall_longest));
+    $display("FIGURE prompt_reuse_desc_per_kcycle %0d", per_kcycle(desc_watch_transfers, window));
+
+    // Blame the stimulus, not the design, when the source ran dry or broke the bank rule
+    if (desc_watch_idle > 0)
+      fail($sformatf("stimulus: no descriptor waiting in %0d cycles of the window", desc_watch_idle));
+    if (reuse_bank_peak > 8)
+      fail($sformatf("stimulus: %0d of 16 consecutive descriptors on one bank", reuse_bank_peak));
+    if (desc_watch_transfers == window) begin
+      $display("CHECK prompt_reuse PASS: %0d descriptors in %0d cycles", desc_watch_transfers, window);
+    end else begin
+      $display("CHECK prompt_reuse FAIL: %0d descriptors in %0d cycles, expected %0d", desc_watch_transfers, window,
+               window);
+      fail($sformatf("slots opened as their entries left took %0d descriptors in %0d cycles", desc_watch_transfers,
+                     window));
+    end
+    drain(1, 20000);
+    ports_plain();
+    gen_plain();
   endtask
 
   // Delayed head message with 63 complete successors on each of some connections
@@ -1052,6 +1251,125 @@
     wait_cycles(600);
     drain(1, 20000);
     check_traffic_counters();
+    sweep_reads();
+  endtask
+
+  // Ring reads of the count RAM's last row sent 0 to 7 cycles after a core reset's release, which reach
+  // the sequencer while the sweep is still clearing the rows
+  task automatic sweep_reads();
+    int conn;
+    int stale;
+    int keys[$];
+    conn = conn_pool[3][0];
+    stale = 0;
+    phase("count RAM reads during the sweep after a core reset");
+    core_reset(32);
+    for (int offset = 0; offset < 8; offset++) begin
+      bit good;
+      /* verilator unroll_disable */
+      sweep_read_try(offset, conn, good);
+      if (!good) stale++;
+    end
+
+    // Complete one message on every slot of the row, so that the model's counts are checked once more
+    phase("sweep reads: one message on each slot of row 127 after the last reset");
+    for (int lane = 0; lane < 8; lane++) begin
+      /* verilator unroll_disable */
+      keys.push_back(new_message(10'(conn), 248 + lane, 1, 0));
+      push_packets(keys[lane], 1);
+    end
+    foreach (keys[i]) wait_posted(keys[i], 2000);
+    check_ack_rows(127, 1);
+
+    $display("FIGURE sweep_read_stale %0d", stale);
+    if (stale == 0) begin
+      $display("CHECK sweep_read PASS: 8 reads of ack_count[127] during the sweep returned status 00 and 0");
+    end else begin
+      $display("CHECK sweep_read FAIL: %0d of 8 reads of ack_count[127] during the sweep were not status 00 and 0",
+               stale);
+      fail($sformatf("%0d of 8 reads of ack_count[127] during the count RAM sweep were wrong", stale));
+    end
+  endtask
+
+  // One read, with its first byte on ring_in the given number of cycles after rst_n rises. good is set when
+  // the read is answered with status 00 and the swept row.
+  task automatic sweep_read_try(input int offset, input int conn, output bit good);
+    int          keys[$];
+    int          length;
+    int          epoch;
+    bit          answered;
+    logic [87:0] response;
+    logic [1:0]  status;
+    realtime     period;
+    realtime     ring_period;
+    realtime     taken_time;
+    realtime     send_time;
+    realtime     rise_time;
+    realtime     start_time;
+    realtime     ready_time;
+    real         measured;
+
+    // Leave a count of 3 in every lane of row 127 with partly received messages of four packets
+    for (int lane = 0; lane < 8; lane++) begin
+      int key;
+      /* verilator unroll_disable */
+      key = new_message(10'(conn), 248 + lane, 4, 0);
+      gen_order_queue[key].delete();
+      for (int index = 0; index < 3; index++) queue_packet(key, index, 0);
+      keys.push_back(key);
+    end
+    wait_queues_empty();
+    foreach (keys[i]) push_ack(keys[i], 3, 2'b00);
+    wait_queues_empty();
+    wait_cycles(20);
+    if (offset == 0) check_ack_rows(127, 1);
+
+    // Choose the reset length that puts the frame's first byte on a falling ring_clk edge offset cycles
+    // after the release. The lengths spread from 32 to 43 cycles over the tries.
+    period = 2 * clk_half;
+    ring_period = 2 * ring_half;
+    @(negedge ring_clk);
+    send_time = $realtime;
+    @(negedge clk);
+    taken_time = $realtime + clk_half;
+    while (send_time - taken_time - drive_delay < (32 + 2 * offset) * period) send_time += ring_period;
+    length = int'($floor((send_time - taken_time - drive_delay) / period + 0.001)) - offset;
+
+    // Reset the core and send the read
+    epoch = ring_epoch;
+    core_reset_start(length);
+    fork
+      begin
+        @(posedge rst_n);
+        rise_time = $realtime;
+      end
+      begin
+        @(posedge ring_in[7]);
+        start_time = $realtime;
+      end
+      begin
+        @(posedge wack_ready);
+        ready_time = $realtime;
+      end
+      begin
+        while ($realtime < send_time - ring_period - ring_half / 2) @(negedge ring_clk);
+        ring_access(5, 0, 16'h107f, 64'd0, answered, response);
+      end
+    join
+    measured = (start_time - rise_time) / period;
+
+    // Check the answer against the model, which the reset has cleared
+    status = 2'b11;
+    if (answered) status = ring_check_header(5, 0, 16'h107f, response);
+    good = answered && status == 2'b00 && response[63:0] === model.ack_count_row(127);
+    phase($sformatf("sweep read %0d: reset of %0d cycles, first byte %0.2f and wack_ready %0.1f cycles after release",
+                    offset, length, measured, (ready_time - rise_time) / period));
+    phase($sformatf("sweep read %0d: status %b, data %h%s", offset, status, response[63:0],
+                    good ? "" : $sformatf(", expected status 00 and %h", model.ack_count_row(127))));
+    if (measured < real'(offset) || measured >= real'(offset + 1))
+      fail($sformatf("stimulus: sweep read %0d started %0.2f cycles after the release", offset, measured));
+    if (ring_epoch != epoch || ring_rst_n !== 1'b1) fail("ring_rst_n fell during a core reset");
+    wait_ready();
   endtask
 
   // Core resets of minimum length swept across reads of the sequencer, from before its request to the
