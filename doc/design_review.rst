@@ -9,7 +9,8 @@ such fault is kept in the table below with its fix, which is now part of
 the plan and the interface specification, and with the test or run that
 covers it. Rows DR1 to DR7 come from the first plan and rows R2.1 to R2.5
 from the plan after those fixes. Rows N1 and N2 are races and bounds
-that the specification had to settle.
+that the specification had to settle. Rows V1 and V2 are faults that
+directed tests found in the laid-out design, and each changed the RTL.
 
 In the last column ``test=NAME`` is a run of the top-level testbench
 with ``+test=NAME``, and the results of these runs are recorded in
@@ -278,3 +279,31 @@ still misses.
        buffer at every east port; run 026 the same; run 027: the top's
        hold +0.3 ps at FF, flat hold -0.8 ps at FF; run 028: the top's
        hold +0.56 ps at FF, flat hold +0.6 ps at FF in both modes).
+   * - V1
+     - Single-packet messages on four connections of one slice at one a
+       cycle, with acknowledgments shuffled over 2 to 28 cycles, and
+       each of slots 0 to 63 opened again 2 to 3 cycles after its entry
+       leaves. A descriptor that reopened a slot whose window clear was
+       still pending waited 3 to 7 cycles for an urgent pick of that
+       clear, and the block took 995 descriptors in 1,000 cycles.
+     - high
+     - A posted message's clear enters a queue of four entries by
+       connection, apart from its slot record, and the engine takes the
+       queue ahead of every set. Only a clear that finds all four
+       entries held by other connections stays in its record, and a
+       descriptor that reopens that slot still waits for it. No test
+       drives more than four connections' clears at once into a slice
+       at full rate, so that remaining case is open.
+     - ``test=design_review`` (``prompt_reuse_desc_per_kcycle`` 1,000,
+       was 995); the layout of run 029
+   * - V2
+     - A ring read of ``ack_count[127]``, left at 3 in every lane,
+       entering the ring 0 to 7 cycles after a core reset of 32 to 43
+       cycles reached the count RAM during its sweep, before row 127
+       was swept, and returned 0x0303030303030303.
+     - medium
+     - A read made during the sweep returns 0, which every row holds
+       when the sweep ends, since no acknowledgment or reread is taken
+       before then.
+     - ``test=core_reset`` (``sweep_read_stale`` 0 of 8, was 8 of 8);
+       the layout of run 029

@@ -326,7 +326,9 @@ data held stable while the request is up. A ring access to a memory has
 priority over the functional access, which waits one cycle. Two waits
 come first: an access to ``conn_state`` or ``window`` waits for the
 sweep after a core reset, and a read of ``window[c]`` waits until the
-done bits of messages that have posted are cleared. Writes of narrower
+done bits of messages that have posted are cleared. A read of
+``ack_count`` during the count RAM sweep does not wait and returns 0,
+which every row holds once the sweep ends. Writes of narrower
 registers use the low bits of the data field, and reads return them
 zero-extended. The error and event counters saturate at their top
 value. A write clears a counter, and an event in the same cycle still
@@ -400,7 +402,12 @@ Slice registers (nodes 1 to 4)
      - R
      - Done bits of local connection c, bit ``m`` for MSN bits [5:0] =
        ``m``. Only messages that completed ahead of their head are
-       marked. Bits of MSNs below the running head read 0.
+       marked. Bits of MSNs below the running head read 0. Done bits are
+       set and cleared in the background, after posts. While the slice
+       takes descriptors at full rate, neither how late a bit is set nor
+       how long a read waits has a bound. Within about 3,000 cycles of
+       the slice's last descriptor and acknowledgment, ``window[c]``
+       shows every waiting message.
    * - 0x3000 + c
      - ``head[c]``
      - R

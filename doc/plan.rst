@@ -156,13 +156,19 @@ MSN range
 
 Stale window bits
    A message that completes ahead of its head sets its done bit in the
-   connection's window word. When it posts, its slot record is marked
-   clear-pending, and the window engine clears the bit before the word
-   can stand for a later MSN. A descriptor that reopens such a slot gets
-   its clear first, and a ring read of a window word waits until no clear
-   is pending in the slice. The pending window update of a slot is
-   cancelled when the slot posts. A done bit that an update still finds
-   set is a message completed twice and is counted in ``window_errors``.
+   connection's window word. When it posts, the bit's clear enters a
+   queue of four entries, one connection and a 64-bit mask each, kept
+   apart from the slot record, so a descriptor can open the slot again
+   in the next cycle. A post whose connection already has an entry adds
+   its bit to that mask. The window engine takes the queue ahead of any
+   set and clears each entry in one read and one write. Only a clear
+   that finds all four entries held by other connections marks its slot
+   record clear-pending instead. A descriptor that reopens such a slot
+   gets that clear first, through an urgent pick. A ring read of a window
+   word waits until no clear is pending in the slice. The pending set of
+   a slot is cancelled when the slot posts. A done bit that a set still
+   finds set is a message completed twice and is counted in
+   ``window_errors``.
 
 Early acknowledgment
    An acknowledgment whose forward reaches the slice before, or in the
@@ -304,6 +310,17 @@ descriptor of a spilled slot refills its entry from ``u_frag``. Because
 each lookup entry holds a partly received message, an entry can always
 be evicted and nothing deadlocks. The window update backlog is bounded by
 the 256 slot records, and posting does not wait for it.
+
+The window engine gets a pick only in a cycle without a ready or reread
+pick, so while a slice takes descriptors at full rate there is no bound
+on when a done bit is set, or on how long a read of ``window[c]`` waits
+for the slice's clears. Once the slice's inputs stop, each of the 256
+records needs at most one ready pick (one cycle), one reread (at most
+four cycles, the request register and the sequencer's port), one set
+and one clear (three cycles each through stages A to C and the engine).
+That is at most 256 x 11 = 2,816 cycles, so ``window[c]`` shows every
+waiting message within about 3,000 cycles of the slice's last
+descriptor and acknowledgment.
 
 Latency
 -------
@@ -658,8 +675,8 @@ fixed.
    * - Running heads
      - 256 x 8
      - 2,048
-   * - Window post counts (planned; the RTL keeps a clear-pending flag
-       in each slot record instead)
+   * - Window post counts (planned; the RTL keeps a clear queue and a
+       clear-pending flag in each slot record instead)
      - 256 x 7
      - 1,792
    * - Lookup (slot, bitmap, counts, LRU)
