@@ -113,7 +113,8 @@ handoff: views-slice views-seq views-top
 # on SIGNOFF OPEN too. Flat timing and the clock tree were measured on these layouts by
 # the hand-off; their verdicts are read from it, and a missing one fails.
 SIGNOFF_LOGS = build/signoff/logs
-signoff: handoff
+.PHONY: signoff-partitions
+signoff-partitions: views-slice views-seq
 	@mkdir -p $(SIGNOFF_LOGS); \
 	for level in cqe_slice cqe_seq; do \
 	  echo "signoff: $$level, output in $(SIGNOFF_LOGS)/$$level.log"; \
@@ -123,8 +124,22 @@ signoff: handoff
 	wait; \
 	for level in cqe_slice cqe_seq; do \
 	  cat $(SIGNOFF_LOGS)/$$level.log; \
+	done
+
+# Checks of the RTL and of the partitions alone, after their sign-off
+.PHONY: partition-checks
+partition-checks: signoff-partitions
+	@rm -f $(SIGNOFF_LOGS)/partition-checks.failed; touch $(SIGNOFF_LOGS)/partition-checks.failed; \
+	$(MAKE) reset-check || echo reset-check >> $(SIGNOFF_LOGS)/partition-checks.failed; \
+	for level in slice seq; do \
+	  $(MAKE) scan-sim-$$level SCAN_STAGE=6_final || echo scan-sim-$$level >> $(SIGNOFF_LOGS)/partition-checks.failed; \
 	done; \
-	echo "signoff: cqe_top, output in $(SIGNOFF_LOGS)/cqe_top.log"; \
+	echo done >> $(SIGNOFF_LOGS)/partition-checks.failed
+
+# The partitions are signed off and checked while the top is built, since
+# none of that needs a view of the top
+signoff: handoff partition-checks
+	@echo "signoff: cqe_top, output in $(SIGNOFF_LOGS)/cqe_top.log"; \
 	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/cqe_top.log 2>&1; \
 	echo $$? > $(SIGNOFF_LOGS)/cqe_top.status; \
 	cat $(SIGNOFF_LOGS)/cqe_top.log; \
@@ -133,10 +148,9 @@ signoff: handoff
 	  echo "signoff: $$level: $${verdict:-no verdict}, exit $$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)"; \
 	  case "$$verdict" in "SIGNOFF PASS $$level"*) ;; *) failed="$$failed $$level";; esac; \
 	done; \
-	$(MAKE) reset-check || failed="$$failed reset-check"; \
-	for level in slice seq top; do \
-	  $(MAKE) scan-sim-$$level SCAN_STAGE=6_final || failed="$$failed scan-sim-$$level"; \
-	done; \
+	tail -1 $(SIGNOFF_LOGS)/partition-checks.failed | grep -qx done || failed="$$failed partition-checks"; \
+	for check in $$(grep -vx done $(SIGNOFF_LOGS)/partition-checks.failed); do failed="$$failed $$check"; done; \
+	$(MAKE) scan-sim-top SCAN_STAGE=6_final || failed="$$failed scan-sim-top"; \
 	$(MAKE) ir-spread || failed="$$failed ir-spread"; \
 	for kind in flat-timing clock-tree; do \
 	  verdict=$$(cat $(HANDOFF)/reports/$$kind.verdict 2>/dev/null); \
