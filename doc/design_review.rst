@@ -291,9 +291,15 @@ still misses.
        connection, apart from its slot record, and the engine takes the
        queue ahead of every set. Only a clear that finds all four
        entries held by other connections stays in its record, and a
-       descriptor that reopens that slot still waits for it. No test
-       drives more than four connections' clears at once into a slice
-       at full rate, so that remaining case is open.
+       descriptor that reopens that slot still waits for it. A clear of
+       another connection can follow only a post that is not a chain
+       post, so clears of different connections come at most every
+       other cycle, and the engine takes an entry every other cycle. No
+       test reaches that fallback: with 4 to 16 connections in the slice
+       the queue never held more than two entries. The fallback is
+       therefore untested, and a mutant that keeps a waiting
+       descriptor's copy of the clear-pending flag set survives the
+       top's draw.
      - ``test=design_review`` (``prompt_reuse_desc_per_kcycle`` 1,000,
        was 995); the layout of run 029
    * - V2
