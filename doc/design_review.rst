@@ -278,7 +278,10 @@ still misses.
        met at FF, flat hold -8.4 ps at FF at ``desc_data``, with a top
        buffer at every east port; run 026 the same; run 027: the top's
        hold +0.3 ps at FF, flat hold -0.8 ps at FF; run 028: the top's
-       hold +0.56 ps at FF, flat hold +0.6 ps at FF in both modes).
+       hold +0.56 ps at FF, flat hold +0.6 ps at FF in both modes; run
+       029, the layout of commit a7073d0: flat hold -1.5 ps at FF in the
+       functional mode and -5.7 ps in shift, from ``cqe_ready`` into the
+       sequencer's output registers).
    * - V1
      - Single-packet messages on four connections of one slice at one a
        cycle, with acknowledgments shuffled over 2 to 28 cycles, and

@@ -624,6 +624,33 @@ ImageMagick's ``convert`` to 155 and 480 pixels wide and 48 colours.
      -
      -
      -
+   * - :doc:`029 <029_clear_queue>`
+     - cqe_slice
+     - clear queue (commit a7073d0), every stage again from a fresh clone; signed off (OPEN: slack, record)
+     - -14.4
+     - -34.1
+     - 0.58 (FF)
+     - 0
+     - 0
+     - 12,095
+   * - :doc:`029 <029_clear_queue>`
+     - cqe_seq
+     - zero answer during the count sweep (commit a7073d0), every stage again; signed off (FAIL: clocks, electrical; OPEN: slack, record)
+     - -4.9
+     - -16.1
+     - -9.7 (FF)
+     - 0
+     - 0
+     - 3,806
+   * - :doc:`029 <029_clear_queue>`
+     - cqe_top
+     - every stage again on run 029's partitions; signed off (OPEN: levels, record); flat timing misses
+     - 30.3
+     - 0
+     - 10.1 (FF)
+     - 0
+     - 0
+     - 1,349
 :doc:`022 <022_tree_balance>` splits nets of more than 20 loads at
 placement, balances the port registers and the tree builder's register
 tree at every corner, sizes the delay buffers of early port registers,
@@ -678,3 +705,11 @@ port paths, on run 027's repaired top in the working build, and flat
 timing passes for the first time; it also tries two ways of mending the
 sequencer's port hold. A swap keeps every wire, so the picture of run
 027 stands for the top.
+
+:doc:`029 <029_clear_queue>` lays out every level again after the RTL
+change of commit a7073d0 (a window clear queue in the slice, a zero
+answer to a read of ``ack_count`` during the count sweep), with the flow
+of run 028, from a fresh clone. ``cqe_slice_route_029.png`` and
+``cqe_top_route_029.png`` are the flow's final report images of the
+slice and the top, scaled as ``cqe_slice_route.png`` and
+``cqe_top_route_027.png`` were.
