@@ -292,17 +292,14 @@ still misses.
      - high
      - A posted message's clear enters a queue of four entries by
        connection, apart from its slot record, and the engine takes the
-       queue ahead of every set. Only a clear that finds all four
-       entries held by other connections stays in its record, and a
-       descriptor that reopens that slot still waits for it. A clear of
-       another connection can follow only a post that is not a chain
-       post, so clears of different connections come at most every
-       other cycle, and the engine takes an entry every other cycle. No
-       test reaches that fallback: with 4 to 16 connections in the slice
-       the queue never held more than two entries. The fallback is
-       therefore untested, and a mutant that keeps a waiting
-       descriptor's copy of the clear-pending flag set survives the
-       top's draw.
+       queue ahead of every set. No post is made while all four entries
+       are held, so no clear stays in a slot record and no descriptor
+       waits for window work. The wait for a full queue is not reached
+       by any test: clears of different connections come at most every
+       other cycle, as fast as the engine takes them, and on the RTL of
+       commit a7073d0 the queue never held more than two entries with 4
+       to 16 connections in the slice. A mutant that drops that wait
+       would therefore survive.
      - ``test=design_review`` (``prompt_reuse_desc_per_kcycle`` 1,000,
        was 995); the layout of run 029
    * - V2

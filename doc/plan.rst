@@ -161,10 +161,15 @@ Stale window bits
    apart from the slot record, so a descriptor can open the slot again
    in the next cycle. A post whose connection already has an entry adds
    its bit to that mask. The window engine takes the queue ahead of any
-   set and clears each entry in one read and one write. Only a clear
-   that finds all four entries held by other connections marks its slot
-   record clear-pending instead. A descriptor that reopens such a slot
-   gets that clear first, through an urgent pick. A ring read of a window
+   set and clears each entry in one read and one write. No post is made
+   while all four entries are held, so every clear finds room and no
+   window work is left in a slot record. Clears of different connections
+   come at most every other cycle, since a post of another connection
+   can only follow a post that is not a chain post, and the engine takes
+   an entry every other cycle; the queue grows only while a mark already
+   picked holds the engine, for up to four cycles, or a ring write of
+   ``conn_state`` holds the window port, for one. No test fills the
+   queue. A ring read of a window
    word waits until no clear is pending in the slice. The pending set of
    a slot is cancelled when the slot posts. A done bit that a set still
    finds set is a message completed twice and is counted in

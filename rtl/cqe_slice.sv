@@ -57,7 +57,6 @@ module cqe_slice #(
     logic open;
     logic arrived;
     logic acked;
-    logic clear_pending;
   } flags_t;
 
   // Record changes made in one cycle
@@ -66,12 +65,9 @@ module cqe_slice #(
     logic        arrive;
     logic [7:0]  descriptor_slot;
     logic        post;
-    logic        post_clear;
     logic [7:0]  post_slot;
     logic        ack;
     logic [7:0]  ack_slot;
-    logic        clear_done;
-    logic [7:0]  clear_slot;
     logic        tags;
     logic [7:0]  tags_slot;
     logic [21:0] tags_value;
@@ -82,9 +78,7 @@ module cqe_slice #(
     logic        open;
     logic        arrived;
     logic        acked;
-    logic        clear_pending;
     logic        posted;
-    logic        cleared;
     logic        tags;
     logic [21:0] tags_value;
   } fix_t;
@@ -101,11 +95,9 @@ module cqe_slice #(
     ENGINE_WRITE
   } engine_state_t;
 
-  typedef enum logic [2:0] {
-    PICK_URGENT,
+  typedef enum logic [1:0] {
     PICK_READY,
     PICK_REREAD,
-    PICK_CLEAR,
     PICK_MARK
   } pick_kind_t;
 
@@ -145,9 +137,7 @@ module cqe_slice #(
     fix.open = change.open && change.descriptor_slot == slot;
     fix.arrived = change.arrive && change.descriptor_slot == slot;
     fix.posted = change.post && change.post_slot == slot;
-    fix.clear_pending = fix.posted && change.post_clear;
     fix.acked = change.ack && change.ack_slot == slot;
-    fix.cleared = change.clear_done && change.clear_slot == slot;
     fix.tags = change.tags && change.tags_slot == slot;
     fix.tags_value = change.tags_value;
     return fix;
@@ -158,7 +148,6 @@ module cqe_slice #(
     result.open = (flags.open | fix.open) & ~fix.posted;
     result.arrived = (flags.arrived | fix.arrived) & ~fix.posted;
     result.acked = (flags.acked | fix.acked) & ~fix.posted;
-    result.clear_pending = (flags.clear_pending | fix.clear_pending) & ~fix.cleared;
     return result;
   endfunction
 
@@ -198,7 +187,7 @@ module cqe_slice #(
   assign scan_out = '0;
 
   // Slot record banks, one result of each read from every bank
-  logic [GROUPS-1:0][3:0]  bank_d0_flags;
+  logic [GROUPS-1:0][2:0]  bank_d0_flags;
   logic [GROUPS-1:0][7:0]  bank_d0_expected;
   logic [GROUPS-1:0][7:0]  bank_head_read;
   logic [GROUPS-1:0][2:0]  bank_f1_flags;
@@ -214,10 +203,8 @@ module cqe_slice #(
   logic [GROUPS-1:0][7:0]  bank_pick_conn;
   logic [GROUPS-1:0][5:0]  bank_pick_msn;
   logic [GROUPS-1:0]       bank_pick_waiting;
-  logic [GROUPS-1:0]       urgent_groups;
   logic [GROUPS-1:0]       ready_groups;
   logic [GROUPS-1:0]       reread_groups;
-  logic [GROUPS-1:0]       clear_groups;
   logic [GROUPS-1:0]       mark_groups;
   logic [7:0]       open_slot;
   lines_t           open_lines;
@@ -271,8 +258,8 @@ module cqe_slice #(
   logic [7:0]  post_slot;
   logic [7:0]  post_conn;
   logic        post_clear_set;
-  logic        post_clear_kept;
   logic        clear_queue_any;
+  logic        clear_full;
   logic        post_credit;
   logic        select_candidate;
   logic        chain_valid;
@@ -288,7 +275,6 @@ module cqe_slice #(
   logic [1:0]  engine_state;
   logic        engine_clear;
   logic [7:0]  engine_slot;
-  logic        clear_done_now;
 
   // Record tags, written in the cycle after the slot opens so that the wide write starts at registers
   lines_t      open_pending_lines;
@@ -415,7 +401,7 @@ module cqe_slice #(
   end
 
   // Hold a window read until no posted message still has its done bit set
-  assign clear_outstanding = (|clear_groups) || clear_queue_any || (engine_state != ENGINE_IDLE && engine_clear);
+  assign clear_outstanding = clear_queue_any || (engine_state != ENGINE_IDLE && engine_clear);
 
   // Start the connection state access without the window's wait, which would put a 256-bit OR ahead of every post
   assign ring_conn_go = ring_state == RING_WAIT && ring_conn && !sweep_active;
@@ -660,12 +646,9 @@ module cqe_slice #(
   assign change.arrive = arrive_now;
   assign change.descriptor_slot = d1.slot;
   assign change.post = post_now;
-  assign change.post_clear = post_clear_kept;
   assign change.post_slot = post_slot;
   assign change.ack = forward_ack_now;
   assign change.ack_slot = f2_slot;
-  assign change.clear_done = clear_done_now;
-  assign change.clear_slot = engine_slot;
   assign change.tags = open_pending;
   assign change.tags_slot = open_pending_slot;
   assign change.tags_value = open_pending_tags;
@@ -815,7 +798,6 @@ module cqe_slice #(
   logic        miss_full;
   logic        refill_ready;
   logic        needs_refill;
-  logic        open_blocked;
   logic        context_blocked;
   logic        frag_read;
 
@@ -838,20 +820,15 @@ module cqe_slice #(
   // Stall the descriptor
   // An open or reopened slot is always in the MSN window, so the stalls leave the range test out
   assign needs_refill = is_spilled && !refill_ready;
-  assign open_blocked = is_new && d1_flags.clear_pending;
   assign context_blocked = is_last_packet && !context_room;
-  assign d1_go = d1_valid && !needs_refill && !open_blocked && !context_blocked;
+  assign d1_go = d1_valid && !needs_refill && !context_blocked;
   assign frag_read = d1_valid && is_spilled && !refill_ready;
-
-  logic d1_open_blocked;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       refill_ready <= 1'b0;
-      d1_open_blocked <= 1'b0;
     end else begin
       refill_ready <= frag_read;
-      d1_open_blocked <= d1_valid && open_blocked;
     end
   end
 
@@ -1045,7 +1022,7 @@ module cqe_slice #(
     f1_tags = '0;
     f1_head = '0;
     for (int index = 0; index < GROUPS; index++) begin
-      f1_flags = f1_flags | {bank_f1_flags[index], 1'b0};
+      f1_flags = f1_flags | bank_f1_flags[index];
       f1_tags = f1_tags | bank_f1_tags[index];
       f1_head = f1_head | bank_f1_head[index];
     end
@@ -1211,7 +1188,8 @@ module cqe_slice #(
     end
   end
 
-  assign can_post = post_credit && !ring_conn_go && !sweep_active;
+  // No post is made while every window clear entry is taken, so that a posted message's clear always finds room
+  assign can_post = post_credit && !ring_conn_go && !sweep_active && !clear_full;
   assign select_chain = can_post && chain_any;
   assign select_candidate = can_post && !chain_any && candidate_valid;
   assign select_a = can_post && !chain_any && !candidate_valid && event_a_at_head;
@@ -1264,8 +1242,7 @@ module cqe_slice #(
 
   // Window clear queue
   // A posted message's clear waits here, apart from its record, so that a descriptor can open the slot again at
-  // once. Clears of one connection share an entry. Only a clear that finds every entry taken by other
-  // connections stays in its record, and a descriptor that reopens that slot then waits for it.
+  // once. Clears of one connection share an entry. Posts wait while all four entries are taken.
   localparam int CLEAR_ENTRIES = 4;
 
   logic [CLEAR_ENTRIES-1:0]       clear_valid;
@@ -1276,7 +1253,6 @@ module cqe_slice #(
   logic [CLEAR_ENTRIES-1:0]       clear_fill;
   logic [63:0]                    clear_bit;
   logic                           clear_merge;
-  logic                           clear_room;
   logic                           clear_start;
   logic [7:0]                     clear_start_conn;
   logic [63:0]                    clear_start_mask;
@@ -1303,9 +1279,8 @@ module cqe_slice #(
   end
 
   assign clear_merge = |clear_match;
-  assign clear_room = !(&clear_valid);
+  assign clear_full = &clear_valid;
   assign clear_fill = (post_clear_set && !clear_merge) ? first_clear(~clear_valid) : '0;
-  assign post_clear_kept = post_clear_set && !clear_merge && !clear_room;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -1454,16 +1429,12 @@ module cqe_slice #(
   // Stage A chooses the source and a group of 16 slots from the group summaries, stage B takes the lowest
   // record of that group as it stands then, and stage C reads its tags. A group that has emptied in between
   // gives no record, and that pick is lost.
-  logic              urgent_any;
   logic              ready_any;
   logic              reread_any;
-  logic              clear_any;
   logic              mark_any;
 
-  assign urgent_any = |urgent_groups;
   assign ready_any = |ready_groups;
   assign reread_any = |reread_groups;
-  assign clear_any = |clear_groups;
   assign mark_any = |mark_groups;
 
   // Stage A
@@ -1478,7 +1449,6 @@ module cqe_slice #(
   logic [2:0]        candidate_fill;
   logic              candidate_room;
   logic              reread_free;
-  logic              serve_urgent;
   logic              serve_ready;
   logic              serve_reread;
   logic              serve_window;
@@ -1487,8 +1457,8 @@ module cqe_slice #(
   logic              rr_busy;
   logic              window_port_free;
 
-  assign pick_b_window = pick_b_valid && (pick_b_kind == PICK_URGENT || pick_b_kind == PICK_CLEAR || pick_b_kind == PICK_MARK);
-  assign pick_c_window = pick_c_valid && (pick_c_kind == PICK_URGENT || pick_c_kind == PICK_CLEAR || pick_c_kind == PICK_MARK);
+  assign pick_b_window = pick_b_valid && pick_b_kind == PICK_MARK;
+  assign pick_c_window = pick_c_valid && pick_c_kind == PICK_MARK;
 
   // The window engine takes a new record when it is idle or writes its last word in this cycle
   assign engine_free = (engine_state == ENGINE_IDLE || (engine_state == ENGINE_WRITE && window_port_free))
@@ -1502,26 +1472,18 @@ module cqe_slice #(
   assign reread_free = !rr_busy && !(pick_b_valid && pick_b_kind == PICK_REREAD)
                        && !(pick_c_valid && pick_c_kind == PICK_REREAD);
 
-  // A descriptor that reopens a slot with a pending window clear gets that clear first
-  assign serve_urgent = engine_free && urgent_any;
-  assign serve_ready = !serve_urgent && candidate_room && ready_any;
-  assign serve_reread = !serve_urgent && !serve_ready && reread_free && reread_any;
-  assign serve_window = !serve_urgent && !serve_ready && !serve_reread && engine_free && !clear_queue_any
-                        && (clear_any || mark_any);
+  // Marks wait for the queued clears, which the engine takes first
+  assign serve_ready = candidate_room && ready_any;
+  assign serve_reread = !serve_ready && reread_free && reread_any;
+  assign serve_window = !serve_ready && !serve_reread && engine_free && !clear_queue_any && mark_any;
 
   always_comb begin
-    if (serve_urgent) begin
-      pick_a_kind = PICK_URGENT;
-      pick_a_groups = urgent_groups;
-    end else if (serve_ready) begin
+    if (serve_ready) begin
       pick_a_kind = PICK_READY;
       pick_a_groups = ready_groups;
     end else if (serve_reread) begin
       pick_a_kind = PICK_REREAD;
       pick_a_groups = reread_groups;
-    end else if (clear_any) begin
-      pick_a_kind = PICK_CLEAR;
-      pick_a_groups = clear_groups;
     end else begin
       pick_a_kind = PICK_MARK;
       pick_a_groups = mark_groups;
@@ -1532,7 +1494,7 @@ module cqe_slice #(
     if (core_reset) begin
       pick_b_valid <= 1'b0;
     end else begin
-      pick_b_valid <= serve_urgent || serve_ready || serve_reread || serve_window;
+      pick_b_valid <= serve_ready || serve_reread || serve_window;
     end
   end
 
@@ -1637,7 +1599,6 @@ module cqe_slice #(
   engine_state_t    engine_state_q;
   logic [7:0]       engine_conn;
   logic [63:0]      engine_mask;
-  logic             engine_queued;
   logic             engine_waiting;
   logic             engine_read_go;
   logic             engine_write_go;
@@ -1652,9 +1613,8 @@ module cqe_slice #(
   assign engine_write_go = engine_state_q == ENGINE_WRITE && window_port_free;
   assign engine_word = engine_clear ? (window_rdata & ~engine_mask) : (window_rdata | engine_mask);
 
-  // Start a queued clear when no descriptor waits for an urgent one and no pick is on its way to the engine
-  assign clear_start = clear_queue_any && engine_state_q == ENGINE_IDLE && !d1_open_blocked
-                       && !pick_b_window && !pick_c_window;
+  // Start a queued clear when no pick is on its way to the engine
+  assign clear_start = clear_queue_any && engine_state_q == ENGINE_IDLE && !pick_b_window && !pick_c_window;
 
   // Follow the record's waiting flag from its pick, since only a post clears it
   assign engine_still_waiting = engine_waiting && !(p1_valid && p1_slot == engine_slot);
@@ -1668,7 +1628,6 @@ module cqe_slice #(
   assign count_window_error = engine_write_go && !engine_clear && engine_still_waiting && |(window_rdata & engine_mask);
 
   assign engine_lines = number_lines(engine_slot);
-  assign clear_done_now = engine_write_go && engine_clear && !engine_queued;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -1700,14 +1659,12 @@ module cqe_slice #(
 
   always_ff @(posedge clk) begin
     if (engine_start) begin
-      engine_clear <= pick_c_kind != PICK_MARK;
-      engine_queued <= 1'b0;
+      engine_clear <= 1'b0;
       engine_slot <= pick_slot;
       engine_conn <= pick_conn;
       engine_mask <= 64'd1 << pick_msn;
     end else if (clear_start) begin
       engine_clear <= 1'b1;
-      engine_queued <= 1'b1;
       engine_conn <= clear_start_conn;
       engine_mask <= clear_start_mask;
     end
@@ -1722,7 +1679,6 @@ module cqe_slice #(
       .test_mode            (test_mode),
       .open_now             (open_now),
       .arrive_now           (arrive_now),
-      .open_blocked         (d1_open_blocked),
       .descriptor_lines     ({d1_slot_lines.upper[bank], d1_slot_lines.lower}),
       .forward_early        (forward_early),
       .forward_merge        (forward_status_merge),
@@ -1745,8 +1701,6 @@ module cqe_slice #(
       .key_conn             (key_conn),
       .key_msn              (key_msn),
       .mark_done            (engine_write_go && !engine_clear),
-      .clear_done           (clear_done_now),
-      .clear_keep           (post_clear_kept),
       .marking              (engine_write && !engine_clear),
       .engine_lines         ({engine_lines.upper[bank], engine_lines.lower}),
       .p1_valid             (p1_valid),
@@ -1758,10 +1712,8 @@ module cqe_slice #(
       .head_write_lines     ({head_write_lines.upper[bank], head_write_lines.lower}),
       .head_value           (head_bus),
       .pick_valid           (pick_b_valid && pick_b_group[bank]),
-      .pick_urgent          (pick_b_kind == PICK_URGENT),
       .pick_ready           (pick_b_kind == PICK_READY),
       .pick_reread          (pick_b_kind == PICK_REREAD),
-      .pick_clear           (pick_b_kind == PICK_CLEAR),
       .d0_lines             ({d0_slot_lines.upper[bank], d0_slot_lines.lower}),
       .head_read_lines      ({head_read_lines.upper[bank], head_read_lines.lower}),
       .f1_lines             ({f1_slot_lines.upper[bank], f1_slot_lines.lower}),
@@ -1778,10 +1730,8 @@ module cqe_slice #(
       .chain_index          (bank_chain_index[bank]),
       .chain_marked         (bank_chain_marked[bank]),
       .p1_status            (bank_p1_status[bank]),
-      .urgent_any           (urgent_groups[bank]),
       .ready_any            (ready_groups[bank]),
       .reread_any           (reread_groups[bank]),
-      .clear_any            (clear_groups[bank]),
       .mark_any             (mark_groups[bank]),
       .pick_any             (bank_pick_any[bank]),
       .pick_index           (bank_pick_index[bank]),

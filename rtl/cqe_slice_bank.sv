@@ -7,7 +7,6 @@ module cqe_slice_bank (
 
   input  logic        open_now,
   input  logic        arrive_now,
-  input  logic        open_blocked,
   input  logic [16:0] descriptor_lines,
 
   input  logic        forward_early,
@@ -33,8 +32,6 @@ module cqe_slice_bank (
   input  logic [5:0]  key_msn,
 
   input  logic        mark_done,
-  input  logic        clear_done,
-  input  logic        clear_keep,
   input  logic        marking,
   input  logic [16:0] engine_lines,
 
@@ -50,10 +47,8 @@ module cqe_slice_bank (
   input  logic [7:0]  head_value,
 
   input  logic        pick_valid,
-  input  logic        pick_urgent,
   input  logic        pick_ready,
   input  logic        pick_reread,
-  input  logic        pick_clear,
 
   input  logic [16:0] d0_lines,
   input  logic [16:0] head_read_lines,
@@ -61,7 +56,7 @@ module cqe_slice_bank (
   input  logic [16:0] f1_conn_lines,
   input  logic [16:0] candidate_conn_lines,
 
-  output logic [3:0]  d0_flags,
+  output logic [2:0]  d0_flags,
   output logic [7:0]  d0_expected,
   output logic [7:0]  head_read,
   output logic [2:0]  f1_flags,
@@ -72,10 +67,8 @@ module cqe_slice_bank (
   output logic [3:0]  chain_index,
   output logic        chain_marked,
   output logic [1:0]  p1_status,
-  output logic        urgent_any,
   output logic        ready_any,
   output logic        reread_any,
-  output logic        clear_any,
   output logic        mark_any,
   output logic        pick_any,
   output logic [3:0]  pick_index,
@@ -119,7 +112,6 @@ module cqe_slice_bank (
   logic [SLOTS-1:0]      record_waiting;
   logic [SLOTS-1:0]      record_ready;
   logic [SLOTS-1:0]      record_mark_pending;
-  logic [SLOTS-1:0]      record_clear_pending;
   logic [SLOTS-1:0]      record_chain;
   logic [SLOTS-1:0][1:0] record_status;
   logic [SLOTS-1:0][7:0] record_conn;
@@ -156,7 +148,6 @@ module cqe_slice_bank (
   logic [SLOTS-1:0] wait_vector;
   logic [SLOTS-1:0] ready_vector;
   logic [SLOTS-1:0] mark_done_vector;
-  logic [SLOTS-1:0] clear_done_vector;
   logic [SLOTS-1:0] marking_vector;
   logic [SLOTS-1:0] reread_vector;
   logic [SLOTS-1:0] ready_pick_vector;
@@ -171,7 +162,6 @@ module cqe_slice_bank (
   assign wait_vector = (a_to_wait ? event_a_decode : '0) | (b_to_wait ? event_b_decode : '0);
   assign ready_vector = (a_to_ready ? event_a_decode : '0) | (b_to_ready ? event_b_decode : '0);
   assign mark_done_vector = mark_done ? engine_decode : '0;
-  assign clear_done_vector = clear_done ? engine_decode : '0;
   assign marking_vector = marking ? engine_decode : '0;
 
   // Record flags
@@ -184,7 +174,6 @@ module cqe_slice_bank (
       record_waiting <= '0;
       record_ready <= '0;
       record_mark_pending <= '0;
-      record_clear_pending <= '0;
       record_chain <= '0;
     end else begin
       record_open <= (record_open | open_vector) & ~post_vector;
@@ -194,10 +183,6 @@ module cqe_slice_bank (
       record_waiting <= (record_waiting | wait_vector) & ~post_vector;
       record_ready <= (record_ready | ready_vector) & ~ready_pick_vector & ~post_vector;
       record_mark_pending <= (record_mark_pending | wait_vector) & ~mark_done_vector & ~post_vector;
-      record_clear_pending <= (record_clear_pending
-                               | (post_vector & record_waiting & (~record_mark_pending | marking_vector)
-                                  & {SLOTS{clear_keep}}))
-                              & ~clear_done_vector;
       record_chain <= chain_next;
     end
   end
@@ -263,8 +248,7 @@ module cqe_slice_bank (
 
   assign d0_decode = select(d0_lines);
   assign head_read_decode = select(head_read_lines);
-  assign d0_flags = {|(record_open & d0_decode), |(record_arrived & d0_decode), |(record_acked & d0_decode),
-                     |(record_clear_pending & d0_decode)};
+  assign d0_flags = {|(record_open & d0_decode), |(record_arrived & d0_decode), |(record_acked & d0_decode)};
 
   always_comb begin
     d0_expected = '0;
@@ -334,18 +318,14 @@ module cqe_slice_bank (
   end
 
   // Pick candidates
-  logic [SLOTS-1:0] urgent_candidates;
   logic [SLOTS-1:0] reread_candidates;
   logic [SLOTS-1:0] mark_candidates;
 
-  assign urgent_candidates = open_blocked ? (record_clear_pending & descriptor_decode) : '0;
   assign reread_candidates = record_early & record_open & ~record_acked & ~tags_decode;
   assign mark_candidates = record_mark_pending & record_waiting;
 
-  assign urgent_any = |urgent_candidates;
   assign ready_any = |record_ready;
   assign reread_any = |reread_candidates;
-  assign clear_any = |record_clear_pending;
   assign mark_any = |mark_candidates;
 
   // Take the lowest candidate when the bank's group is picked
@@ -354,14 +334,10 @@ module cqe_slice_bank (
   logic [SLOTS-1:0] pick_held;
 
   always_comb begin
-    if (pick_urgent) begin
-      pick_source = urgent_candidates;
-    end else if (pick_ready) begin
+    if (pick_ready) begin
       pick_source = record_ready;
     end else if (pick_reread) begin
       pick_source = reread_candidates;
-    end else if (pick_clear) begin
-      pick_source = record_clear_pending;
     end else begin
       pick_source = mark_candidates;
     end
