@@ -14,6 +14,11 @@ export CQE_SDC = $(SDC_FILE)
 # (run 021), so 20 ps left too little.
 export PORT_REGISTER_TOLERANCE ?= 15
 export PORT_REGISTER_REACH ?= 40
+# A net that moved port registers bring over 40 sinks is split onto
+# copies of its buffer, and a clock gate's net takes them up to 40 sinks:
+# the sequencer's BUFx12 with 81 sinks saw 85.6 ps of clock slew at TT
+# against the limit of 60 (run 029), which about 57 sinks would reach
+export PORT_REGISTER_MAX_LOADS ?= 40
 # First take delay buffers out of the root of the tree builder's separate
 # register tree where it arrives after the mean at every corner
 # (balance_register_tree in flow/lib/port_clock.tcl)

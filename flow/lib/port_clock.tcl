@@ -114,6 +114,62 @@ proc size_delay_buffers { clock buffers means } {
   }
 }
 
+# Driver of a net when it is a buffer, or ""
+proc buffer_driver { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set inst [$pin getInst]
+      return [expr { [string match "BUF*" [[$inst getMaster] getName]] ? $inst : "" }]
+    }
+  }
+  return ""
+}
+
+# Move the registers that the balance put on a buffer's net, where it now
+# drives more than max_loads sinks, onto copies of that buffer driven from
+# its input, in groups of at most max_loads, each copy placed at its
+# group's centre until the next legalization. A copy arrives with the
+# buffer it copies, since it has the same cell, input and no more load.
+proc split_full_nets { moved_to max_loads } {
+  set block [ord::get_db_block]
+  set copies 0
+  dict for {net_name clock_pins} $moved_to {
+    set net [$block findNet $net_name]
+    set sinks [expr { [llength [$net getITerms]] - 1 }]
+    set driver [buffer_driver $net]
+    if { $sinks <= $max_loads || $driver eq "" } {
+      continue
+    }
+    set count [llength $clock_pins]
+    set groups [expr { ($count + $max_loads - 1) / $max_loads }]
+    set size [expr { ($count + $groups - 1) / $groups }]
+    for { set start 0 } { $start < $count } { incr start $size } {
+      set group [lrange $clock_pins $start [expr { $start + $size - 1 }]]
+      set name "clksplit_port_[incr ::port_split_count]"
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set copy [odb::dbNet_create $block "${name}_net"]
+      $copy setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $copy
+      set x 0
+      set y 0
+      foreach clock_pin $group {
+        $clock_pin disconnect
+        $clock_pin connect $copy
+        lassign [[$clock_pin getInst] getLocation] cx cy
+        incr x $cx
+        incr y $cy
+      }
+      $buffer setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      incr copies
+    }
+    puts [format "balance: %s had %d sinks; %d moved registers go to %d copies of %s" $net_name $sinks $count \
+      $groups [[$driver getMaster] getName]]
+  }
+  return $copies
+}
+
 # Arrival of a pin's clock edge at each corner, in ps: {corner ps}
 proc pin_arrivals { clock pin_name } {
   # By exact name: the names of registers and gated trees hold brackets
@@ -338,7 +394,24 @@ proc balance_port_registers { clock tolerance reach } {
     lappend references [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
   }
 
+  # Sinks of each candidate net, counted as registers move. A net driven
+  # by a buffer takes any number and is split after the moves
+  # (split_full_nets); one driven by a clock gate takes registers up to
+  # PORT_REGISTER_MAX_LOADS sinks. In run 029 the sequencer's balance moved
+  # 72 registers of one skid entry onto the root buffer of their gate's
+  # tree, whose 81 sinks saw 85.6 ps of clock slew at TT against the limit
+  # of 60.
+  set max_loads $::env(PORT_REGISTER_MAX_LOADS)
+  set loads [dict create]
+  set splittable [dict create]
+  foreach candidate $candidates {
+    set net [lindex $candidate 0]
+    dict set loads [$net getName] [expr { [llength [$net getITerms]] - 1 }]
+    dict set splittable [$net getName] [expr { [buffer_driver $net] ne "" }]
+  }
+  set moved_to [dict create]
   set moved 0
+  set capped 0
   set delayed 0
   set worst_before 0.0
   set early [dict create]
@@ -365,9 +438,14 @@ proc balance_port_registers { clock tolerance reach } {
     lassign [$inst getLocation] x y
     set best ""
     set best_cost 1e30
+    set full 0
     foreach candidate $candidates {
       lassign $candidate net candidate_root candidate_times cx cy limit
       if { $candidate_root ne $root } {
+        continue
+      }
+      if { ![dict get $splittable [$net getName]] && [dict get $loads [$net getName]] >= $max_loads } {
+        set full 1
         continue
       }
       set distance [expr { abs($cx - $x) + abs($cy - $y) }]
@@ -393,14 +471,23 @@ proc balance_port_registers { clock tolerance reach } {
       continue
     }
     if { $best eq "" } {
-      puts [format "balance: %s stays at %s ps from the mean, no net of its branch within %.0f um" $cell $text $reach]
+      puts [format "balance: %s stays at %s ps from the mean, no net of its branch within %.0f um%s" $cell $text \
+        $reach [expr { $full ? " under $max_loads sinks" : "" }]]
+      incr capped $full
       continue
     }
+    set old_net [[$clock_pin getNet] getName]
+    if { [dict exists $loads $old_net] } {
+      dict incr loads $old_net -1
+    }
+    dict incr loads [$best getName]
+    dict lappend moved_to [$best getName] $clock_pin
     $clock_pin disconnect
     $clock_pin connect $best
     puts [format "balance: %s from %s ps to %s (%.1f ps at worst)" $cell $text [$best getName] $best_miss]
     incr moved
   }
+  set copies [split_full_nets $moved_to $max_loads]
   set buffers {}
   dict for {net_name clock_pins} $early {
     lappend buffers [delay_clock_pins $clock_pins]
@@ -411,7 +498,7 @@ proc balance_port_registers { clock tolerance reach } {
     size_delay_buffers $clock $buffers $means
   }
   set text [join [lmap {corner time} $means { format "%s %.1f" $corner $time }] ", "]
-  puts [format "balance: %s mean %s ps, %d port registers moved, %d delay buffers, worst offset before %.1f ps" \
-    $clock $text $moved $delayed $worst_before]
+  puts [format "balance: %s mean %s ps, %d port registers moved, %d buffer copies, %d kept off full gate nets, %d delay buffers, worst offset before %.1f ps" \
+    $clock $text $moved $copies $capped $delayed $worst_before]
   return $moved
 }

@@ -266,12 +266,15 @@ proc leaf_kept { before after } {
 
 # One pass over the failing endpoints of a side. Setup takes faster cells
 # while the cell and the endpoint keep their hold slack or the target; hold
-# takes slower cells while they keep their setup slack or the target. A
-# swap stays only where the endpoint gains. The endpoint's own register is
+# takes slower cells while they keep their setup slack or the target. A swap
+# stays only where the endpoint gains and no pin more is over its slew
+# limit: in run 029 a hold swap of the sequencer's cqe_event register to a
+# slower flavour left its output at 0.3487 ns against 0.32, and the slew
+# pass could not undo it without losing hold. The endpoint's own register is
 # a candidate too. Where setup still fails, a slower leaf buffer clocks the
 # capturing register later, if every register on the leaf keeps its slack:
-# the slice's ctx_ready paths end on registers clocked 50 ps before the
-# mean arrival, behind cells that are all SLVT already.
+# the slice's ctx_ready paths end on registers clocked 50 ps before the mean
+# arrival, behind cells that are all SLVT already.
 proc swap_pass { side corner } {
   if { $side eq "max" } {
     set step 1
@@ -307,13 +310,15 @@ proc swap_pass { side corner } {
       }
       set guard_before [cell_slack $cell $guard]
       set end_guard_before [get_property $endpoint slack_$guard]
+      set slew_before [sta::max_slew_violation_count]
       set old [swap_flavour $cell $step]
       if { $old eq "" } {
         continue
       }
       set gained [expr { [get_property $endpoint slack_$side] - $slack }]
       if { $gained < 0.05 || [cell_slack $cell $guard] < min($guard_before, $guard_target)
-           || [get_property $endpoint slack_$guard] < min($end_guard_before, $guard_target) } {
+           || [get_property $endpoint slack_$guard] < min($end_guard_before, $guard_target)
+           || [sta::max_slew_violation_count] > $slew_before } {
         restore_master $cell $old
       } else {
         incr swaps
