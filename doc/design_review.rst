@@ -214,11 +214,11 @@ still misses.
        MSN 69 as done before it completes, and its own update finds the
        bit set and counts a window error.
      - medium
-     - A posted message whose done bit is set is marked clear-pending
-       in its slot record, and the window engine clears the bit. A
-       descriptor that reopens the slot gets the clear first, and a ring
-       read of the window waits until no clear is pending. A slot's
-       pending window update is cancelled when it posts.
+     - A posted message whose done bit is set puts the bit's clear in
+       the slice's window clear queue (row V1), and the window engine
+       clears it ahead of any set. A ring read of the window waits until
+       no clear is pending. A slot's pending window set is cancelled
+       when it posts.
      - ``test=ring`` (window bits of messages ahead of their head),
        ``window_errors`` read as 0 at the end of every run
    * - N1

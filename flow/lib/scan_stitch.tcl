@@ -128,6 +128,37 @@ proc distance { a b } {
   return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
 }
 
+# Order a chain so that its first flop lies nearest its input port and
+# its last nearest its output port: either direction, started anywhere,
+# which joins its two old ends by one scan link. A port path has the
+# port's budget, 235 ps inside the slice, and a link between two flops a
+# whole cycle. In run 029 the middle of the slice's three chains ran
+# between two rows far from the ports, and its port paths missed setup
+# by 4.7 ps behind four repeaters and by 14.4 ps.
+proc port_order { chain in_centre out_centre } {
+  set best $chain
+  set best_start 0
+  set best_cost 1e30
+  foreach order [list $chain [lreverse $chain]] {
+    set count [llength $order]
+    set previous [lrange [lindex $order end] 1 2]
+    for { set start 0 } { $start < $count } { incr start } {
+      set first [lrange [lindex $order $start] 1 2]
+      set cost [expr { [distance $in_centre $first] + [distance $previous $out_centre] }]
+      if { $cost < $best_cost } {
+        set best $order
+        set best_start $start
+        set best_cost $cost
+      }
+      set previous $first
+    }
+  }
+  if { $best_start == 0 } {
+    return $best
+  }
+  return [concat [lrange $best $best_start end] [lrange $best 0 [expr { $best_start - 1 }]]]
+}
+
 # Remove the constant driver of a scan output
 # Synthesis leaves a tie cell, often behind a buffer, on each output the
 # RTL ties low. A net that still feeds other pins is left as it is.
@@ -184,16 +215,11 @@ dict for {clock ports} $chain_ports {
       utl::error FLW 978 "$design has no scan_in\[$port\] or scan_out\[$port\] port."
     }
 
-    # Run the chain from the end nearer its input port
+    # Start and end the chain nearest its ports
     set in_centre [port_centre $scan_in]
     set out_centre [port_centre $scan_out]
     if { $in_centre ne {} && $out_centre ne {} } {
-      set first [lrange [lindex $chain 0] 1 2]
-      set last [lrange [lindex $chain end] 1 2]
-      if { [distance $in_centre $last] + [distance $first $out_centre]
-           < [distance $in_centre $first] + [distance $last $out_centre] } {
-        set chain [lreverse $chain]
-      }
+      set chain [port_order $chain $in_centre $out_centre]
     }
 
     # Connect scan inputs along the chain
