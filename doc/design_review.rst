@@ -281,7 +281,10 @@ still misses.
        hold +0.56 ps at FF, flat hold +0.6 ps at FF in both modes; run
        029, the layout of commit a7073d0: flat hold -1.5 ps at FF in the
        functional mode and -5.7 ps in shift, from ``cqe_ready`` into the
-       sequencer's output registers).
+       sequencer's output registers; run 030: the top's hold +6.9 ps at
+       FF, flat hold -3.1 ps at FF in the functional mode and -8.3 ps in
+       shift, from ``wack_data`` into the sequencer's write
+       acknowledgment skid).
    * - V1
      - Single-packet messages on four connections of one slice at one a
        cycle, with acknowledgments shuffled over 2 to 28 cycles, and
@@ -301,7 +304,7 @@ still misses.
        to 16 connections in the slice. A mutant that drops that wait
        would therefore survive.
      - ``test=design_review`` (``prompt_reuse_desc_per_kcycle`` 1,000,
-       was 995); the layout of run 029
+       was 995); the layouts of runs 029 and 030
    * - V2
      - A ring read of ``ack_count[127]``, left at 3 in every lane,
        entering the ring 0 to 7 cycles after a core reset of 32 to 43
@@ -312,4 +315,4 @@ still misses.
        when the sweep ends, since no acknowledgment or reread is taken
        before then.
      - ``test=core_reset`` (``sweep_read_stale`` 0 of 8, was 8 of 8);
-       the layout of run 029
+       the layouts of runs 029 and 030

@@ -466,8 +466,12 @@ except the two flops of each ``cqe_sync`` is replaced by the SDFH flop of
 the same drive and Vt, with SE on ``scan_en``. After global placement
 the scan flops are grouped by the clock port that they trace back to
 through the clock gates, ordered in a serpentine over bands of rows, and
-cut into chains whose lengths differ by at most one flop. Each chain
-starts and ends in a buffer on its ``scan_in`` and ``scan_out`` ports, and
+cut into chains whose lengths differ by at most one flop. Each chain is
+then turned and started at the point of its order that puts its first
+flop nearest its ``scan_in`` port and its last flop nearest its
+``scan_out`` port, which joins the order's two old ends by one link
+between flops. A port path has the port's budget, a link a whole cycle.
+Each chain starts and ends in a buffer on its ``scan_in`` and ``scan_out`` ports, and
 before the clock tree a buffer goes every 40 µm on a longer port wire. The order is written to
 ``scan_chains.txt`` in the level's results folder. The SDFH flop has only
 an inverted output, so a chain inverts once per flop.

@@ -651,6 +651,33 @@ ImageMagick's ``convert`` to 155 and 480 pixels wide and 48 colours.
      - 0
      - 0
      - 1,349
+   * - :doc:`030 <030_clear_stall>`
+     - cqe_slice
+     - no clear in the slot records (commit 23cda46), chains ended at their ports, every stage again from a fresh clone; signed off (OPEN: slack, record)
+     - 1.1
+     - 0
+     - -4.0 (FF)
+     - 0
+     - 0
+     - 11,676
+   * - :doc:`030 <030_clear_stall>`
+     - cqe_seq
+     - split port balance nets, no swap over the slew limit (commit 22ee018), every stage again; signed off (OPEN: slack, record)
+     - 0.7
+     - 0
+     - -5.5 (FF)
+     - 0
+     - 0
+     - 3,810
+   * - :doc:`030 <030_clear_stall>`
+     - cqe_top
+     - every stage again on run 030's partitions; signed off (OPEN: levels, record); flat timing misses hold
+     - 31.2
+     - 0
+     - 6.9 (FF)
+     - 0
+     - 0
+     - 1,350
 :doc:`022 <022_tree_balance>` splits nets of more than 20 loads at
 placement, balances the port registers and the tree builder's register
 tree at every corner, sizes the delay buffers of early port registers,
@@ -713,3 +740,12 @@ of run 028, from a fresh clone. ``cqe_slice_route_029.png`` and
 ``cqe_top_route_029.png`` are the flow's final report images of the
 slice and the top, scaled as ``cqe_slice_route.png`` and
 ``cqe_top_route_027.png`` were.
+
+:doc:`030 <030_clear_stall>` lays out every level again from a fresh
+clone after commit 23cda46 takes the last window clear out of the slot
+records, commit 22ee018 bounds the sinks that the port balance puts on
+one clock net and keeps the swap stage within the slew limit, and commit
+3e50903 starts and ends each scan chain at the flops nearest its ports.
+``cqe_slice_route_030.png`` and ``cqe_top_route_030.png`` are the flow's
+final report images of the slice and the top, scaled as those of run
+029 were.

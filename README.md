@@ -10,39 +10,37 @@ Bamburgh-CQE is the multipath completion queue engine of one port of a 400G RDMA
 
 Release 1.0 is the layout of the release run 023 (runs/023_release.rst): one `make signoff` from a fresh clone of commit c0f6a85 with an empty build folder, at pinned thread counts, on 2026-12-26 from 06:19 to 10:58 UTC (4 h 38 min, `make -j2 signoff FLOW_CORES=7 SIGNOFF_CORES=8 SIGNOFF_PARTITION_CORES=7`). Commits up to f106678 change only measurement reports, how `make signoff` reads each level's verdict, and documents. doc/integration.rst describes this release. The sign-off command read OPEN at every level of it.
 
-## State of the current commit (run 029)
+## State of the current commit (run 030)
 
-Commit a7073d0 changes the RTL of the slice and the sequencer for two failing tests (doc/design_review.rst, rows V1 and V2): a descriptor that reopened a slot whose window clear was still pending waited for it, which cost full rate with prompt slot reuse (995 descriptors in 1,000 cycles), and a ring read of `ack_count` during the count RAM sweep after a core reset returned the counts from before the reset. Every level was laid out again with the flow of run 028.
+Commit a7073d0 changes the RTL of the slice and the sequencer for two failing tests (doc/design_review.rst, rows V1 and V2): a descriptor that reopened a slot whose window clear was still pending waited for it, which cost full rate with prompt slot reuse (995 descriptors in 1,000 cycles), and a ring read of `ack_count` during the count RAM sweep after a core reset returned the counts from before the reset. Commit 23cda46 takes the last window work out of the slot records: a post waits while the slice's four-entry clear queue is full, so no clear stays in a record and no descriptor waits for one. Commit 22ee018 keeps the sequencer's clock tree and slew within their limits (a buffer's net that the port balance loads over 40 sinks is split onto copies of the buffer; the swap stage keeps no swap that puts a pin over its slew limit), and commit 3e50903 starts and ends each scan chain at the flops nearest its ports.
 
-Run 029 (runs/029_clear_queue.rst) built the partitions from a fresh clone of commit a7073d0 with an empty build folder (`make -j2 views-slice views-seq FLOW_CORES=7`), moved the clone on to commit 94378c4, which changes only the bench, the documents and the order of `make signoff`, and ran `make -j2 signoff FLOW_CORES=7 SIGNOFF_CORES=8 SIGNOFF_PARTITION_CORES=7` there, which found the partitions up to date, signed them off and checked them while it built the top, and wrote the hand-off. The top's sign-off was started beside the hand-off with the same command and 8 threads, and `make signoff` was stopped before its own top sign-off; the top's scan shift, drop, floorplan check and level figures were run by their make targets in the same clone. Commits after 94378c4 change only the records, the pending file and the documents. The verdicts:
+Run 030 (runs/030_clear_stall.rst) built the partitions from a fresh clone of commit 3e50903 with an empty build folder (`make views-slice FLOW_CORES=10` beside `make views-seq FLOW_CORES=5`) and ran `make -j2 signoff FLOW_CORES=7 SIGNOFF_CORES=8 SIGNOFF_PARTITION_CORES=7` there, which found the partitions up to date, signed them off and checked them while it built the top, wrote the hand-off, signed off the top and ran the project's own checks. The sequencer's first sign-off read FAIL only because the pending rows of its clock slew and slew had nothing left under them; those rows were taken out (commit dde6798, the pending file alone) and both partitions were signed off again with the same command before the top's sign-off began. Commits after dde6798 change only the records, the pending file and the documents. The verdicts:
 
 ```
 SIGNOFF OPEN cqe_slice (not signed off): 25 passed; open: slack, record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
-SIGNOFF FAIL cqe_seq (not signed off): 23 passed; failed: clocks, electrical; open: slack, record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+SIGNOFF OPEN cqe_seq (not signed off): 25 passed; open: slack, record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 SIGNOFF OPEN cqe_top (not signed off): 27 passed; open: levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
 ```
 
-The top passes every check of its own: setup +30.3 ps at SS, hold +10.1 ps at FF, drop 1.81% and 1.79% with each partition's power from its own run (151 mW), clock slew 50.3 ps, LVS and DRC. The slice passes every check but slack (setup -4.7 ps at SS and output setup -14.4 ps, both at the ends of scan chain 1; hold +0.6 ps), and its functional paths that missed in run 026 now pass. The sequencer misses setup by 4.9 ps and hold by 9.7 ps at its ports, and fails its clock slew (85.6 ps at TT on 69 pins) and its slew (0.3487 ns on 3 pins), which run 026 passed; the causes of both, found in the flow's logs, are in the pending rows below. Every other check of every level passes (DRC, LVS, routing, grid, macros, placement, equivalence, gate simulation, bench, coverage, mutants, crossings, power and drop).
+The top passes every check of its own: setup +31.2 ps at SS, output setup +34.5 ps, hold +6.9 ps at FF, drop 1.76% and 1.75% with each partition's power from its own run (148 mW), clock slew 48.3 ps, LVS and DRC; `levels` is open because both partitions are. The slice passes every check but slack: setup is met (+1.1 ps at SS) and the ends of scan chain 1 that missed in run 029 pass, and hold misses by 4.0 ps at FF on 9 endpoints behind input ports. The sequencer passes every check but slack: setup is met (+0.7 ps), hold misses by 5.5 ps at FF on 5 endpoints behind its ports, and its clock slew (49.0 ps at TT) and slew (0.3058 ns), which failed in run 029, pass. Every other check of every level passes (DRC, LVS, routing, grid, macros, placement, equivalence, gate simulation, bench, coverage, mutants, crossings, power and drop).
 
-The project's own checks on run 029: flat timing fails (setup -1.1 ps at SS from `scan_in[14]` into `u_slice3`'s chain, hold -1.5 ps at FF from `cqe_ready` into the sequencer's output registers, -5.7 ps in shift), the clock tree passes (588.2 ps insertion and 80.9 ps spread at SS, 390.5 ps and 51.0 ps at FF); the four-state reset check, scan shift through every chain of every level and the top's drop with spread partition currents (0.82% on VDD, 1.33% on VSS, 151.0 mW) pass, as do the level figures (utilization 66.7%, 61.8% and 82.1%, SLVT share 17.7%, 10.9% and 8.9%, channels 11.664 um) and the top's floorplan check (`make check-floorplan-top` on its placed database).
+The project's own checks on run 030: flat timing fails on hold alone (-3.1 ps at FF in the functional mode and -8.3 ps in shift, on 3 endpoints from `wack_data` into the sequencer's write acknowledgment skid; setup +0.4 ps at SS), the clock tree passes (579.3 ps insertion and 74.1 ps spread at SS, 398.9 ps and 69.3 ps at FF); the four-state reset check, scan shift through every chain of every level and the top's drop with spread partition currents (0.81% on VDD, 1.32% on VSS, 148.1 mW) pass, as do the level figures (utilization 64.6%, 61.9% and 82.1%, SLVT share 16.1%, 11.4% and 8.4%, channels 11.664 um) and the top's floorplan check (`make check-floorplan-top` on its placed database). `make signoff` ends with `signoff: failed: cqe_slice cqe_seq cqe_top flat-timing`, since no level reads SIGNOFF PASS.
 
 The design is **not signed off**. The open rows of `signoff/pending`, each with the attempts made at it, are:
 
-| Row | Figure in run 029 | What limits it |
+| Row | Figure in run 030 | What limits it |
 |---|---|---|
-| `cqe_slice:slack` | setup -4.7 ps at SS on 8 endpoints, output setup -14.4 ps on 2; hold +0.6 ps | both ends of scan chain 1 lie far from their ports, behind four and five repeaters; the functional paths that missed in run 026 pass |
-| `cqe_seq:slack` | setup -4.9 ps at SS on 4 endpoints, hold -9.7 ps at FF on 27 | the `cqe_ready`, `ctx_valid`, `rr_valid` and `post_valid` port windows, as in run 026 |
-| `cqe_seq:clocks` | clock slew 85.6 ps at TT on 69 pins | the tree stage's port balance moved 72 port registers of one skid entry onto the root buffer of their gate's tree |
-| `cqe_seq:electrical` | slew 0.3487 ns at SS on 3 pins of one net | the swap stage took a flop from L to R for hold and kept the pass with the pin over the limit |
-| `cqe_top:levels` | the slice's run is OPEN and the sequencer's FAILS | the rows above |
-| `flat_timing` | setup -1.1 ps at SS, hold -1.5 ps at FF (func) and -5.7 ps (shift) | the slice's chain end at `scan_in[14]` and the sequencer's `cqe_ready` window, as in the rows above |
+| `cqe_slice:slack` | hold -4.0 ps at FF on 9 endpoints; setup +1.1 ps at SS | input port registers clocked later than the mean that the port delays count from (`ctx_ready`, `in_data`, `fwd_data`, and `scan_in[0]`, whose chain now starts 8.6 um from the port) |
+| `cqe_seq:slack` | hold -5.5 ps at FF on 5 endpoints; setup +0.7 ps at SS | the `ctx_valid`, `post_valid`, `wack_valid` and `rr_valid` port windows, as in runs 026 and 029 |
+| `cqe_top:levels` | the slice's and the sequencer's runs are OPEN | the rows above |
+| `flat_timing` | hold -3.1 ps at FF (func) and -8.3 ps (shift) on 3 endpoints; setup +0.4 ps | `wack_data` into the sequencer's write acknowledgment skid |
 | `cqe_*:record` | no level is clean enough to record | |
 
-Runs 026 to 028 describe layouts of the frozen RTL. There the slice missed setup by 8.7 ps on `ctx_ready` and `post_ready`, the sequencer missed setup by 1.2 ps and hold by 4.8 ps at its ports and passed its clock slew (47.8 ps) and slew, and with the top of run 028 flat timing passed. Commits up to 6fd6cd5 built that flow: threshold-voltage swaps on the routed layout of every level and a clock trim of the partitions on the top (run 024), the sequencer's port balance on its routed tree (flow/lib/port_eco.tcl) and a strip of rows for the top's east port buffers (run 025), a wire-length bound in the top's repair stage (run 027) and margins on the top's port paths in its swap stage (run 028).
+Runs 026 to 028 describe layouts of the frozen RTL, and run 029 that of commit a7073d0: there the slice missed setup at the ends of scan chain 1, and the sequencer failed clock slew and slew besides its port windows. Commits up to 6fd6cd5 built the flow that these runs share: threshold-voltage swaps on the routed layout of every level and a clock trim of the partitions on the top (run 024), the sequencer's port balance on its routed tree (flow/lib/port_eco.tcl) and a strip of rows for the top's east port buffers (run 025), a wire-length bound in the top's repair stage (run 027) and margins on the top's port paths in its swap stage (run 028).
 
 ## RTL freeze
 
-The RTL was frozen at commit 773183a. Later changes need a reason from a report, a review finding or a failing test. Commit a7073d0 changes the slice and the sequencer for two failing tests (doc/design_review.rst, rows V1 and V2): the slice keeps window clears in a queue apart from the slot records, and the sequencer answers a read of `ack_count` during the count RAM sweep with 0. Synthesized areas of that commit (flow synthesis before scan insertion, buffers included, run 029): `cqe_slice` 9,773.5 um2 in 67,327 cells and 3 SRAMs, `cqe_seq` 2,674.1 um2 in 16,497 cells and 5 SRAMs. The frozen RTL gave 9,455.8 um2 in 64,817 cells and 2,664.0 um2 in 16,495 cells; `cqe_top` has 677.2 um2 in 4,537 cells of its own. At 54% (slice) and 52% (sequencer) starting utilization, with 12 um channels and a ratio of 1.4:1, these give a die of about 414.9 x 296.3 um. The layout keeps the slices' 475 rows and is 417.15 x 294.57 um (122,880 um2, 1.42:1), within the goal of 123,000 um2. The derivation is in doc/plan.rst, RTL freeze.
+The RTL was frozen at commit 773183a. Later changes need a reason from a report, a review finding or a failing test. Commit a7073d0 changes the slice and the sequencer for two failing tests (doc/design_review.rst, rows V1 and V2): the slice keeps window clears in a queue apart from the slot records, and the sequencer answers a read of `ack_count` during the count RAM sweep with 0. Commit 23cda46 takes the last window work out of the slot records: no post is made while the queue is full, so no clear stays in a record and no descriptor waits for one. Synthesized areas of commit 23cda46 (flow synthesis before scan insertion, buffers included, run 030): `cqe_slice` 9,464.0 um2 in 67,265 cells and 3 SRAMs, `cqe_seq` 2,674.1 um2 in 16,497 cells and 5 SRAMs; commit a7073d0 gave 9,773.5 um2 in 67,327 cells for the slice (run 029). The frozen RTL gave 9,455.8 um2 in 64,817 cells and 2,664.0 um2 in 16,495 cells; `cqe_top` has 677.2 um2 in 4,537 cells of its own. At 54% (slice) and 52% (sequencer) starting utilization, with 12 um channels and a ratio of 1.4:1, these give a die of about 414.9 x 296.3 um. The layout keeps the slices' 475 rows and is 417.15 x 294.57 um (122,880 um2, 1.42:1), within the goal of 123,000 um2. The derivation is in doc/plan.rst, RTL freeze.
 
 The first plan sized the block at about 112,000 placed cells: slice about 20,000, sequencer about 22,000 and top about 10,000 of its own. Synthesis of the frozen RTL corrects them to about 60,000 (slice, whose 256 slot records and running heads are registers), 16,500 (sequencer) and 4,500 (top), about 280,300 cells in all before scan, tree and repair buffers (doc/plan.rst, Planned sizes). The slice's cell limit is twice its corrected size, 120,000.
 
@@ -53,8 +51,8 @@ The first plan sized the block at about 112,000 placed cells: slice about 20,000
 | Descriptors per 1,000 cycles (workload) | 1,000 | 1,000 | `make bench`, run `test=workload` |
 | Entries per 1,000 cycles (workload) | 1,000 | 1,000 | same |
 | Head latency, acknowledgment to entry | at most 14 cycles | 12 cycles | run `test=latency` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 with the clear queue of commit a7073d0 (29 of 30 / 19 of 20 on the frozen RTL, 26 of 30 / 18 of 20 before the tests of run 016); sequencer's own draw 28 of 30 / 19 of 20 (run 013) | `make mutants`, runs/016_bank_mutant_tests.rst, runs/029_clear_queue.rst |
-| Line and branch coverage of the bench | at least 90% | 98.9% and 97.6% (99.5% and 98.5% on the frozen RTL) | `make coverage` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 with commit 23cda46 (28 of 30 / 19 of 20 with commit a7073d0, 29 of 30 / 19 of 20 on the frozen RTL, 26 of 30 / 18 of 20 before the tests of run 016); sequencer's own draw 28 of 30 / 19 of 20 (run 013) | `make mutants`, runs/016_bank_mutant_tests.rst, runs/030_clear_stall.rst |
+| Line and branch coverage of the bench | at least 90% | 99.5% and 98.5% with commit 23cda46 (98.9% and 97.6% with commit a7073d0, 99.5% and 98.5% on the frozen RTL) | `make coverage` |
 | Descriptors per 1,000 cycles, slots reopened as their entries leave | 1,000 | 1,000 (995 on the frozen RTL) | run `test=design_review`, `prompt_reuse_desc_per_kcycle` |
 | Ring read of `ack_count` during the count RAM sweep | 0 | 0 in 8 of 8 tries (the row's old count in 8 of 8 on the frozen RTL) | run `test=core_reset`, `sweep_read_stale` |
 | No control output unknown after reset | none | none, at every level | `make reset-check` |
@@ -62,25 +60,25 @@ The first plan sized the block at about 112,000 placed cells: slice about 20,000
 | Slice placed setup WNS at SS | no worse than -59 ps | -19.3 ps, scan controls free (16 banks, outline of run 008) | runs/014_slice_record_banks.rst |
 | Sequencer placed setup WNS at SS | no worse than -59 ps | -1.1 ps, scan controls free (outline of run 008) | runs/013_sequencer_output_register.rst |
 | Top placed setup WNS at SS (partition views) | no worse than -59 ps | -16.6 ps, the same with the scan controls held (partitions' tree-stage views, outline of run 015) | runs/015_top_floorplan.rst |
-| Sequencer routed setup / hold (sign-off) | 0 / 0 | -4.9 ps at SS on 4 endpoints / -9.7 ps at FF on 27 (open); on the frozen RTL -1.2 ps on 2 / -4.8 ps on 7 (runs 025 and 026) | runs/029_clear_queue.rst, runs/026_fresh_clone.rst |
-| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | runs 026 and 029 |
-| Sequencer DRC and router violations | none | 0 and 0 | runs 026 and 029 |
-| Sequencer clock slew at TT | at most 60 ps | 85.6 ps on 69 pins (fails; 47.8 ps in run 026) | run 029 |
-| Sequencer slew | at most 0.32 ns | 0.3487 ns on 3 pins (fails; passed in run 026) | run 029 |
+| Sequencer routed setup / hold (sign-off) | 0 / 0 | +0.7 ps at SS / -5.5 ps at FF on 5 endpoints at its ports (open, run 030); run 029: -4.9 ps on 4 / -9.7 ps on 27; on the frozen RTL -1.2 ps on 2 / -4.8 ps on 7 (runs 025 and 026) | runs/030_clear_stall.rst, runs/026_fresh_clone.rst |
+| Sequencer static IR drop | at most 1.0% (its share of 3%) | 0.53% | runs 026 to 030 |
+| Sequencer DRC and router violations | none | 0 and 0 | runs 026 to 030 |
+| Sequencer clock slew at TT | at most 60 ps | 49.0 ps (run 030; 85.6 ps on 69 pins in run 029, 47.8 ps in run 026) | runs 029 and 030 |
+| Sequencer slew | at most 0.32 ns | 0.3058 ns at worst (run 030; 0.3487 ns on 3 pins in run 029) | runs 029 and 030 |
 | Slice routed | overflow 0, no router violation | 0 and 0, and 0 after the repair stage routed every net again | run 023 |
-| Slice routed setup / hold (sign-off) | 0 / 0 | -4.7 ps at SS on 8 endpoints and output setup -14.4 ps on 2, both at scan chain 1's ends (open) / met (0.6 ps at FF); on the frozen RTL -8.7 ps on 4 / 0.8 ps (runs 024 to 026) | runs/029_clear_queue.rst, runs/024_vt_swap.rst |
-| Slice static IR drop, DRC, LVS, slew, clock slew | at most 1.0%, none, clean, 0.32 ns, 60 ps | 0.50%, 0, clean, none over, 46.6 ps | run 029 |
-| Clock insertion and spread of each partition alone | at most 595 ps and 100 ps | slice 422.7 ps and 64.6 ps, sequencer 278.0 ps and 67.1 ps at SS | `make clock-tree`, run 029 |
-| Scan shift through every chain, routed levels | every chain passes | slice 4 of 4, sequencer 4 of 4 and the top's own 2 of 2 (run 029) | `make scan-sim-LEVEL SCAN_STAGE=6_final` |
-| Top routed on the final partition views | overflow 0, no router violation | 0 and 0, and 0 after the repair stage routed every net again; sign-off setup +30.3 ps at SS, hold +10.1 ps at FF, and every check of the top's own passes, with `levels` and `record` open (run 029); with the frozen RTL, setup +31.0 ps and hold +0.56 ps (run 028) | runs/028_port_margins.rst, runs/029_clear_queue.rst |
-| Slice cells at synthesis | at most 180,000 (1.5 x 120,000), buffers and ties aside | 67,327 in all with commit a7073d0 (64,817 in all and 60,806 besides buffers and ties with the frozen RTL, run 020) | run 029 |
-| Start utilization, slice and sequencer | 54% and 52% | slice 55.5%, sequencer 51.7% with commit a7073d0 (53.96% and 51.6% with the frozen RTL); the floorplan check allows 2% either way | doc/plan.rst, RTL freeze, run 029 |
+| Slice routed setup / hold (sign-off) | 0 / 0 | +1.1 ps at SS / -4.0 ps at FF on 9 endpoints at its input ports (open, run 030); run 029: -4.7 ps on 8 and output setup -14.4 ps on 2 at scan chain 1's ends / +0.6 ps; on the frozen RTL -8.7 ps on 4 / 0.8 ps (runs 024 to 026) | runs/030_clear_stall.rst, runs/024_vt_swap.rst |
+| Slice static IR drop, DRC, LVS, slew, clock slew | at most 1.0%, none, clean, 0.32 ns, 60 ps | 0.45%, 0, clean, none over (0.3171 ns at worst), 57.3 ps | run 030 |
+| Clock insertion and spread of each partition alone | at most 595 ps and 100 ps | slice 414.6 ps and 66.2 ps, sequencer 261.3 ps and 54.2 ps at SS | `make clock-tree`, run 030 |
+| Scan shift through every chain, routed levels | every chain passes | slice 4 of 4, sequencer 4 of 4 and the top's own 2 of 2 (run 030) | `make scan-sim-LEVEL SCAN_STAGE=6_final` |
+| Top routed on the final partition views | overflow 0, no router violation | 0 and 0, and 0 after the repair stage routed every net again; sign-off setup +31.2 ps at SS, hold +6.9 ps at FF, and every check of the top's own passes, with `levels` and `record` open (run 030); run 029: setup +30.3 ps, hold +10.1 ps; with the frozen RTL, setup +31.0 ps and hold +0.56 ps (run 028) | runs/028_port_margins.rst, runs/030_clear_stall.rst |
+| Slice cells at synthesis | at most 180,000 (1.5 x 120,000), buffers and ties aside | 67,265 in all with commit 23cda46 (67,327 with commit a7073d0; 64,817 in all and 60,806 besides buffers and ties with the frozen RTL, run 020) | run 030 |
+| Start utilization, slice and sequencer | 54% and 52% | slice 54.0%, sequencer 51.7% with commit 23cda46 (slice 55.5% with commit a7073d0, 53.96% and 51.6% with the frozen RTL); the floorplan check allows 2% either way | doc/plan.rst, RTL freeze, runs 029 and 030 |
 | Outline | about 1.4:1, channels at most 12 um, die at most 123,000 um2 | 417.15 x 294.57 um (122,880 um2, 1.42:1), channels 11.664 um by `make level-figures` | runs 020 to 023 |
-| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 588.2 ps and 80.9 ps at SS, 390.5 ps and 51.0 ps at FF (run 029); 580.0 ps and 83.6 ps at SS with the frozen RTL and the top of run 028 | `make clock-tree`, runs 028 and 029 |
-| Flat timing across the levels | setup and hold 0 | run 029 fails: setup -1.1 ps at SS from `scan_in[14]` into `u_slice3`'s first chain flop, hold -1.5 ps at FF (func) and -5.7 ps (shift) from `cqe_ready` into the sequencer's output registers; shift at SS passes; every driver annotated but 3,547 in the named classes. With the frozen RTL and the top of run 028 it passed (setup +1.1 ps, hold +0.6 ps) | `make flat-timing`, runs 028 and 029 |
-| Top static IR drop | at most 2% | 0.82% on VDD and 1.33% on VSS with each partition's current spread over its pins, 151.0 mW (run 029; 0.81% and 1.32%, 146.8 mW with the frozen RTL in run 028); the top's sign-off `ir` passes in run 029 | `make ir-spread`, runs/028_port_margins.rst, runs/029_clear_queue.rst |
+| Insertion across the hierarchy | at most 595 ps, spread at most 100 ps | 579.3 ps and 74.1 ps at SS, 398.9 ps and 69.3 ps at FF (run 030); 588.2 ps and 80.9 ps at SS in run 029; 580.0 ps and 83.6 ps at SS with the frozen RTL and the top of run 028 | `make clock-tree`, runs 028 to 030 |
+| Flat timing across the levels | setup and hold 0 | run 030 fails on hold: -3.1 ps at FF (func) and -8.3 ps (shift) on 3 endpoints from `wack_data` into the sequencer's write acknowledgment skid; setup passes (+0.4 ps at SS). Run 029 failed setup by 1.1 ps and hold by 1.5 ps and 5.7 ps; with the frozen RTL and the top of run 028 it passed (setup +1.1 ps, hold +0.6 ps) | `make flat-timing`, runs 028 to 030 |
+| Top static IR drop | at most 2% | 0.81% on VDD and 1.32% on VSS with each partition's current spread over its pins, 148.1 mW (run 030; 0.82% and 1.33%, 151.0 mW in run 029; 0.81% and 1.32%, 146.8 mW with the frozen RTL in run 028); the top's sign-off `ir` passes in run 030 (1.76%) | `make ir-spread`, runs/028_port_margins.rst, runs/030_clear_stall.rst |
 | Slice abstract in its four placements (flat timing, by port group) | every group met | run 024: missed at `u_slice3`'s `scan_in` (-35.1 ps at SS, 264 ps of slew at its pin); in run 025 flat setup misses only at `u_slice1`'s `scan_out` (-0.3 ps, TNS -0.3 ps); the port group table was not written for run 025 (run 023: every group met, 9.8 ps and 6.7 ps) | doc/integration.rst (run 023), runs/025_port_balance.rst |
-| SLVT share | at most 35% | 17.7% slice, 10.9% sequencer, 8.9% top (run 029) | `make level-figures`, run 029 |
+| SLVT share | at most 35% | 16.1% slice, 11.4% sequencer, 8.4% top (run 030) | `make level-figures`, run 030 |
 
 Directed tests for the races that the bench did not reach were added in runs 009 and 016. Two mutants of the top's draw survive, and run 016 gives the reason why neither can show at a port: a ready flag that a post does not clear (a ready record is always picked before it can post) and the gate enable of `d1_same_slot` in the slice. The sequencer's own draw leaves one control survivor in its bank queue (run 013).
 
