@@ -24,13 +24,13 @@ SIGNOFF OPEN cqe_top (not signed off): 27 passed; open: levels, record; not appl
 
 The top passes every check of its own: setup +31.2 ps at SS, output setup +34.5 ps, hold +6.9 ps at FF, drop 1.76% and 1.75% with each partition's power from its own run (148 mW), clock slew 48.3 ps, LVS and DRC; `levels` is open because both partitions are. The slice passes every check but slack: setup is met (+1.1 ps at SS) and the ends of scan chain 1 that missed in run 029 pass, and hold misses by 4.0 ps at FF on 9 endpoints behind input ports. The sequencer passes every check but slack: setup is met (+0.7 ps), hold misses by 5.5 ps at FF on 5 endpoints behind its ports, and its clock slew (49.0 ps at TT) and slew (0.3058 ns), which failed in run 029, pass. Every other check of every level passes (DRC, LVS, routing, grid, macros, placement, equivalence, gate simulation, bench, coverage, mutants, crossings, power and drop).
 
-The project's own checks on run 030: flat timing fails on hold alone (-3.1 ps at FF in the functional mode and -8.3 ps in shift, on 3 endpoints from `wack_data` into the sequencer's write acknowledgment skid; setup +0.4 ps at SS), the clock tree passes (579.3 ps insertion and 74.1 ps spread at SS, 398.9 ps and 69.3 ps at FF); the four-state reset check, scan shift through every chain of every level and the top's drop with spread partition currents (0.81% on VDD, 1.32% on VSS, 148.1 mW) pass, as do the level figures (utilization 64.6%, 61.9% and 82.1%, SLVT share 16.1%, 11.4% and 8.4%, channels 11.664 um) and the top's floorplan check (`make check-floorplan-top` on its placed database). `make signoff` ends with `signoff: failed: cqe_slice cqe_seq cqe_top flat-timing`, since no level reads SIGNOFF PASS.
+The project's own checks on run 030: flat timing fails on hold alone (-3.1 ps at FF in the functional mode and -8.3 ps in shift, on 3 endpoints from `wack_data` into the sequencer's write acknowledgment skid; setup +0.4 ps at SS), the clock tree passes (579.3 ps insertion and 74.1 ps spread at SS, 398.9 ps and 69.3 ps at FF); the four-state reset check, scan shift through every chain of every level and the top's drop with spread partition currents (0.81% on VDD, 1.32% on VSS, 148.1 mW) pass, as do the level figures (utilization 64.6%, 61.9% and 82.1%, SLVT share 16.1%, 11.4% and 8.4%, channels 11.664 um) and the top's floorplan check (`make check-floorplan-top` on its placed database). `make signoff` ends with `signoff: failed: cqe_slice cqe_seq cqe_top flat-timing`, since no level reads SIGNOFF PASS and flat timing misses hold.
 
 The design is **not signed off**. The open rows of `signoff/pending`, each with the attempts made at it, are:
 
 | Row | Figure in run 030 | What limits it |
 |---|---|---|
-| `cqe_slice:slack` | hold -4.0 ps at FF on 9 endpoints; setup +1.1 ps at SS | input port registers clocked later than the mean that the port delays count from (`ctx_ready`, `in_data`, `fwd_data`, and `scan_in[0]`, whose chain now starts 8.6 um from the port) |
+| `cqe_slice:slack` | hold -4.0 ps at FF on 9 endpoints; setup +1.1 ps at SS | input port registers clocked later than the mean that the port delays count from (`ctx_ready`, `in_data`, `fwd_data`, and `scan_in[0]`, whose chain now starts 8.6 um from the port at global placement) |
 | `cqe_seq:slack` | hold -5.5 ps at FF on 5 endpoints; setup +0.7 ps at SS | the `ctx_valid`, `post_valid`, `wack_valid` and `rr_valid` port windows, as in runs 026 and 029 |
 | `cqe_top:levels` | the slice's and the sequencer's runs are OPEN | the rows above |
 | `flat_timing` | hold -3.1 ps at FF (func) and -8.3 ps (shift) on 3 endpoints; setup +0.4 ps | `wack_data` into the sequencer's write acknowledgment skid |
