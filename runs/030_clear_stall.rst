@@ -255,7 +255,8 @@ flat-timing`` and exit status 2, since no level reads SIGNOFF PASS and
 flat timing misses hold.
 
 A clean-clone ``.ci/run`` with an empty HOME passed on commit dde6798,
-which holds every RTL, flow and stitch change of this run.
+which holds every RTL, flow and stitch change of this run, and again on
+commit b39dc11 with this record (about 29 minutes).
 
 What was not done
 -----------------
