@@ -313,19 +313,21 @@ bit an entry) is written to
 ``u_frag`` by its slot and the slot is marked spilled, and a later
 descriptor of a spilled slot refills its entry from ``u_frag``. Because
 each lookup entry holds a partly received message, an entry can always
-be evicted and nothing deadlocks. The window update backlog is bounded by
-the 256 slot records, and posting does not wait for it.
+be evicted and nothing deadlocks. The backlog of done-bit sets is bounded
+by the 256 slot records, and posting does not wait for it. A post waits
+only while all four clear entries are held (see Stale window bits).
 
 The window engine gets a pick only in a cycle without a ready or reread
 pick, so while a slice takes descriptors at full rate there is no bound
 on when a done bit is set, or on how long a read of ``window[c]`` waits
 for the slice's clears. Once the slice's inputs stop, each of the 256
 records needs at most one ready pick (one cycle), one reread (at most
-four cycles, the request register and the sequencer's port), one set
-and one clear (three cycles each through stages A to C and the engine).
-That is at most 256 x 11 = 2,816 cycles, so ``window[c]`` shows every
-waiting message within about 3,000 cycles of the slice's last
-descriptor and acknowledgment.
+four cycles, the request register and the sequencer's port) and one set
+(three cycles through stages A to C and the engine), and its message's
+clear goes from the clear queue straight into the engine, one read and
+one write (two cycles). That is at most 256 x 10 = 2,560 cycles, so
+``window[c]`` shows every waiting message within about 3,000 cycles of
+the slice's last descriptor and acknowledgment.
 
 Latency
 -------
@@ -684,8 +686,8 @@ fixed.
    * - Running heads
      - 256 x 8
      - 2,048
-   * - Window post counts (planned; the RTL keeps a clear queue and a
-       clear-pending flag in each slot record instead)
+   * - Window post counts (planned; the RTL keeps a four-entry clear
+       queue instead)
      - 256 x 7
      - 1,792
    * - Lookup (slot, bitmap, counts, LRU)
