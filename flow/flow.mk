@@ -201,10 +201,46 @@ vt = results=$(call results,cqe_$(1)); \
     $(call orfs,cqe_$(1)) clean_finish; \
   else echo "Swaps of cqe_$(1) are up to date with its $$source"; fi
 
+# Hold cells on the final layout of a partition, after every other stage
+# (flow/lib/hold_eco.tcl): sign-off's own timing, one corner and one mode
+# a session, finds the hold endpoints under HOLD_ECO_TARGET ps at the fast
+# corner, and a delay cell goes in front of each where the setup slack at
+# the slow corner stays over HOLD_ECO_SETUP_FLOOR ps. Only the changed nets
+# are routed again, for HOLD_ECO_ROUNDS rounds at most. The flow's own
+# sessions, with both corners loaded, count the port delays from another
+# register than sign-off does, and the stages before this one left the
+# slice and the sequencer 4.0 and 5.5 ps short of hold at their input
+# ports (run 030). Its result replaces 5_route.odb too.
+HOLD_LEVELS ?= slice seq
+HOLD_ECO_TARGET ?= 3
+HOLD_ECO_SETUP_FLOOR ?= 5
+HOLD_ECO_ROUNDS ?= 2
+# The top's own input ports into the sequencer take 18 ps more: flat
+# timing reads them from a register in a slice, up to 15.7 ps later than
+# the register that the sequencer's own port delays count from (run 030,
+# wack_data[25] in shift mode: +7.4 ps alone, -8.3 ps flat).
+HOLD_ECO_PORT_MARGIN_seq = 18
+HOLD_ECO_MARGIN_PORTS_seq = wack_valid wack_data* cqe_ready
+hold_settings = HOLD_ECO_TARGET=$(HOLD_ECO_TARGET) HOLD_ECO_SETUP_FLOOR=$(HOLD_ECO_SETUP_FLOOR) \
+  HOLD_ECO_ROUNDS=$(HOLD_ECO_ROUNDS) HOLD_ECO_PORT_MARGIN=$(or $(HOLD_ECO_PORT_MARGIN_$(1)),0) \
+  HOLD_ECO_MARGIN_PORTS='$(HOLD_ECO_MARGIN_PORTS_$(1))'
+hold = results=$(call results,cqe_$(1)); \
+  source=$(if $(filter $(1),$(VT_LEVELS)),5_5_vt.odb,$(if $(filter $(1),$(PORT_ECO_LEVELS)),5_4_port.odb,$(if $(filter $(1),$(REPAIR_LEVELS)),5_4_eco.odb,5_3_fillcell.odb))); \
+  mkdir -p $$results && echo "$(call hold_settings,$(1))" > $$results/.hold_settings; \
+  if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results hold $(addprefix $(FLOW_MK_DIR)/lib/,hold_eco.tcl hold_timing.tcl eco.tcl) $$results/.hold_settings)" ]; then \
+    echo "Hold cell scripts or settings of cqe_$(1) changed"; rm -f $$results/5_6_hold.odb; fi; \
+  if [ ! -f $$results/5_6_hold.odb ] || [ $$results/$$source -nt $$results/5_6_hold.odb ]; then \
+    $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold \
+      HOLD_SOURCE=$$source $(call hold_settings,$(1)) && \
+    cp $$results/5_6_hold.odb $$results/5_route.odb && \
+    $(call orfs,cqe_$(1)) clean_finish; \
+  else echo "Hold cells of cqe_$(1) are up to date with its $$source"; fi
+
 finish-slice finish-seq: finish-%: route-%
 	@$(if $(filter $*,$(REPAIR_LEVELS)),$(call eco,$*),true)
 	@$(if $(filter $*,$(PORT_ECO_LEVELS)),$(call port_eco,$*),true)
 	@$(if $(filter $*,$(VT_LEVELS)),$(call vt,$*),true)
+	@$(if $(filter $*,$(HOLD_LEVELS)),$(call hold,$*),true)
 	$(call orfs,cqe_$*) finish
 
 views-slice views-seq: views-%: finish-%

@@ -1,0 +1,635 @@
+# Hold repair on the final layout of a partition
+#
+# The last stage before the final report. It times the routed layout as
+# sign-off does, one corner and one mode a session on the extracted wires
+# (flow/lib/hold_timing.tcl), and mends each hold endpoint under
+# HOLD_ECO_TARGET ps at the fast corner in either mode. The flow's own
+# sessions load both corners, and there the port delays count from the
+# register nearest the mean at both, which is not the one that sign-off
+# takes at either.
+#
+# An endpoint's path first gets slower threshold flavours (SL to L to R),
+# from the endpoint back, which keep every wire. Where that is not enough,
+# a delay cell goes on the path at the cell input with the most setup
+# slack, and is the fastest cell that reaches the target without taking
+# that slack under HOLD_ECO_SETUP_FLOOR ps at the slow corner, or else the
+# one that gains the most within it. Setup is sign-off's figure at the
+# slow corner plus the change that this session measures; a swap's other
+# inputs keep this session's own figure over the floor, and a swap puts
+# no pin more over its slew limit. The new cells are placed among locked
+# cells and only their nets are routed again. The stage repeats for
+# HOLD_ECO_ROUNDS rounds at most, each timed again from the new layout's
+# extracted wires, and reports every round's sign-off figures in
+# 5_6_hold.rpt.
+#
+# Paths from the input ports that match a pattern of HOLD_ECO_MARGIN_PORTS
+# take HOLD_ECO_PORT_MARGIN ps over the target, for a level whose ports
+# flat timing reads tighter than the level's own run (the sequencer, in
+# flow/flow.mk).
+#
+# HOLD_SOURCE names the layout to start from; the result is 5_6_hold.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(HOLD_SOURCE) 5_route.sdc
+source_env_var_if_exists FASTROUTE_TCL
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+foreach name {HOLD_ECO_TARGET HOLD_ECO_SETUP_FLOOR HOLD_ECO_ROUNDS} {
+  if { ![env_var_exists_and_non_empty $name] } {
+    utl::error FLW 960 "$name is not set."
+  }
+}
+set target $::env(HOLD_ECO_TARGET)
+set setup_floor $::env(HOLD_ECO_SETUP_FLOOR)
+set port_margin [expr { [env_var_exists_and_non_empty HOLD_ECO_PORT_MARGIN] ? $::env(HOLD_ECO_PORT_MARGIN) : 0 }]
+set margin_ports [expr { [info exists ::env(HOLD_ECO_MARGIN_PORTS)] ? $::env(HOLD_ECO_MARGIN_PORTS) : "" }]
+foreach pattern $margin_ports {
+  if { [llength [get_ports -quiet $pattern]] == 0 } {
+    utl::error FLW 973 "No input port matches $pattern of HOLD_ECO_MARGIN_PORTS."
+  }
+}
+
+# The hold target of a path from its startpoint
+proc path_target { start } {
+  foreach pattern $::margin_ports {
+    if { [string match $pattern $start] } {
+      return [expr { $::target + $::port_margin }]
+    }
+  }
+  return $::target
+}
+
+# The repair stage's procedures for extraction, the layout record and
+# routing (flow/lib/eco.tcl), defined here without running that stage
+proc source_procs { file names } {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set found {}
+  set command ""
+  foreach line [split $text "\n"] {
+    append command $line "\n"
+    if { ![info complete $command] } {
+      continue
+    }
+    if { [regexp {^\s*proc\s+(\S+)} $command -> name] && $name in $names } {
+      uplevel #0 $command
+      lappend found $name
+    }
+    set command ""
+  }
+  foreach name $names {
+    if { $name ni $found } {
+      utl::error FLW 961 "No procedure $name in $file."
+    }
+  }
+}
+source_procs $::env(FLOW_LIB)/eco.tcl {progress extract_routed_wires instance_places net_pins \
+  pin_location estimate_cell_nets nets_on_pin_layers_over drop_routed_guides hold_routed_wires route_detailed}
+set ::eco_start [clock seconds]
+
+# Sign-off's timing of a layout: fast corner in both modes for hold, then
+# the slow corner in the functional mode for setup at the pins on those
+# hold paths. Returns {hold {endpoint {slack pins target}} setup {pin
+# slack} worst {corner_mode {setup hold}}}.
+set func_sdc $::env(CQE_SDC)
+set shift_sdc [regsub {\.func\.sdc$} $func_sdc .shift.sdc]
+if { $shift_sdc eq $func_sdc || ![file exists $shift_sdc] } {
+  utl::error FLW 962 "No shift-mode constraints beside $func_sdc."
+}
+proc run_sessions { odb spef sessions } {
+  set script $::env(OBJECTS_DIR)/5_6_hold_sessions.sh
+  set stream [open $script w]
+  puts $stream "status=0\npids="
+  foreach session $sessions {
+    lassign $session name libs sdc limit pins
+    set out $::env(OBJECTS_DIR)/5_6_hold_$name.txt
+    file delete -force $out
+    set command [list env -u CQE_LAYOUT_FLOW HOLD_TIMING_ODB=$odb HOLD_TIMING_SPEF=$spef \
+      HOLD_TIMING_LIBS=$libs HOLD_TIMING_SDC=$sdc HOLD_TIMING_OUT=$out HOLD_TIMING_LIMIT=$limit \
+      HOLD_TIMING_LIBDIR=$::env(OBJECTS_DIR)/lib HOLD_TIMING_PINS=$pins \
+      $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 $::env(FLOW_LIB)/hold_timing.tcl]
+    puts $stream "[join [lmap word $command { format '%s' $word }]] > $::env(LOG_DIR)/5_6_hold_$name.log 2>&1 &\npids=\"\$pids \$!\""
+  }
+  puts $stream "for pid in \$pids; do wait \$pid || status=1; done"
+  puts $stream "exit \$status"
+  close $stream
+  if { [catch { exec sh $script } message] } {
+    utl::error FLW 963 "A timing session failed ($message); see $::env(LOG_DIR)/5_6_hold_*.log."
+  }
+  set tables [dict create]
+  foreach session $sessions {
+    set name [lindex $session 0]
+    set file $::env(OBJECTS_DIR)/5_6_hold_$name.txt
+    if { ![file exists $file] } {
+      utl::error FLW 964 "The timing session $name wrote no table."
+    }
+    set stream [open $file]
+    set rows [split [string trim [read $stream]] "\n"]
+    close $stream
+    dict set tables $name $rows
+  }
+  return $tables
+}
+
+proc signoff_timing { odb spef round } {
+  set fast $::env(FAST_LIB_FILES)
+  set slow $::env(SLOW_LIB_FILES)
+  set tables [run_sessions $odb $spef [list \
+    [list fast_func_$round $fast $::func_sdc [expr { $::target + $::port_margin }] ""] \
+    [list fast_shift_$round $fast $::shift_sdc [expr { $::target + $::port_margin }] ""]]]
+  set hold [dict create]
+  set worst [dict create]
+  foreach mode {func shift} {
+    foreach row [dict get $tables fast_${mode}_$round] {
+      switch -- [lindex $row 0] {
+        hold {
+          lassign $row - endpoint slack start
+          set path_target [path_target $start]
+          if { $slack >= $path_target } {
+            continue
+          }
+          if { ![dict exists $hold $endpoint] || $slack < [lindex [dict get $hold $endpoint] 0] } {
+            dict set hold $endpoint [list $slack [lrange $row 4 end] $path_target]
+          }
+        }
+        worst {
+          dict set worst fast_$mode [lindex $row 1] [lindex $row 2]
+        }
+        reference {
+          puts "Sign-off reference at the fast corner, $mode: [lrange $row 1 end]"
+        }
+        default {
+          utl::error FLW 965 "Unparsed line in the $mode table: $row"
+        }
+      }
+    }
+  }
+  # Setup of every pin on those hold paths, at the slow corner
+  set pins {}
+  dict for {endpoint entry} $hold {
+    lappend pins {*}[lindex $entry 1]
+  }
+  set pins_file $::env(OBJECTS_DIR)/5_6_hold_pins_$round.txt
+  set stream [open $pins_file w]
+  puts $stream [join [lsort -unique $pins] "\n"]
+  close $stream
+  set tables [run_sessions $odb $spef [list [list slow_func_$round $slow $::func_sdc -1e6 $pins_file]]]
+  set setup [dict create]
+  foreach row [dict get $tables slow_func_$round] {
+    switch -- [lindex $row 0] {
+      setup {
+        dict set setup [lindex $row 1] [lindex $row 2]
+      }
+      worst {
+        dict set worst slow_func [lindex $row 1] [lindex $row 2]
+      }
+      hold - reference {
+      }
+      default {
+        utl::error FLW 966 "Unparsed line in the setup table: $row"
+      }
+    }
+  }
+  foreach pin [lsort -unique $pins] {
+    if { ![dict exists $setup $pin] } {
+      utl::error FLW 967 "No setup slack for $pin."
+    }
+  }
+  return [dict create hold $hold setup $setup worst $worst]
+}
+
+# The report: sign-off's figures of each round
+set report $::env(REPORTS_DIR)/5_6_hold.rpt
+set stream [open $report w]
+puts $stream "Hold cells on the final layout: target $target ps at the fast corner ($port_margin ps more from\
+  [expr { $margin_ports eq "" ? "no port" : $margin_ports }]), setup floor $setup_floor ps at the slow corner"
+puts $stream [format "%-6s %10s %10s %10s %8s %8s %6s %6s" round setup_ss hold_func hold_shift "<0" "<target" cells swaps]
+close $stream
+proc report_round { round timing cells swaps } {
+  set under 0
+  set failing 0
+  dict for {endpoint entry} [dict get $timing hold] {
+    incr under
+    if { [lindex $entry 0] < 0 } {
+      incr failing
+    }
+  }
+  set worst [dict get $timing worst]
+  set line [format "%-6s %10.2f %10.2f %10.2f %8d %8d %6s %6s" $round [dict get $worst slow_func setup] \
+    [dict get $worst fast_func hold] [dict get $worst fast_shift hold] $failing $under $cells $swaps]
+  set stream [open $::report a]
+  puts $stream $line
+  close $stream
+  puts "Hold round $round: $line"
+}
+
+# This session's hold slack of the worst path from a pin to an endpoint
+proc path_hold { through endpoint } {
+  set ends [find_timing_paths -path_delay min -through [get_pins $through] -to [get_pins $endpoint] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $ends] == 0 } {
+    utl::error FLW 974 "No hold path through $through to $endpoint."
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# Sign-off's hold slack of an endpoint as expected after this round's
+# changes so far, and the setup slack of a pin on a hold path
+proc hold_now { endpoint } {
+  lassign [dict get $::hold_base $endpoint] signoff through base
+  return [expr { $signoff + [path_hold $through $endpoint] - $base }]
+}
+proc setup_now { pin } {
+  lassign [dict get $::setup_base $pin] signoff base
+  return [expr { $signoff + [get_property [get_pins $pin] slack_max] - $base }]
+}
+
+# How far the endpoints of a group are from their targets, the furthest
+proc group_short { endpoints } {
+  return [tcl::mathfunc::min {*}[lmap endpoint $endpoints {
+    expr { [hold_now $endpoint] - [lindex [dict get $::hold $endpoint] 2] } }]]
+}
+
+# Where to put a cell for an endpoint: the input on its worst hold path
+# with the most setup slack, the endpoint unless an upstream pin has over
+# 1 ps more. A pin shared by paths gets one cell.
+proc insert_pin { entry } {
+  set pins [lindex $entry 1]
+  set best [lindex $pins end]
+  set best_setup [setup_now $best]
+  foreach pin [lreverse [lrange $pins 0 end-1]] {
+    set pin_setup [setup_now $pin]
+    if { $pin_setup > $best_setup + 1.0 } {
+      set best $pin
+      set best_setup $pin_setup
+    }
+  }
+  return $best
+}
+
+# A cell's next slower flavour (SL, L, R), or "" where there is none or it
+# is not to be used
+proc slower_master { master } {
+  if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour] } {
+    return ""
+  }
+  set slower ${base}_ASAP7_75t_[dict get {SL L L R} $flavour]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $slower] } {
+      return ""
+    }
+  }
+  return $slower
+}
+
+# Swap the cell whose input is the pin to its next slower flavour, and
+# keep the swap if the endpoint's hold gains, no pin of the cell falls
+# under the setup floor (sign-off's figure on the hold path, this
+# session's elsewhere) and no pin more is over its slew limit. Returns
+# whether the swap was kept.
+proc swap_slower { pin endpoint } {
+  set inst [get_cells -of_objects [get_pins $pin]]
+  set master [get_property $inst ref_name]
+  set slower [slower_master $master]
+  if { $slower eq "" } {
+    return 0
+  }
+  set hold_before [hold_now $endpoint]
+  set slew_before [sta::max_slew_violation_count]
+  replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+  set kept [expr { [hold_now $endpoint] > $hold_before + 0.1 && [sta::max_slew_violation_count] <= $slew_before }]
+  foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+    if { !$kept } {
+      break
+    }
+    set name [get_full_name $input]
+    if { [dict exists $::setup_base $name] } {
+      set slack [setup_now $name]
+    } else {
+      set slack [get_property $input slack_max]
+    }
+    set kept [expr { ![string is double -strict $slack] || $slack >= $::setup_floor }]
+  }
+  if { !$kept } {
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    return 0
+  }
+  puts [format "  %s: %s to %s, hold %.1f to %.1f ps at %s" [get_full_name $inst] $master $slower \
+    $hold_before [hold_now $endpoint] $endpoint]
+  return 1
+}
+
+set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -verbose 1 -drc_report_iter_step 5
+set drc_report $::env(REPORTS_DIR)/5_6_hold_drc.rpt
+set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/5_6_hold_maze.log] $route_args]
+
+set odb $::env(RESULTS_DIR)/$::env(HOLD_SOURCE)
+set total_cells 0
+set total_swaps 0
+set cell_count 0
+for { set round 1 } { 1 } { incr round } {
+  # Sign-off's timing of the layout as it stands
+  set spef $::env(OBJECTS_DIR)/5_6_hold_$round.spef
+  extract_routed_wires $odb $spef
+  set timing [signoff_timing $odb $spef $round]
+  report_round $round $timing [expr { $round == 1 ? "-" : $total_cells }] [expr { $round == 1 ? "-" : $total_swaps }]
+  progress "timed round $round as sign-off does"
+  set ::hold [dict get $timing hold]
+  set hold $::hold
+  set setup [dict get $timing setup]
+  if { [dict size $hold] == 0 || $round > $::env(HOLD_ECO_ROUNDS) } {
+    break
+  }
+
+  # This session's timing on the same wires, with the flow's constraints.
+  # The fillers go first: taken out after the wires are read, they left
+  # the estimator in a state where no cell could be put in (EST-0104).
+  # Placement estimates go in before the extracted wires, so that the nets
+  # edited here are estimated and all others keep their extracted values.
+  remove_fillers
+  log_cmd estimate_parasitics -placement
+  log_cmd read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(CQE_SDC)
+  set_propagated_clock [all_clocks]
+
+  # This session's figures at the start of the round, against which the
+  # changes below are measured: the hold slack of each endpoint's path
+  # through its first cell input, and the setup slack of every pin on the
+  # hold paths. A change's effect is this session's difference, added to
+  # sign-off's figure.
+  set ::hold_base [dict create]
+  set ::setup_base [dict create]
+  dict for {endpoint entry} $hold {
+    set through [lindex $entry 1 0]
+    dict set ::hold_base $endpoint [list [lindex $entry 0] $through [path_hold $through $endpoint]]
+    foreach pin [lindex $entry 1] {
+      if { ![dict exists $::setup_base $pin] } {
+        dict set ::setup_base $pin [list [dict get $setup $pin] [get_property [get_pins $pin] slack_max]]
+      }
+    }
+  }
+
+  # Slower flavours on each endpoint's hold path first, the worst endpoint
+  # first and from the endpoint back, where they keep the setup floor
+  set swaps 0
+  set order [lsort -real -index 1 [lmap endpoint [dict keys $hold] {
+    list $endpoint [expr { [hold_now $endpoint] - [lindex [dict get $hold $endpoint] 2] }] }]]
+  foreach item $order {
+    set endpoint [lindex $item 0]
+    set endpoint_target [lindex [dict get $hold $endpoint] 2]
+    foreach pin [lreverse [lrange [lindex [dict get $hold $endpoint] 1] 0 end-1]] {
+      while { [hold_now $endpoint] < $endpoint_target && [swap_slower $pin $endpoint] } {
+        incr swaps
+      }
+    }
+  }
+  progress "made $swaps swaps to slower flavours in round $round"
+
+  # Group the endpoints still short by the pin that takes their cell
+  set groups [dict create]
+  dict for {endpoint entry} $hold {
+    if { [hold_now $endpoint] < [lindex $entry 2] } {
+      dict lappend groups [insert_pin $entry] $endpoint
+    }
+  }
+
+  # Record the layout and put a cell at each pin
+  set places_before [instance_places]
+  set pins_before [net_pins]
+  log_cmd global_route -start_incremental
+  set pending [dict create]
+  dict for {name endpoints} $groups {
+    set pin [get_pins $name]
+    set pin_setup [setup_now $name]
+    if { $pin_setup - $setup_floor < 1.0 } {
+      puts [format "  %s: no cell, setup %.1f ps at the slow corner; hold %s" $name $pin_setup \
+        [join [lmap endpoint $endpoints { format "%.1f ps at %s" [hold_now $endpoint] $endpoint }] ", "]]
+      continue
+    }
+    lassign [pin_location $pin] x y
+    if { [catch { insert_buffer -load_pins [list $pin] \
+           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+           -buffer_cell [lindex [get_lib_cells */[lindex $delay_cells 0]] 0] \
+           -buffer_name hold_final_${round}_$cell_count } cell] } {
+      utl::error FLW 972 "No delay cell at $name: $cell"
+    }
+    dict set pending $name [dict create endpoints $endpoints cell $cell best "" \
+      hold_before [group_short $endpoints] best_short [group_short $endpoints]]
+    incr cell_count
+  }
+
+  # Try the cells from the fastest, all pins at once
+  set settled [dict create]
+  foreach master $delay_cells {
+    if { [dict size $pending] == 0 } {
+      break
+    }
+    set cells {}
+    dict for {name state} $pending {
+      replace_cell [dict get $state cell] [lindex [get_lib_cells */$master] 0]
+      lappend cells [dict get $state cell]
+    }
+    estimate_cell_nets $cells
+    dict for {name state} $pending {
+      set done [expr { [setup_now $name] < $setup_floor }]
+      if { !$done } {
+        set short [group_short [dict get $state endpoints]]
+        if { $short > [dict get $state best_short] } {
+          dict set state best $master
+          dict set state best_short $short
+          dict set state best_setup [setup_now $name]
+        }
+        set done [expr { $short >= 0 }]
+      }
+      if { $done } {
+        dict set settled $name $state
+        dict unset pending $name
+      } else {
+        dict set pending $name $state
+      }
+    }
+  }
+  set settled [dict merge $settled $pending]
+
+  # Keep the best cell of each, or none
+  set kept {}
+  dict for {name state} $settled {
+    if { [dict get $state best] eq "" } {
+      # remove_buffers with no cell named takes out every buffer
+      if { [llength [dict get $state cell]] != 1 } {
+        utl::error FLW 971 "No delay cell recorded at $name."
+      }
+      remove_buffers [list [dict get $state cell]]
+      incr cell_count -1
+      puts [format "  %s: no cell within the setup floor, %.1f ps short of the target" $name \
+        [expr { -[dict get $state hold_before] }]]
+    } else {
+      replace_cell [dict get $state cell] [lindex [get_lib_cells */[dict get $state best]] 0]
+      lappend kept [dict get $state cell]
+      puts [format "  %s: %s, %.1f to %.1f ps from the target, setup %.1f ps (expected) at %s" $name \
+        [dict get $state best] [dict get $state hold_before] [dict get $state best_short] \
+        [dict get $state best_setup] [join [dict get $state endpoints] ", "]]
+    }
+  }
+  estimate_cell_nets $kept
+  set short_after 0
+  dict for {endpoint entry} $hold {
+    if { [hold_now $endpoint] < [lindex $entry 2] } {
+      incr short_after
+    }
+  }
+  progress "kept [llength $kept] delay cells and $swaps swaps of round $round; $short_after endpoints expected short"
+  if { [llength $kept] == 0 && $swaps == 0 } {
+    # Nothing to change: the layout written is the one timed last
+    break
+  }
+  set total_cells [expr { $total_cells + [llength $kept] }]
+  set total_swaps [expr { $total_swaps + $swaps }]
+
+  if { [llength $kept] == 0 } {
+    # Swaps alone keep every wire
+    log_cmd global_route -end_incremental
+  } else {
+    # Legalize the new cells only
+    set locked {}
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]] } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set_placement_padding -global \
+      -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    log_cmd detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Route the changed nets again: new nets, nets with other pins, nets on
+    # a new or moved cell, and nets with wires on the pin layers over the
+    # new cells
+    set places_after [instance_places]
+    set changed [dict create]
+    dict for {name place} $places_after {
+      # A swapped cell keeps its place and its pins' shapes, and its wires
+      if { ![dict exists $places_before $name] || [lrange [dict get $places_before $name] 1 end] ne [lrange $place 1 end] } {
+        dict set changed $name 1
+      }
+    }
+    set pins_after [net_pins]
+    set ::routed_again {}
+    foreach net [$block getNets] {
+      if { [$net isSpecial] } {
+        continue
+      }
+      set name [$net getName]
+      set touched [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name] }]
+      foreach iterm [$net getITerms] {
+        if { $touched } {
+          break
+        }
+        set touched [dict exists $changed [[$iterm getInst] getName]]
+      }
+      if { $touched } {
+        lappend ::routed_again $net
+        if { [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    set bin [ord::microns_to_dbu 2]
+    set margin [ord::microns_to_dbu 0.1]
+    set boxes [dict create]
+    dict for {name _} $changed {
+      set box [[$block findInst $name] getBBox]
+      set x0 [expr { [$box xMin] - $margin }]
+      set y0 [expr { [$box yMin] - $margin }]
+      set x1 [expr { [$box xMax] + $margin }]
+      set y1 [expr { [$box yMax] + $margin }]
+      for { set i [expr { $x0 / $bin }] } { $i <= $x1 / $bin } { incr i } {
+        for { set j [expr { $y0 / $bin }] } { $j <= $y1 / $bin } { incr j } {
+          dict lappend boxes $i,$j [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+    foreach net [nets_on_pin_layers_over $boxes $bin] {
+      odb::dbWire_destroy [$net getWire]
+      lappend ::routed_again $net
+    }
+    progress "[dict size $changed] cells placed or moved, [llength $::routed_again] nets to route again"
+
+    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
+    log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
+    progress "[drop_routed_guides] nets to route in detail"
+    route_detailed $route_args
+    if { ![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+      set antenna_rounds 0
+      while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+        repair_antennas
+        route_detailed $route_args
+        incr antenna_rounds
+      }
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/5_6_hold_antennas.log
+    if { ![design_is_routed -verbose] } {
+      utl::error FLW 968 "The hold cells left nets unrouted."
+    }
+    set stream [open $drc_report]
+    set drc_count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    if { $drc_count } {
+      utl::error FLW 969 "$drc_count routing violations after the hold cells, listed in $drc_report."
+    }
+    progress "routed round $round"
+  }
+
+  # Fill and connect the supplies, do-not-touch cells too
+  log_cmd filler_placement $::env(FILL_CELLS)
+  set untouched {}
+  foreach inst [$block getInsts] {
+    if { [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend untouched $inst
+    }
+  }
+  global_connect
+  foreach inst $untouched {
+    $inst setDoNotTouch 1
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+        utl::error FLW 970 "Supply pin [$inst getName]/[[$iterm getMTerm] getName] on no net."
+      }
+    }
+  }
+  check_placement -verbose
+  set odb $::env(RESULTS_DIR)/5_6_hold_$round.odb
+  log_cmd write_db $odb
+}
+
+file copy -force $odb $::env(RESULTS_DIR)/5_6_hold.odb
+set stream [open $report a]
+puts $stream "\n$total_cells delay cells and $total_swaps swaps in all, counted before each row's timing; the last row\
+  is the layout written"
+close $stream
+puts [exec cat $report]
+progress "wrote 5_6_hold.odb"
