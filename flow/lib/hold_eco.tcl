@@ -400,6 +400,12 @@ for { set round 1 } { 1 } { incr round } {
     }
   }
   progress "made $swaps swaps to slower flavours in round $round"
+  # A swap, like taking the fillers out, leaves the estimator in a state
+  # where no cell can be put in (EST-0104): read the wires again
+  if { $swaps } {
+    log_cmd estimate_parasitics -placement
+    log_cmd read_spef $spef
+  }
 
   # Group the endpoints still short by the pin that takes their cell
   set groups [dict create]
