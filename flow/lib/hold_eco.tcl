@@ -428,6 +428,7 @@ for { set round 1 } { 1 } { incr round } {
         [join [lmap endpoint $endpoints { format "%.1f ps at %s" [hold_now $endpoint] $endpoint }] ", "]]
       continue
     }
+    set short [group_short $endpoints]
     lassign [pin_location $pin] x y
     if { [catch { insert_buffer -load_pins [list $pin] \
            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -436,7 +437,7 @@ for { set round 1 } { 1 } { incr round } {
       utl::error FLW 972 "No delay cell at $name: $cell"
     }
     dict set pending $name [dict create endpoints $endpoints cell $cell best "" \
-      hold_before [group_short $endpoints] best_short [group_short $endpoints]]
+      hold_before $short best_short $short]
     incr cell_count
   }
 
