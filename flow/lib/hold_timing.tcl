@@ -42,10 +42,12 @@ foreach lib $::env(HOLD_TIMING_LIBS) {
     if { [string first $condition $text] >= 0 } {
       file mkdir $::env(HOLD_TIMING_LIBDIR)
       set lib [file join $::env(HOLD_TIMING_LIBDIR) [file tail $lib]]
-      set stream [open $lib.part w]
+      # Sessions run side by side and may write the same copy
+      set part $lib.[pid].part
+      set stream [open $part w]
       puts -nonewline $stream [string map [list $condition ""] $text]
       close $stream
-      file rename -force $lib.part $lib
+      file rename -force $part $lib
     }
   }
   read_liberty $lib
