@@ -215,6 +215,12 @@ HOLD_LEVELS ?= slice seq
 HOLD_ECO_TARGET ?= 3
 HOLD_ECO_SETUP_FLOOR ?= 5
 HOLD_ECO_ROUNDS ?= 2
+# A pin whose worst setup path starts at a functional input port keeps 2
+# ps: flat timing read those paths of both partitions with 200 ps or more of
+# setup to spare, but the scan inputs with 0.4 ps (run 030), so these keep
+# the floor of the rest.
+HOLD_ECO_PORT_SETUP_FLOOR ?= 2
+HOLD_ECO_TIGHT_PORTS ?= scan_in*
 # The top's own input ports into the sequencer take 18 ps more: flat
 # timing reads them from a register in a slice, up to 15.7 ps later than
 # the register that the sequencer's own port delays count from (run 030,
@@ -222,6 +228,7 @@ HOLD_ECO_ROUNDS ?= 2
 HOLD_ECO_PORT_MARGIN_seq = 18
 HOLD_ECO_MARGIN_PORTS_seq = wack_valid wack_data* cqe_ready
 hold_settings = HOLD_ECO_TARGET=$(HOLD_ECO_TARGET) HOLD_ECO_SETUP_FLOOR=$(HOLD_ECO_SETUP_FLOOR) \
+  HOLD_ECO_PORT_SETUP_FLOOR=$(HOLD_ECO_PORT_SETUP_FLOOR) HOLD_ECO_TIGHT_PORTS='$(HOLD_ECO_TIGHT_PORTS)' \
   HOLD_ECO_ROUNDS=$(HOLD_ECO_ROUNDS) HOLD_ECO_PORT_MARGIN=$(or $(HOLD_ECO_PORT_MARGIN_$(1)),0) \
   HOLD_ECO_MARGIN_PORTS='$(HOLD_ECO_MARGIN_PORTS_$(1))'
 hold = results=$(call results,cqe_$(1)); \

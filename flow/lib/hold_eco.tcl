@@ -12,8 +12,10 @@
 # from the endpoint back, which keep every wire. Where that is not enough,
 # a delay cell goes on the path at the cell input with the most setup
 # slack, and is the fastest cell that reaches the target without taking
-# that slack under HOLD_ECO_SETUP_FLOOR ps at the slow corner, or else the
-# one that gains the most within it. Setup is sign-off's figure at the
+# that slack under HOLD_ECO_SETUP_FLOOR ps at the slow corner, or
+# HOLD_ECO_PORT_SETUP_FLOOR ps where the pin's worst setup path starts at
+# an input port that matches no pattern of HOLD_ECO_TIGHT_PORTS, or else
+# the one that gains the most within it. Setup is sign-off's figure at the
 # slow corner plus the change that this session measures; a swap's other
 # inputs keep this session's own figure over the floor, and a swap puts
 # no pin more over its slew limit. The new cells are placed among locked
@@ -43,6 +45,9 @@ foreach name {HOLD_ECO_TARGET HOLD_ECO_SETUP_FLOOR HOLD_ECO_ROUNDS} {
 }
 set target $::env(HOLD_ECO_TARGET)
 set setup_floor $::env(HOLD_ECO_SETUP_FLOOR)
+set port_setup_floor [expr { [env_var_exists_and_non_empty HOLD_ECO_PORT_SETUP_FLOOR] ?
+  $::env(HOLD_ECO_PORT_SETUP_FLOOR) : $setup_floor }]
+set tight_ports [expr { [info exists ::env(HOLD_ECO_TIGHT_PORTS)] ? $::env(HOLD_ECO_TIGHT_PORTS) : "" }]
 set port_margin [expr { [env_var_exists_and_non_empty HOLD_ECO_PORT_MARGIN] ? $::env(HOLD_ECO_PORT_MARGIN) : 0 }]
 set margin_ports [expr { [info exists ::env(HOLD_ECO_MARGIN_PORTS)] ? $::env(HOLD_ECO_MARGIN_PORTS) : "" }]
 foreach pattern $margin_ports {
@@ -181,7 +186,7 @@ proc signoff_timing { odb spef round } {
   foreach row [dict get $tables slow_func_$round] {
     switch -- [lindex $row 0] {
       setup {
-        dict set setup [lindex $row 1] [lindex $row 2]
+        dict set setup [lindex $row 1] [lrange $row 2 3]
       }
       worst {
         dict set worst slow_func [lindex $row 1] [lindex $row 2]
@@ -205,7 +210,8 @@ proc signoff_timing { odb spef round } {
 set report $::env(REPORTS_DIR)/5_6_hold.rpt
 set stream [open $report w]
 puts $stream "Hold cells on the final layout: target $target ps at the fast corner ($port_margin ps more from\
-  [expr { $margin_ports eq "" ? "no port" : $margin_ports }]), setup floor $setup_floor ps at the slow corner"
+  [expr { $margin_ports eq "" ? "no port" : $margin_ports }]), setup floor $setup_floor ps at the slow corner\
+  ($port_setup_floor ps on a pin whose worst setup path starts at a port but $tight_ports)"
 puts $stream [format "%-6s %10s %10s %10s %8s %8s %6s %6s" round setup_ss hold_func hold_shift "<0" "<target" cells swaps]
 close $stream
 proc report_round { round timing cells swaps } {
@@ -245,6 +251,9 @@ proc hold_now { endpoint } {
 proc setup_now { pin } {
   lassign [dict get $::setup_base $pin] signoff base
   return [expr { $signoff + [get_property [get_pins $pin] slack_max] - $base }]
+}
+proc setup_floor_of { pin } {
+  return [lindex [dict get $::setup_base $pin] 2]
 }
 
 # How far the endpoints of a group are from their targets, the furthest
@@ -308,10 +317,12 @@ proc swap_slower { pin endpoint } {
     set name [get_full_name $input]
     if { [dict exists $::setup_base $name] } {
       set slack [setup_now $name]
+      set floor [setup_floor_of $name]
     } else {
       set slack [get_property $input slack_max]
+      set floor $::setup_floor
     }
-    set kept [expr { ![string is double -strict $slack] || $slack >= $::setup_floor }]
+    set kept [expr { ![string is double -strict $slack] || $slack >= $floor }]
   }
   if { !$kept } {
     replace_cell $inst [lindex [get_lib_cells */$master] 0]
@@ -380,7 +391,17 @@ for { set round 1 } { 1 } { incr round } {
     dict set ::hold_base $endpoint [list [lindex $entry 0] $through [path_hold $through $endpoint]]
     foreach pin [lindex $entry 1] {
       if { ![dict exists $::setup_base $pin] } {
-        dict set ::setup_base $pin [list [dict get $setup $pin] [get_property [get_pins $pin] slack_max]]
+        lassign [dict get $setup $pin] slack port
+        set floor $::setup_floor
+        if { $port ne "" } {
+          set floor $::port_setup_floor
+          foreach pattern $::tight_ports {
+            if { [string match $pattern $port] } {
+              set floor $::setup_floor
+            }
+          }
+        }
+        dict set ::setup_base $pin [list $slack [get_property [get_pins $pin] slack_max] $floor]
       }
     }
   }
@@ -423,7 +444,7 @@ for { set round 1 } { 1 } { incr round } {
   dict for {name endpoints} $groups {
     set pin [get_pins $name]
     set pin_setup [setup_now $name]
-    if { $pin_setup - $setup_floor < 1.0 } {
+    if { $pin_setup - [setup_floor_of $name] < 1.0 } {
       puts [format "  %s: no cell, setup %.1f ps at the slow corner; hold %s" $name $pin_setup \
         [join [lmap endpoint $endpoints { format "%.1f ps at %s" [hold_now $endpoint] $endpoint }] ", "]]
       continue
@@ -454,7 +475,7 @@ for { set round 1 } { 1 } { incr round } {
     }
     estimate_cell_nets $cells
     dict for {name state} $pending {
-      set done [expr { [setup_now $name] < $setup_floor }]
+      set done [expr { [setup_now $name] < [setup_floor_of $name] }]
       if { !$done } {
         set short [group_short [dict get $state endpoints]]
         if { $short > [dict get $state best_short] } {

@@ -17,7 +17,9 @@
 #   hold ENDPOINT SLACK_PS START PIN...
 #                                   the endpoint's worst hold path, its
 #                                   startpoint and its data input pins
-#   setup PIN SLACK_PS              the worst setup slack through the pin
+#   setup PIN SLACK_PS PORT         the worst setup slack through the pin,
+#                                   and the input port where that path
+#                                   starts, or "" 
 #   worst setup|hold SLACK_PS       the level's worst slacks
 #   reference CLOCK PIN             the register the port delays count from
 
@@ -116,7 +118,16 @@ if { [info exists ::env(HOLD_TIMING_PINS)] && $::env(HOLD_TIMING_PINS) ne "" } {
     if { ![string is double -strict $slack] } {
       set slack 1e6
     }
-    puts $out [list setup $name [format %.2f $slack]]
+    # The input port where the pin's worst setup path starts, if it does
+    set port ""
+    set ends [sta::find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+    if { [llength $ends] } {
+      set start [get_property [lindex $ends 0] startpoint]
+      if { [sta::Pin_is_top_level_port $start] } {
+        set port [get_full_name $start]
+      }
+    }
+    puts $out [list setup $name [format %.2f $slack] $port]
     incr asked
   }
 }
