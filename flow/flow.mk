@@ -204,8 +204,9 @@ vt = results=$(call results,cqe_$(1)); \
 # Hold cells on the final layout of a partition, after every other stage
 # (flow/lib/hold_eco.tcl): sign-off's own timing, one corner and one mode
 # a session, finds the hold endpoints under HOLD_ECO_TARGET ps at the fast
-# corner, and a delay cell goes in front of each where the setup slack at
-# the slow corner stays over HOLD_ECO_SETUP_FLOOR ps. Only the changed nets
+# corner, and mends each with slower flavours, smaller drives and then a
+# delay cell on its path where the setup slack at the slow corner stays
+# over HOLD_ECO_SETUP_FLOOR ps. Only the changed nets
 # are routed again, for HOLD_ECO_ROUNDS rounds at most. The flow's own
 # sessions, with both corners loaded, count the port delays from another
 # register than sign-off does, and the stages before this one left the

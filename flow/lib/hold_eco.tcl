@@ -9,7 +9,8 @@
 # takes at either.
 #
 # An endpoint's path first gets slower threshold flavours (SL to L to R),
-# from the endpoint back, which keep every wire. Where that is not enough,
+# from the endpoint back, which keep every wire, then smaller drives of
+# the same cells, on the same origin. Where that is not enough,
 # a delay cell goes on the path at the cell input with the most setup
 # slack, and is the fastest cell that reaches the target without taking
 # that slack under HOLD_ECO_SETUP_FLOOR ps at the slow corner, or
@@ -333,6 +334,87 @@ proc swap_slower { pin endpoint } {
   return 1
 }
 
+# A cell's next smaller drive of the same function and flavour: the widest
+# master narrower than it, with the same pin names, or "" where there is
+# none or it is not to be used
+proc smaller_master { master } {
+  if { ![regexp {^(.+)x[0-9]+f?_ASAP7_75t_(SL|L|R)$} $master -> base flavour] } {
+    return ""
+  }
+  set db [ord::get_db]
+  set current [$db findMaster $master]
+  set terms [lsort [lmap term [$current getMTerms] { $term getName }]]
+  set best ""
+  set best_width 0
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+    set name [get_property $lib_cell name]
+    if { ![regexp {^(.+)x[0-9]+f?_ASAP7_75t_(SL|L|R)$} $name -> other_base other_flavour]
+         || $other_base ne $base || $other_flavour ne $flavour } {
+      continue
+    }
+    set skip 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set skip 1
+      }
+    }
+    set candidate [$db findMaster $name]
+    if { $skip || $candidate eq "NULL" } {
+      continue
+    }
+    set width [$candidate getWidth]
+    if { $width >= [$current getWidth] || $width <= $best_width
+         || [lsort [lmap term [$candidate getMTerms] { $term getName }]] ne $terms } {
+      continue
+    }
+    set best $name
+    set best_width $width
+  }
+  return $best
+}
+
+# Resize the cell whose input is the pin to its next smaller drive, on the
+# same origin, and keep it if the endpoint's hold gains, no input of the
+# cell falls under the setup floor and no pin more is over its slew or
+# capacitance limit. The narrower cell stays inside its old place; its
+# pins move, so its nets are routed again. Returns whether it was kept.
+proc resize_smaller { pin endpoint } {
+  set inst [get_cells -of_objects [get_pins $pin]]
+  set master [get_property $inst ref_name]
+  set smaller [smaller_master $master]
+  if { $smaller eq "" } {
+    return 0
+  }
+  set hold_before [hold_now $endpoint]
+  set slew_before [sta::max_slew_violation_count]
+  set cap_before [sta::max_capacitance_violation_count]
+  replace_cell $inst [lindex [get_lib_cells */$smaller] 0]
+  set kept [expr { [hold_now $endpoint] > $hold_before + 0.1 && [sta::max_slew_violation_count] <= $slew_before
+                   && [sta::max_capacitance_violation_count] <= $cap_before }]
+  foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+    if { !$kept } {
+      break
+    }
+    set name [get_full_name $input]
+    if { [dict exists $::setup_base $name] } {
+      set slack [setup_now $name]
+      set floor [setup_floor_of $name]
+    } else {
+      set slack [get_property $input slack_max]
+      set floor $::setup_floor
+    }
+    set kept [expr { ![string is double -strict $slack] || $slack >= $floor }]
+  }
+  if { !$kept } {
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    return 0
+  }
+  dict set ::resized [[sta::sta_to_db_inst $inst] getName] 1
+  puts [format "  %s: %s to %s, hold %.1f to %.1f ps at %s" [get_full_name $inst] $master $smaller \
+    $hold_before [hold_now $endpoint] $endpoint]
+  return 1
+}
+
 set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -420,7 +502,20 @@ for { set round 1 } { 1 } { incr round } {
       }
     }
   }
-  progress "made $swaps swaps to slower flavours in round $round"
+  # Then smaller drives on the paths still short, a finer step than a
+  # delay cell (a BUFx2 in SL took 19.7 ps at SS for 9 ps at FF on the
+  # slice of run 030)
+  set ::resized [dict create]
+  foreach item $order {
+    set endpoint [lindex $item 0]
+    set endpoint_target [lindex [dict get $hold $endpoint] 2]
+    foreach pin [lreverse [lrange [lindex [dict get $hold $endpoint] 1] 0 end-1]] {
+      while { [hold_now $endpoint] < $endpoint_target && [resize_smaller $pin $endpoint] } {
+        incr swaps
+      }
+    }
+  }
+  progress "made $swaps swaps to slower flavours or smaller drives ([dict size $::resized] cells resized) in round $round"
   # A swap, like taking the fillers out, leaves the estimator in a state
   # where no cell can be put in (EST-0104): read the wires again
   if { $swaps } {
@@ -530,7 +625,7 @@ for { set round 1 } { 1 } { incr round } {
   set total_cells [expr { $total_cells + [llength $kept] }]
   set total_swaps [expr { $total_swaps + $swaps }]
 
-  if { [llength $kept] == 0 } {
+  if { [llength $kept] == 0 && [dict size $::resized] == 0 } {
     # Swaps alone keep every wire
     log_cmd global_route -end_incremental
   } else {
@@ -555,7 +650,7 @@ for { set round 1 } { 1 } { incr round } {
     # a new or moved cell, and nets with wires on the pin layers over the
     # new cells
     set places_after [instance_places]
-    set changed [dict create]
+    set changed $::resized
     dict for {name place} $places_after {
       # A swapped cell keeps its place and its pins' shapes, and its wires
       if { ![dict exists $places_before $name] || [lrange [dict get $places_before $name] 1 end] ne [lrange $place 1 end] } {
@@ -656,7 +751,7 @@ for { set round 1 } { 1 } { incr round } {
 
 file copy -force $odb $::env(RESULTS_DIR)/5_6_hold.odb
 set stream [open $report a]
-puts $stream "\n$total_cells delay cells and $total_swaps swaps in all, counted before each row's timing; the last row\
+puts $stream "\n$total_cells delay cells and $total_swaps swaps (slower flavour or smaller drive) in all, counted before each row's timing; the last row\
   is the layout written"
 close $stream
 puts [exec cat $report]
