@@ -211,11 +211,20 @@ vt = results=$(call results,cqe_$(1)); \
 # sessions, with both corners loaded, count the port delays from another
 # register than sign-off does, and the stages before this one left the
 # slice and the sequencer 4.0 and 5.5 ps short of hold at their input
-# ports (run 030). Its result replaces 5_route.odb too.
-HOLD_LEVELS ?= slice seq
+# ports (run 030). Its result replaces 5_route.odb too. No level runs it
+# by default: in run 031 its first round's changes met the detailed
+# router's pin access failure (DRT-1231) at a flop far from every change,
+# in both partitions, and the retry routed far more than the changed nets,
+# so the stage has not yet reached sign-off. HOLD_LEVELS='slice seq'
+# runs it.
+HOLD_LEVELS ?=
 HOLD_ECO_TARGET ?= 3
 HOLD_ECO_SETUP_FLOOR ?= 5
 HOLD_ECO_ROUNDS ?= 2
+# Runs of the stage at most: a run that stops where the detailed router
+# finds no access to a pin lists the pin, and the next run routes the nets
+# of that pin's instance again from scratch
+HOLD_ECO_ATTEMPTS_LIST = 1 2 3 4
 # A pin whose worst setup path starts at a functional input port keeps 2
 # ps: flat timing read those paths of both partitions with 200 ps or more of
 # setup to spare, but the scan inputs with 0.4 ps (run 030), so these keep
@@ -238,8 +247,15 @@ hold = results=$(call results,cqe_$(1)); \
   if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results hold $(addprefix $(FLOW_MK_DIR)/lib/,hold_eco.tcl hold_timing.tcl eco.tcl) $$results/.hold_settings)" ]; then \
     echo "Hold cell scripts or settings of cqe_$(1) changed"; rm -f $$results/5_6_hold.odb; fi; \
   if [ ! -f $$results/5_6_hold.odb ] || [ $$results/$$source -nt $$results/5_6_hold.odb ]; then \
-    $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold \
-      HOLD_SOURCE=$$source $(call hold_settings,$(1)) && \
+    access=$$results/5_6_hold_access.txt; rm -f $$access; \
+    for attempt in $(HOLD_ECO_ATTEMPTS_LIST); do \
+      before=$$(cat $$access 2>/dev/null | wc -l); \
+      if $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold \
+        HOLD_SOURCE=$$source HOLD_ECO_ACCESS_FILE=$$access $(call hold_settings,$(1)); then break; fi; \
+      if [ "$$(cat $$access 2>/dev/null | wc -l)" -le "$$before" ] || [ $$attempt = $(lastword $(HOLD_ECO_ATTEMPTS_LIST)) ]; then \
+        echo "The hold stage of cqe_$(1) failed"; exit 1; fi; \
+      echo "The hold stage of cqe_$(1) runs again, routing the nets of the pins in $$access again"; \
+    done && \
     cp $$results/5_6_hold.odb $$results/5_route.odb && \
     $(call orfs,cqe_$(1)) clean_finish; \
   else echo "Hold cells of cqe_$(1) are up to date with its $$source"; fi

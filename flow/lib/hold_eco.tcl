@@ -93,7 +93,7 @@ proc source_procs { file names } {
   }
 }
 source_procs $::env(FLOW_LIB)/eco.tcl {progress extract_routed_wires instance_places net_pins \
-  pin_location estimate_cell_nets nets_on_pin_layers_over drop_routed_guides hold_routed_wires route_detailed}
+  pin_location estimate_cell_nets nets_on_pin_layers_over drop_routed_guides hold_routed_wires}
 set ::eco_start [clock seconds]
 
 # Sign-off's timing of a layout: fast corner in both modes for hold, then
@@ -431,6 +431,57 @@ lappend route_args -verbose 1 -drc_report_iter_step 5
 set drc_report $::env(REPORTS_DIR)/5_6_hold_drc.rpt
 set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/5_6_hold_maze.log] $route_args]
 
+# Route in detail. Where the router finds no access to a pin (DRT-1231),
+# which it met at flops far from every change in run 031, the call has
+# already taken the wires off every net of the layout in this session, and
+# a retry here routed the whole level again (slice setup +1.1 to -23.0
+# ps). So the pins go to HOLD_ECO_ACCESS_FILE and the stage stops; flow.mk
+# runs it again from its source, and each round then routes the nets of
+# every instance in that file again from scratch.
+proc route_hold { arguments } {
+  hold_routed_wires FIXED
+  utl::teeStringBegin
+  set failed [catch { log_cmd detailed_route {*}$arguments } message]
+  set text "[utl::teeStringEnd]\n$message"
+  if { $failed } {
+    set pins [lsort -unique [lmap {match name} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set name }]]
+    if { ![string match *DRT-1231* $text] || [llength $pins] == 0 } {
+      error $message
+    }
+    set stream [open $::env(HOLD_ECO_ACCESS_FILE) a]
+    foreach name $pins {
+      puts $stream $name
+    }
+    close $stream
+    utl::error FLW 974 "No router access to [join $pins {, }]; listed in $::env(HOLD_ECO_ACCESS_FILE) for the next run of this stage."
+  }
+  hold_routed_wires ROUTED
+}
+
+# The instances whose nets are routed again in every round, from the pins
+# that the router found no access to in an earlier run of this stage
+if { ![env_var_exists_and_non_empty HOLD_ECO_ACCESS_FILE] } {
+  utl::error FLW 975 "HOLD_ECO_ACCESS_FILE is not set."
+}
+set access_insts {}
+if { [file exists $::env(HOLD_ECO_ACCESS_FILE)] } {
+  set stream [open $::env(HOLD_ECO_ACCESS_FILE)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if { $name eq "" } {
+      continue
+    }
+    # As the router writes it, with escaped brackets, as the database
+    # names the instance
+    set iterm [$block findITerm $name]
+    if { $iterm eq "NULL" } {
+      utl::error FLW 976 "No pin $name, listed in $::env(HOLD_ECO_ACCESS_FILE)."
+    }
+    lappend access_insts [$iterm getInst]
+  }
+  close $stream
+  puts "Routing again the nets of [llength $access_insts] instances without router access in an earlier run"
+}
+
 set odb $::env(RESULTS_DIR)/$::env(HOLD_SOURCE)
 set total_cells 0
 set total_swaps 0
@@ -697,17 +748,26 @@ for { set round 1 } { 1 } { incr round } {
       odb::dbWire_destroy [$net getWire]
       lappend ::routed_again $net
     }
+    foreach inst $access_insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          lappend ::routed_again $net
+        }
+      }
+    }
     progress "[dict size $changed] cells placed or moved, [llength $::routed_again] nets to route again"
 
     log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
     log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
     progress "[drop_routed_guides] nets to route in detail"
-    route_detailed $route_args
+    route_hold $route_args
     if { ![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
       set antenna_rounds 0
       while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
         repair_antennas
-        route_detailed $route_args
+        route_hold $route_args
         incr antenna_rounds
       }
     }
