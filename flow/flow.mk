@@ -235,8 +235,11 @@ HOLD_ECO_TIGHT_PORTS ?= scan_in*
 # timing reads them from a register in a slice, up to 15.7 ps later than
 # the register that the sequencer's own port delays count from (run 030,
 # wack_data[25] in shift mode: +7.4 ps alone, -8.3 ps flat).
+# cqe_ready, whose paths start with 0.75 ps of setup, takes no margin: in
+# run 032 the swaps that its margin asked for on the release FIFO's paths
+# took them to -2.59 ps of setup at SS.
 HOLD_ECO_PORT_MARGIN_seq = 18
-HOLD_ECO_MARGIN_PORTS_seq = wack_valid wack_data* cqe_ready
+HOLD_ECO_MARGIN_PORTS_seq = wack_valid wack_data*
 hold_settings = HOLD_ECO_TARGET=$(HOLD_ECO_TARGET) HOLD_ECO_SETUP_FLOOR=$(HOLD_ECO_SETUP_FLOOR) \
   HOLD_ECO_PORT_SETUP_FLOOR=$(HOLD_ECO_PORT_SETUP_FLOOR) HOLD_ECO_TIGHT_PORTS='$(HOLD_ECO_TIGHT_PORTS)' \
   HOLD_ECO_ROUNDS=$(HOLD_ECO_ROUNDS) HOLD_ECO_PORT_MARGIN=$(or $(HOLD_ECO_PORT_MARGIN_$(1)),0) \

@@ -96,6 +96,17 @@ source_procs $::env(FLOW_LIB)/eco.tcl {progress extract_routed_wires instance_pl
   pin_location estimate_cell_nets nets_on_pin_layers_over drop_routed_guides hold_routed_wires}
 set ::eco_start [clock seconds]
 
+# The names of the signal nets that have wires, in order
+proc wired_nets { } {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort $names]
+}
+
 # Sign-off's timing of a layout: fast corner in both modes for hold, then
 # the slow corner in the functional mode for setup at the pins on those
 # hold paths. Returns {hold {endpoint {slack pins target}} setup {pin
@@ -585,6 +596,7 @@ for { set round 1 } { 1 } { incr round } {
   # Record the layout and put a cell at each pin
   set places_before [instance_places]
   set pins_before [net_pins]
+  set wired_before [wired_nets]
   log_cmd global_route -start_incremental
   set pending [dict create]
   dict for {name endpoints} $groups {
@@ -676,8 +688,13 @@ for { set round 1 } { 1 } { incr round } {
   set total_cells [expr { $total_cells + [llength $kept] }]
   set total_swaps [expr { $total_swaps + $swaps }]
 
-  if { [llength $kept] == 0 && [dict size $::resized] == 0 } {
-    # Swaps alone keep every wire
+  # Swaps alone keep every wire, but a delay cell tried and taken out
+  # again leaves its net without one: in run 032 the sequencer's second
+  # round tried 37 cells, kept none, and the nets of wack_event and of a
+  # post_valid skid entry went unrouted, which sign-off read as hold
+  # -22.7 ps and -9.0 ps worse
+  if { [llength $kept] == 0 && [dict size $::resized] == 0 && [net_pins] eq $pins_before &&
+       [wired_nets] eq $wired_before } {
     log_cmd global_route -end_incremental
   } else {
     # Legalize the new cells only
