@@ -579,11 +579,11 @@ for { set round 1 } { 1 } { incr round } {
   }
   progress "made $swaps swaps to slower flavours or smaller drives ([dict size $::resized] cells resized) in round $round"
   # A swap, like taking the fillers out, leaves the estimator in a state
-  # where no cell can be put in (EST-0104): read the wires again
-  if { $swaps } {
-    log_cmd estimate_parasitics -placement
-    log_cmd read_spef $spef
-  }
+  # where no cell can be put in (EST-0104): read the wires again. A swap
+  # tried and taken back does so too (the slice's second round in run 032
+  # kept none and stopped at its first delay cell), so read them always.
+  log_cmd estimate_parasitics -placement
+  log_cmd read_spef $spef
 
   # Group the endpoints still short by the pin that takes their cell
   set groups [dict create]
