@@ -223,7 +223,8 @@ HOLD_ECO_SETUP_FLOOR ?= 5
 HOLD_ECO_ROUNDS ?= 2
 # Runs of the stage at most: a run that stops where the detailed router
 # finds no access to a pin lists the pin, and the next run routes the nets
-# of that pin's instance again from scratch
+# of that pin's instance again from scratch. The list stays for later runs
+# of the stage in the same build folder.
 HOLD_ECO_ATTEMPTS_LIST = 1 2 3 4
 # A pin whose worst setup path starts at a functional input port keeps 2
 # ps: flat timing read those paths of both partitions with 200 ps or more of
@@ -250,7 +251,7 @@ hold = results=$(call results,cqe_$(1)); \
   if [ -n "$$($(FLOW_MK_DIR)/stage_inputs.sh $$results hold $(addprefix $(FLOW_MK_DIR)/lib/,hold_eco.tcl hold_timing.tcl eco.tcl) $$results/.hold_settings)" ]; then \
     echo "Hold cell scripts or settings of cqe_$(1) changed"; rm -f $$results/5_6_hold.odb; fi; \
   if [ ! -f $$results/5_6_hold.odb ] || [ $$results/$$source -nt $$results/5_6_hold.odb ]; then \
-    access=$$results/5_6_hold_access.txt; rm -f $$access; \
+    access=$$results/5_6_hold_access.txt; \
     for attempt in $(HOLD_ECO_ATTEMPTS_LIST); do \
       before=$$(cat $$access 2>/dev/null | wc -l); \
       if $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold \

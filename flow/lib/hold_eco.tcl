@@ -485,7 +485,9 @@ if { [file exists $::env(HOLD_ECO_ACCESS_FILE)] } {
     # names the instance
     set iterm [$block findITerm $name]
     if { $iterm eq "NULL" } {
-      utl::error FLW 976 "No pin $name, listed in $::env(HOLD_ECO_ACCESS_FILE)."
+      # The list stays from runs of the stage on an earlier layout
+      puts "No pin $name in this layout, listed in $::env(HOLD_ECO_ACCESS_FILE) by an earlier run"
+      continue
     }
     lappend access_insts [$iterm getInst]
   }
