@@ -96,17 +96,6 @@ source_procs $::env(FLOW_LIB)/eco.tcl {progress extract_routed_wires instance_pl
   pin_location estimate_cell_nets nets_on_pin_layers_over drop_routed_guides hold_routed_wires}
 set ::eco_start [clock seconds]
 
-# The names of the signal nets that have wires, in order
-proc wired_nets { } {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      lappend names [$net getName]
-    }
-  }
-  return [lsort $names]
-}
-
 # Sign-off's timing of a layout: fast corner in both modes for hold, then
 # the slow corner in the functional mode for setup at the pins on those
 # hold paths. Returns {hold {endpoint {slack pins target}} setup {pin
@@ -598,7 +587,6 @@ for { set round 1 } { 1 } { incr round } {
   # Record the layout and put a cell at each pin
   set places_before [instance_places]
   set pins_before [net_pins]
-  set wired_before [wired_nets]
   log_cmd global_route -start_incremental
   set pending [dict create]
   dict for {name endpoints} $groups {
@@ -690,118 +678,115 @@ for { set round 1 } { 1 } { incr round } {
   set total_cells [expr { $total_cells + [llength $kept] }]
   set total_swaps [expr { $total_swaps + $swaps }]
 
-  # Swaps alone keep every wire, but a delay cell tried and taken out
-  # again leaves its net without one: in run 032 the sequencer's second
-  # round tried 37 cells, kept none, and the nets of wack_event and of a
-  # post_valid skid entry went unrouted, which sign-off read as hold
-  # -22.7 ps and -9.0 ps worse
-  if { [llength $kept] == 0 && [dict size $::resized] == 0 && [net_pins] eq $pins_before &&
-       [wired_nets] eq $wired_before } {
-    log_cmd global_route -end_incremental
-  } else {
-    # Legalize the new cells only
-    set locked {}
-    foreach inst [$block getInsts] {
-      if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]] } {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set_placement_padding -global \
-      -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-    log_cmd detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+  # Route every round. A delay cell tried and taken out again leaves its
+  # net without wires once the global router ends its incremental pass,
+  # even where the round keeps no cell and the net has its old pins: in
+  # run 032 the sequencer's second round kept none and routed nothing,
+  # and sign-off read the 93 to 145 nets so left, among them wack_valid
+  # and post_valid[2], as hold -8.4 ps.
 
-    # Route the changed nets again: new nets, nets with other pins, nets on
-    # a new or moved cell, and nets with wires on the pin layers over the
-    # new cells
-    set places_after [instance_places]
-    set changed $::resized
-    dict for {name place} $places_after {
-      # A swapped cell keeps its place and its pins' shapes, and its wires
-      if { ![dict exists $places_before $name] || [lrange [dict get $places_before $name] 1 end] ne [lrange $place 1 end] } {
-        dict set changed $name 1
-      }
+  # Legalize the new cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    set pins_after [net_pins]
-    set ::routed_again {}
-    foreach net [$block getNets] {
-      if { [$net isSpecial] } {
-        continue
-      }
-      set name [$net getName]
-      set touched [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name] }]
-      foreach iterm [$net getITerms] {
-        if { $touched } {
-          break
-        }
-        set touched [dict exists $changed [[$iterm getInst] getName]]
-      }
-      if { $touched } {
-        lappend ::routed_again $net
-        if { [$net getWire] ne "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    set bin [ord::microns_to_dbu 2]
-    set margin [ord::microns_to_dbu 0.1]
-    set boxes [dict create]
-    dict for {name _} $changed {
-      set box [[$block findInst $name] getBBox]
-      set x0 [expr { [$box xMin] - $margin }]
-      set y0 [expr { [$box yMin] - $margin }]
-      set x1 [expr { [$box xMax] + $margin }]
-      set y1 [expr { [$box yMax] + $margin }]
-      for { set i [expr { $x0 / $bin }] } { $i <= $x1 / $bin } { incr i } {
-        for { set j [expr { $y0 / $bin }] } { $j <= $y1 / $bin } { incr j } {
-          dict lappend boxes $i,$j [list $x0 $y0 $x1 $y1]
-        }
-      }
-    }
-    foreach net [nets_on_pin_layers_over $boxes $bin] {
-      odb::dbWire_destroy [$net getWire]
-      lappend ::routed_again $net
-    }
-    foreach inst $access_insts {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-          lappend ::routed_again $net
-        }
-      }
-    }
-    progress "[dict size $changed] cells placed or moved, [llength $::routed_again] nets to route again"
-
-    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
-    log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
-    progress "[drop_routed_guides] nets to route in detail"
-    route_hold $route_args
-    if { ![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
-      set antenna_rounds 0
-      while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-        repair_antennas
-        route_hold $route_args
-        incr antenna_rounds
-      }
-    }
-    check_antennas -report_file $::env(REPORTS_DIR)/5_6_hold_antennas.log
-    if { ![design_is_routed -verbose] } {
-      utl::error FLW 968 "The hold cells left nets unrouted."
-    }
-    set stream [open $drc_report]
-    set drc_count [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-    if { $drc_count } {
-      utl::error FLW 969 "$drc_count routing violations after the hold cells, listed in $drc_report."
-    }
-    progress "routed round $round"
   }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Route the changed nets again: new nets, nets with other pins, nets on
+  # a new or moved cell, and nets with wires on the pin layers over the
+  # new cells
+  set places_after [instance_places]
+  set changed $::resized
+  dict for {name place} $places_after {
+    # A swapped cell keeps its place and its pins' shapes, and its wires
+    if { ![dict exists $places_before $name] || [lrange [dict get $places_before $name] 1 end] ne [lrange $place 1 end] } {
+      dict set changed $name 1
+    }
+  }
+  set pins_after [net_pins]
+  set ::routed_again {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name] }]
+    foreach iterm [$net getITerms] {
+      if { $touched } {
+        break
+      }
+      set touched [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if { $touched } {
+      lappend ::routed_again $net
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set bin [ord::microns_to_dbu 2]
+  set margin [ord::microns_to_dbu 0.1]
+  set boxes [dict create]
+  dict for {name _} $changed {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr { [$box xMin] - $margin }]
+    set y0 [expr { [$box yMin] - $margin }]
+    set x1 [expr { [$box xMax] + $margin }]
+    set y1 [expr { [$box yMax] + $margin }]
+    for { set i [expr { $x0 / $bin }] } { $i <= $x1 / $bin } { incr i } {
+      for { set j [expr { $y0 / $bin }] } { $j <= $y1 / $bin } { incr j } {
+        dict lappend boxes $i,$j [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  foreach net [nets_on_pin_layers_over $boxes $bin] {
+    odb::dbWire_destroy [$net getWire]
+    lappend ::routed_again $net
+  }
+  foreach inst $access_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        lappend ::routed_again $net
+      }
+    }
+  }
+  progress "[dict size $changed] cells placed or moved, [llength $::routed_again] nets to route again"
+
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
+  log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
+  progress "[drop_routed_guides] nets to route in detail"
+  route_hold $route_args
+  if { ![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+    set antenna_rounds 0
+    while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+      repair_antennas
+      route_hold $route_args
+      incr antenna_rounds
+    }
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_6_hold_antennas.log
+  if { ![design_is_routed -verbose] } {
+    utl::error FLW 968 "The hold cells left nets unrouted."
+  }
+  set stream [open $drc_report]
+  set drc_count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  if { $drc_count } {
+    utl::error FLW 969 "$drc_count routing violations after the hold cells, listed in $drc_report."
+  }
+  progress "routed round $round"
 
   # Fill and connect the supplies, do-not-touch cells too
   log_cmd filler_placement $::env(FILL_CELLS)
