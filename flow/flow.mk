@@ -211,16 +211,15 @@ vt = results=$(call results,cqe_$(1)); \
 # sessions, with both corners loaded, count the port delays from another
 # register than sign-off does, and the stages before this one left the
 # slice and the sequencer 4.0 and 5.5 ps short of hold at their input
-# ports (run 030). Its result replaces 5_route.odb too. No level runs it
-# by default: in run 031 its first round's changes met the detailed
-# router's pin access failure (DRT-1231) at a flop far from every change,
-# in both partitions, and the retry routed far more than the changed nets,
-# so the stage has not yet reached sign-off. HOLD_LEVELS='slice seq'
-# runs it.
-HOLD_LEVELS ?=
+# ports (run 030). Its result replaces 5_route.odb too. One round: in
+# run 032 the first round took the slice to setup +1.45 ps and hold -1.78
+# ps and the sequencer to +0.69 ps and +0.47 ps, and the slice's second
+# round, one delay cell whose 409 nets were routed again, took it to
+# -0.66 ps and -2.78 ps.
+HOLD_LEVELS ?= slice seq
 HOLD_ECO_TARGET ?= 3
 HOLD_ECO_SETUP_FLOOR ?= 5
-HOLD_ECO_ROUNDS ?= 2
+HOLD_ECO_ROUNDS ?= 1
 # Runs of the stage at most: a run that stops where the detailed router
 # finds no access to a pin lists the pin, and the next run routes the nets
 # of that pin's instance again from scratch. The list stays for later runs
