@@ -678,6 +678,25 @@ ImageMagick's ``convert`` to 155 and 480 pixels wide and 48 colours.
      - 0
      - 0
      - 1,350
+   * - :doc:`031 <031_hold_stage>`
+     - cqe_slice
+     - hold repair stage on the final layout (commit a35156b), every stage again from a fresh clone; the stage's retry after DRT-1231 routed the whole level again; not signed off
+     - -23.0
+     -
+     - -3.7 (FF)
+     -
+     - 0
+     -
+   * - :doc:`031 <031_hold_stage>`
+     - cqe_seq
+     - as the slice; the stage stopped with 6 routing violations after its retry; not signed off
+     - 0.7
+     - 0
+     - -5.5 (FF)
+     -
+     -
+     - 3,810
+
 :doc:`022 <022_tree_balance>` splits nets of more than 20 loads at
 placement, balances the port registers and the tree builder's register
 tree at every corner, sizes the delay buffers of early port registers,
@@ -749,3 +768,12 @@ one clock net and keeps the swap stage within the slew limit, and commit
 ``cqe_slice_route_030.png`` and ``cqe_top_route_030.png`` are the flow's
 final report images of the slice and the top, scaled as those of run
 029 were.
+
+:doc:`031 <031_hold_stage>` adds a hold repair stage on the final
+layouts of the partitions, timed as sign-off times them, and lays out
+every level again from a fresh clone of commit a35156b. The stages
+before it repeat run 030's layouts; the new stage met the router's pin
+access failure in both partitions, and the run stopped before the top.
+Its figures are the stage's own timing sessions, which read sign-off's
+figures on run 030's sequencer; the sequencer's are those before the
+stage. It has no picture.

@@ -100,7 +100,7 @@ The project's own checks cover what `signoff` does not measure: scan shift throu
 | `make reset-check` | Four-state simulation (Icarus) of every level through both resets |
 | `make model` | The two Murphi models (about 7 minutes) |
 | `make place-top` | Synthesis, floorplan, scan, power grid and placement of every level |
-| `make finish-slice`, `make finish-seq`, `make finish-top` | A level to its routed layout and GDS (the repair stage after routing runs on the levels in `REPAIR_LEVELS`, by default the slice and the top, and routes every net of a level in `REROUTE_LEVELS` again; the threshold-voltage swaps run on the levels in `VT_LEVELS`, by default all three, and the top's partition clock trim after them; the hold repair stage, timed as sign-off times, runs last on the levels in `HOLD_LEVELS`, by default the slice and the sequencer) |
+| `make finish-slice`, `make finish-seq`, `make finish-top` | A level to its routed layout and GDS (the repair stage after routing runs on the levels in `REPAIR_LEVELS`, by default the slice and the top, and routes every net of a level in `REROUTE_LEVELS` again; the threshold-voltage swaps run on the levels in `VT_LEVELS`, by default all three, and the top's partition clock trim after them; the hold repair stage, timed as sign-off times, runs last on the levels in `HOLD_LEVELS`, by default the slice and the sequencer, for one round, and runs again, up to four times, where the detailed router finds no access to a pin) |
 | `make views-top` | The top's own LEF and Liberty at SS, TT and FF, each corner in a session of its own |
 | `make handoff` | Every level to GDS, with LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin orders, the integration notes and the flat timing and clock tree reports in `build/handoff` |
 | `make pin-orders` | Each level's pins in order along each edge, from its routed layout, checked against its abstract |
