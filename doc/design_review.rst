@@ -284,7 +284,10 @@ still misses.
        sequencer's output registers; run 030: the top's hold +6.9 ps at
        FF, flat hold -3.1 ps at FF in the functional mode and -8.3 ps in
        shift, from ``wack_data`` into the sequencer's write
-       acknowledgment skid).
+       acknowledgment skid). The partitions alone: run 032's hold repair
+       stage took the sequencer's hold at FF from -5.5 to +0.5 ps (SIGNOFF
+       PASS) and the slice's from -4.0 to -1.8 ps in their sign-off runs; the top and
+       flat timing were not run on those partitions.
    * - V1
      - Single-packet messages on four connections of one slice at one a
        cycle, with acknowledgments shuffled over 2 to 28 cycles, and

@@ -696,6 +696,24 @@ ImageMagick's ``convert`` to 155 and 480 pixels wide and 48 colours.
      -
      -
      - 3,810
+   * - :doc:`032 <032_hold_rerun>`
+     - cqe_slice
+     - the hold repair stage again on run 031's build folder (commits 3ef362f to b92f3b3), one round; signed off (OPEN: slack, record)
+     - 1.5
+     - 0
+     - -1.8 (FF)
+     -
+     - 0
+     -
+   * - :doc:`032 <032_hold_rerun>`
+     - cqe_seq
+     - as the slice; signed off (PASS, after its figures were recorded)
+     - 0.7
+     - 0
+     - 0.5 (FF)
+     -
+     - 0
+     -
 
 :doc:`022 <022_tree_balance>` splits nets of more than 20 loads at
 placement, balances the port registers and the tree builder's register
@@ -777,3 +795,12 @@ access failure in both partitions, and the run stopped before the top.
 Its figures are the stage's own timing sessions, which read sign-off's
 figures on run 030's sequencer; the sequencer's are those before the
 stage. It has no picture.
+
+:doc:`032 <032_hold_rerun>` runs the hold repair stage again in run
+031's build folder, on run 030's partition layouts, with the fixes of
+commits 3ef362f to b92f3b3, and signs off both partitions. The top was
+not built on them before this record was written.
+``cqe_slice_route_032.png`` and ``cqe_seq_route_032.png`` are the flow's
+final report images of both partitions, scaled to 420 and 155 pixels wide
+as before (``convert final_all.webp.png -resize 420x -colors 256``, and
+155x for the sequencer).
