@@ -8,7 +8,7 @@ stage was up to date: the partitions' layouts before the stage are run
 030's. It runs the stage again on both partitions
 (``make views-slice HOLD_LEVELS='slice seq' FLOW_CORES=10`` beside
 ``make views-seq HOLD_LEVELS='slice seq' FLOW_CORES=5``) and fixes the
-stage at each fault it met, in four commits.
+stage at each fault it met, in six commits.
 
 Faults met and fixed
 --------------------
@@ -27,8 +27,9 @@ Faults met and fixed
    wires: 145 nets were unrouted, among them ``wack_valid`` and
    ``post_valid[2]``, and sign-off's timing of that layout read hold
    -8.39 ps (``post_valid[2]`` into its skid entry, -9.0 ps against the
-   round before; ``wack_event`` -22.7 ps). The stage now routes again
-   whenever a net's pins or wires differ from the start of the round.
+   round before; ``wack_event`` -22.7 ps). The stage then routed again
+   where a net's pins or wires differed from the start of the round (see
+   item 5).
    The same commit takes ``cqe_ready`` out of the sequencer's margin
    ports: its paths started with 0.75 ps of setup at SS, and the swaps
    that the 18 ps margin asked for on the release FIFO's paths took them
@@ -43,7 +44,14 @@ Faults met and fixed
    build folder, so that a later run of the stage routes their nets
    again from the start.
 
-5. Commit b92f3b3. The slice's second round, with the fix of commit
+5. Commit 89b4172. In the next run the sequencer's second round again
+   kept no cell and made 3 swaps; the nets' pins and wires matched the
+   start of the round, but ending the global router's incremental pass
+   took the wires off 93 nets, and sign-off's timing read hold -8.37 ps
+   where the round before had read +0.47 ps. The stage now routes again
+   after every round.
+
+6. Commit b92f3b3. The slice's second round, with the fix of commit
    89b4172 not yet made but taken by that round all the same (it kept one
    delay cell, so it routed), routed 409 nets again for one cell and left
    the slice worse than its first round: setup -0.66 ps and hold -2.78 ps.
@@ -95,8 +103,8 @@ already written them in these runs, with the stage of commits d5107a6
 (slice) and 89b4172 (sequencer), whose first rounds do what commit
 b92f3b3's does. They were copied in place of the stage's result, and the
 stage's input record in the build folder brought up to date, by hand,
-rather than run a third time; each first round gave the same figures in
-each of its three runs here.
+rather than run once more; each partition's first round gave the same
+figures in both of its runs with these settings.
 
 Sign-off
 --------
@@ -127,7 +135,7 @@ The sequencer being clean but for its record, the pending row of the
 records was split to name the slice and the top alone (commit b56597b),
 and a third run, ``signoff run signoff/cqe_seq.toml -j 7 --record``,
 wrote its 30 figures to ``runs/signoff.csv`` and read SIGNOFF PASS, the
-second line above: the sequencer is signed off.
+last line above: the sequencer is signed off.
 
 ``make signoff`` then ran the project's own checks of the partitions
 while it built the top: the four-state reset check passed (6 runs on 3
