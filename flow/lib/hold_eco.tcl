@@ -16,7 +16,9 @@
 # that slack under HOLD_ECO_SETUP_FLOOR ps at the slow corner, or
 # HOLD_ECO_PORT_SETUP_FLOOR ps where the pin's worst setup path starts at
 # an input port that matches no pattern of HOLD_ECO_TIGHT_PORTS, or else
-# the one that gains the most within it. Setup is sign-off's figure at the
+# the one that gains the most within it. An endpoint still short after
+# that gets another drive or flavour of its own register, where one with
+# a shorter hold time keeps the setup floor. Setup is sign-off's figure at the
 # slow corner plus the change that this session measures; a swap's other
 # inputs keep this session's own figure over the floor, and a swap puts
 # no pin more over its slew limit. The new cells are placed among locked
@@ -280,19 +282,30 @@ proc insert_pin { entry } {
   return $best
 }
 
-# A cell's next slower flavour (SL, L, R), or "" where there is none or it
-# is not to be used
-proc slower_master { master } {
-  if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour] } {
-    return ""
-  }
-  set slower ${base}_ASAP7_75t_[dict get {SL L L R} $flavour]
+# Whether a cell may be used: no pattern of DONT_USE_CELLS matches it
+proc usable { name } {
   foreach pattern $::env(DONT_USE_CELLS) {
-    if { [string match $pattern $slower] } {
-      return ""
+    if { [string match $pattern $name] } {
+      return 0
     }
   }
-  return $slower
+  return 1
+}
+
+# A cell's next flavour in a direction, {SL L L R} slower or {R L L SL}
+# faster, or "" where there is none or it is not to be used
+proc next_flavour { master steps } {
+  if { ![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour] || ![dict exists $steps $flavour] } {
+    return ""
+  }
+  set next ${base}_ASAP7_75t_[dict get $steps $flavour]
+  return [expr { [usable $next] ? $next : "" }]
+}
+proc slower_master { master } {
+  return [next_flavour $master {SL L L R}]
+}
+proc faster_master { master } {
+  return [next_flavour $master {R L L SL}]
 }
 
 # Swap the cell whose input is the pin to its next slower flavour, and
@@ -352,12 +365,7 @@ proc smaller_master { master } {
          || $other_base ne $base || $other_flavour ne $flavour } {
       continue
     }
-    set skip 0
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if { [string match $pattern $name] } {
-        set skip 1
-      }
-    }
+    set skip [expr { ![usable $name] }]
     set candidate [$db findMaster $name]
     if { $skip || $candidate eq "NULL" } {
       continue
@@ -413,6 +421,185 @@ proc resize_smaller { pin endpoint } {
   puts [format "  %s: %s to %s, hold %.1f to %.1f ps at %s" [get_full_name $inst] $master $smaller \
     $hold_before [hold_now $endpoint] $endpoint]
   return 1
+}
+
+# The other drives and flavours of a register's cell: the same family
+# (SDFH or DFFHQN) with the same pin names, none that is not to be used
+proc register_variants { master } {
+  if { ![regexp {^(SDFH|DFFHQN)x[0-9]+_ASAP7_75t_(SL|L|R)$} $master -> family] } {
+    return {}
+  }
+  set db [ord::get_db]
+  set terms [lsort [lmap term [[$db findMaster $master] getMTerms] { $term getName }]]
+  set found {}
+  foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
+    set name [get_property $lib_cell name]
+    if { $name eq $master || ![regexp "^${family}x\[0-9\]+_ASAP7_75t_(SL|L|R)\$" $name] } {
+      continue
+    }
+    set skip [expr { ![usable $name] }]
+    set candidate [$db findMaster $name]
+    if { $skip || $candidate eq "NULL"
+         || [lsort [lmap term [$candidate getMTerms] { $term getName }]] ne $terms } {
+      continue
+    }
+    lappend found $name
+  }
+  return [lsort -unique $found]
+}
+
+# This session's worst hold slack through a pin to any endpoint but one
+proc other_hold { pin endpoint } {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay min -through [get_pins $pin] -group_path_count 3 \
+                  -endpoint_path_count 1] {
+    if { [get_full_name [get_property $path endpoint]] ne $endpoint } {
+      set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+  }
+  return $worst
+}
+
+# Give back setup at an endpoint by faster flavours on its hold path, from
+# the endpoint back, while its hold stays met and no other hold path
+# through a swapped cell falls under the target or its slack before.
+# Returns the swaps made, {instance master faster}.
+proc faster_upstream { endpoint pins } {
+  set swaps {}
+  foreach pin [lreverse $pins] {
+    while { [setup_now $endpoint] < [setup_floor_of $endpoint] } {
+      set inst [get_cells -of_objects [get_pins $pin]]
+      set master [get_property $inst ref_name]
+      set faster [faster_master $master]
+      if { $faster eq "" } {
+        break
+      }
+      set setup_before [setup_now $endpoint]
+      set outputs [get_pins -of_objects $inst -filter "direction == output"]
+      set others [lmap output $outputs { other_hold $output $endpoint }]
+      replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+      set kept [expr { [setup_now $endpoint] > $setup_before + 0.1 && [hold_now $endpoint] >= 0 }]
+      foreach output $outputs old $others {
+        if { $kept } {
+          set kept [expr { [other_hold $output $endpoint] >= min($::target, $old) }]
+        }
+      }
+      if { !$kept } {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        break
+      }
+      lappend swaps [list $inst $master $faster]
+    }
+  }
+  return $swaps
+}
+
+# Put the endpoint's own register in the variant of its cell that gains
+# the most hold, where its inputs keep the setup floor (or their slack
+# before, where that was under it), its outputs lose neither setup under
+# the floor nor hold under the target, and no pin more is over its slew
+# or capacitance limit. Where the variant takes the endpoint's own setup
+# under its floor, faster flavours on its hold path may give it back
+# (faster_upstream). A flop's hold time is its own, not the path's: at
+# the slice's input ports the setup at SS left no room for a delay cell
+# (run 032), while the 4-drive SDFH in the L flavour takes about 6 ps
+# less hold at FF than the 1-drive one and no more setup at SS (the
+# Liberty tables' middle entries). A wider cell is placed again by the
+# legalization after the round; its nets are routed again. Returns the
+# number of cells changed.
+proc swap_register { endpoint } {
+  set pin [get_pins $endpoint]
+  set inst [get_cells -of_objects $pin]
+  set master [get_property $inst ref_name]
+  set variants [register_variants $master]
+  if { [llength $variants] == 0 } {
+    return 0
+  }
+  set path_pins [lrange [lindex [dict get $::hold $endpoint] 1] 0 end-1]
+  set hold_before [hold_now $endpoint]
+  set slew_before [sta::max_slew_violation_count]
+  set cap_before [sta::max_capacitance_violation_count]
+  set inputs [get_pins -of_objects $inst -filter "direction == input"]
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  set before [dict create]
+  foreach input $inputs {
+    set name [get_full_name $input]
+    if { ![get_property $input is_clock] && ![dict exists $::setup_base $name] } {
+      dict set before $name [get_property $input slack_max]
+    }
+  }
+  foreach output $outputs {
+    dict set before [get_full_name $output] [list [get_property $output slack_max] [get_property $output slack_min]]
+  }
+  set best ""
+  set best_hold [expr { $hold_before + 0.1 }]
+  set best_swaps {}
+  foreach variant $variants {
+    replace_cell $inst [lindex [get_lib_cells */$variant] 0]
+    set kept [expr { [hold_now $endpoint] > $best_hold && [sta::max_slew_violation_count] <= $slew_before
+                     && [sta::max_capacitance_violation_count] <= $cap_before }]
+    foreach input $inputs {
+      set name [get_full_name $input]
+      if { !$kept || [get_property $input is_clock] || [dict exists $::setup_base $name] } {
+        continue
+      }
+      set slack [get_property $input slack_max]
+      set old [dict get $before $name]
+      set floor [expr { [string is double -strict $old] ? min($::setup_floor, $old) : $::setup_floor }]
+      set kept [expr { ![string is double -strict $slack] || $slack >= $floor }]
+    }
+    foreach output $outputs {
+      if { !$kept } {
+        break
+      }
+      lassign [dict get $before [get_full_name $output]] old_setup old_hold
+      set slack [get_property $output slack_max]
+      if { [string is double -strict $slack] && [string is double -strict $old_setup] } {
+        set kept [expr { $slack >= min($::setup_floor, $old_setup) }]
+      }
+      set slack [get_property $output slack_min]
+      if { $kept && [string is double -strict $slack] && [string is double -strict $old_hold] } {
+        set kept [expr { $slack >= min($::target, $old_hold) }]
+      }
+    }
+    set swaps {}
+    if { $kept && [setup_now $endpoint] < [setup_floor_of $endpoint] } {
+      set swaps [faster_upstream $endpoint $path_pins]
+      set kept [expr { [setup_now $endpoint] >= [setup_floor_of $endpoint] && [hold_now $endpoint] > $best_hold }]
+    }
+    if { $kept } {
+      set best $variant
+      set best_hold [hold_now $endpoint]
+      set best_swaps $swaps
+    }
+    foreach swap [lreverse $swaps] {
+      lassign $swap cell old new
+      replace_cell $cell [lindex [get_lib_cells */$old] 0]
+    }
+  }
+  replace_cell $inst [lindex [get_lib_cells */[expr { $best eq "" ? $master : $best }]] 0]
+  if { $best eq "" } {
+    return 0
+  }
+  foreach swap $best_swaps {
+    lassign $swap cell old new
+    replace_cell $cell [lindex [get_lib_cells */$new] 0]
+    puts [format "  %s: %s to %s, for setup at %s" [get_full_name $cell] $old $new $endpoint]
+  }
+  set db [ord::get_db]
+  set name [[sta::sta_to_db_inst $inst] getName]
+  # Another flavour of the same drive keeps its pins' shapes and wires
+  set width [[$db findMaster $best] getWidth]
+  set old_width [[$db findMaster $master] getWidth]
+  if { $width > $old_width } {
+    dict set ::widened $name 1
+  }
+  if { $width != $old_width } {
+    dict set ::resized $name 1
+  }
+  puts [format "  %s: %s to %s, hold %.1f to %.1f ps at %s, setup %.1f ps (expected)" [get_full_name $inst] $master \
+    $best $hold_before [hold_now $endpoint] $endpoint [setup_now $endpoint]]
+  return [expr { 1 + [llength $best_swaps] }]
 }
 
 set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
@@ -664,13 +851,23 @@ for { set round 1 } { 1 } { incr round } {
     }
   }
   estimate_cell_nets $kept
+
+  # Then the register at the end of each path still short
+  set ::widened [dict create]
+  set register_swaps 0
+  dict for {endpoint entry} $hold {
+    if { [hold_now $endpoint] < [lindex $entry 2] } {
+      incr register_swaps [swap_register $endpoint]
+    }
+  }
+  incr swaps $register_swaps
   set short_after 0
   dict for {endpoint entry} $hold {
     if { [hold_now $endpoint] < [lindex $entry 2] } {
       incr short_after
     }
   }
-  progress "kept [llength $kept] delay cells and $swaps swaps of round $round; $short_after endpoints expected short"
+  progress "kept [llength $kept] delay cells and $swaps swaps of round $round ($register_swaps at registers and on their paths); $short_after endpoints expected short"
   if { [llength $kept] == 0 && $swaps == 0 } {
     # Nothing to change: the layout written is the one timed last
     break
@@ -685,10 +882,11 @@ for { set round 1 } { 1 } { incr round } {
   # and sign-off read the 93 to 145 nets so left, among them wack_valid
   # and post_valid[2], as hold -8.4 ps.
 
-  # Legalize the new cells only
+  # Legalize the new cells and the widened registers only
   set locked {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]]
+         && ![dict exists $::widened [$inst getName]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -815,7 +1013,7 @@ for { set round 1 } { 1 } { incr round } {
 
 file copy -force $odb $::env(RESULTS_DIR)/5_6_hold.odb
 set stream [open $report a]
-puts $stream "\n$total_cells delay cells and $total_swaps swaps (slower flavour or smaller drive) in all, counted before each row's timing; the last row\
+puts $stream "\n$total_cells delay cells and $total_swaps swaps (slower flavour, smaller drive or register variant) in all, counted before each row's timing; the last row\
   is the layout written"
 close $stream
 puts [exec cat $report]
