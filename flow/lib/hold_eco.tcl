@@ -16,9 +16,9 @@
 # that slack under HOLD_ECO_SETUP_FLOOR ps at the slow corner, or
 # HOLD_ECO_PORT_SETUP_FLOOR ps where the pin's worst setup path starts at
 # an input port that matches no pattern of HOLD_ECO_TIGHT_PORTS, or else
-# the one that gains the most within it. An endpoint still short after
-# that gets another drive or flavour of its own register, where one with
-# a shorter hold time keeps the setup floor. Setup is sign-off's figure at the
+# the one that gains the most within it. An endpoint still expected to
+# miss hold after that gets another drive or flavour of its own register,
+# where one with a shorter hold time keeps the setup floor. Setup is sign-off's figure at the
 # slow corner plus the change that this session measures; a swap's other
 # inputs keep this session's own figure over the floor, and a swap puts
 # no pin more over its slew limit. The new cells are placed among locked
@@ -852,11 +852,17 @@ for { set round 1 } { 1 } { incr round } {
   }
   estimate_cell_nets $kept
 
-  # Then the register at the end of each path still short
+  # Then the register at the end of each path still expected to miss hold.
+  # Only there: a register that changes its drive changes the load on its
+  # clock leaf, and the sign-off reference, the register nearest the mean
+  # arrival, can move with it. In run 033 the sequencer's 33 changes at
+  # registers short only of the 21 ps target of the wack_data ports took
+  # its worst hold from +0.5 ps (run 032) to -1.9 ps, at ctx_valid, and
+  # its setup from +0.7 to -1.5 ps.
   set ::widened [dict create]
   set register_swaps 0
   dict for {endpoint entry} $hold {
-    if { [hold_now $endpoint] < [lindex $entry 2] } {
+    if { [hold_now $endpoint] < 0 } {
       incr register_swaps [swap_register $endpoint]
     }
   }
