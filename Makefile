@@ -113,13 +113,20 @@ handoff: views-slice views-seq views-top
 # on SIGNOFF OPEN too. Flat timing and the clock tree were measured on these layouts by
 # the hand-off; their verdicts are read from it, and a missing one fails.
 SIGNOFF_LOGS = build/signoff/logs
+# With SIGNOFF_RECORD=1 each level's run also writes its figures to
+# runs/signoff.csv (signoff run --record), against which later runs are
+# compared; the partitions then run one after the other, since both
+# write that file
+SIGNOFF_RECORD ?=
+signoff_record = $(if $(SIGNOFF_RECORD),--record)
 .PHONY: signoff-partitions
 signoff-partitions: views-slice views-seq
 	@mkdir -p $(SIGNOFF_LOGS); \
 	for level in cqe_slice cqe_seq; do \
 	  echo "signoff: $$level, output in $(SIGNOFF_LOGS)/$$level.log"; \
-	  ( $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_PARTITION_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	  ( $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_PARTITION_CORES) $(signoff_record) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/$$level.status ) & \
+	  $(if $(SIGNOFF_RECORD),wait;) \
 	done; \
 	wait; \
 	for level in cqe_slice cqe_seq; do \
@@ -137,19 +144,14 @@ partition-checks: signoff-partitions
 	echo done >> $(SIGNOFF_LOGS)/partition-checks.failed
 
 # The partitions are signed off and checked while the top is built, since
-# none of that needs a view of the top
+# none of that needs a view of the top. The top's own checks need no
+# report of the top's sign-off, and run beside it.
 signoff: handoff partition-checks
 	@echo "signoff: cqe_top, output in $(SIGNOFF_LOGS)/cqe_top.log"; \
-	$(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/cqe_top.log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/cqe_top.status; \
-	cat $(SIGNOFF_LOGS)/cqe_top.log; \
-	for level in cqe_slice cqe_seq cqe_top; do \
-	  verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$$level.log | tail -1); \
-	  echo "signoff: $$level: $${verdict:-no verdict}, exit $$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)"; \
-	  case "$$verdict" in "SIGNOFF PASS $$level"*) ;; *) failed="$$failed $$level";; esac; \
-	done; \
-	tail -1 $(SIGNOFF_LOGS)/partition-checks.failed | grep -qx done || failed="$$failed partition-checks"; \
-	for check in $$(grep -vx done $(SIGNOFF_LOGS)/partition-checks.failed); do failed="$$failed $$check"; done; \
+	rm -f $(SIGNOFF_LOGS)/cqe_top.status; \
+	( $(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) $(signoff_record) > $(SIGNOFF_LOGS)/cqe_top.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/cqe_top.status ) & \
+	top=$$!; \
 	$(MAKE) scan-sim-top SCAN_STAGE=6_final || failed="$$failed scan-sim-top"; \
 	$(MAKE) ir-spread || failed="$$failed ir-spread"; \
 	for kind in flat-timing clock-tree; do \
@@ -159,6 +161,15 @@ signoff: handoff partition-checks
 	done; \
 	$(MAKE) level-figures || failed="$$failed level-figures"; \
 	$(MAKE) check-floorplan-top || failed="$$failed check-floorplan-top"; \
+	wait $$top; \
+	cat $(SIGNOFF_LOGS)/cqe_top.log; \
+	for level in cqe_slice cqe_seq cqe_top; do \
+	  verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$$level.log | tail -1); \
+	  echo "signoff: $$level: $${verdict:-no verdict}, exit $$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)"; \
+	  case "$$verdict" in "SIGNOFF PASS $$level"*) ;; *) failed="$$failed $$level";; esac; \
+	done; \
+	tail -1 $(SIGNOFF_LOGS)/partition-checks.failed | grep -qx done || failed="$$failed partition-checks"; \
+	for check in $$(grep -vx done $(SIGNOFF_LOGS)/partition-checks.failed); do failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Protocol models, outside CI
