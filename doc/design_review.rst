@@ -220,7 +220,9 @@ still misses.
        no clear is pending. A slot's pending window set is cancelled
        when it posts.
      - ``test=ring`` (window bits of messages ahead of their head),
-       ``window_errors`` read as 0 at the end of every run
+       ``window_errors`` read as 0 at the end of every run, and as 1
+       after one MSN completes in two slots
+       (``tests/cases/completed_twice.case`` in ``test=cases``)
    * - N1
      - A message completes in the cycle in which its connection's head
        moves onto its MSN. Separately, one slot is refilled, evicted and

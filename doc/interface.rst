@@ -486,8 +486,10 @@ Where two requests can meet on one resource, the outcome is as follows.
      - The message posts directly after the message ahead of it.
    * - Two messages of one connection with equal ``msn[5:0]`` in flight
      - Not allowed by the MSN range rule. The later one is dropped if its
-       ``msn[7:0]`` is 64 or more ahead; otherwise the outcome is
-       undefined.
+       ``msn[7:0]`` is 64 or more ahead. Otherwise both slots open, and
+       once both messages have completed ahead of the head, one of them
+       finds its done bit set and is counted in ``window_errors``. What
+       posts when the head reaches their MSN is undefined.
    * - Repeated packet of a message
      - Ignored until its message posts. After that it is dropped and
        counted in ``msn_range_errors`` while the connection's running

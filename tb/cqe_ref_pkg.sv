@@ -117,6 +117,7 @@ package cqe_ref_pkg;
     bit [7:0]    start_head[CONNS];
     int          in_flight[CONNS];
     int          slot_by_msn[CONNS][64];
+    int          msn_open[CONNS][64];
 
     // Registers
     longint      desc_count;
@@ -168,7 +169,10 @@ package cqe_ref_pkg;
         flags[conn] = '0;
         start_head[conn] = '0;
         in_flight[conn] = 0;
-        for (int m = 0; m < 64; m++) slot_by_msn[conn][m] = -1;
+        for (int m = 0; m < 64; m++) begin
+          slot_by_msn[conn][m] = -1;
+          msn_open[conn][m] = 0;
+        end
       end
       desc_count = 0;
       desc_stall_cycles = 0;
@@ -248,9 +252,11 @@ package cqe_ref_pkg;
           last_error = $sformatf("descriptor index %0d above last %0d", index, last);
           return DESC_BAD;
         end
-        if (slot_by_msn[conn][msn[5:0]] >= 0) begin
-          last_error = $sformatf("conn %0d has msn %0d in flight twice", conn, msn);
-          return DESC_BAD;
+
+        // A second message of an open MSN is defined only while the head cannot reach it
+        if (slot_by_msn[conn][msn[5:0]] >= 0 && int'(ahead) <= run) begin
+          last_error = $sformatf("conn %0d has msn %0d in flight twice at its head", conn, msn);
+          return DESC_AMBIGUOUS;
         end
 
         // Open the slot
@@ -275,7 +281,8 @@ package cqe_ref_pkg;
         slot_early[key] = 0;
         slot_early_status[key] = '0;
         slot_early_cycle[key] = -1;
-        slot_by_msn[conn][msn[5:0]] = key;
+        if (slot_by_msn[conn][msn[5:0]] < 0) slot_by_msn[conn][msn[5:0]] = key;
+        msn_open[conn][msn[5:0]]++;
         in_flight[conn]++;
         if (last != 0) begin
           partly[slice]++;
@@ -310,7 +317,7 @@ package cqe_ref_pkg;
       if (slot_arrived_count[key] == slot_packets[key]) begin
         slot_arrived[key] = 1;
         if (slot_packets[key] > 1) partly[key / 256]--;
-        if (slot_acked[key]) slot_complete_cycle[key] = cycle;
+        if (slot_acked[key]) mark_complete(key, cycle);
       end
     endfunction
 
@@ -346,9 +353,26 @@ package cqe_ref_pkg;
       slot_last_ack_cycle[key] = cycle;
       if (slot_lane[key] == slot_target[key]) begin
         slot_acked[key] = 1;
-        if (slot_arrived[key]) slot_complete_cycle[key] = cycle;
+        if (slot_arrived[key]) mark_complete(key, cycle);
       end
       return 1;
+    endfunction
+
+    // Another complete message of the same MSN has set the done bit, so this one finds it set
+    function void mark_complete(int key, longint cycle);
+      logic [9:0] conn;
+      conn = slot_conn[key];
+      slot_complete_cycle[key] = cycle;
+      if (msn_open[conn][slot_msn[key][5:0]] > 1 && other_done(key)) window_errors[key / 256]++;
+    endfunction
+
+    // Open and complete message of the same connection and MSN in another slot
+    function bit other_done(int key);
+      for (int other = (key / 256) * 256; other < (key / 256) * 256 + 256; other++) begin
+        if (other != key && slot_open[other] && slot_conn[other] == slot_conn[key] &&
+            slot_msn[other][7:0] == slot_msn[key][7:0] && complete(other)) return 1;
+      end
+      return 0;
     endfunction
 
     // Expected entry of a slot
@@ -393,6 +417,8 @@ package cqe_ref_pkg;
                          conn, slot_msn[key], slot, entry[127:0], expected[127:0]);
       close_slot(key);
       cqe_count++;
+      if (msn_open[conn][head[conn][5:0]] > 1)
+        return $sformatf("head of conn %0d reached msn %0d, which is open twice", conn, head[conn]);
       return "";
     endfunction
 
@@ -401,6 +427,7 @@ package cqe_ref_pkg;
       conn = slot_conn[key];
       slot_open[key] = 0;
       slot_by_msn[conn][slot_msn[key][5:0]] = -1;
+      msn_open[conn][slot_msn[key][5:0]]--;
       in_flight[conn]--;
       head[conn] = head[conn] + 8'd1;
     endfunction
@@ -435,7 +462,7 @@ package cqe_ref_pkg;
       for (int m = 0; m < 64; m++) begin
         int key;
         key = slot_by_msn[conn][m];
-        if (key >= 0 && complete(key) && slot_msn[key][7:0] != head[conn]) bits[m] = 1;
+        if (key >= 0 && (complete(key) || other_done(key)) && slot_msn[key][7:0] != head[conn]) bits[m] = 1;
       end
       return bits;
     endfunction

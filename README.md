@@ -86,7 +86,7 @@ The first plan sized the block at about 112,000 placed cells: slice about 20,000
 | Slice abstract in its four placements (flat timing, by port group) | every group met | run 024: missed at `u_slice3`'s `scan_in` (-35.1 ps at SS, 264 ps of slew at its pin); in run 025 flat setup misses only at `u_slice1`'s `scan_out` (-0.3 ps, TNS -0.3 ps); the port group table was not written for run 025 (run 023: every group met, 9.8 ps and 6.7 ps) | doc/integration.rst (run 023), runs/025_port_balance.rst |
 | SLVT share | at most 35% | 16.1% slice, 11.4% sequencer, 8.4% top (run 030) | `make level-figures`, run 030 |
 
-Directed tests for the races that the bench did not reach were added in runs 009 and 016. Two mutants of the top's draw survive, and run 016 gives the reason why neither can show at a port: a ready flag that a post does not clear (a ready record is always picked before it can post) and the gate enable of `d1_same_slot` in the slice. The sequencer's own draw leaves one control survivor in its bank queue (run 013).
+Directed tests for the races that the bench did not reach were added in runs 009 and 016. The case `completed_twice` (`test=cases`) opens one MSN in two slots of a slice, completes both ahead of the head and reads `window_errors` as 1, so a slice whose window error count never counts fails it. Two mutants of the top's draw survive, and run 016 gives the reason why neither can show at a port: a ready flag that a post does not clear (a ready record is always picked before it can post) and the gate enable of `d1_same_slot` in the slice. The sequencer's own draw leaves one control survivor in its bank queue (run 013).
 
 Figures before routing use placement parasitics and ideal clocks, and the SRAM timing comes from typical-only views with a 10% derate, so they are estimates.
 
