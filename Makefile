@@ -144,14 +144,17 @@ partition-checks: signoff-partitions
 	echo done >> $(SIGNOFF_LOGS)/partition-checks.failed
 
 # The partitions are signed off and checked while the top is built, since
-# none of that needs a view of the top. The top's own checks need no
-# report of the top's sign-off, and run beside it.
-signoff: handoff partition-checks
+# none of that needs a view of the top. The top's sign-off reads no file
+# of the hand-off, so the hand-off (with flat timing and the clock tree)
+# and the top's own checks run beside it.
+signoff: views-top partition-checks
 	@echo "signoff: cqe_top, output in $(SIGNOFF_LOGS)/cqe_top.log"; \
 	rm -f $(SIGNOFF_LOGS)/cqe_top.status; \
 	( $(SIGNOFF) run signoff/cqe_top.toml -j $(SIGNOFF_CORES) $(signoff_record) > $(SIGNOFF_LOGS)/cqe_top.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/cqe_top.status ) & \
 	top=$$!; \
+	rm -f $(HANDOFF)/reports/flat-timing.verdict $(HANDOFF)/reports/clock-tree.verdict; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) scan-sim-top SCAN_STAGE=6_final || failed="$$failed scan-sim-top"; \
 	$(MAKE) ir-spread || failed="$$failed ir-spread"; \
 	for kind in flat-timing clock-tree; do \
