@@ -18,8 +18,10 @@
 # an input port that matches no pattern of HOLD_ECO_TIGHT_PORTS, or else
 # the one that gains the most within it. An endpoint still expected to
 # miss hold after that gets another drive or flavour of its own register,
-# where one with a shorter hold time keeps the setup floor. Setup is sign-off's figure at the
-# slow corner plus the change that this session measures; a swap's other
+# where one with a shorter hold time keeps the setup floor, each variant
+# measured one corner a figure on estimated wires (register_figures).
+# Setup is sign-off's figure at the slow corner plus the change that this
+# session measures; a swap's other
 # inputs keep this session's own figure over the floor, and a swap puts
 # no pin more over its slew limit. The new cells are placed among locked
 # cells and only their nets are routed again. The stage repeats for
@@ -460,25 +462,79 @@ proc other_hold { pin endpoint } {
   return $worst
 }
 
+# The register step's figures of an endpoint, one corner a figure as
+# sign-off takes them: the hold slack of its worst path through its first
+# cell input at the fast corner, and its worst setup slack at the slow
+# corner (a large one where no setup path ends there). Every figure of the
+# step is taken with the cells of the endpoint's path and its register on
+# wires estimated from the placement, and each changed cell's nets are
+# estimated again, so that a change's effect is the difference between
+# figures on like wires. Measured instead with both corners taken
+# together, against the extracted wires, the variants of the register at
+# the slice's forward_slot[3] read hold of -8.9 to -15 ps, where one-corner
+# timing read +3.3 ps for its 4-drive L variant (run 034).
+set slow_corner_name [lindex $::env(CORNERS) 0]
+set fast_corner_name [lindex $::env(CORNERS) end]
+foreach name [list $slow_corner_name $fast_corner_name] {
+  if { [sta::find_scene $name] eq "NULL" } {
+    utl::error FLW 981 "No corner $name in this session."
+  }
+}
+proc register_figures { endpoint } {
+  set through [lindex [dict get $::hold_base $endpoint] 1]
+  set paths [find_timing_paths -path_delay min -through [get_pins $through] -to [get_pins $endpoint] \
+    -corner $::fast_corner_name -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    utl::error FLW 982 "No hold path through $through to $endpoint at the $::fast_corner_name corner."
+  }
+  set hold [get_property [lindex $paths 0] slack]
+  set setup 1e6
+  set paths [find_timing_paths -path_delay max -to [get_pins $endpoint] -corner $::slow_corner_name \
+    -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] } {
+    set setup [get_property [lindex $paths 0] slack]
+  }
+  return [list $hold $setup]
+}
+
+# An endpoint's expected hold and setup in the register step: the round's
+# expected figures before the step, plus the change of register_figures
+# since then
+proc register_now { endpoint } {
+  lassign [dict get $::register_ref $endpoint] hold_expected setup_expected hold_start setup_start
+  lassign [register_figures $endpoint] hold setup
+  return [list [expr { $hold_expected + $hold - $hold_start }] [expr { $setup_expected + $setup - $setup_start }]]
+}
+
+# Back to the extracted wires, with the round's delay cells estimated
+proc read_round_wires {} {
+  log_cmd estimate_parasitics -placement
+  log_cmd read_spef $::spef
+  estimate_cell_nets $::kept
+}
+
 # Give back setup at an endpoint by faster flavours on its hold path, from
 # the endpoint back, while its hold stays met and no other hold path
 # through a swapped cell falls under the target or its slack before.
-# Returns the swaps made, {instance master faster}.
+# Figures as in register_now. Returns the swaps made, {instance master
+# faster}.
 proc faster_upstream { endpoint pins } {
   set swaps {}
   foreach pin [lreverse $pins] {
-    while { [setup_now $endpoint] < [setup_floor_of $endpoint] } {
+    while { [lindex [register_now $endpoint] 1] < [setup_floor_of $endpoint] } {
       set inst [get_cells -of_objects [get_pins $pin]]
       set master [get_property $inst ref_name]
       set faster [faster_master $master]
       if { $faster eq "" } {
         break
       }
-      set setup_before [setup_now $endpoint]
+      set setup_before [lindex [register_now $endpoint] 1]
       set outputs [get_pins -of_objects $inst -filter "direction == output"]
       set others [lmap output $outputs { other_hold $output $endpoint }]
       replace_cell $inst [lindex [get_lib_cells */$faster] 0]
-      set kept [expr { [setup_now $endpoint] > $setup_before + 0.1 && [hold_now $endpoint] >= 0 }]
+      estimate_cell_nets [list $inst]
+      lassign [register_now $endpoint] hold setup
+      set kept [expr { $setup > $setup_before + 0.1 && $hold >= 0 }]
       foreach output $outputs old $others {
         if { $kept } {
           set kept [expr { [other_hold $output $endpoint] >= min($::target, $old) }]
@@ -486,6 +542,7 @@ proc faster_upstream { endpoint pins } {
       }
       if { !$kept } {
         replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        estimate_cell_nets [list $inst]
         break
       }
       lappend swaps [list $inst $master $faster]
@@ -501,12 +558,12 @@ proc faster_upstream { endpoint pins } {
 # or capacitance limit. Where the variant takes the endpoint's own setup
 # under its floor, faster flavours on its hold path may give it back
 # (faster_upstream). A flop's hold time is its own, not the path's: at
-# the slice's input ports the setup at SS left no room for a delay cell
-# (run 032), while the 4-drive SDFH in the L flavour takes about 6 ps
-# less hold at FF than the 1-drive one and no more setup at SS (the
-# Liberty tables' middle entries). A wider cell is placed again by the
-# legalization after the round; its nets are routed again. Returns the
-# number of cells changed.
+# the slice's input ports the setup at SS leaves no room for a delay
+# cell, while the 4-drive SDFH in the L flavour takes about 6 ps less
+# hold at FF than the 1-drive one and no more setup at SS (the Liberty
+# tables' middle entries). Figures as in register_now; each variant's are
+# logged. A wider cell is placed again by the legalization after the
+# round; its nets are routed again. Returns the number of cells changed.
 proc swap_register { endpoint } {
   set pin [get_pins $endpoint]
   set inst [get_cells -of_objects $pin]
@@ -517,6 +574,13 @@ proc swap_register { endpoint } {
   }
   set path_pins [lrange [lindex [dict get $::hold $endpoint] 1] 0 end-1]
   set hold_before [hold_now $endpoint]
+  set setup_start [setup_now $endpoint]
+  set path_cells [list $inst]
+  foreach path_pin $path_pins {
+    lappend path_cells [get_cells -of_objects [get_pins $path_pin]]
+  }
+  estimate_cell_nets $path_cells
+  dict set ::register_ref $endpoint [list $hold_before $setup_start {*}[register_figures $endpoint]]
   set slew_before [sta::max_slew_violation_count]
   set cap_before [sta::max_capacitance_violation_count]
   set inputs [get_pins -of_objects $inst -filter "direction == input"]
@@ -531,12 +595,17 @@ proc swap_register { endpoint } {
   foreach output $outputs {
     dict set before [get_full_name $output] [list [get_property $output slack_max] [get_property $output slack_min]]
   }
+  puts [format "  %s: %s, hold %.1f ps, setup %.1f ps (expected)" [get_full_name $inst] $master $hold_before \
+    $setup_start]
   set best ""
   set best_hold [expr { $hold_before + 0.1 }]
+  set best_setup $setup_start
   set best_swaps {}
   foreach variant $variants {
     replace_cell $inst [lindex [get_lib_cells */$variant] 0]
-    set kept [expr { [hold_now $endpoint] > $best_hold && [sta::max_slew_violation_count] <= $slew_before
+    estimate_cell_nets [list $inst]
+    lassign [register_now $endpoint] hold setup
+    set kept [expr { $hold > $best_hold && [sta::max_slew_violation_count] <= $slew_before
                      && [sta::max_capacitance_violation_count] <= $cap_before }]
     foreach input $inputs {
       set name [get_full_name $input]
@@ -563,28 +632,34 @@ proc swap_register { endpoint } {
       }
     }
     set swaps {}
-    if { $kept && [setup_now $endpoint] < [setup_floor_of $endpoint] } {
+    if { $kept && $setup < [setup_floor_of $endpoint] } {
       set swaps [faster_upstream $endpoint $path_pins]
-      set kept [expr { [setup_now $endpoint] >= [setup_floor_of $endpoint] && [hold_now $endpoint] > $best_hold }]
+      lassign [register_now $endpoint] hold setup
+      set kept [expr { $setup >= [setup_floor_of $endpoint] && $hold > $best_hold }]
     }
+    puts [format "    %s: hold %.1f ps, setup %.1f ps (expected) with %d faster cells on the path; %s" $variant \
+      $hold $setup [llength $swaps] [expr { $kept ? "best so far" : "not taken" }]]
     if { $kept } {
       set best $variant
-      set best_hold [hold_now $endpoint]
+      set best_hold $hold
+      set best_setup $setup
       set best_swaps $swaps
     }
     foreach swap [lreverse $swaps] {
       lassign $swap cell old new
       replace_cell $cell [lindex [get_lib_cells */$old] 0]
+      estimate_cell_nets [list $cell]
     }
   }
   replace_cell $inst [lindex [get_lib_cells */[expr { $best eq "" ? $master : $best }]] 0]
-  if { $best eq "" } {
-    return 0
-  }
   foreach swap $best_swaps {
     lassign $swap cell old new
     replace_cell $cell [lindex [get_lib_cells */$new] 0]
     puts [format "  %s: %s to %s, for setup at %s" [get_full_name $cell] $old $new $endpoint]
+  }
+  read_round_wires
+  if { $best eq "" } {
+    return 0
   }
   set db [ord::get_db]
   set name [[sta::sta_to_db_inst $inst] getName]
@@ -598,7 +673,7 @@ proc swap_register { endpoint } {
     dict set ::resized $name 1
   }
   puts [format "  %s: %s to %s, hold %.1f to %.1f ps at %s, setup %.1f ps (expected)" [get_full_name $inst] $master \
-    $best $hold_before [hold_now $endpoint] $endpoint [setup_now $endpoint]]
+    $best $hold_before $best_hold $endpoint $best_setup]
   return [expr { 1 + [llength $best_swaps] }]
 }
 
@@ -860,6 +935,7 @@ for { set round 1 } { 1 } { incr round } {
   # its worst hold from +0.5 ps (run 032) to -1.9 ps, at ctx_valid, and
   # its setup from +0.7 to -1.5 ps.
   set ::widened [dict create]
+  set ::register_ref [dict create]
   set register_swaps 0
   dict for {endpoint entry} $hold {
     if { [hold_now $endpoint] < 0 } {
