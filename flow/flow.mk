@@ -223,7 +223,10 @@ HOLD_ECO_ROUNDS ?= 1
 # Runs of the stage at most: a run that stops where the detailed router
 # finds no access to a pin lists the pin, and the next run routes the nets
 # of that pin's instance again from scratch. The list stays for later runs
-# of the stage in the same build folder.
+# of the stage in the same build folder. A build folder without a list
+# starts from flow/hold_access/LEVEL.txt: the slice's pin there stopped the
+# first run of the stage in runs 034 and 035, each time about 45 minutes
+# in, and the second run with it listed routed clean.
 HOLD_ECO_ATTEMPTS_LIST = 1 2 3 4
 # A pin whose worst setup path starts at a functional input port keeps 2
 # ps: flat timing read those paths of both partitions with 200 ps or more of
@@ -251,6 +254,8 @@ hold = results=$(call results,cqe_$(1)); \
     echo "Hold cell scripts or settings of cqe_$(1) changed"; rm -f $$results/5_6_hold.odb; fi; \
   if [ ! -f $$results/5_6_hold.odb ] || [ $$results/$$source -nt $$results/5_6_hold.odb ]; then \
     access=$$results/5_6_hold_access.txt; \
+    if [ ! -f $$access ] && [ -f $(FLOW_MK_DIR)/hold_access/cqe_$(1).txt ]; then \
+      { grep -v '^\#' $(FLOW_MK_DIR)/hold_access/cqe_$(1).txt || true; } > $$access; fi; \
     for attempt in $(HOLD_ECO_ATTEMPTS_LIST); do \
       before=$$(cat $$access 2>/dev/null | wc -l); \
       if $(call orfs,cqe_$(1)) run RUN_SCRIPT=$(FLOW_MK_DIR)/lib/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold \
