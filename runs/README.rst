@@ -714,6 +714,24 @@ ImageMagick's ``convert`` to 155 and 480 pixels wide and 48 colours.
      -
      - 0
      -
+   * - :doc:`033 <033_register_variants>`
+     - cqe_seq
+     - every level from a fresh clone of commit 29ca5ab, with the hold stage's register step (commits 0f118b7, 99c5f6e); stopped before its sign-offs ended, build folder lost; the hold stage's own sign-off timing
+     - 0.69
+     -
+     - 0.47 (FF)
+     -
+     -
+     -
+   * - :doc:`034 <034_register_rebuild>`
+     - cqe_slice
+     - every level from a fresh clone of commit 7805da7; hold stage routed clean on its second attempt; the session ended before any sign-off, build folder lost; the stage's figures before its round
+     - 1.09
+     -
+     - -3.95 (FF)
+     -
+     -
+     -
 
 :doc:`022 <022_tree_balance>` splits nets of more than 20 loads at
 placement, balances the port registers and the tree builder's register
@@ -804,3 +822,13 @@ not built on them before this record was written.
 final report images of both partitions, scaled to 420 and 155 pixels wide
 as before (``convert final_all.webp.png -resize 420x -colors 256``, and
 155x for the sequencer).
+
+:doc:`033 <033_register_variants>` reads the cause of the slice's hold
+window at its input ports, tries two changes at the clock tree, adds the
+register step to the hold stage and limits it after the sequencer's
+trial. It was stopped before its sign-offs ended and has no picture.
+
+:doc:`034 <034_register_rebuild>` builds every level again from a fresh
+clone with the register step, and finds why the step refused every
+variant of the register at the slice's ``forward_slot[3]``. The session
+ended before any level was signed off; it has no picture.
