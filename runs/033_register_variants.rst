@@ -99,8 +99,7 @@ Outcome
 
 The run was stopped before its sign-offs ended, and its build folder
 was lost with the build machine, so this record has no sign-off line and
-no picture. The figures
-above are those read while it ran: the window analysis on the slice's
-global-routing database, the trials at the tree stage, and the
-sequencer's hold stage before and after commit 99c5f6e. Run 034 built
-every level again from a fresh clone.
+no picture. The figures above are those read while it ran: the window
+analysis on the slice's global-routing database, the trials at the tree
+stage, and the sequencer's hold stage before and after commit 99c5f6e.
+Run 034 built every level again from a fresh clone.

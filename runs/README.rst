@@ -732,6 +732,24 @@ ImageMagick's ``convert`` to 155 and 480 pixels wide and 48 colours.
      -
      -
      -
+   * - :doc:`035 <035_register_measure>`
+     - cqe_slice
+     - both partitions from a fresh clone of commit 028ea1e with the flow of commit 0d90df4 (the register step measured one corner a figure); signed off (OPEN: slack, record); the top not built
+     - 1.47
+     - 0
+     - -2.25 (FF)
+     -
+     - 0
+     -
+   * - :doc:`035 <035_register_measure>`
+     - cqe_seq
+     - as the slice; signed off (PASS)
+     - 0.69
+     - 0
+     - 0.47 (FF)
+     -
+     - 0
+     -
 
 :doc:`022 <022_tree_balance>` splits nets of more than 20 loads at
 placement, balances the port registers and the tree builder's register
@@ -832,3 +850,11 @@ trial. It was stopped before its sign-offs ended and has no picture.
 clone with the register step, and finds why the step refused every
 variant of the register at the slice's ``forward_slot[3]``. The session
 ended before any level was signed off; it has no picture.
+
+:doc:`035 <035_register_measure>` builds both partitions again from a
+fresh clone with the register step measured one corner a figure, and
+signs them off: the sequencer passes, and the slice misses hold only at
+the first flop of scan chain 0. The top was not built on them.
+``cqe_slice_route_035.png`` is the slice's final report image, scaled
+as ``cqe_slice_route_032.png`` was; the sequencer's equals
+``cqe_seq_route_032.png``.
